@@ -1,0 +1,181 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by
+readers who had no part in it and worked concrete cases through it. A second
+reading of the plan added five cases (R13 to R17). The protocol models and
+the specification work added R18 to R24. Each row gives the failing case, its
+severity, the fix, and the testbench run (``+test=NAME``), model or flow run
+that covers it. High means that the block could not meet a requirement as
+planned, medium that it would only with luck or rework.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Flit 100's first half passes and its DRS for tag 17 retires, tag 17 is
+       reissued, the second half fails and the flit is replayed; the replayed
+       DRS meets the new request's entry and retires it early.
+     - high
+     - The flit check keeps the expected sequence, drops every half until the
+       requested flit returns, and skips the messages of a consumed half 0.
+     - ``replay``; model ``link_replay``
+   * - R2
+     - A lane reset alone makes the write pointer jump and the core read stale
+       beats; a core reset alone lets the write side overrun; ``hresetn``
+       alone brings back read log records; a core reset loses the
+       configuration.
+     - high
+     - Both sides of every Gray FIFO are held in reset while either domain is;
+       the side that stays up shows empty; lanes realign after a lane reset;
+       the core asks for a fresh configuration copy.
+     - ``lane_reset``, ``core_reset``, ``ahb``, ``power_up``
+   * - R3
+     - With lanes 4 ns apart the earliest lane needs 8 entries, and depths 9
+       to 12 with a plain reflected Gray count wrap with a three-bit change.
+     - high
+     - ``EB_DEPTH`` floor of 10; pointers over the middle of the reflected
+       sequence.
+     - ``workload`` at 4 ns and 300 ppm; pointer assertions in the lane
+       slice
+   * - R4
+     - A write in the first ``hclk`` cycle after ``hresetn`` rises meets an
+       AHB block still held by a reset synchronizer and is lost.
+     - high
+     - ``hresetn`` is used directly as a synchronous reset.
+     - ``ahb``
+   * - R5
+     - A BISnp on a line with a read in flight: one legal order of the
+       answers is flagged as an error, the other leaves the shadow meta-state
+       wrong.
+     - high
+     - BIConflict and the outcome table of the specification's *Snoops*.
+     - ``snoop``; model ``snoop_order``
+   * - R6
+     - Two completions of one cycle need tracker macro 0's single read port.
+     - high
+     - A lookup queue of four per macro, the half's first message ahead.
+     - ``tracker``, ``workload`` (latency figure)
+   * - R7
+     - At full load a line crosses the half boundary in every flit and would
+       retire on the first half's CRC.
+     - medium
+     - The second DRS commits on half 1's verdict.
+     - ``workload``, ``replay``
+   * - R8
+     - A check read and a generator write need the same single-port bank.
+     - medium
+     - Check reads first; writes wait in the bank's write register; the meta
+       port order is stated.
+     - ``workload`` with writes
+   * - R9
+     - Two failing completions of one cycle against a log that takes one
+       record a cycle.
+     - medium
+     - Two-entry stage and a saturating lost count.
+     - ``errors``
+   * - R10
+     - The middle region held 55 to 78% of its area in cells.
+     - high
+     - Banks moved outward; area table per region.
+     - First placement (``runs/``)
+   * - R11
+     - ``core_clk`` insertion with RVT clock cells is about 390 ps.
+     - medium
+     - LVT clock cells; insertion budget of 350 ps; taps off the macros.
+     - Clock-tree run with the skew and insertion report
+   * - R12
+     - ``hresetn`` held with no write leaves a configuration register behind
+       a shut clock gate with its old value.
+     - medium
+     - Each domain's reset is ORed into every clock-gate enable.
+     - ``ahb``; four-state reset simulation
+   * - R13
+     - A lane restarts while the link runs: lanes 0 to 2 store flit N+1 and
+       lane 3 flit N, deskew pairs different flits and never recovers.
+     - high
+     - Each alignment flushes all lanes; a lane stores nothing until a flit
+       start after a SKP ordered set; a lane nearly full while another shows
+       no start flushes again.
+     - ``lane_reset``, ``power_up``
+   * - R14
+     - 128 write completions arrive two a cycle, all for tracker macro 0, and
+       overflow a lookup queue of four.
+     - high
+     - Completions without data do not use the tracker macros; their checks
+       use the per-tag state in flops.
+     - ``tracker``
+   * - R15
+     - Flits lost while a lane resets show no CRC failure and are never
+       requested; a returned flit with a bad first half hangs the link.
+     - high
+     - A sequence gap is a failure; a replay request is repeated after
+       ``REPLAY_TIMEOUT``.
+     - ``lane_reset``, ``replay``; model ``link_replay``
+   * - R16
+     - No unit counts M2S credits, and a request waiting for credit blocks a
+       BIRsp behind it.
+     - high
+     - Credits per class from the credit word; a message is made only with
+       credit; ``tx_ready`` never depends on credits.
+     - ``credits``
+   * - R17
+     - After a core reset, new tags meet responses to old requests, and
+       shadow lines stay valid with data that the device never got.
+     - high
+     - The valid bits are cleared after a core reset, and responses are
+       discarded for ``RESPONSE_WAIT`` cycles.
+     - ``core_reset``
+   * - R18
+     - Half 0 of flit k is accepted, a lane alignment loses half 1, the gap
+       requests flit k again, and its first message commits twice.
+     - high
+     - Half 0 is consumed from its acceptance until its half 1 is accepted.
+     - model ``link_replay`` (counterexample L1); ``lane_reset``
+   * - R19
+     - BIRspS and a following MemRd of the same line reach the device in the
+       other order, and the read returns the old meta value.
+     - medium
+     - The messages of one line leave in the order made, and the device takes
+       them in that order.
+     - model ``snoop_order`` (S1); ``snoop``
+   * - R20
+     - A second snoop on a line after an Ack that came ahead of the read:
+       the read is compared with the meta value expected at issue.
+     - medium
+     - The snoop's result becomes the read's expected meta-state.
+     - model ``snoop_order`` (S2); ``snoop``
+   * - R21
+     - A BIConflict overtakes a MemWr that waits for RwD credit, and host and
+       device end with different meta-states.
+     - medium
+     - A message is made only with credit, and messages leave in order.
+     - model ``snoop_order`` (S3); ``credits``
+   * - R22
+     - One alignment can lose up to 128 flits waiting for a SKP ordered set,
+       and a second flush as many again, beyond a 256-flit retry buffer.
+     - medium
+     - SKP ordered sets at least once every 32 flits.
+     - ``lane_reset``
+   * - R23
+     - On the replay of a flit whose half 0 was consumed, the headers of the
+       second and third DRS lie in the skipped half, and their data in half 1
+       would have no header.
+     - high
+     - Only messages wholly in half 0 are skipped; the second and third DRS
+       are taken from the returned copy.
+     - ``replay``; model ``link_replay``
+   * - R24
+     - An issue-time meta read of a line whose snoop update is still in its
+       read-modify-write returns the old meta-state; a line or tag issued in
+       the previous cycle still looks free.
+     - medium
+     - The line is blocked until its update is written and in the cycle after
+       its issue; the free-tag pick skips tags issued in the last two cycles.
+     - model ``issue_pipeline``; ``snoop``

@@ -1,0 +1,335 @@
+Sousaphone-HEX plan
+===================
+
+Sousaphone-HEX is the CXL.mem host exerciser for one x4 port of the validation
+device. The device carries four copies, one per port of a bifurcated x16 link.
+The block acts as host to a Type 3 memory expander over 256-byte flits at
+64 GT/s. It is one flat level, ``sousaphone_hex``, in ASAP7 with a 1.0 GHz
+core clock, about 50,000 placed cells and 12 SRAM macros, in an outline of
+about 4:1 between the PHY (south) and the fabric and transmit flit layer
+(north).
+
+What is seen at the ports and registers is specified in ``interface.rst``.
+This document gives the units, the floorplan, the clocks, resets and scan, and
+derives the main sizes and margins. ``integration.rst`` says how the block is
+placed in the device top.
+
+Data flow
+---------
+
+The core datapath carries one 256-bit beat a cycle, which is the link rate:
+four lanes of 64 bits at 1.0 GHz, or 32 bytes a cycle. A flit is eight beats
+and a half is four.
+
+Each lane slice writes its beats into an elastic buffer on its own recovered
+clock. The deskew reads the four buffers in lockstep on ``core_clk``. The flit
+check registers each beat, computes the CRC of each half and the FEC
+syndrome, and gives each half its verdict. The unpack takes up to two headers
+a cycle from the control beats and passes the data beats of read completions
+to the shadow banks. The tracker looks up each completion's tag, the shadow
+bank compares its line, and the checker commits every message of an accepted
+half in link order. The generator issues reads and writes, answers snoops and
+packs transmit beats. The AHB block on ``hclk`` holds the configuration and
+counters and reads the error log.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``hex_lane_rx`` (4)
+     - ``rx_clkN``, ``core_clk``
+     - Input registers, SKP removal, elastic buffer of ``EB_DEPTH`` entries,
+       Gray pointers with two-stage synchronizers both ways, flush and hunt
+   * - ``hex_deskew``
+     - ``core_clk``
+     - Lane alignment, lockstep read with one cycle of lookahead
+   * - ``hex_flit_check``
+     - ``core_clk``
+     - CRC per half, FEC syndrome, sequence, replay request and timeout
+   * - ``hex_unpack``
+     - ``core_clk``
+     - Two headers a cycle, DRS data beats
+   * - ``hex_tracker``
+     - ``core_clk``
+     - 256 tags in two 128x64 two-port macros, per-tag state, lookup queues,
+       free-tag pick
+   * - ``hex_shadow_bank`` (2)
+     - ``core_clk``
+     - 256 lines of 512 bits and a meta word each, write register, the
+       512-bit compare beside the macros
+   * - ``hex_checker``
+     - ``core_clk``
+     - Commit in link order, retire, snoop table, latency monitor, error log
+       stage
+   * - ``hex_generator``
+     - ``core_clk``
+     - Seeded requests, credits, BIRsp and BIConflict, transmit beats, meta
+       port
+   * - ``hex_core_regs``
+     - ``core_clk``
+     - Configuration copy, counters and snapshot
+   * - ``hex_log_fifo``
+     - ``core_clk``, ``hclk``
+     - Error log, asynchronous FIFO of 16 records
+   * - ``hex_ahb_regs``
+     - ``hclk``
+     - AHB-Lite slave and registers
+
+Kit cells stand behind wrappers: ``hex_sram_256x128``, ``hex_sram_256x32``,
+``hex_regfile_128x64``, ``hex_clock_gate`` (ICG with test enable),
+``hex_clock_mux``, ``hex_sync`` and ``hex_reset_sync``.
+
+Receive latency
+~~~~~~~~~~~~~~~
+
+The budget is 8 core cycles from the elastic-buffer read of a half's last beat
+to the retire of the first message that lies wholly in the half. The stages
+are as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Stage
+   * - 0
+     - Elastic-buffer read register, in the lane slice
+   * - 1
+     - Lane beats registered at the flit check, after up to 150 um of wire
+   * - 2
+     - CRC term of the last beat registered; header slots of the half decoded
+   * - 3
+     - Half's CRC compared (verdict); tracker read presented with the decoded
+       tag
+   * - 4
+     - Tracker entry registered; shadow read presented with its address
+   * - 5
+     - Shadow line out of the macros; 512-bit compare in the bank
+   * - 6
+     - Compare result at the checker
+   * - 7
+     - Retire: tag freed, counters and error log written
+
+Headers stand in the half's first beat, so their lookups start three cycles
+before the verdict. The first message of a half is therefore looked up and
+compared by the time its half is accepted, and it retires with one cycle of
+margin. A DRS whose data ends in the half's last beat is the worst case, and
+it is the one that the table follows.
+
+Elastic buffer depth
+~~~~~~~~~~~~~~~~~~~~
+
+The requirements accept 6 to 12 entries, for 2 to 8 ns of lane skew, and the
+testbench runs with lanes 4 ns apart. The buffer is full as the write side
+sees it, and that view lags the reads. While the core waits for the latest
+lane's flit start, the earliest lane collects its lead of 4 beats, 3 more
+while the latest lane's pointer crosses two synchronizer stages and the read
+decision, 3 more while the read pointer crosses back to the write side (its
+Gray register and two stages), and 1 for 300 ppm of drift between SKP ordered
+sets (at most 256 beats apart, 0.15 beats between two lanes, rounded up).
+That is 11 entries. One more covers the SKP ordered sets' length, which
+differs from lane to lane by a beat. The depth is therefore 12, the top of the
+accepted range.
+
+The plan's first count of 8 (floor 10) left out the read pointer's way back.
+A unit run of one lane slice and the deskew at 10 entries, lanes 4 ns apart
+and ``rx_clk`` 300 ppm fast, overflowed the earliest lane three times in
+11 us, and passed at 12 entries.
+
+The pointers count over ``2 x EB_DEPTH`` codes from the middle of the
+reflected Gray sequence (for 12, indices 4 to 27 of the 5-bit sequence), so
+every step and the wrap change one bit.
+
+Floorplan
+---------
+
+The core is about 4:1, with the PHY to the south and the fabric and transmit
+flit layer to the north. Its size is derived from the first synthesis at a
+starting utilization of 52% (see *Size*). The 84 um data macros nearly span
+the height, so they stand as columns flush with the north edge, above a south
+strip of about 14 um that runs the whole length. The PHY lanes sit at 1/8,
+3/8, 5/8 and 7/8 of the width.
+
+.. list-table:: Regions (x as a share of the core width)
+   :header-rows: 1
+   :widths: 16 84
+
+   * - x
+     - Region
+   * - 0 to 5%
+     - AHB block, configuration, counters and error log, under the AHB pins
+   * - 5 to 31%
+     - Shadow bank 0: four data macros in two facing pairs (MY then R0), each
+       pair around a 14 um channel that holds the bank's write register, hold
+       buffers and compare; lane 0 slice in the south strip above its pins
+   * - 31 to 69%
+     - Lanes 1 and 2 above their pins; deskew, flit check, unpack, tracker
+       macros, checker, generator and both meta macros; transmit pins above,
+       ``core_clk`` and ``scan_clk`` below
+   * - 69 to 95%
+     - Shadow bank 1, mirrored; lane 3 slice in the south strip
+   * - 95 to 100%
+     - Spare, for repair and hold buffers of lane 3 and bank 1
+
+Each lane slice sits above its own pins, with the write side, both
+synchronizers and the read side together, so the Gray buses stay short. The
+lane beats run to the middle through the south strip on M2 and M4, and over
+the macros on M6. The macros' pins are all on M4 along one long edge, so the
+macros stay unrotated (R0 or MY) and face a logic channel.
+
+Clocks, resets and scan
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 20 40
+
+   * - Clock
+     - Source
+     - Period
+     - Serves
+   * - ``core_clk``
+     - PHY transmit PLL
+     - 1.0 ns
+     - Every core unit and the SRAM macros
+   * - ``rx_clk0`` to ``rx_clk3``
+     - PHY CDR, one per lane
+     - 0.9997 ns (1.0 GHz +300 ppm)
+     - The write side of one lane slice
+   * - ``hclk``
+     - fabric
+     - 4.0 ns
+     - The AHB block and the log FIFO's read side
+   * - ``scan_clk``
+     - tester
+     - 10 ns
+     - Every domain in scan shift
+
+``core_clk`` enters at mid-south, passes its scan mux, and drives a balanced
+trunk that runs east and west along the core on M6, with taps in the bank
+channels, the south strip and the middle, never over a macro. Each tap feeds a
+local tree, and the SRAM clock pins hang on the register tree. The targets are
+80 ps of skew and 350 ps of insertion at every corner. RVT clock cells give
+about 390 ps at SS over the 260 um to the farthest sink, so clock buffers,
+muxes and gates are LVT.
+
+.. list-table:: Clock insertion budget at SS
+   :header-rows: 1
+
+   * - Part
+     - Budget (ps)
+   * - Scan mux
+     - 50
+   * - Trunk, two stages to the tap
+     - 110
+   * - Tap to leaf
+     - 140
+   * - Margin
+     - 50
+   * - Total
+     - 350
+
+Each ``rx_clkN`` serves only its lane's write side, about 700 flops, and has
+the same targets. ``hclk`` serves the AHB block at the west end.
+
+Every domain root has a ``hex_clock_mux`` that selects ``scan_clk`` when
+``scan_mode`` is 1. In shift mode all six roots run from ``scan_clk`` at
+100 MHz. Chains never cross a domain: one chain for each lane, one or two for
+``hclk``, and the rest on ``core_clk``, of about 600 flops each, 24 chains at
+most. Scan flops are SDFHx1, which has only QN, so the chains invert. ASAP7 has
+no scan flop with an asynchronous reset, so the logic uses synchronous resets
+from a per-domain ``hex_reset_sync``, and only the synchronizers' own stages
+stay off the chains. No chain ends on a synchronizer's first stage.
+
+Clock gates (``hex_clock_gate``, with the test enable on ``scan_en``) stand on
+each elastic-buffer entry, the shadow banks' write registers, the error log,
+the configuration registers and other wide registers that are often idle.
+Each domain's reset is ORed into every clock-gate enable, so registers behind
+a closed gate still reset.
+
+Both sides of every Gray FIFO are held in reset while either domain is,
+because a pointer that jumps to 0 on one side changes several bits at once.
+``hresetn`` is deasserted synchronously by the fabric, so the AHB block uses it
+directly as a synchronous reset, timed as an AHB input.
+
+Timing budgets
+--------------
+
+Timing is signed off at SS (0.63 V, 100 C) with 5% OCV, and hold also at FF.
+Port budgets count from the mean clock arrival at the registers, except the
+lane inputs, which are timed against the pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - func
+     - shift
+   * - ``core_clk``
+     - 1.0 ns, setup uncertainty 30 ps, hold 10 ps
+     - not created
+   * - ``rx_clk0`` to ``rx_clk3``
+     - 0.9997 ns, 30 ps, 10 ps
+     - not created
+   * - ``hclk``
+     - 4.0 ns, 120 ps, 10 ps
+     - not created
+   * - ``scan_clk``
+     - not created
+     - 10 ns, 30 ps, 10 ps
+   * - ``rx_*`` inputs
+     - 400 ps after ``rx_clkN`` at its pin
+     - 20% of the period
+   * - ``tx_*``
+     - outputs due 500 ps before ``core_clk``; ``tx_ready`` 500 ps after it
+     - 20%
+   * - AHB
+     - inputs 1.8 ns, outputs 2.0 ns
+     - 20%
+   * - ``scan_*``
+     - 20% of the delay's clock
+     - 20%
+   * - Every port
+     - driven by BUFx4_ASAP7_75t_R, outputs load 10 fF
+     - the same
+
+``tx_ready`` has no budget in the requirements. It gets the same half cycle
+as the transmit outputs, because the transmit flit layer launches it from a
+register on ``core_clk``.
+
+Lane input hold is timed against the pin. With the data 400 ps after the
+clock at the pin and about 350 ps of insertion to the capture flop, hold has
+about 40 ps before the hold uncertainty and derates.
+
+Every crossing is bounded with ``set_max_delay -ignore_clock_latency`` and
+``set_false_path -hold``. The Gray pointer buses use 600 ps, and every other
+crossing 1.0 ns.
+
+Power
+-----
+
+The grid has M1 and M2 rails, M5 and M6 straps, sparse M7 straps, and M8 and
+M9 straps. The block's supply pins are its M9 straps. Signals route on M1 to
+M7.
+
+The static drop limit of the requirements is 2% of the supply on each rail.
+The block's own grid is given 1.5%, measured from its M9 straps, and the
+device top's grid the other 0.5%, because their drops add. The drop is taken
+at the sustained workload's power, with 2.5 mW for each fakeram_256x128 and
+1 mW for each other macro, so the macros alone draw 24 mW.
+
+Size
+----
+
+The planned size is about 50,000 placed cells. The largest parts are the
+four lane slices (about 3,400 flops at 12 entries), the 256-bit receive
+pipeline with its CRC, the per-tag state of the tracker and the 512-bit
+compares of the banks. One elastic-buffer entry costs about 500 cells over
+the four lanes. The depth is set by the skew budget above, and the outline is
+derived from the cell area and the 12,500 um2 of macros at 52% utilization
+and 4:1. The figures of
+that synthesis are in ``runs/``.
