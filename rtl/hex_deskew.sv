@@ -134,12 +134,19 @@ module hex_deskew #(
     end
   end
 
-  // Error event for the counter
+  // Count every flush but the first after a core reset
+  logic flushed_once;
+
   always_ff @(posedge core_clk) begin
-    if (core_reset)
+    if (core_reset) begin
+      flushed_once <= 1'b0;
       realign <= 1'b0;
-    else
-      realign <= error;
+    end
+    else begin
+      if (flush_now)
+        flushed_once <= 1'b1;
+      realign <= flush_now && flushed_once;
+    end
   end
 
 endmodule

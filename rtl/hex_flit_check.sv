@@ -278,6 +278,11 @@ module hex_flit_check (
   logic        end2_half;
   logic [3:0]  end2_flit_id;
   logic [7:0]  end2_stamp;
+  logic        seq_behind2;
+  logic [9:0]  seq_distance;
+
+  // Copies up to 511 flits behind the expected one are old duplicates
+  assign seq_distance = expected_seq - flit_seq;
 
   always_ff @(posedge core_clock) begin
     term2 <= check_term;
@@ -289,6 +294,7 @@ module hex_flit_check (
       term2_valid <= 1'b0;
       term2_first <= 1'b0;
       seq_match2 <= 1'b0;
+      seq_behind2 <= 1'b0;
       end2_valid <= 1'b0;
       end2_abandon <= 1'b0;
       end2_half <= 1'b0;
@@ -298,6 +304,7 @@ module hex_flit_check (
       term2_valid <= fc_valid;
       term2_first <= control1;
       seq_match2 <= (flit_seq == expected_seq);
+      seq_behind2 <= (seq_distance != 10'd0) && !seq_distance[9];
       end2_valid <= end1_valid;
       end2_abandon <= end1_abandon;
       end2_half <= end1_half;
@@ -354,7 +361,9 @@ module hex_flit_check (
   assign half1_accept = good && end2_half && copy_accepted && !replay_pending;
   assign accept = half0_accept || half1_accept;
 
-  assign failure = (complete && !crc_ok) || (good && !end2_half && expected_valid && !seq_match2);
+  // An old duplicate is dropped without a request, since asking again would
+  // send the device back once more and the link would never catch up
+  assign failure = (complete && !crc_ok) || (good && !end2_half && expected_valid && !seq_match2 && !seq_behind2);
   assign request_new = failure && expected_valid && !replay_pending;
 
   // Repeat the request when the wait runs out, unless this verdict ends it.
