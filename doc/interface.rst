@@ -110,7 +110,8 @@ Ports
    * - ``scan_in[23:0]``, ``scan_out[23:0]``
      - in, out
      - ``scan_clk``
-     - Scan chains; ``scan_out`` is 0 in functional mode
+     - Scan chains; each ``scan_out`` bit shows its chain's last flop, and
+       the device leaves it unused in functional mode
 
 In functional mode ``scan_mode`` and ``scan_en`` are 0.
 
@@ -356,9 +357,11 @@ passes, its flit is the expected one and no replay is pending, and, for half 1,
 half 0 of the same copy was accepted or had been consumed before. When half 1
 is accepted, the expected number advances.
 
-When a half fails its CRC, or a half 0 passes with a sequence number that is
-not the expected one, the block drops that half and requests a replay from the
-expected number (``tx_replay_req`` for one cycle). It then drops every half
+A half 0 that passes with a sequence number 1 to 511 behind the expected one
+is an old copy, sent again after a repeated request, and is dropped without a
+request. When a half fails its CRC, or a half 0 passes with any other sequence
+number that is not the expected one, the block drops that half and requests a
+replay from the expected number (``tx_replay_req`` for one cycle). It then drops every half
 until the expected flit returns with half 0 good. If it does not return within
 ``REPLAY_TIMEOUT`` core cycles of the request, the request is made again.
 
@@ -660,7 +663,7 @@ Writes to read-only registers are ignored. Reserved bits read 0.
      - ``REALIGNS``
      - RO
      - 0
-     - lane alignments
+     - lane flushes, after the first one that follows a core reset
    * - 0x07C
      - ``STATUS``
      - RO

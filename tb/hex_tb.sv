@@ -1,0 +1,1840 @@
+// Sousaphone-HEX top-level testbench
+`timescale 1ns/1fs
+
+module hex_tb;
+
+  import hex_bench_pkg::*;
+  import hex_reference::*;
+  import hex_device_pkg::*;
+
+  // Run settings
+  string test_name = "workload";
+  int seed = 1;
+  realtime core_period = 1.0;
+  realtime hclk_period = 4.0;
+  realtime watchdog_ns = 100000.0;
+  int failures = 0;
+  bit clocks_on = 0;
+
+  // Clocks
+  logic core_clk = 1'b0;
+  logic hclk = 1'b0;
+  logic scan_clk = 1'b0;
+  logic rx_clk[4] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  realtime rx_period[4] = '{1.0, 1.0, 1.0, 1.0};
+  realtime rx_phase[4] = '{0.13, 0.37, 0.61, 0.89};
+  int rx_ppm[4] = '{0, 0, 0, 0};
+  bit rx_run[4] = '{1'b1, 1'b1, 1'b1, 1'b1};
+
+  // Resets and scan
+  logic core_rst_n = 1'b0;
+  logic rx_rst_n[4] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  logic scan_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [23:0] scan_in = '0;
+  logic [23:0] scan_out;
+
+  // Lanes
+  logic [63:0] rx_data[4];
+  logic rx_valid[4];
+  logic rx_start[4];
+  logic rx_skp[4];
+
+  // Transmit
+  logic [255:0] tx_data;
+  logic tx_valid;
+  logic tx_ready;
+  logic tx_replay_req;
+  logic [9:0] tx_replay_seq;
+
+  // AHB-Lite
+  logic hresetn;
+  logic hsel;
+  logic [11:0] haddr;
+  logic [1:0] htrans;
+  logic hwrite;
+  logic [2:0] hsize;
+  logic [31:0] hwdata;
+  logic hready;
+  logic hreadyout;
+  logic hresp;
+  logic [31:0] hrdata;
+
+  // Configuration as programmed
+  int cfg_seed = 1;
+  int cfg_mix = 32'h80;
+  int cfg_window = 0;
+  int cfg_credit = 32'h204040;
+  int cfg_replay_timeout = 512;
+  int cfg_max_outstanding = 256;
+  int cfg_issue_count = 0;
+  int cfg_response_wait = 1024;
+
+  realtime core_release_time = 0.0;
+  int expected_realigns = 0;
+  int log_read_index = 0;
+
+  hex_reference_model reference;
+
+  typedef struct {
+    longint cycles;
+    longint halves_ok;
+    longint halves_bad;
+    longint fec_count;
+    longint replays;
+    longint reads;
+    longint writes;
+    longint drs_count;
+    longint ndr_count;
+    longint snoops;
+    longint conflicts;
+    longint errors;
+    longint latency;
+    longint realigns;
+    logic [31:0] status;
+    logic [31:0] log_status;
+    realtime write_time;
+    realtime done_time;
+  } counters_t;
+
+  always begin
+    wait (clocks_on);
+    #(core_period / 2.0);
+    core_clk = ~core_clk;
+  end
+
+  always begin
+    wait (clocks_on);
+    #(hclk_period / 2.0);
+    hclk = ~hclk;
+  end
+
+  for (genvar n = 0; n < 4; n++) begin : g_rx_clock
+    initial begin
+      wait (clocks_on);
+      #(rx_phase[n]);
+      forever begin
+        #(rx_period[n] / 2.0);
+        if (rx_run[n]) begin
+          rx_clk[n] = ~rx_clk[n];
+        end
+      end
+    end
+
+    hex_lane_driver #(.LANE(n)) u_lane (
+      .rx_clk   (rx_clk[n]),
+      .rx_data  (rx_data[n]),
+      .rx_valid (rx_valid[n]),
+      .rx_start (rx_start[n]),
+      .rx_skp   (rx_skp[n])
+    );
+  end
+
+  sousaphone_hex dut (
+    .rx_clk0       (rx_clk[0]),
+    .rx_rst_n0     (rx_rst_n[0]),
+    .rx_data0      (rx_data[0]),
+    .rx_valid0     (rx_valid[0]),
+    .rx_start0     (rx_start[0]),
+    .rx_skp0       (rx_skp[0]),
+    .rx_clk1       (rx_clk[1]),
+    .rx_rst_n1     (rx_rst_n[1]),
+    .rx_data1      (rx_data[1]),
+    .rx_valid1     (rx_valid[1]),
+    .rx_start1     (rx_start[1]),
+    .rx_skp1       (rx_skp[1]),
+    .rx_clk2       (rx_clk[2]),
+    .rx_rst_n2     (rx_rst_n[2]),
+    .rx_data2      (rx_data[2]),
+    .rx_valid2     (rx_valid[2]),
+    .rx_start2     (rx_start[2]),
+    .rx_skp2       (rx_skp[2]),
+    .rx_clk3       (rx_clk[3]),
+    .rx_rst_n3     (rx_rst_n[3]),
+    .rx_data3      (rx_data[3]),
+    .rx_valid3     (rx_valid[3]),
+    .rx_start3     (rx_start[3]),
+    .rx_skp3       (rx_skp[3]),
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .tx_data       (tx_data),
+    .tx_valid      (tx_valid),
+    .tx_ready      (tx_ready),
+    .tx_replay_req (tx_replay_req),
+    .tx_replay_seq (tx_replay_seq),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .hsel          (hsel),
+    .haddr         (haddr),
+    .htrans        (htrans),
+    .hwrite        (hwrite),
+    .hsize         (hsize),
+    .hwdata        (hwdata),
+    .hready        (hready),
+    .hreadyout     (hreadyout),
+    .hresp         (hresp),
+    .hrdata        (hrdata),
+    .scan_clk      (scan_clk),
+    .scan_mode     (scan_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  hex_tx_sink u_sink (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .tx_data       (tx_data),
+    .tx_valid      (tx_valid),
+    .tx_ready      (tx_ready),
+    .tx_replay_req (tx_replay_req),
+    .tx_replay_seq (tx_replay_seq)
+  );
+
+  hex_ahb_master u_ahb (
+    .hclk      (hclk),
+    .hresetn   (hresetn),
+    .hsel      (hsel),
+    .haddr     (haddr),
+    .htrans    (htrans),
+    .hwrite    (hwrite),
+    .hsize     (hsize),
+    .hwdata    (hwdata),
+    .hready    (hready),
+    .hreadyout (hreadyout),
+    .hresp     (hresp),
+    .hrdata    (hrdata)
+  );
+
+  function automatic void fail(string message);
+    failures++;
+    $display("BENCH FAIL %0.1f ns: %s", $realtime, message);
+  endfunction
+
+  function automatic void check(bit condition, string message);
+    if (!condition) begin
+      fail(message);
+    end
+  endfunction
+
+  // Device and reference advance on the core clock
+  always @(negedge core_clk) begin
+    if (device != null) begin
+      device.tick($realtime);
+      reference.step($realtime);
+    end
+    if (scan_out !== 24'h0) begin
+      fail($sformatf("scan_out %h in functional mode", scan_out));
+    end
+  end
+
+  initial begin
+    while (!clocks_on || $realtime < watchdog_ns) begin
+      #1000.0;
+    end
+    fail($sformatf("watchdog at %0.0f ns", watchdog_ns));
+    finish_run();
+  end
+
+  task automatic finish_run();
+    longint cycles = longint'($realtime / core_period);
+    int total;
+    $display("FIGURE cycles %0d", cycles);
+    $display("lane skew at the pins: %0.2f to %0.2f ns", device.skew_seen_min, device.skew_seen_max);
+    if (device.skew_seen_max > 4.0) begin
+      fail($sformatf("lanes %0.2f ns apart, the specification allows 4", device.skew_seen_max));
+    end
+    total = failures + reference.failures + device.failures + u_sink.failures + u_ahb.failures;
+    $display("run %s: %0d core cycles, %0d transmit beats, %0d flits, %0d replay requests, %0d failures", test_name,
+             cycles, u_sink.beats, device.new_flits, device.replay_requests, total);
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d", total);
+    end
+    $finish;
+  endtask
+
+  // Test procedures; a class keeps each one out of line in the build
+  class hex_bench_runner;
+
+    task automatic wait_cycles(int count);
+      repeat (count) @(negedge core_clk);
+    endtask
+
+    // Lane clocks at their offsets from the core clock. A beat leaves at the lane's next clock edge, so a lane set
+  // 3 ns late is 3 to 4 ns late at the pins.
+    function automatic void set_lanes(int ppm0, int ppm1, int ppm2, int ppm3, realtime skew0, realtime skew1, realtime skew2,
+                            realtime skew3);
+      rx_ppm[0] = ppm0;
+      rx_ppm[1] = ppm1;
+      rx_ppm[2] = ppm2;
+      rx_ppm[3] = ppm3;
+      for (int n = 0; n < 4; n++) begin
+        rx_period[n] = core_period / (1.0 + rx_ppm[n] * 1.0e-6);
+      end
+      device.set_timing(core_period, rx_period[0], rx_period[1], rx_period[2], rx_period[3], skew0, skew1, skew2, skew3);
+      $display("lanes: %0d %0d %0d %0d ppm, skew %0.1f %0.1f %0.1f %0.1f ns, stream beat %0.5f ns", ppm0, ppm1, ppm2,
+               ppm3, skew0, skew1, skew2, skew3, device.stream_period);
+    endfunction
+
+    task automatic program_config();
+      u_ahb.write(REG_SEED, cfg_seed);
+      u_ahb.write(REG_MIX, cfg_mix);
+      u_ahb.write(REG_WINDOW_BASE, cfg_window);
+      u_ahb.write(REG_CREDIT_INIT, cfg_credit);
+      u_ahb.write(REG_REPLAY_TIMEOUT, cfg_replay_timeout);
+      device.replay_timeout = cfg_replay_timeout;
+      u_ahb.write(REG_MAX_OUTSTANDING, cfg_max_outstanding);
+      u_ahb.write(REG_ISSUE_COUNT, cfg_issue_count);
+      u_ahb.write(REG_RESPONSE_WAIT, cfg_response_wait);
+      device.window_base = cfg_window;
+    endtask
+
+    task automatic read_register(logic [11:0] address, output logic [31:0] value);
+      u_ahb.read(address, value);
+    endtask
+
+    // Poll STATUS until the lanes are aligned
+    task automatic wait_aligned(int limit_ns);
+      logic [31:0] status;
+      realtime start = $realtime;
+      do begin
+        u_ahb.read(REG_STATUS, status);
+      end while (!status[0] && $realtime - start < limit_ns);
+      if (!status[0]) begin
+        fail($sformatf("lanes not aligned within %0d ns (STATUS %h)", limit_ns, status));
+      end
+    endtask
+
+    // Reset every domain, program the registers while the core is in reset
+    task automatic power_up(bit [3:0] lanes_running);
+      core_rst_n = 1'b0;
+      for (int n = 0; n < 4; n++) begin
+        rx_rst_n[n] = 1'b0;
+        rx_run[n] = lanes_running[n];
+      end
+      reference.core_reset();
+      clocks_on = 1;
+      #40.3;
+      u_ahb.reset_release();
+      program_config();
+      #3.1;
+      for (int n = 0; n < 4; n++) begin
+        #1.7;
+        rx_rst_n[n] = 1'b1;
+      end
+      #10.9;
+      core_rst_n = 1'b1;
+      core_release_time = $realtime;
+      expected_realigns = 0;
+      device.enable(cfg_credit, cfg_max_outstanding);
+    endtask
+
+    task automatic enable_generator();
+      device.enable(cfg_credit, cfg_max_outstanding);
+      u_ahb.write(REG_CTRL, 1);
+    endtask
+
+    task automatic snapshot(output counters_t counters);
+      logic [11:0] addresses[16] = '{REG_CYCLES, REG_HALVES_OK, REG_HALVES_BAD, REG_FEC_COUNT, REG_REPLAYS, REG_READS,
+                                     REG_WRITES, REG_DRS_COUNT, REG_NDR_COUNT, REG_SNOOPS, REG_CONFLICTS, REG_ERRORS,
+                                     REG_LATENCY, REG_REALIGNS, REG_STATUS, REG_LOG_STATUS};
+      logic [31:0] values[16];
+      logic [31:0] value;
+      realtime written;
+      counters.write_time = $realtime;
+      u_ahb.write(REG_SNAPSHOT, 1);
+      written = $realtime;
+      do begin
+        u_ahb.read(REG_SNAPSHOT, value);
+      end while (value[0] && $realtime - written < 20.0 * hclk_period);
+      counters.done_time = $realtime;
+      if (value[0]) begin
+        fail("snapshot still in progress 16 hclk cycles after the write");
+      end
+      for (int i = 0; i < 16; i++) begin
+        u_ahb.read(addresses[i], values[i]);
+      end
+      counters.cycles = values[0];
+      counters.halves_ok = values[1];
+      counters.halves_bad = values[2];
+      counters.fec_count = values[3];
+      counters.replays = values[4];
+      counters.reads = values[5];
+      counters.writes = values[6];
+      counters.drs_count = values[7];
+      counters.ndr_count = values[8];
+      counters.snoops = values[9];
+      counters.conflicts = values[10];
+      counters.errors = values[11];
+      counters.latency = values[12];
+      counters.realigns = values[13];
+      counters.status = values[14];
+      counters.log_status = values[15];
+    endtask
+
+    // Stop issue and wait until every request is answered
+    task automatic drain(int limit_ns);
+      realtime start = $realtime;
+      int quiet = 0;
+      logic [31:0] status;
+      u_ahb.write(REG_CTRL, 0);
+      device.snoop_per_thousand = 0;
+      device.serve_paused = 0;
+      device.output_paused = 0;
+      device.macro0_cmp_only = 0;
+      while (quiet < 300 && $realtime - start < limit_ns) begin
+        wait_cycles(1);
+        if (device.idle() && device.tags_in_flight == 0 && device.snoop_orders.size() == 0) begin
+          quiet++;
+        end else begin
+          quiet = 0;
+        end
+      end
+      if (quiet < 300) begin
+        fail($sformatf("drain not done in %0d ns: %0d tags, %0d requests, %0d responses, %0d snoops at the device",
+                       limit_ns, device.tags_in_flight, device.input_queue.size(), device.output_queue.size(),
+                       device.outstanding_snoops));
+      end
+      u_ahb.read(REG_STATUS, status);
+      check(status[16:8] == 0, $sformatf("STATUS shows %0d tags in flight after the drain", status[16:8]));
+      check(status[6] == 0, "STATUS shows a replay pending after the drain");
+      reference.check_drained();
+      device.check_drained();
+    endtask
+
+    // Counters against the reference, after a drain
+    task automatic audit(counters_t counters);
+      link_point_t low;
+      link_point_t high;
+      longint cycles_low = longint'((counters.write_time - core_release_time) / core_period) - 12;
+      longint cycles_high = longint'((counters.done_time - core_release_time) / core_period) + 2;
+      check(counters.reads == reference.reads, $sformatf("READS %0d, expected %0d", counters.reads, reference.reads));
+      check(counters.writes == reference.writes, $sformatf("WRITES %0d, expected %0d", counters.writes,
+                                                           reference.writes));
+      check(counters.drs_count == reference.drs_count, $sformatf("DRS_COUNT %0d, expected %0d", counters.drs_count,
+                                                                 reference.drs_count));
+      check(counters.ndr_count == reference.ndr_count, $sformatf("NDR_COUNT %0d, expected %0d", counters.ndr_count,
+                                                                 reference.ndr_count));
+      check(counters.snoops == reference.snoops, $sformatf("SNOOPS %0d, expected %0d", counters.snoops,
+                                                           reference.snoops));
+      check(counters.conflicts == reference.conflicts, $sformatf("CONFLICTS %0d, expected %0d", counters.conflicts,
+                                                                 reference.conflicts));
+      check(counters.errors == reference.errors, $sformatf("ERRORS %0d, expected %0d", counters.errors,
+                                                           reference.errors));
+      if (counters.errors != reference.errors) begin
+        foreach (reference.expected_records[i]) begin
+          $display("expected record %0d: code %0d tag %0d line %0d meta %0d/%0d", i, reference.expected_records[i].code,
+                   reference.expected_records[i].tag, reference.expected_records[i].line,
+                   reference.expected_records[i].expected_meta, reference.expected_records[i].received_meta);
+        end
+      end
+      check(counters.replays == reference.replays, $sformatf("REPLAYS %0d, %0d requests seen", counters.replays,
+                                                             reference.replays));
+      check(counters.cycles >= cycles_low && counters.cycles <= cycles_high,
+            $sformatf("CYCLES %0d outside %0d to %0d", counters.cycles, cycles_low, cycles_high));
+      check(counters.latency[7:0] <= 8, $sformatf("largest receive latency %0d cycles", counters.latency[7:0]));
+      check(counters.latency[15:8] <= counters.latency[7:0], $sformatf("last latency %0d above the largest %0d",
+                                                                       counters.latency[15:8], counters.latency[7:0]));
+      if (reference.drs_count + reference.ndr_count > 0) begin
+        check(counters.latency[7:0] > 0, "LATENCY is 0 after retires");
+      end
+      check(counters.realigns >= expected_realigns, $sformatf("REALIGNS %0d, at least %0d expected", counters.realigns,
+                                                              expected_realigns));
+      check(counters.status[0] == 1, "STATUS shows the lanes not aligned");
+      check(counters.status[4:1] == 4'hF, $sformatf("STATUS lanes up %b", counters.status[4:1]));
+      check(counters.status[5] == 1, "STATUS shows the core not ready");
+      if (reference.link_exact) begin
+        low = reference.link_at(counters.write_time - 60.0);
+        high = reference.link_at(counters.done_time);
+        check(counters.halves_bad >= low.halves_bad && counters.halves_bad <= high.halves_bad,
+              $sformatf("HALVES_BAD %0d outside %0d to %0d", counters.halves_bad, low.halves_bad, high.halves_bad));
+        check(counters.fec_count >= low.fec_count && counters.fec_count <= high.fec_count,
+              $sformatf("FEC_COUNT %0d outside %0d to %0d", counters.fec_count, low.fec_count, high.fec_count));
+      end
+      check(counters.halves_ok > 0, "HALVES_OK is 0");
+      $display("audit: READS %0d WRITES %0d DRS %0d NDR %0d SNOOPS %0d CONFLICTS %0d ERRORS %0d REPLAYS %0d",
+               counters.reads, counters.writes, counters.drs_count, counters.ndr_count, counters.snoops,
+               counters.conflicts, counters.errors, counters.replays);
+      $display("audit: HALVES_OK %0d HALVES_BAD %0d FEC %0d LATENCY %0d/%0d REALIGNS %0d CYCLES %0d", counters.halves_ok,
+               counters.halves_bad, counters.fec_count, counters.latency[7:0], counters.latency[15:8],
+               counters.realigns, counters.cycles);
+    endtask
+
+    function automatic bit record_matches(logic [63:0] record, record_t expected);
+      if (record[3:0] != expected.code) begin
+        return 0;
+      end
+      if (expected.check_tag && record[11:4] != expected.tag[7:0]) begin
+        return 0;
+      end
+      if (expected.check_line && record[20:12] != expected.line[8:0]) begin
+        return 0;
+      end
+      if (expected.check_meta && (record[22:21] != expected.expected_meta[1:0] ||
+                                  record[24:23] != expected.received_meta[1:0])) begin
+        return 0;
+      end
+      return record[31:25] == 0;
+    endfunction
+
+    // Read and pop the log; records must follow the reference in order
+    task automatic check_log(bit allow_loss, bit stretched_pop, output int logged);
+      logic [31:0] status;
+      logic [31:0] low;
+      logic [31:0] high;
+      logic [63:0] record;
+      longint last_cycle = 0;
+      int empty_reads = 0;
+      logged = 0;
+      while (empty_reads < 4) begin
+        u_ahb.read(REG_LOG_STATUS, status);
+        if (status[4:0] == 0) begin
+          empty_reads++;
+          continue;
+        end
+        empty_reads = 0;
+        u_ahb.read(REG_LOG_LOW, low);
+        u_ahb.read(REG_LOG_HIGH, high);
+        record = {high, low};
+        if (stretched_pop && logged == 1) begin
+          u_ahb.stretched_write(REG_LOG_POP, 1);
+        end else begin
+          u_ahb.write(REG_LOG_POP, 1);
+        end
+        if (log_read_index >= reference.expected_records.size()) begin
+          fail($sformatf("unexpected log record %h", record));
+        end else if (!record_matches(record, reference.expected_records[log_read_index])) begin
+          fail($sformatf("log record %h, expected code %0d tag %0d line %0d", record,
+                         reference.expected_records[log_read_index].code, reference.expected_records[log_read_index].tag,
+                         reference.expected_records[log_read_index].line));
+        end
+        if (record[63:32] < last_cycle) begin
+          fail("log record cycle counts go backwards");
+        end
+        last_cycle = record[63:32];
+        log_read_index++;
+        logged++;
+      end
+      if (!allow_loss && log_read_index != reference.expected_records.size()) begin
+        fail($sformatf("%0d records logged, %0d expected", log_read_index, reference.expected_records.size()));
+        log_read_index = reference.expected_records.size();
+      end
+    endtask
+
+    // Drain, snapshot, counters, log
+    task automatic drain_and_audit(int limit_ns);
+      counters_t counters;
+      int logged;
+      drain(limit_ns);
+      wait_cycles(50);
+      snapshot(counters);
+      audit(counters);
+      check(counters.log_status[31:16] == 0, $sformatf("%0d records lost", counters.log_status[31:16]));
+      check_log(0, 0, logged);
+    endtask
+
+
+    // Sustained workload: three read completions in every flit
+    task automatic test_workload();
+      counters_t first;
+      counters_t second;
+      counters_t last;
+      real bytes_per_cycle;
+      real full_share;
+      link_point_t low_first;
+      link_point_t high_first;
+      link_point_t low_second;
+      link_point_t high_second;
+      watchdog_ns = 60000.0;
+      set_lanes(300, -300, 300, -300, 0.0, 3.0, 1.0, 2.0);
+      device.skp_interval = 32;
+      device.latency_min = 32;
+      device.latency_max = 64;
+      device.snoop_per_thousand = 250;
+      cfg_mix = 32'h20;
+      cfg_response_wait = 64;
+      power_up(4'hF);
+      wait_aligned(4000);
+      enable_generator();
+      wait_cycles(1500);
+
+      // Measured window
+      snapshot(first);
+      device.stat_flits = 0;
+      device.stat_full_flits = 0;
+      device.stat_drs = 0;
+      device.stat_ndr = 0;
+      device.stat_snoops = 0;
+      wait_cycles(8000);
+      snapshot(second);
+      full_share = real'(device.stat_full_flits) / real'(device.stat_flits);
+      bytes_per_cycle = real'(second.halves_ok - first.halves_ok) * 128.0 / real'(second.cycles - first.cycles);
+      $display("window: %0d cycles, %0d halves, %0d flits of which %0d with three DRS, %0d DRS, %0d NDR, %0d BISnp",
+               second.cycles - first.cycles, second.halves_ok - first.halves_ok, device.stat_flits,
+               device.stat_full_flits, device.stat_drs, device.stat_ndr, device.stat_snoops);
+      $display("FIGURE rx_bytes_per_cycle %0.3f", bytes_per_cycle);
+      $display("FIGURE workload_full_flit_share %0.4f", full_share);
+      $display("FIGURE workload_window_start_ns %0.0f", first.write_time);
+      $display("FIGURE workload_window_end_ns %0.0f", second.done_time);
+      check(bytes_per_cycle >= 31.5, $sformatf("%0.3f bytes a cycle, the goal is at least 31.5", bytes_per_cycle));
+
+      // The counters behind the figure agree with the link and the clock
+      low_first = reference.link_at(first.write_time - 60.0);
+      high_first = reference.link_at(first.done_time);
+      low_second = reference.link_at(second.write_time - 60.0);
+      high_second = reference.link_at(second.done_time);
+      check(second.halves_ok - first.halves_ok >= low_second.halves_ok - high_first.halves_ok &&
+            second.halves_ok - first.halves_ok <= high_second.halves_ok - low_first.halves_ok,
+            $sformatf("HALVES_OK rose by %0d in the window, the link carried %0d to %0d", second.halves_ok -
+                      first.halves_ok, low_second.halves_ok - high_first.halves_ok, high_second.halves_ok -
+                      low_first.halves_ok));
+      check(second.cycles - first.cycles >= longint'((second.write_time - first.done_time) / core_period) - 2 &&
+            second.cycles - first.cycles <= longint'((second.done_time - first.write_time) / core_period) + 2,
+            $sformatf("CYCLES rose by %0d in a window of %0.0f to %0.0f ns", second.cycles - first.cycles,
+                      second.write_time - first.done_time, second.done_time - first.write_time));
+      check(full_share >= 0.95, $sformatf("only %0.3f of the flits carried three DRS", full_share));
+      check(device.stat_snoops > 0 && device.stat_ndr > 0, "window without NDR or BISnp in the spare slots");
+
+      drain(30000);
+      wait_cycles(50);
+      snapshot(last);
+      audit(last);
+      $display("FIGURE rx_latency_cycles %0d", last.latency[7:0]);
+      $display("device: largest tags in flight %0d, largest BISnp to BIRsp %0.1f ns, %0d filler beats",
+               device.max_tags_in_flight, device.birsp_delay_max, device.stat_filler);
+      begin
+        int logged;
+        check_log(0, 0, logged);
+      end
+    endtask
+
+    // Wait for a replay to be served and the link model to be clear again
+    task automatic wait_recovered(string name, longint requests_before, int requests, int limit_ns);
+      realtime start = $realtime;
+      while ((device.replay_requests < requests_before + requests || reference.link_pending) &&
+             $realtime - start < limit_ns) begin
+        wait_cycles(4);
+      end
+      if (device.replay_requests < requests_before + requests || reference.link_pending) begin
+        fail($sformatf("%s: not recovered in %0d ns (%0d requests)", name, limit_ns,
+                       device.replay_requests - requests_before));
+      end else begin
+        $display("%s: %0d replay requests, recovered after %0.0f ns", name, device.replay_requests - requests_before,
+                 $realtime - start);
+      end
+    endtask
+
+    task automatic wait_full_flits();
+      realtime start = $realtime;
+      while (device.served_tag(KIND_DRS, -1, -1) < 0 && $realtime - start < 2000.0) begin
+        wait_cycles(1);
+      end
+      while (device.output_queue.size() < 6 && $realtime - start < 2000.0) begin
+        wait_cycles(1);
+      end
+    endtask
+
+    // Replay: each kind of failure once, then the timeout
+    task automatic test_replay();
+      longint earlier;
+      realtime first_request;
+      realtime gap;
+      watchdog_ns = 60000.0;
+      set_lanes(300, 300, 300, 300, 0.0, 0.8, 1.5, 2.2);
+      device.skp_interval = 32;
+      device.latency_min = 16;
+      device.latency_max = 40;
+      cfg_mix = 32'h40;
+      cfg_replay_timeout = 200;
+      cfg_response_wait = 64;
+      power_up(4'hF);
+      wait_aligned(4000);
+      enable_generator();
+      wait_cycles(800);
+
+      // Half 0 fails
+      wait_full_flits();
+      earlier = device.replay_requests;
+      device.corrupt_next_new = 1;
+      wait_recovered("half 0 failed", earlier, 1, 3000);
+      wait_cycles(300);
+
+      // Half 1 fails after half 0 was consumed, with a line across the boundary
+      wait_full_flits();
+      earlier = device.replay_requests;
+      device.corrupt_next_new = 2;
+      wait_recovered("half 1 failed after half 0 passed", earlier, 1, 3000);
+      wait_cycles(300);
+
+      // Several flits in a row
+      wait_full_flits();
+      earlier = device.replay_requests;
+      device.corrupt_plan[device.next_seq] = 2;
+      device.corrupt_plan[(device.next_seq + 1) % 1024] = 1;
+      device.corrupt_plan[(device.next_seq + 2) % 1024] = 3;
+      device.corrupt_plan[(device.next_seq + 3) % 1024] = 2;
+      wait_recovered("four flits in a row failed", earlier, 1, 3000);
+      wait_cycles(300);
+
+      // Lost request: repeated after REPLAY_TIMEOUT
+      earlier = device.replay_requests;
+      device.drop_replay_requests = 1;
+      device.corrupt_next_new = 1;
+      wait_recovered("replay request lost", earlier, 2, 6000);
+      if (device.replay_times.size() > earlier + 1) begin
+        first_request = device.replay_times[earlier];
+        gap = device.replay_times[earlier + 1] - first_request;
+        $display("replay request repeated after %0.1f cycles, REPLAY_TIMEOUT %0d", gap / core_period,
+                 cfg_replay_timeout);
+        check(gap >= (cfg_replay_timeout - 2) * core_period && gap <= (cfg_replay_timeout + 24) * core_period,
+              $sformatf("replay request repeated after %0.1f cycles, REPLAY_TIMEOUT is %0d", gap / core_period,
+                        cfg_replay_timeout));
+        check(device.replay_seqs[earlier] == device.replay_seqs[earlier + 1], "repeated replay request changed its flit");
+      end
+      wait_cycles(300);
+
+      // Returned flit with its half 0 corrupted
+      earlier = device.replay_requests;
+      device.corrupt_next_replay = 1;
+      device.corrupt_next_new = 2;
+      wait_recovered("returned flit with half 0 corrupted", earlier, 2, 3 * cfg_replay_timeout + 3000);
+      wait_cycles(300);
+
+      // Non-zero FEC syndromes on accepted flits
+      device.fec_next_new = 3;
+      wait_cycles(400);
+      drain_and_audit(20000);
+    endtask
+
+    // One lane reset alone in mid-traffic; the lost flits come back by replay
+    task automatic lane_reset_case(int lane, realtime width, bit corrupt_return);
+      longint earlier = device.replay_requests;
+      longint entry = device.cursor[lane].entry;
+      int sending = device.ring[entry % RING].seq;
+      realtime start;
+      logic [31:0] status;
+      int distance;
+      device.corrupt_next_replay = corrupt_return;
+      rx_rst_n[lane] = 1'b0;
+      #(width);
+      rx_rst_n[lane] = 1'b1;
+      expected_realigns++;
+      start = $realtime;
+      while (device.replay_requests == earlier && $realtime - start < 4000.0) begin
+        wait_cycles(2);
+      end
+      if (device.replay_requests == earlier) begin
+        fail($sformatf("lane %0d reset: no replay request", lane));
+        return;
+      end
+      distance = (sending - device.replay_seqs[earlier] + 1024) % 1024;
+      check(distance <= 3, $sformatf("lane %0d reset: replay from %0d, flit %0d was on the lane", lane,
+                                     device.replay_seqs[earlier], sending));
+      do begin
+        wait_cycles(20);
+        u_ahb.read(REG_STATUS, status);
+      end while ((!status[0] || status[6]) && $realtime - start < 3.0 * cfg_replay_timeout + 5000.0);
+      check(status[0] && !status[6], $sformatf("lane %0d reset: link not back (STATUS %h)", lane, status));
+      $display("lane %0d reset for %0.0f ns: replay from %0d (flit %0d on the lane), %0d requests, back after %0.0f ns",
+               lane, width, device.replay_seqs[earlier], sending, device.replay_requests - earlier, $realtime - start);
+    endtask
+
+    // Every lane restarted near a SKP ordered set, each leaving reset at its own time
+    task automatic deskew_case(realtime offset);
+      counters_t earlier;
+      counters_t aligned;
+      counters_t after;
+      realtime skp_time;
+      realtime release_time[4];
+      snapshot(earlier);
+      while (!device.ring[(device.built_entries - 1) % RING].skp) begin
+        wait_cycles(1);
+      end
+      skp_time = device.ring[(device.built_entries - 1) % RING].start + device.skp_interval * 8.0 * device.stream_period +
+                 device.stream_period;
+      for (int n = 0; n < 4; n++) begin
+        release_time[n] = skp_time + device.skew[n] + offset + 2.3 * n - 4.0;
+      end
+      #(skp_time - 60.0 - $realtime);
+      for (int n = 0; n < 4; n++) begin
+        rx_rst_n[n] = 1'b0;
+      end
+      for (int n = 0; n < 4; n++) begin
+        if (release_time[n] > $realtime) begin
+          #(release_time[n] - $realtime);
+        end
+        rx_rst_n[n] = 1'b1;
+      end
+      expected_realigns++;
+      wait_aligned(6000);
+      wait_cycles(400);
+      snapshot(aligned);
+      wait_cycles(1000);
+      snapshot(after);
+      check(after.halves_bad == aligned.halves_bad, $sformatf("restart %0.1f ns: %0d halves failed after the realignment",
+                                                              offset, after.halves_bad - aligned.halves_bad));
+      check(after.halves_ok - aligned.halves_ok >= 220, $sformatf("restart %0.1f ns: only %0d halves accepted", offset,
+                                                                  after.halves_ok - aligned.halves_ok));
+      check(aligned.realigns > earlier.realigns, $sformatf("restart %0.1f ns: REALIGNS did not move", offset));
+      $display("restart around a SKP, offset %0.1f ns: %0d alignments, %0d halves bad before, %0d after", offset,
+               aligned.realigns - earlier.realigns, aligned.halves_bad - earlier.halves_bad,
+               after.halves_bad - aligned.halves_bad);
+    endtask
+
+    task automatic test_lane_reset();
+      watchdog_ns = 90000.0;
+      set_lanes(-300, -300, -300, -300, 0.0, 0.8, 1.5, 3.0);
+      device.skp_interval = 32;
+      device.latency_min = 16;
+      device.latency_max = 48;
+      device.snoop_per_thousand = 100;
+      reference.link_exact = 0;
+      cfg_mix = 32'h40;
+      cfg_replay_timeout = 300;
+      cfg_response_wait = 64;
+      power_up(4'hF);
+      wait_aligned(4000);
+      enable_generator();
+      wait_cycles(600);
+
+      // Lane 2 alone, and the first returned flit corrupted
+      lane_reset_case(2, 40.0, 1);
+      wait_cycles(500);
+      lane_reset_case(0, 40.0, 0);
+      wait_cycles(500);
+      lane_reset_case(1, 40.0, 0);
+      wait_cycles(500);
+      lane_reset_case(3, 40.0, 0);
+      wait_cycles(500);
+
+      // Restart of every lane while the link runs
+      deskew_case(-6.0);
+      deskew_case(-2.0);
+      deskew_case(2.0);
+      deskew_case(6.0);
+      drain_and_audit(20000);
+    endtask
+
+    // Power-up with lane 1's clock stopped
+    task automatic test_power_up();
+      logic [31:0] value;
+      watchdog_ns = 40000.0;
+      set_lanes(300, -300, 300, -300, 0.0, 1.5, 3.0, 0.8);
+      device.skp_interval = 32;
+      device.snoop_per_thousand = 100;
+      cfg_response_wait = 64;
+      power_up(4'b1101);
+      wait_cycles(1500);
+      u_ahb.read(REG_ID, value);
+      check(value == 32'h48455801, $sformatf("ID %h with a lane clock stopped", value));
+      u_ahb.read(REG_STATUS, value);
+      check(value[0] == 0, "lanes aligned while lane 1 has no clock");
+      check(value[4:1] == 4'b1101, $sformatf("STATUS lanes up %b with lane 1 stopped", value[4:1]));
+      check(tx_valid == 0 && tx_replay_req == 0, "transmit active before alignment");
+      $display("lane 1 stopped: STATUS %h", value);
+
+      // Start the clock, then traffic
+      rx_run[1] = 1'b1;
+      wait_aligned(4000);
+      enable_generator();
+      wait_cycles(2500);
+      drain_and_audit(20000);
+    endtask
+
+    // Core reset in mid-traffic, with answers to old requests arriving during RESPONSE_WAIT
+    task automatic core_reset_case(bit stall_transmit);
+      counters_t early;
+      realtime wait_end;
+      realtime start;
+      device.output_paused = 1;
+      if (stall_transmit) begin
+        u_sink.low_cycles = 200;
+      end
+      wait_cycles(60);
+      check(device.output_queue.size() > 0, "no answers pending at the core reset");
+      $display("core reset with %0d answers and %0d requests at the device", device.output_queue.size(),
+               device.input_queue.size());
+      #0.37;
+      core_rst_n = 1'b0;
+      device.core_reset();
+      reference.core_reset();
+      log_read_index = 0;
+      cfg_max_outstanding = 48;
+      u_ahb.write(REG_MAX_OUTSTANDING, cfg_max_outstanding);
+      #(50.0 - 8.0 * hclk_period);
+      core_rst_n = 1'b1;
+      core_release_time = $realtime;
+      device.enable(cfg_credit, cfg_max_outstanding);
+      expected_realigns = 0;
+      u_sink.low_cycles = 0;
+
+      // Snapshot right after the reset ends
+      snapshot(early);
+      check(early.cycles <= longint'((early.done_time - core_release_time) / core_period) + 2,
+            $sformatf("CYCLES %0d just after the core reset", early.cycles));
+      check(early.reads == 0 && early.drs_count == 0 && early.errors == 0, "counters not cleared by the core reset");
+      wait_aligned(4000);
+      while ($realtime < core_release_time + 300.0 * core_period) begin
+        wait_cycles(1);
+      end
+      device.output_paused = 0;
+
+      // Old answers must all be out earlier the wait ends
+      wait_end = core_release_time + cfg_response_wait * core_period;
+      while (device.old_responses() > 0 && $realtime < wait_end - 200.0) begin
+        wait_cycles(1);
+      end
+      check(device.old_responses() == 0, $sformatf("%0d old answers not sent before RESPONSE_WAIT ends",
+                                                   device.old_responses()));
+      start = $realtime;
+      while (reference.first_issue_after_reset < 0.0 && $realtime - start < cfg_response_wait * core_period + 4000.0) begin
+        wait_cycles(2);
+      end
+      check(reference.first_issue_after_reset >= wait_end, $sformatf(
+            "first request %0.0f ns after the core reset, RESPONSE_WAIT is %0d cycles",
+            reference.first_issue_after_reset - core_release_time, cfg_response_wait));
+      $display("core reset: first request %0.0f cycles after it ended, %0d old answers discarded",
+               (reference.first_issue_after_reset - core_release_time) / core_period, reference.discarded);
+    endtask
+
+    task automatic test_core_reset();
+      watchdog_ns = 60000.0;
+      set_lanes(300, -300, -300, 300, 0.0, 1.5, 3.0, 0.8);
+      device.skp_interval = 32;
+      device.latency_min = 20;
+      device.latency_max = 60;
+      device.snoop_per_thousand = 150;
+      cfg_mix = 32'h60;
+      cfg_response_wait = 1500;
+      cfg_max_outstanding = 64;
+      power_up(4'hF);
+      wait_aligned(4000);
+      enable_generator();
+      wait_cycles(2000);
+      core_reset_case(0);
+      wait_cycles(1500);
+      core_reset_case(1);
+      wait_cycles(1500);
+      drain_and_audit(20000);
+    endtask
+
+    // Register map as seen at the AHB port
+    task automatic check_register(logic [11:0] address, logic [31:0] expected, string name);
+      logic [31:0] value;
+      u_ahb.read(address, value);
+      check(value == expected, $sformatf("%s: %h reads %h, expected %h", name, address, value, expected));
+    endtask
+
+    task automatic check_error(bit write, logic [11:0] address, logic [2:0] size);
+      logic [31:0] value;
+      bit error;
+      u_ahb.transfer(write, address, 32'hFFFF_FFFF, size, value, error);
+      check(error, $sformatf("%s of %h with hsize %0d got OKAY", write ? "write" : "read", address, size));
+    endtask
+
+    task automatic check_reset_values();
+      logic [11:0] addresses[10] = '{REG_ID, REG_CTRL, REG_MIX, REG_WINDOW_BASE, REG_CREDIT_INIT, REG_REPLAY_TIMEOUT,
+                                     REG_MAX_OUTSTANDING, REG_ISSUE_COUNT, REG_RESPONSE_WAIT, REG_SNAPSHOT};
+      logic [31:0] expected[10] = '{32'h48455801, 0, 32'h80, 0, 32'h204040, 512, 256, 0, 1024, 0};
+      for (int i = 0; i < 10; i++) begin
+        check_register(addresses[i], expected[i], "register after reset");
+      end
+    endtask
+
+    task automatic test_ahb();
+      logic [31:0] value;
+      logic [11:0] rw_address[9] = '{REG_CTRL, REG_SEED, REG_MIX, REG_WINDOW_BASE, REG_CREDIT_INIT, REG_REPLAY_TIMEOUT,
+                                     REG_MAX_OUTSTANDING, REG_ISSUE_COUNT, REG_RESPONSE_WAIT};
+      logic [31:0] rw_mask[9] = '{32'h1, 32'hFFFF_FFFF, 32'hFF, 32'h7F_FFFF, 32'hFF_FFFF, 32'hFFFF, 32'h1FF, 32'hFFFF_FFFF,
+                                  32'hFFFF};
+      logic [11:0] ro_address[5] = '{REG_ID, REG_CYCLES, REG_ERRORS, REG_STATUS, REG_LOG_STATUS};
+      logic [11:0] unmapped[5] = '{12'h028, 12'h03C, 12'h090, 12'h100, 12'hFFC};
+      longint requests;
+      watchdog_ns = 60000.0;
+      set_lanes(300, 300, -300, -300, 0.0, 3.0, 1.5, 0.8);
+      device.skp_interval = 32;
+      device.snoop_per_thousand = 150;
+      cfg_response_wait = 64;
+      core_rst_n = 1'b0;
+      for (int n = 0; n < 4; n++) begin
+        rx_rst_n[n] = 1'b0;
+      end
+      reference.core_reset();
+      clocks_on = 1;
+      #40.3;
+
+      // A write during hresetn is ignored; one in the first cycle after it is taken
+      u_ahb.blind_write(REG_SEED, 32'h5555_5555);
+      u_ahb.reset_release_with_write(REG_MIX, 32'h0000_0033);
+      u_ahb.read(REG_MIX, value);
+      check(value == 32'h33, $sformatf("write in the first cycle after hresetn lost: MIX %h", value));
+      check_register(REG_SEED, 1, "SEED after a write during hresetn");
+      u_ahb.write(REG_MIX, 32'h80);
+      check_reset_values();
+      check_register(REG_LOG_STATUS, 0, "LOG_STATUS");
+      check_register(REG_LOG_LOW, 0, "LOG_LOW");
+      check_register(REG_LOG_HIGH, 0, "LOG_HIGH");
+      check_register(REG_CYCLES, 0, "CYCLES");
+      check_register(REG_ERRORS, 0, "ERRORS");
+
+      // Reserved bits read 0, read-only registers ignore writes
+      for (int i = 0; i < 9; i++) begin
+        u_ahb.write(rw_address[i], 32'hFFFF_FFFF);
+        check_register(rw_address[i], rw_mask[i], "register written with all ones");
+        u_ahb.write(rw_address[i], 32'h0);
+        check_register(rw_address[i], 0, "register written with 0");
+      end
+      for (int i = 0; i < 5; i++) begin
+        u_ahb.read(ro_address[i], value);
+        u_ahb.write(ro_address[i], ~value);
+        check_register(ro_address[i], value, "read-only register after a write");
+      end
+
+      // Wrong sizes and unmapped addresses get ERROR and change nothing
+      u_ahb.write(REG_SEED, 32'h0BAD_F00D);
+      for (int size = 0; size < 8; size++) begin
+        if (size != 2) begin
+          check_error(1, REG_SEED, size);
+          check_error(0, REG_SEED, size);
+        end
+      end
+      check_register(REG_SEED, 32'h0BAD_F00D, "SEED after writes of the wrong size");
+      for (int i = 0; i < 5; i++) begin
+        check_error(1, unmapped[i], 2);
+        check_error(0, unmapped[i], 2);
+      end
+
+      // Other slave, stretched hready, back-to-back transfers
+      u_ahb.foreign_write(REG_SEED, 32'h1111_1111);
+      check_register(REG_SEED, 32'h0BAD_F00D, "SEED after a transfer to another slave");
+      u_ahb.stretched_write(REG_SEED, 32'h2222_2222);
+      check_register(REG_SEED, 32'h2222_2222, "SEED after a stretched write");
+      u_ahb.pipelined(REG_ISSUE_COUNT, 32'h77, REG_SEED, value);
+      check(value == 32'h2222_2222, $sformatf("pipelined read of SEED %h", value));
+      u_ahb.pipelined(REG_SEED, 32'h3333_3333, REG_SEED, value);
+      check(value == 32'h3333_3333, $sformatf("read just after a write to the same register %h", value));
+
+      // Traffic, then hresetn in its middle
+      program_config();
+      #3.1;
+      for (int n = 0; n < 4; n++) begin
+        #1.7;
+        rx_rst_n[n] = 1'b1;
+      end
+      #10.9;
+      core_rst_n = 1'b1;
+      core_release_time = $realtime;
+      expected_realigns = 0;
+      wait_aligned(4000);
+      enable_generator();
+      wait_cycles(800);
+      device.corrupt_meta_count = 2;
+      wait_cycles(1500);
+      u_ahb.reset_assert();
+      repeat (6) @(negedge hclk);
+      u_ahb.reset_release_with_write(REG_REPLAY_TIMEOUT, 32'h0000_0345);
+      u_ahb.read(REG_REPLAY_TIMEOUT, value);
+      check(value == 32'h345, $sformatf("write in the first cycle after hresetn in traffic lost: %h", value));
+      u_ahb.write(REG_REPLAY_TIMEOUT, 512);
+      check_reset_values();
+      check_register(REG_LOG_STATUS, 0, "LOG_STATUS after hresetn");
+
+      // The reset values reach the core, so the generator stops
+      repeat (40) @(negedge hclk);
+      requests = device.received_reads + device.received_writes;
+      wait_cycles(600);
+      check(device.received_reads + device.received_writes == requests, "requests issued after hresetn");
+      log_read_index = reference.expected_records.size();
+
+      // Again with the configuration restored
+      drain(20000);
+      wait_cycles(200);
+      program_config();
+      enable_generator();
+      device.corrupt_meta_count = 2;
+      wait_cycles(2000);
+      drain_and_audit(20000);
+    endtask
+
+    task automatic wait_until_tags(int count, int limit_ns);
+      realtime start = $realtime;
+      while (device.tags_in_flight < count && $realtime - start < limit_ns) begin
+        wait_cycles(2);
+      end
+      check(device.tags_in_flight >= count, $sformatf("only %0d tags in flight, %0d expected", device.tags_in_flight,
+                                                      count));
+    endtask
+
+    task automatic test_tracker();
+      logic [31:0] status;
+      realtime start;
+      watchdog_ns = 60000.0;
+      set_lanes(300, -300, 300, -300, 0.0, 3.0, 1.5, 2.2);
+      device.skp_interval = 32;
+      device.return_at_receipt = 1;
+      cfg_credit = 32'h40FFFF;
+      cfg_mix = 32'hFF;
+      cfg_issue_count = 256;
+      cfg_response_wait = 64;
+      power_up(4'hF);
+      wait_aligned(4000);
+
+      // Burst of write completions on tracker macro 0, after a pause
+      device.output_paused = 1;
+      enable_generator();
+      wait_until_tags(256, 4000);
+      wait_cycles(300);
+      check(device.requests_since_enable == 256, $sformatf("%0d requests with ISSUE_COUNT 256",
+                                                           device.requests_since_enable));
+      u_ahb.read(REG_STATUS, status);
+      check(status[16:8] == 256, $sformatf("STATUS shows %0d tags in flight with the tracker full", status[16:8]));
+      device.macro0_cmp_only = 1;
+      device.output_paused = 0;
+      start = $realtime;
+      while (device.served_tag(KIND_CMP, -1, 0) >= 0 && $realtime - start < 2000.0) begin
+        wait_cycles(1);
+      end
+      $display("burst of write completions on macro 0 sent in %0.0f ns", $realtime - start);
+      device.macro0_cmp_only = 0;
+      drain(20000);
+
+      // Full tracker with reads and writes held at the device
+      cfg_mix = 32'h80;
+      cfg_issue_count = 0;
+      u_ahb.write(REG_MIX, cfg_mix);
+      u_ahb.write(REG_ISSUE_COUNT, cfg_issue_count);
+      wait_cycles(200);
+      device.serve_paused = 1;
+      enable_generator();
+      wait_until_tags(256, 4000);
+      wait_cycles(300);
+      check(device.tags_in_flight == 256, $sformatf("%0d tags in flight with the tracker full", device.tags_in_flight));
+      device.serve_paused = 0;
+      wait_cycles(800);
+      drain(20000);
+
+      // Two DRS of one cycle on one macro and one bank, a line across the half boundary in every flit
+      device.return_at_receipt = 0;
+      device.drs_pairing = 1;
+      device.snoop_per_thousand = 200;
+      cfg_mix = 32'h20;
+      u_ahb.write(REG_MIX, cfg_mix);
+      wait_cycles(200);
+      enable_generator();
+      wait_cycles(2500);
+      device.drs_pairing = 0;
+      drain(20000);
+
+      // A small MAX_OUTSTANDING is reached and never passed
+      cfg_max_outstanding = 5;
+      u_ahb.write(REG_MAX_OUTSTANDING, cfg_max_outstanding);
+      wait_cycles(200);
+      device.max_tags_in_flight = 0;
+      enable_generator();
+      wait_cycles(1000);
+      check(device.max_tags_in_flight == 5, $sformatf("largest tags in flight %0d with MAX_OUTSTANDING 5",
+                                                      device.max_tags_in_flight));
+      drain_and_audit(20000);
+    endtask
+
+    // Request in the device's queue, with the line not snooped
+    function automatic int pending_request(int op, bit served, realtime after);
+      if (!served) begin
+        foreach (device.input_queue[i]) begin
+          if (device.input_queue[i].op == op && device.input_queue[i].ready > after &&
+              device.line_snoop[device.input_queue[i].line] < 0) begin
+            return device.input_queue[i].line;
+          end
+        end
+      end else begin
+        foreach (device.output_queue[i]) begin
+          if (device.output_queue[i].kind == ((op == OP_MEMRD) ? KIND_DRS : KIND_CMP) && !device.output_queue[i].old &&
+              device.line_snoop[device.output_queue[i].line] < 0) begin
+            return device.output_queue[i].line;
+          end
+        end
+      end
+      return -1;
+    endfunction
+
+    function automatic void order_snoop(int line, int snoop_type, bit force_rules);
+      snoop_order_t order;
+      order.line = line;
+      order.snoop_type = snoop_type;
+      order.force_rules = force_rules;
+      device.snoop_orders.push_back(order);
+    endfunction
+
+    // BISnp on a line with a request in flight; the device answers in either order
+    task automatic snoop_case(int op, bit completion_first, int snoop_type);
+      int line = -1;
+      int id;
+      bit conflict = 0;
+      realtime start = $realtime;
+      if (completion_first) begin
+        device.output_paused = 1;
+      end
+      while (line < 0 && $realtime - start < 4000.0) begin
+        wait_cycles(1);
+        line = pending_request(op, completion_first, $realtime + 60.0);
+      end
+      if (line < 0) begin
+        fail($sformatf("snoop case opcode %0d: no request found", op));
+        device.output_paused = 0;
+        return;
+      end
+      order_snoop(line, snoop_type, 0);
+      while (device.line_snoop[line] < 0 && $realtime - start < 5000.0) begin
+        wait_cycles(1);
+      end
+      id = device.line_snoop[line];
+      wait_cycles(3);
+      device.output_paused = 0;
+      while (id >= 0 && device.snoops[id].used && $realtime - start < 8000.0) begin
+        conflict |= device.snoops[id].conflict;
+        wait_cycles(1);
+      end
+      check(conflict, $sformatf("BISnp on line %0d with opcode %0d in flight got no BIConflict", line, op));
+      check(id >= 0 && !device.snoops[id].used, $sformatf("BISnp on line %0d not answered", line));
+      $display("BISnp %s on line %0d with %s in flight, %s first: answered after %0.0f ns",
+               snoop_type ? "BISnpData" : "BISnpInv", line, (op == OP_MEMRD) ? "MemRd" : "MemWr",
+               completion_first ? "completion" : "BIConflictAck", $realtime - start);
+    endtask
+
+    task automatic test_snoop();
+      int lines[$];
+      int line;
+      realtime start;
+      watchdog_ns = 80000.0;
+      set_lanes(-300, 300, 300, -300, 0.0, 0.8, 2.2, 3.0);
+      device.skp_interval = 32;
+      device.latency_min = 150;
+      device.latency_max = 250;
+      device.conflict_latency = 20;
+      cfg_mix = 32'h80;
+      cfg_max_outstanding = 24;
+      cfg_response_wait = 64;
+      power_up(4'hF);
+      wait_aligned(4000);
+      enable_generator();
+      wait_cycles(400);
+
+      // Both orders, with a read and with a write in flight
+      for (int repeat_index = 0; repeat_index < 2; repeat_index++) begin
+        snoop_case(OP_MEMRD, 0, repeat_index);
+        snoop_case(OP_MEMRD, 1, repeat_index);
+        snoop_case(OP_MEMWR, 0, repeat_index);
+        snoop_case(OP_MEMWR, 1, repeat_index);
+      end
+
+      // BISnp on a line whose snoop is held
+      device.conflict_latency = 400;
+      start = $realtime;
+      line = -1;
+      while (line < 0 && $realtime - start < 4000.0) begin
+        wait_cycles(1);
+        line = pending_request(OP_MEMRD, 0, $realtime + 60.0);
+      end
+      if (line >= 0) begin
+        order_snoop(line, 0, 0);
+        while (!(device.line_snoop[line] >= 0 && device.snoops[device.line_snoop[line]].conflict) &&
+               $realtime - start < 6000.0) begin
+          wait_cycles(1);
+        end
+        order_snoop(line, 1, 1);
+        wait_cycles(100);
+      end else begin
+        fail("no request for the held-snoop overflow case");
+      end
+      device.conflict_latency = 20;
+      wait_cycles(1500);
+
+      // Snoop table full: a fifth BISnp
+      device.conflict_latency = 600;
+      start = $realtime;
+      while (lines.size() < 5 && $realtime - start < 6000.0) begin
+        wait_cycles(2);
+        line = -1;
+        foreach (device.input_queue[i]) begin
+          if (device.input_queue[i].ready > $realtime + 60.0 && device.line_snoop[device.input_queue[i].line] < 0 &&
+              device.input_queue[i].op != OP_BICONFLICT) begin
+            bit seen = 0;
+            foreach (lines[k]) begin
+              if (lines[k] == device.input_queue[i].line) begin
+                seen = 1;
+              end
+            end
+            if (!seen) begin
+              line = device.input_queue[i].line;
+              break;
+            end
+          end
+        end
+        if (line < 0) begin
+          continue;
+        end
+        if (lines.size() < 4) begin
+          order_snoop(line, lines.size() % 2, 0);
+          lines.push_back(line);
+        end else begin
+          int held = 0;
+          foreach (lines[k]) begin
+            if (device.line_snoop[lines[k]] >= 0 && device.snoops[device.line_snoop[lines[k]]].conflict) begin
+              held++;
+            end
+          end
+          if (held == 4) begin
+            order_snoop(line, 0, 1);
+            lines.push_back(line);
+          end
+        end
+      end
+      check(lines.size() == 5, "snoop table never full");
+      device.conflict_latency = 20;
+      wait_cycles(1500);
+
+      // Many snoops in random traffic
+      device.latency_min = 20;
+      device.latency_max = 60;
+      device.snoop_per_thousand = 1000;
+      wait_cycles(3000);
+      drain_and_audit(30000);
+    endtask
+
+    function automatic logic [31:0] header_word(int kind, int tag);
+      header_t header;
+      header.kind = kind;
+      header.tag = tag;
+      header.meta = 0;
+      header.line = 0;
+      header.snoop_type = 0;
+      header.bi_id = 0;
+      return encode_header(header);
+    endfunction
+
+    task automatic read_log_now();
+      int logged;
+      wait_cycles(200);
+      check_log(0, 0, logged);
+    endtask
+
+    task automatic test_errors();
+      int read_index;
+      int write_index;
+      int read_tag;
+      int write_tag;
+      logic [255:0] words;
+      realtime start;
+      int logged;
+      int phase_first;
+      int lost_before;
+      logic [31:0] log_status;
+      watchdog_ns = 60000.0;
+      set_lanes(300, -300, -300, 300, 0.0, 3.0, 0.8, 1.5);
+      device.skp_interval = 32;
+      device.latency_min = 16;
+      device.latency_max = 40;
+      cfg_mix = 32'h80;
+      cfg_response_wait = 64;
+      power_up(4'hF);
+      wait_aligned(4000);
+      enable_generator();
+      wait_cycles(2500);
+
+      // Meta mismatch
+      device.corrupt_meta_count = 4;
+      wait_cycles(600);
+      read_log_now();
+
+      // Wrong response for the tag, and a DRS in half 1 on a tag in flight
+      device.output_paused = 1;
+      start = $realtime;
+      do begin
+        wait_cycles(1);
+        read_index = device.served_tag(KIND_DRS, -1, -1);
+        write_index = device.served_tag(KIND_CMP, -1, -1);
+      end while ((read_index < 0 || write_index < 0) && $realtime - start < 3000.0);
+      if (read_index >= 0 && write_index >= 0) begin
+        read_tag = device.output_queue[read_index].tag;
+        write_tag = device.output_queue[write_index].tag;
+        words = '0;
+        words[32 * 0 +: 32] = header_word(KIND_CMP, read_tag);
+        words[32 * 1 +: 32] = header_word(KIND_DRS, write_tag);
+        words[32 * 4 +: 32] = header_word(KIND_DRS, read_tag);
+        device.directed_flits.push_back(words);
+        wait_cycles(60);
+      end else begin
+        fail("no tags for the wrong-response case");
+      end
+      device.output_paused = 0;
+      read_log_now();
+
+      // Fourth DRS of a flit, on a tag in flight
+      device.output_paused = 1;
+      start = $realtime;
+      do begin
+        wait_cycles(1);
+        read_index = device.served_tag(KIND_DRS, -1, -1);
+      end while ((read_index < 0 || device.output_queue.size() < 8) && $realtime - start < 3000.0);
+      if (read_index >= 0) begin
+        device.fourth_drs_tag = device.output_queue[read_index].tag;
+      end
+      device.output_paused = 0;
+      read_log_now();
+      check(device.fourth_drs_tag < 0, "fourth DRS never sent");
+
+      // Tags not in flight and reserved kinds, with nothing in flight, one or two records a flit
+      drain(20000);
+      words = '0;
+      words[32 * 0 +: 32] = header_word(KIND_DRS, 5);
+      device.directed_flits.push_back(words);
+      words = '0;
+      words[32 * 4 +: 32] = header_word(KIND_CMP, 9);
+      words[32 * 5 +: 32] = header_word(KIND_ACK, 140);
+      device.directed_flits.push_back(words);
+      words = '0;
+      words[32 * 2 +: 32] = header_word(6, 11);
+      device.directed_flits.push_back(words);
+      words = '0;
+      words[32 * 7 +: 32] = header_word(15, 12);
+      device.directed_flits.push_back(words);
+      read_log_now();
+
+      // Credit overflow
+      device.inject_credit_overflow = CLASS_REQ;
+      read_log_now();
+
+      // Every read fails: the log fills and counts what it loses
+      u_ahb.read(REG_LOG_STATUS, log_status);
+      lost_before = log_status[31:16];
+      check(lost_before == 0, $sformatf("%0d records lost before the log was full", lost_before));
+      phase_first = reference.expected_records.size();
+      device.corrupt_read_data = 1;
+      enable_generator();
+      wait_cycles(1500);
+      device.corrupt_read_data = 0;
+      drain(20000);
+      wait_cycles(200);
+      u_ahb.read(REG_LOG_STATUS, log_status);
+      check_log(1, 1, logged);
+      $display("every read failing: %0d records made, %0d logged, %0d lost", reference.expected_records.size() -
+               phase_first, logged, log_status[31:16]);
+      check(logged >= 16, $sformatf("only %0d records logged before the loss", logged));
+      check(logged + log_status[31:16] - lost_before == reference.expected_records.size() - phase_first,
+            $sformatf("%0d logged and %0d lost, %0d made", logged, log_status[31:16] - lost_before,
+                      reference.expected_records.size() - phase_first));
+      check(log_status[31:16] > 0, "the log never overflowed");
+      log_read_index = reference.expected_records.size();
+      begin
+        counters_t counters;
+        snapshot(counters);
+        audit(counters);
+      end
+    endtask
+
+    function automatic int free_line();
+      for (int k = 0; k < 512; k++) begin
+        int line = (k * 37 + 11) % 512;
+        bit busy = device.line_snoop[line] >= 0;
+        if (device.line_owner[line] >= 0 && !(device.line_release[line] > 0.0 && $realtime > device.line_release[line])) begin
+          busy = 1;
+        end
+        foreach (device.input_queue[i]) begin
+          if (device.input_queue[i].line == line) begin
+            busy = 1;
+          end
+        end
+        foreach (device.output_queue[i]) begin
+          if (device.output_queue[i].line == line) begin
+            busy = 1;
+          end
+        end
+        if (!busy) begin
+          return line;
+        end
+      end
+      return -1;
+    endfunction
+
+    task automatic test_credits();
+      longint requests;
+      realtime start;
+      realtime longest = 0.0;
+      int line;
+      int id;
+      int quiet;
+      watchdog_ns = 60000.0;
+      set_lanes(-300, 300, -300, 300, 0.0, 2.2, 0.8, 3.0);
+      device.skp_interval = 32;
+      device.latency_min = 16;
+      device.latency_max = 48;
+      device.snoop_per_thousand = 300;
+      cfg_credit = 32'h020204;
+      cfg_mix = 32'h40;
+      cfg_response_wait = 64;
+      u_sink.ready_per_thousand = 500;
+      power_up(4'hF);
+      wait_aligned(4000);
+      enable_generator();
+      wait_cycles(1500);
+
+      // Request credits withheld: the block stops, BIRsp must still go out
+      device.snoop_per_thousand = 0;
+      device.credit_hold[CLASS_REQ] = 1;
+      device.credit_hold[CLASS_RWD] = 1;
+      start = $realtime;
+      quiet = 0;
+      requests = 0;
+      while ((quiet < 300 || device.outstanding_snoops > 0) && $realtime - start < 6000.0) begin
+        wait_cycles(1);
+        if (device.received_reads + device.received_writes + device.received_conflicts == requests) begin
+          quiet++;
+        end else begin
+          quiet = 0;
+          requests = device.received_reads + device.received_writes + device.received_conflicts;
+        end
+      end
+      check(quiet >= 300, "requests go on with the request credits withheld");
+      $display("requests stopped: Req %0d of %0d, RwD %0d of %0d credits spent", device.consumed[CLASS_REQ],
+               device.granted[CLASS_REQ], device.consumed[CLASS_RWD], device.granted[CLASS_RWD]);
+      requests = device.received_reads + device.received_writes + device.received_conflicts;
+      for (int k = 0; k < 6; k++) begin
+        line = free_line();
+        order_snoop(line, k % 2, 0);
+        start = $realtime;
+        while (device.line_snoop[line] < 0 && $realtime - start < 500.0) begin
+          wait_cycles(1);
+        end
+        id = device.line_snoop[line];
+        while (id >= 0 && device.snoops[id].used && $realtime - start < 2000.0) begin
+          wait_cycles(1);
+        end
+        check(id >= 0 && !device.snoops[id].used, $sformatf("BIRsp for line %0d held behind requests without credit",
+                                                            line));
+        if ($realtime - start > longest) begin
+          longest = $realtime - start;
+        end
+      end
+      check(device.received_reads + device.received_writes + device.received_conflicts == requests,
+            "requests sent without credit");
+      $display("with no request credit: 6 BISnp answered, longest %0.0f ns from the order to the BIRsp", longest);
+      device.credit_hold[CLASS_REQ] = 0;
+      device.credit_hold[CLASS_RWD] = 0;
+
+      // BIRsp credits withheld: requests go on
+      device.credit_hold[CLASS_BIRSP] = 1;
+      device.snoop_per_thousand = 300;
+      device.snoop_timeout = 50000.0;
+      wait_cycles(300);
+      requests = device.received_reads + device.received_writes;
+      wait_cycles(1200);
+      $display("note: with no BIRsp credit, %0d requests in 1200 cycles, %0d snoops waiting",
+               device.received_reads + device.received_writes - requests, device.outstanding_snoops);
+      device.credit_hold[CLASS_BIRSP] = 0;
+      wait_cycles(600);
+      device.snoop_timeout = 20000.0;
+
+      // tx_ready low for a long run
+      u_sink.low_cycles = 300;
+      wait_cycles(800);
+      u_sink.ready_per_thousand = 1000;
+      drain_and_audit(20000);
+    endtask
+
+    // Scenarios from the protocol models
+    task automatic test_counterexamples();
+      longint earlier;
+      longint started;
+      realtime second_replay;
+      longint entry;
+      int seq;
+      int line;
+      int first_id;
+      int second_id;
+      realtime start;
+      logic [31:0] status;
+      watchdog_ns = 80000.0;
+      set_lanes(300, -300, -300, 300, 0.0, 0.8, 3.0, 1.5);
+      device.skp_interval = 32;
+      device.latency_min = 16;
+      device.latency_max = 48;
+      reference.link_exact = 0;
+      cfg_mix = 32'h40;
+      cfg_response_wait = 64;
+      power_up(4'hF);
+      wait_aligned(4000);
+      enable_generator();
+      wait_cycles(600);
+
+      // L1: half 1 lost in an alignment after half 0 was accepted
+      device.ndr_first_slot = 4;
+      device.mark_split_flit = 1;
+      device.marked_entry = -1;
+      start = $realtime;
+      while (device.marked_entry < 0 && $realtime - start < 4000.0) begin
+        wait_cycles(1);
+      end
+      device.ndr_first_slot = 0;
+      if (device.marked_entry < 0) begin
+        fail("L1: no flit with two DRS and a Cmp in half 1");
+      end else begin
+        entry = device.marked_entry;
+        seq = device.ring[entry % RING].seq;
+        earlier = device.replay_requests;
+        while (!(device.cursor[2].in_flit && device.cursor[2].entry == entry && device.cursor[2].beat == 6)) begin
+          @(negedge rx_clk[2]);
+          #0.05;
+        end
+        rx_rst_n[2] = 1'b0;
+        #(16.0 * rx_period[2]);
+        rx_rst_n[2] = 1'b1;
+        expected_realigns++;
+        start = $realtime;
+        do begin
+          wait_cycles(20);
+          u_ahb.read(REG_STATUS, status);
+        end while ((!status[0] || status[6] || device.replay_requests == earlier) && $realtime - start < 5000.0);
+        wait_cycles(200);
+        check(device.replay_requests == earlier + 1, $sformatf("L1: %0d replay requests, one expected",
+                                                               device.replay_requests - earlier));
+        if (device.replay_requests > earlier) begin
+          check(device.replay_seqs[earlier] == seq, $sformatf("L1: replay from %0d, flit k is %0d",
+                                                              device.replay_seqs[earlier], seq));
+        end
+        $display("L1: flit %0d split by a lane 2 reset from beat 5, %0d replay requests, first from %0d", seq,
+                 device.replay_requests - earlier, (device.replay_requests > earlier) ? device.replay_seqs[earlier] : -1);
+      end
+      wait_cycles(500);
+
+      // S1: request right after a BIRsp for its line, with the device serving at once
+      device.hold_on_snoop = 0;
+      device.snoop_type_fixed = 1;
+      device.snoop_per_thousand = 1000;
+      earlier = device.stat_request_after_birsp;
+      wait_cycles(2500);
+      device.snoop_per_thousand = 0;
+      device.snoop_type_fixed = -1;
+      $display("S1: %0d requests within 50 ns after a BIRspS for their line", device.stat_request_after_birsp - earlier);
+      check(device.stat_request_after_birsp > earlier, "S1: no request followed a BIRsp on its line");
+      wait_cycles(400);
+      device.hold_on_snoop = 1;
+
+      // S2: second snoop after an early Ack
+      device.latency_min = 150;
+      device.latency_max = 250;
+      device.conflict_latency = 1;
+      start = $realtime;
+      line = -1;
+      while (line < 0 && $realtime - start < 4000.0) begin
+        wait_cycles(1);
+        line = pending_request(OP_MEMRD, 0, $realtime + 60.0);
+      end
+      if (line < 0) begin
+        fail("S2: no read found");
+      end else begin
+        order_snoop(line, 0, 0);
+        while (device.line_snoop[line] < 0 && $realtime - start < 5000.0) begin
+          wait_cycles(1);
+        end
+        first_id = device.line_snoop[line];
+        while (device.line_snoop[line] >= 0 && $realtime - start < 8000.0) begin
+          wait_cycles(1);
+        end
+        device.output_paused = 1;
+        while (!served_on_line(line) && $realtime - start < 9000.0) begin
+          wait_cycles(1);
+        end
+        order_snoop(line, 1, 0);
+        while (device.line_snoop[line] < 0 && $realtime - start < 10000.0) begin
+          wait_cycles(1);
+        end
+        second_id = device.line_snoop[line];
+        wait_cycles(3);
+        device.output_paused = 0;
+        while (device.line_snoop[line] >= 0 && $realtime - start < 14000.0) begin
+          wait_cycles(1);
+        end
+        wait_cycles(100);
+        check(device.conflicts_on_line[line] >= 2, $sformatf("S2: %0d BIConflict for line %0d, two expected",
+                                                            device.conflicts_on_line[line], line));
+        check(device.birsp_on_line[line] >= 2, $sformatf("S2: %0d BIRsp for line %0d", device.birsp_on_line[line], line));
+        check(device.memory_meta[line] == META_S && reference.shadow_meta[line] == META_S,
+              $sformatf("S2: line %0d meta-state %0d at the device, %0d in the shadow", line, device.memory_meta[line],
+                        reference.shadow_meta[line]));
+        $display("S2: line %0d, BI-IDs %0d and %0d, %0d BIConflict, final meta-state %0d", line, first_id, second_id,
+                 device.conflicts_on_line[line], device.memory_meta[line]);
+      end
+      device.latency_min = 16;
+      device.latency_max = 48;
+      device.conflict_latency = 0;
+
+      // S3: BIConflict behind a MemWr that waits for RwD credit. The MemWr's line is found by snooping every
+      // free line: the one whose snoop stays unanswered is the line of the waiting write.
+      drain(20000);
+      wait_cycles(200);
+      cfg_credit = 32'hFF0020;
+      u_ahb.write(REG_CREDIT_INIT, cfg_credit);
+      cfg_mix = 32'h80;
+      u_ahb.write(REG_MIX, cfg_mix);
+      wait_cycles(100);
+      device.credit_hold[CLASS_RWD] = 1;
+      enable_generator();
+      wait_cycles(200);
+      line = -1;
+      start = $realtime;
+      for (int k = 0; k < 512 && line < 0; k++) begin
+        int candidate = (k * 211 + 5) % 512;
+        while (device.outstanding_snoops >= 4 && line < 0) begin
+          wait_cycles(1);
+          line = stuck_snoop_line(150.0);
+        end
+        if (line >= 0 || device.line_snoop[candidate] >= 0 || device.line_owner[candidate] >= 0 &&
+            !(device.line_release[candidate] > 0.0 && $realtime > device.line_release[candidate])) begin
+          continue;
+        end
+        order_snoop(candidate, 1, 0);
+        wait_cycles(2);
+        line = stuck_snoop_line(150.0);
+      end
+      while (line < 0 && device.outstanding_snoops > 0 && $realtime - start < 8000.0) begin
+        wait_cycles(1);
+        line = stuck_snoop_line(150.0);
+      end
+      if (line < 0) begin
+        $display("S3: every snoop was answered while RwD credit was 0, so no write waited at the block");
+      end else begin
+        earlier = device.received_writes;
+        $display("S3: snoop on line %0d waits; RwD credit returns in 50 cycles", line);
+        wait_cycles(50);
+        device.credit_gift[CLASS_RWD] = 8;
+        start = $realtime;
+        while (device.line_snoop[line] >= 0 && $realtime - start < 4000.0) begin
+          wait_cycles(1);
+        end
+        check(device.line_snoop[line] < 0, $sformatf("S3: snoop on line %0d never answered", line));
+        check(device.conflicts_on_line[line] > 0, $sformatf("S3: no BIConflict for line %0d", line));
+        $display("S3: line %0d answered after the write left, %0d BIConflict, meta-state %0d at the device",
+                 line, device.conflicts_on_line[line], device.memory_meta[line]);
+      end
+      device.credit_hold[CLASS_RWD] = 0;
+      wait_cycles(300);
+      if (line >= 0) begin
+        check(device.memory_meta[line] == reference.shadow_meta[line], $sformatf(
+              "S3: line %0d meta-state %0d at the device, %0d in the shadow", line, device.memory_meta[line],
+              reference.shadow_meta[line]));
+      end
+      // Traffic again for the last scenario
+      cfg_credit = 32'h204040;
+      u_ahb.write(REG_CREDIT_INIT, cfg_credit);
+      drain(20000);
+      wait_cycles(200);
+      enable_generator();
+      wait_cycles(500);
+
+      // L2: repeated request after the first replay already recovered
+      reference.link_resync();
+      u_ahb.write(REG_REPLAY_TIMEOUT, 16);
+      wait_cycles(100);
+      device.replay_timeout = 16;
+      device.replay_delay = 40;
+      device.delayed_replays = 2;
+      wait_full_flits();
+      earlier = device.replay_requests;
+      started = device.replays_started;
+      device.corrupt_next_new = 1;
+      start = $realtime;
+      while (device.replays_started < started + 2 && $realtime - start < 3000.0) begin
+        wait_cycles(1);
+      end
+      second_replay = device.last_replay_start;
+      wait_cycles(500);
+      check(device.replays_started >= started + 2, "L2: the device did not go back twice");
+      check(device.replay_seqs.size() > earlier + 1 && device.replay_seqs[earlier] == device.replay_seqs[earlier + 1],
+            "L2: the request was not repeated for the same flit");
+      check(!later_request(earlier, second_replay), "L2: an old copy behind the expected flit made a new request");
+      $display("L2: device went back %0d times, %0d requests, first from %0d", device.replays_started - started,
+               device.replay_requests - earlier, device.replay_seqs[earlier]);
+
+      // A timeout shorter than the round trip keeps the link going back, so restore it
+      u_ahb.write(REG_REPLAY_TIMEOUT, cfg_replay_timeout);
+      device.replay_delay = 0;
+      wait_cycles(100);
+      device.replay_timeout = cfg_replay_timeout;
+      while ((reference.link_pending || $realtime - device.replay_times[device.replay_times.size() - 1] < 600.0) &&
+             $realtime - start < 5000.0) begin
+        wait_cycles(4);
+      end
+      check(!reference.link_pending && $realtime - device.replay_times[device.replay_times.size() - 1] >= 600.0,
+            "L2: the link keeps going back: each duplicate copy behind the expected flit makes a new request");
+      $display("L2: %0d replay requests in all", device.replay_requests - earlier);
+      reference.link_exact = 0;
+
+      drain_and_audit(8000);
+    endtask
+
+    // A request after the given time that names a later flit than the first request
+    function automatic bit later_request(longint first, realtime after);
+      for (longint k = first + 1; k < device.replay_seqs.size(); k++) begin
+        if (device.replay_times[k] > after && device.replay_seqs[k] != device.replay_seqs[first]) begin
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    // Line of a placed snoop that has had neither answer nor BIConflict for a while
+    function automatic int stuck_snoop_line(realtime age);
+      for (int id = 0; id < 256; id++) begin
+        if (device.snoops[id].used && device.snoops[id].placed && !device.snoops[id].overflow &&
+            !device.snoops[id].conflict && $realtime - device.snoops[id].key > age) begin
+          return device.snoops[id].line;
+        end
+      end
+      return -1;
+    endfunction
+
+    function automatic bit served_on_line(int line);
+      foreach (device.output_queue[i]) begin
+        if (device.output_queue[i].line == line && device.output_queue[i].kind == KIND_DRS) begin
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+  endclass
+
+  initial begin : main
+    hex_bench_runner runner;
+    realtime period;
+    if ($value$plusargs("period_ns=%f", period)) begin
+      core_period = period;
+    end
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    reference = new();
+    device = new(seed * 7919 + 17, reference);
+    u_sink.core_period = core_period;
+    runner = new();
+    cfg_seed = seed * 2654435 + 1;
+    $display("run %s seed %0d core period %0.4f ns", test_name, seed, core_period);
+    case (test_name)
+      "workload": runner.test_workload();
+      "replay": runner.test_replay();
+      "lane_reset": runner.test_lane_reset();
+      "power_up": runner.test_power_up();
+      "core_reset": runner.test_core_reset();
+      "ahb": runner.test_ahb();
+      "tracker": runner.test_tracker();
+      "snoop": runner.test_snoop();
+      "errors": runner.test_errors();
+      "credits": runner.test_credits();
+      "counterexamples": runner.test_counterexamples();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
