@@ -1,0 +1,99 @@
+# Sousaphone-HEX build
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+DESIGN := sousaphone_hex
+BUILD := build/flow
+LOGS := $(BUILD)/logs
+
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+SDC_FILE ?= constraints/func.sdc
+SDC_INPUTS := $(SDC_FILE) $(wildcard constraints/*.tcl)
+
+YOSYS ?= yosys
+OPENROAD ?= openroad -no_init -exit
+
+FLOW_ENV := BUILD_DIR=$(BUILD) SDC_FILE=$(SDC_FILE) RTL_FILES="$(RTL_FILES)"
+SETTINGS := flow/settings.tcl flow/load_kit.tcl
+
+.PHONY: synth floorplan place ci-place check-floorplan FORCE
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/3_floorplan.odb
+place: $(BUILD)/6_dplace.odb
+
+ci-place: $(BUILD)/5_gplace.odb
+	$(call run_tool,ci_checks,$(FLOW_ENV) CHECK_ODB=$(BUILD)/5_gplace.odb $(OPENROAD) flow/ci_checks.tcl)
+	@grep -E "(PASS|FAIL)" $(LOGS)/ci_checks.log
+	$(call run_tool,check_floorplan_gplace,$(FLOW_ENV) CHECK_ODB=$(BUILD)/5_gplace.odb CHECK_STAGE=global $(OPENROAD) scripts/check_floorplan.tcl)
+	@grep -E "(PASS|FAIL)" $(LOGS)/check_floorplan_gplace.log
+
+check-floorplan: $(BUILD)/6_dplace.odb
+	$(call run_tool,check_floorplan,$(FLOW_ENV) CHECK_ODB=$(BUILD)/6_dplace.odb $(OPENROAD) scripts/check_floorplan.tcl)
+	@grep -E "(PASS|FAIL)" $(LOGS)/check_floorplan.log
+
+# Run one tool with its log, and print the wall time
+define run_tool
+	@mkdir -p $(LOGS)
+	@echo "== $(1)"
+	@start=$$(date +%s); \
+	if ! $(2) > $(LOGS)/$(1).log 2>&1; then \
+	  tail -n 30 $(LOGS)/$(1).log; \
+	  echo "== $(1) failed, see $(LOGS)/$(1).log"; \
+	  exit 1; \
+	fi; \
+	echo "== $(1) took $$(( $$(date +%s) - start )) s"
+endef
+
+# A stage's digest file changes only when the content of its inputs changes,
+# so stages rebuild on content, never on dates
+define digest
+	@mkdir -p $(BUILD)
+	@{ echo "$(1)"; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(BUILD)/synth.digest: FORCE
+	$(call digest,$(RTL_FILES) $(SDC_INPUTS) $(SETTINGS) flow/synth.tcl flow/abc_speed.script flow/synth_vt.tcl)
+
+$(BUILD)/scan.digest: $(BUILD)/1_synth.v FORCE
+	$(call digest,$(BUILD)/1_synth.v $(BUILD)/synth/plain_flops.txt $(SETTINGS) flow/scan_replace.tcl)
+
+$(BUILD)/floorplan.digest: $(BUILD)/2_scan.odb FORCE
+	$(call digest,$(BUILD)/2_scan.odb $(SETTINGS) flow/floorplan.tcl)
+
+$(BUILD)/pdn.digest: $(BUILD)/3_floorplan.odb FORCE
+	$(call digest,$(BUILD)/3_floorplan.odb $(SETTINGS) flow/pdn.tcl)
+
+$(BUILD)/gplace.digest: $(BUILD)/4_pdn.odb FORCE
+	$(call digest,$(BUILD)/4_pdn.odb $(SDC_INPUTS) $(SETTINGS) flow/place_global.tcl)
+
+$(BUILD)/dplace.digest: $(BUILD)/5_gplace.odb FORCE
+	$(call digest,$(BUILD)/5_gplace.odb $(SDC_INPUTS) $(SETTINGS) flow/place_detail.tcl)
+
+# Stages
+$(BUILD)/1_synth.v: $(BUILD)/synth.digest
+	$(call run_tool,1_synth,$(FLOW_ENV) $(YOSYS) -c flow/synth.tcl)
+	$(call run_tool,1_synth_vt,$(FLOW_ENV) $(OPENROAD) flow/synth_vt.tcl)
+	@cat $(BUILD)/synth/cell_count.txt
+	cp $(BUILD)/synth/$(DESIGN).v $@
+
+$(BUILD)/2_scan.odb: $(BUILD)/scan.digest
+	$(call run_tool,2_scan,$(FLOW_ENV) $(OPENROAD) flow/scan_replace.tcl)
+
+$(BUILD)/3_floorplan.odb: $(BUILD)/floorplan.digest
+	$(call run_tool,3_floorplan,$(FLOW_ENV) $(OPENROAD) flow/floorplan.tcl)
+
+$(BUILD)/4_pdn.odb: $(BUILD)/pdn.digest
+	$(call run_tool,4_pdn,$(FLOW_ENV) $(OPENROAD) flow/pdn.tcl)
+
+$(BUILD)/5_gplace.odb: $(BUILD)/gplace.digest
+	$(call run_tool,5_gplace,$(FLOW_ENV) $(OPENROAD) flow/place_global.tcl)
+	@sed -n '/^Worst setup slack per clock (global placement, SS)/,/^wns/p' $(LOGS)/5_gplace.log
+
+$(BUILD)/6_dplace.odb: $(BUILD)/dplace.digest
+	$(call run_tool,6_dplace,$(FLOW_ENV) $(OPENROAD) flow/place_detail.tcl)
+	@sed -n '/^Worst setup slack per clock/,/^wns/p' $(LOGS)/6_dplace.log
+
+FORCE:

@@ -1,0 +1,243 @@
+# Floorplan
+
+source flow/settings.tcl
+source flow/load_kit.tcl
+
+set build_dir $::env(BUILD_DIR)
+read_db $build_dir/2_scan.odb
+read_kit_liberty SS
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc um { value } {
+  global dbu
+  return [expr { round($value * $dbu) }]
+}
+
+proc snap_down { value pitch } {
+  return [expr { floor($value / $pitch + 1e-9) * $pitch }]
+}
+
+# Size the core from the netlist
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr { [$master getWidth] * [$master getHeight] / double($dbu * $dbu) }]
+  if { [$master isBlock] } {
+    set macro_area [expr { $macro_area + $area }]
+  } else {
+    set cell_area [expr { $cell_area + $area }]
+  }
+}
+set core_area [expr { ($cell_area + $macro_area) / $start_utilization }]
+set core_height [expr { ceil(sqrt($core_area / $core_aspect) / $row_height) * $row_height }]
+set core_width [expr { ceil($core_area / $core_height / $site_width) * $site_width }]
+set die_width [expr { $core_width + 2 * $core_margin }]
+set die_height [expr { $core_height + 2 * $core_margin }]
+puts [format "Cell area %.1f um2, macro area %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr { $core_margin + $core_width }] [expr { $core_margin + $core_height }]]
+source $platform_dir/openRoad/make_tracks.tcl
+suppress_message PPL 70
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+set core_left $core_margin
+set core_right [expr { $core_margin + $core_width }]
+set core_bottom $core_margin
+set core_top [expr { $core_margin + $core_height }]
+
+proc region_x { name } {
+  global region_bounds core_left core_width
+  lassign [dict get $region_bounds $name] low high
+  return [list [expr { $core_left + $low * $core_width }] [expr { $core_left + $high * $core_width }]]
+}
+
+# Find the macros by master and hierarchy
+proc find_macros { master_name pattern } {
+  global block
+  set found {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] eq $master_name && [regexp $pattern [$inst getName] -> index] } {
+      lappend found [list $index $inst]
+    }
+  }
+  return [lsort -index 0 $found]
+}
+
+# Macro pins sit on the M4 track pitch, so the origin snaps down to it
+proc place { inst x y orientation } {
+  set y [snap_down $y 0.048]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  puts [format "  %-28s %-4s at %8.3f %7.3f" [$inst getName] $orientation $x $y]
+}
+
+proc master_size { master_name } {
+  global db dbu
+  set master [$db findMaster $master_name]
+  return [list [expr { [$master getWidth] / double($dbu) }] [expr { [$master getHeight] / double($dbu) }]]
+}
+
+lassign [master_size fakeram_256x128] data_width data_height
+if { $core_height - $data_height < $south_strip / 2 } {
+  error "core height $core_height leaves no south strip under the data macros"
+}
+
+# Place each bank's data macros as two pairs facing a channel, and bank 1 as bank 0 mirrored
+proc place_bank { bank mirror } {
+  global data_width data_height channel_width core_left core_right core_top
+  set macros [find_macros fakeram_256x128 "u_bank${bank}\[./\]u_data(\\d)\[./\]u_macro$"]
+  if { [llength $macros] != 4 } {
+    error "bank $bank has [llength $macros] data macros"
+  }
+  lassign [region_x bank0] low high
+  set bank_width [expr { 4 * $data_width + 2 * $channel_width }]
+  if { $bank_width > $high - $low } {
+    error "bank $bank is [format %.2f $bank_width] um wide, its region [format %.2f [expr { $high - $low }]] um"
+  }
+  set x [expr { ($low + $high - $bank_width) / 2 }]
+  set y [expr { $core_top - $data_height }]
+  set offsets [list 0 [expr { $data_width + $channel_width }] \
+    [expr { 2 * $data_width + $channel_width }] [expr { 3 * $data_width + 2 * $channel_width }]]
+  set orientations {MY R0 MY R0}
+  foreach entry $macros offset $offsets orientation $orientations {
+    set inst [lindex $entry 1]
+    set macro_x [expr { $x + $offset }]
+    if { $mirror } {
+      set macro_x [expr { $core_left + $core_right - $macro_x - $data_width }]
+      set orientation [expr { $orientation eq "R0" ? "MY" : "R0" }]
+    }
+    place $inst $macro_x $y $orientation
+  }
+}
+
+puts "Placing macros"
+place_bank 0 0
+place_bank 1 1
+
+# Stack the meta and tracker macros back to back at the centre, meta pins west and tracker pins east
+lassign [master_size fakeram7_256x32] narrow_width
+set centre [expr { $core_left + $core_width / 2 }]
+set metas [find_macros fakeram7_256x32 "u_bank(\\d)\[./\]u_meta\[./\]u_macro$"]
+set tables [find_macros fakeregfile_128x64 "u_tracker\[./\]u_table(\\d)\[./\]u_macro$"]
+if { [llength $metas] != 2 || [llength $tables] != 2 } {
+  error "found [llength $metas] meta and [llength $tables] tracker macros"
+}
+set y $core_top
+foreach entry $metas {
+  set inst [lindex $entry 1]
+  set y [expr { $y - [[$inst getMaster] getHeight] / double($dbu) }]
+  place $inst [expr { $centre - $narrow_width }] $y R0
+}
+set y $core_top
+foreach entry $tables {
+  set inst [lindex $entry 1]
+  set y [expr { $y - [[$inst getMaster] getHeight] / double($dbu) }]
+  place $inst $centre $y MY
+}
+
+# Keep cells out of each macro's halo
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    odb::dbBlockage_create $block \
+      [expr { [$box xMin] - [um $macro_halo] }] [expr { [$box yMin] - [um $macro_halo] }] \
+      [expr { [$box xMax] + [um $macro_halo] }] [expr { [$box yMax] + [um $macro_halo] }]
+  }
+}
+
+# Place the pins by port group
+proc ports_matching { pattern } {
+  global block
+  set names {}
+  foreach bterm [$block getBTerms] {
+    if { [regexp $pattern [$bterm getName]] } {
+      lappend names [$bterm getName]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+proc place_row { names centre_x edge pitch } {
+  global pin_layer_north_south die_height core_left core_right
+  set track_pitch 0.048
+  set track_offset 0.012
+  set y [expr { $edge eq "north" ? $die_height : 0.0 }]
+  set x [expr { $centre_x - ([llength $names] - 1) * $pitch / 2.0 }]
+  if { $x < $core_left || $x + ([llength $names] - 1) * $pitch > $core_right } {
+    error "pins [lindex $names 0] to [lindex $names end] run past the core"
+  }
+  foreach name $names {
+    set track_x [expr { $track_offset + round(($x - $track_offset) / $track_pitch) * $track_pitch }]
+    place_pin -pin_name $name -layer $pin_layer_north_south -location [list $track_x $y] \
+      -pin_size {0.024 0.240} -force_to_die_boundary
+    set x [expr { $x + $pitch }]
+  }
+}
+
+puts "Placing pins"
+foreach lane {0 1 2 3} fraction $lane_centres {
+  set names [concat \
+    [ports_matching "^rx_data${lane}\\\[(\[0-9\]|\[12\]\[0-9\]|3\[01\])\\\]$"] \
+    rx_valid$lane rx_start$lane rx_skp$lane rx_clk$lane rx_rst_n$lane \
+    [ports_matching "^rx_data${lane}\\\[(3\[2-9\]|\[4-5\]\[0-9\]|6\[0-3\])\\\]$"]]
+  place_row $names [expr { $core_left + $fraction * $core_width }] south $pin_pitch_lane
+}
+place_row {core_rst_n core_clk scan_clk} $centre south $pin_pitch_clock
+
+set transmit [concat [ports_matching {^tx_data\[}] tx_valid tx_ready tx_replay_req [ports_matching {^tx_replay_seq\[}]]
+place_row $transmit $centre north $pin_pitch_transmit
+set transmit_half [expr { [llength $transmit] * $pin_pitch_transmit / 2.0 }]
+set scan_inputs [concat scan_mode scan_en [ports_matching {^scan_in\[}]]
+set scan_outputs [ports_matching {^scan_out\[}]
+place_row $scan_inputs [expr { $centre - $transmit_half - [llength $scan_inputs] * $pin_pitch_scan / 2.0 - 1.0 }] north $pin_pitch_scan
+place_row $scan_outputs [expr { $centre + $transmit_half + [llength $scan_outputs] * $pin_pitch_scan / 2.0 + 1.0 }] north $pin_pitch_scan
+
+set ahb [concat hclk hresetn hsel [ports_matching {^htrans\[}] hwrite [ports_matching {^hsize\[}] hready \
+  [ports_matching {^haddr\[}] [ports_matching {^hwdata\[}] hreadyout hresp [ports_matching {^hrdata\[}]]
+lassign [region_x ahb] ahb_low ahb_high
+set ahb_span [expr { ([llength $ahb] - 1) * $pin_pitch_ahb }]
+if { $core_left + 0.5 + $ahb_span > $ahb_high } {
+  error "AHB pins run past their region"
+}
+place_row $ahb [expr { $core_left + 0.5 + $ahb_span / 2.0 }] north $pin_pitch_ahb
+
+# Check that every port is placed
+foreach bterm [$block getBTerms] {
+  set placed 0
+  foreach bpin [$bterm getBPins] {
+    if { [$bpin getPlacementStatus] ne "NONE" && [$bpin getPlacementStatus] ne "UNPLACED" } {
+      set placed 1
+    }
+  }
+  if { !$placed } {
+    error "port [$bterm getName] has no place"
+  }
+}
+
+# Cut the rows around the macros and put taps at every row end
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Give each tie load its own tie cell
+repair_tie_fanout -separation 0 $tie_low_cell/L
+repair_tie_fanout -separation 0 $tie_high_cell/H
+
+# Report utilization with taps and ties
+set std_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { ![$master isBlock] } {
+    set std_area [expr { $std_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu) }]
+  }
+}
+set utilization [expr { ($std_area + $macro_area) / ($core_width * $core_height) }]
+puts [format "Utilization %.1f%% (cells %.1f um2, macros %.1f um2, core %.1f um2)" \
+  [expr { 100 * $utilization }] $std_area $macro_area [expr { $core_width * $core_height }]]
+
+write_db $build_dir/3_floorplan.odb

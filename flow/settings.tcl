@@ -1,0 +1,128 @@
+# Flow settings
+
+# Design
+set design_name sousaphone_hex
+set thread_count 8
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+
+# Threshold flavours, the first gives flops, ties and buffers
+set vt_flavours {L R SL}
+set primary_vt L
+
+proc vt_name { flavour } {
+  return [expr { $flavour eq "SL" ? "SLVT" : "${flavour}VT" }]
+}
+
+proc std_liberty_files { corner } {
+  global lib_dir vt_flavours
+  set files {}
+  foreach flavour $vt_flavours {
+    set vt [vt_name $flavour]
+    foreach group {AO INVBUF OA SIMPLE} {
+      lappend files {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]
+    }
+    lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  return [lsort -unique $files]
+}
+
+# Memories
+set macro_masters {fakeram_256x128 fakeram7_256x32 fakeregfile_128x64}
+set macro_liberty_files [lmap master $macro_masters { format %s/%s.lib $lib_dir $master }]
+set macro_lef_files [lmap master $macro_masters { format %s/%s.lef $lef_dir $master }]
+
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+set std_lef_files [lmap flavour $vt_flavours { format %s/asap7sc7p5t_28_%s_1x_220121a.lef $lef_dir $flavour }]
+
+# Synthesis
+set synth_period_ps 1000
+set synth_driver_cell BUFx2_ASAP7_75t_$primary_vt
+# Four BUFx2 inputs
+set synth_load_ff 3.898
+set tie_high_cell TIEHIx1_ASAP7_75t_$primary_vt
+set tie_low_cell TIELOx1_ASAP7_75t_$primary_vt
+set slvt_share_limit 0.25
+
+# Leave repair some room under the limit
+set slvt_share_target 0.22
+
+# DFFHQx4 has no scan twin, and the xp and x1p sizes crowd the pins
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*}
+
+# Units counted at synthesis, in the order of the data flow
+set synth_units {
+  hex_lane_rx hex_deskew hex_flit_check hex_unpack hex_tracker
+  hex_shadow_bank hex_checker hex_generator hex_core_regs hex_log_fifo hex_ahb_regs
+}
+
+# Synchronizer stages stay plain flops
+set plain_flop_modules {hex_sync hex_reset_sync}
+
+# Scan
+set scan_flop_cell SDFHx1
+set scan_enable_port scan_en
+
+# Floorplan
+set start_utilization 0.52
+set utilization_tolerance 0.03
+set core_aspect 4.0
+set core_margin 1.08
+set site_width 0.054
+set row_height 0.27
+set macro_halo 2.0
+set channel_width 14.0
+set south_strip 14.0
+
+# Regions as fractions of the core width
+set region_bounds {
+  ahb    {0.00 0.05}
+  bank0  {0.05 0.31}
+  middle {0.31 0.69}
+  bank1  {0.69 0.95}
+  spare  {0.95 1.00}
+}
+
+# PHY lanes as fractions of the core width
+set lane_centres {0.125 0.375 0.625 0.875}
+
+# Pins
+set pin_layer_north_south M5
+set pin_pitch_lane 0.288
+set pin_pitch_transmit 0.288
+set pin_pitch_ahb 0.192
+set pin_pitch_scan 0.288
+set pin_pitch_clock 1.008
+
+# Taps
+set tap_cell TAPCELL_ASAP7_75t_$primary_vt
+set tap_distance 25
+
+# Power grid, straps as width, spacing, pitch and offset
+set rail_width 0.018
+set rail_pitch 0.54
+set strap_m5 {0.12 0.072 5.4 0.300}
+set strap_m6 {0.288 0.096 5.4 0.513}
+set strap_m7 {0.544 0.5 21.6 2.0}
+set strap_m8 {1.6 1.6 24.0 6.0}
+set strap_m9 {1.6 1.6 24.0 6.0}
+
+# Via cut pitches above M6
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m8_m9 0.114
+
+# Routing, with M8 and M9 left to power
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+set top_signal_layer M7
+
+# Placement
+set place_density 0.55
+set cell_padding 0
+
+# Stronger timing weights, or kept resizer changes, made the placer diverge
+set timing_net_weight_max 1.3
+set keep_resize_below_overflow 0
