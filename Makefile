@@ -97,3 +97,42 @@ $(BUILD)/6_dplace.odb: $(BUILD)/dplace.digest
 	@sed -n '/^Worst setup slack per clock/,/^wns/p' $(LOGS)/6_dplace.log
 
 FORCE:
+
+# Own checks on bad inputs. Each target passes only when the check fails,
+# and fails on the item that was planted
+define expect_failure
+	@mkdir -p $(LOGS)
+	@echo "== $(1) (must fail on $(3))"
+	@if $(2) > $(LOGS)/$(1).log 2>&1; then \
+	  echo "== $(1): the check passed a bad input"; exit 1; \
+	fi; \
+	for item in $(3); do \
+	  if ! grep -E -q "^$$item +FAIL" $(LOGS)/$(1).log; then \
+	    tail -n 20 $(LOGS)/$(1).log; echo "== $(1): failed, but not on $$item"; exit 1; \
+	  fi; \
+	  grep -E "^$$item +FAIL" $(LOGS)/$(1).log; \
+	done
+endef
+
+.PHONY: check-floorplan-bad check-ci-bad
+check-floorplan-bad: $(BUILD)/5_gplace.odb
+	$(call run_tool,bad_macro_orientation,SOURCE_ODB=$(BUILD)/5_gplace.odb TARGET_ODB=$(BUILD)/bad/macro_r180.odb $(OPENROAD) tests/cases/bad_macro_orientation.tcl)
+	$(call expect_failure,check_floorplan_bad,$(FLOW_ENV) CHECK_ODB=$(BUILD)/bad/macro_r180.odb CHECK_STAGE=global $(OPENROAD) scripts/check_floorplan.tcl,macro_orientation)
+
+check-ci-bad: $(BUILD)/5_gplace.odb
+	$(call run_tool,bad_ci_database,SOURCE_ODB=$(BUILD)/5_gplace.odb TARGET_ODB=$(BUILD)/bad/overlap_loose_supply.odb $(OPENROAD) tests/cases/bad_ci_database.tcl)
+	$(call expect_failure,ci_checks_bad,$(FLOW_ENV) CHECK_ODB=$(BUILD)/bad/overlap_loose_supply.odb $(OPENROAD) flow/ci_checks.tcl,macros_legal supply_pins)
+	$(call expect_failure,ci_checks_bad_constraints,BUILD_DIR=$(BUILD) SDC_FILE=tests/cases/bad_constraints.sdc CHECK_ODB=$(BUILD)/5_gplace.odb $(OPENROAD) flow/ci_checks.tcl,sdc_matches check_setup)
+
+# Testbench, outside signoff
+.PHONY: bench
+bench:
+	scripts/run_bench.sh
+
+# Protocol models, outside CI
+include model/murphi/Makefile.inc
+
+# Continuous integration
+.PHONY: ci
+ci:
+	scripts/ci.sh

@@ -22,9 +22,9 @@ time-out. Logs are written to ``build/model/``.
      - Check time
      - Result
    * - ``link_replay``
-     - 382,270
-     - 2,005,328
-     - 2 s
+     - 478,391
+     - 2,359,229
+     - 3 s
      - no error
    * - ``snoop_order``
      - 2,456
@@ -34,11 +34,11 @@ time-out. Logs are written to ``build/model/``.
    * - ``issue_pipeline``
      - 2,019,887
      - 9,473,274
-     - 103 s
+     - 102 s
      - no error
 
-The whole target, generation and compile included, took 118 s of wall time
-in that run. Of the 103 s of ``issue_pipeline``, the search took 23 s and the
+The whole target, generation and compile included, took 116 s of wall time
+in that run. Of the 102 s of ``issue_pipeline``, the search took 21 s and the
 rest is rumur's proof of the liveness property, which runs on one thread.
 
 Link replay
@@ -46,8 +46,9 @@ Link replay
 
 ``link_replay.m`` holds the device's transmit side with its retry buffer, the
 lanes as one ordered channel of half-flits, the flit check and the commit of
-messages. The device sends four data flits and then idle flits, numbered
-modulo 4. Every data flit carries three messages: one wholly in half 0 (the
+messages. The device sends five data flits and then idle flits, numbered
+modulo 8. Five is the fewest data flits at which the expected number wraps
+while old copies are still on the lanes. Every data flit carries three messages: one wholly in half 0 (the
 first DRS, or any NDR or BISnp in slots 0 to 3), the second DRS, whose header
 is in half 0 and whose data ends in half 1, and one wholly in half 1. The
 flit check keeps the expected flit, replay pending, consumed half 0 and the
@@ -65,9 +66,9 @@ start. A replay timeout may fire at any time while a replay is pending.
    * - Parameter
      - Value
    * - Data flits
-     - 4 (12 messages)
+     - 5 (15 messages)
    * - Sequence numbers
-     - 4
+     - 8
    * - Flits the device may run ahead of the expected flit
      - 3
    * - Flits kept in the retry buffer
@@ -85,10 +86,18 @@ These properties are checked:
 * A sequence number that matches the expected one names the expected flit,
   and a replay request names a flit in the retry buffer that the device finds
   by its number alone.
+* A half 0 taken as an old copy is from an earlier flit, and one taken as out
+  of sequence is from a later flit.
 * From every reachable state all messages can still be committed, so no
   loss, including an alignment loss with no CRC failure, leaves the link
   stuck.
-* A half 1 is never accepted without its own half 0.
+* A half 1 is never accepted without its own half 0, and one that arrives
+  without it belongs to an old copy or comes while a replay is pending.
+
+The checks on the sequence number were also run broken once. With 6
+sequence numbers the model stops on an old copy taken as out of sequence
+(27,929 states), and so it does with 8 numbers and 4 flits kept in the retry
+buffer (65,183 states).
 
 The model leaves out the CRC and FEC arithmetic (a failure is a choice of the
 channel), the credit word, data beats and lookups, the first flit after a core
@@ -112,10 +121,17 @@ choices, and the RTL must take the same ones:
   when it has nothing else, so a loss is always followed by a later flit that
   shows the gap.
 * A repeated request can reach the device after the link has recovered, and
-  the device then goes back again. The flit check drops the old flits as out
-  of sequence and asks for its expected flit. The retry buffer must still hold
-  every flit that a request on its way names (see counterexample L2). The
-  model assumes this, and checks it with an assertion.
+  the device then goes back again. The flit check drops the old copies that
+  follow with no request, as the specification requires. Asking again would
+  send the device back once more whenever ``REPLAY_TIMEOUT`` is shorter than
+  the round trip. In the model an old copy is 1 to 3 flits behind the
+  expected one, less than half of its 8 sequence numbers, as 1 to 511 is of
+  1,024. A copy is at most 3 flits behind, the flits kept in the retry
+  buffer, and at most 2 ahead, one less than the device's lead, so the two
+  never share a number. The RTL needs the same margin, which 256 flits kept
+  give. The retry buffer must still hold every flit that a request on its
+  way names (see counterexample L2). The model assumes this, and checks it
+  with an assertion.
 * A replay request that finds the queue full replaces the newest entry, which
   names the same or a later flit.
 

@@ -25,22 +25,6 @@ step() {
     fi
 }
 
-# Run a check that must fail on a bad input
-step_fails() {
-    local name=$1
-    shift
-    local start=$(date +%s)
-    echo "=== step $name (must fail): $*"
-    if "$@"; then
-        failed=$((failed + 1))
-        failed_steps="$failed_steps $name"
-        echo "=== step $name FAILED: the check passed a bad input"
-    else
-        passed=$((passed + 1))
-        echo "=== step $name passed: the check rejected the bad input in $(( $(date +%s) - start )) s"
-    fi
-}
-
 # Judge a signoff report by its verdict line
 signoff_verdict() {
     local log=$1
@@ -67,7 +51,8 @@ step signoff_early signoff_verdict build/ci/signoff_early.log \
     --out build/ci/signoff_early -j "$cores"
 
 # Own checks shown to fail on bad inputs
-step_fails floorplan_check_bad_macro make check-floorplan-bad
+step floorplan_check_rejects_bad_macro make check-floorplan-bad
+step ci_checks_reject_bad_database make check-ci-bad
 
 echo "ci: failed steps:${failed_steps:- none}"
 echo "$passed passed, $failed failed"

@@ -1,8 +1,9 @@
 -- Link replay and commit
 
 const
-  FLITS: 4;
-  MODULUS: 4;
+  FLITS: 5;
+  -- 8 keeps RETAIN behind and LEAD - 1 ahead in separate halves of the space
+  MODULUS: 8;
   LEAD: 3;
   RETAIN: 3;
   CHANNEL: 6;
@@ -47,6 +48,15 @@ var
 function seq(flit: flit_t): 0..MODULUS - 1;
 begin
   return flit % MODULUS;
+end;
+
+-- old copy, less than half the space behind
+function behind(flit: flit_t): boolean;
+var
+  distance: 0..MODULUS - 1;
+begin
+  distance := (seq(expected) + MODULUS - seq(flit)) % MODULUS;
+  return distance >= 1 & distance < MODULUS / 2;
 end;
 
 procedure push_request(flit: flit_t);
@@ -101,7 +111,10 @@ begin
     end;
     -- consumed from acceptance on, so that a half 1 lost in an alignment also skips half 0 on replay
     consumed := true;
+  elsif behind(flit) then
+    assert flit < expected "flit ahead taken as an old copy";
   else
+    assert flit > expected "old copy taken as a flit ahead";
     fail_half();
   end;
 end;
@@ -109,7 +122,7 @@ end;
 procedure receive_half1(flit: flit_t; bad: boolean);
 begin
   if !half0_taken then
-    assert pending "half 1 accepted state without its half 0";
+    assert pending | flit < expected "half 1 without its half 0 outside a replay";
   elsif bad then
     half0_taken := false;
     fail_half();
