@@ -308,7 +308,8 @@ Message classes and credits
      - 1
 
 When the generator is enabled, each class's credit count is loaded from
-``CREDIT_INIT``. The generator makes a message only when its class has a
+``CREDIT_INIT``. Software must enable it again only after every credit that
+it spent has come back, since the reload does not count credits still owed. The generator makes a message only when its class has a
 credit, and spends the credit when it makes the message. A message that has
 been made never waits for a credit, so a BIRsp never waits behind a request
 that lacks credit. Credits come back in the
@@ -375,6 +376,15 @@ repeats it. When the consumed flit returns, the messages that lie wholly in half
 because they have already taken effect. The second and third DRS, whose data
 lies in half 1, are taken from the returned copy.
 
+The returned copy of a consumed half 0 ends the replay but is not accepted
+again, and it counts in neither ``HALVES_OK`` nor ``HALVES_BAD``. A
+``REPLAY_TIMEOUT`` of 0 acts as 1. Until the first good half 0 after a core
+reset has set the expected number, a failing half requests nothing, because
+there is no number to name. ``FEC_COUNT`` counts every complete flit copy
+received, dropped and repeated copies included. A slot of kind 0 is empty
+whatever its other bits hold, and bits that a header does not list are
+ignored.
+
 Messages and retire
 ~~~~~~~~~~~~~~~~~~~
 
@@ -404,7 +414,9 @@ place in that order at its header.
      - Answered as in *Snoops*.
 
 A message that fails a check logs an error record (see *Error log*), and a
-tag that is in flight still retires. A message for a tag that is not in flight,
+tag that is in flight still retires. A DRS whose data and meta value are both
+wrong logs one record, with code 1. A DRS whose tag is not in flight when it
+is looked up gets no data check. A message for a tag that is not in flight,
 or of the wrong kind for the tag, retires nothing.
 
 Each tracker macro and each shadow bank does one lookup a cycle. The
@@ -476,7 +488,8 @@ a MemWr with probability ``MIX.WRITE_SHARE`` / 256, else a MemRd. Its line is
 drawn from the seeded sequence and redrawn while a request for it is in flight
 or its snoop is held. Its tag is the lowest free tag of the tracker macro
 that is not the one used by the previous request, or of the other macro when
-that one is full. At most ``MAX_OUTSTANDING`` tags are in flight. A tag that
+that one is full. At most ``MAX_OUTSTANDING`` requests are in flight; BIConflict tags do not
+count against it. A tag that
 retires can be picked again from the second cycle after its retire, including
 when two tags retire in one cycle.
 
@@ -502,8 +515,9 @@ the expected meta-state is the shadow meta-state of the line at issue.
 
 The seeded sequence is a 32-bit Galois LFSR with polynomial
 ``x^32 + x^22 + x^2 + x + 1`` (feedback mask ``0x80200003``), loaded from
-``SEED`` (0 is replaced by 1) when ``CTRL.ENABLE`` rises, and stepped once per
-draw. The testbench need not predict it.
+``SEED`` (0 is replaced by 1) when ``CTRL.ENABLE`` rises, and stepped 16
+times for each candidate request, so that no two candidates share bits. The
+testbench need not predict it.
 
 After a core reset the generator clears every shadow valid bit and then issues
 nothing, and the block discards every response, for ``RESPONSE_WAIT`` core
@@ -692,7 +706,8 @@ Writes to read-only registers are ignored. Reserved bits read 0.
      - Write: drop the oldest record
 
 Counters are 32 bits and wrap. They count in the core domain, and the values
-read are those of the last snapshot. A snapshot completes within 16 ``hclk``
+read are those of the last snapshot. A counter read while a capture is in
+progress returns 0. A snapshot completes within 16 ``hclk``
 cycles of the write to ``SNAPSHOT`` while the core is out of reset.
 
 A write to a configuration register (0x004 to 0x024) takes effect in the core
@@ -716,7 +731,7 @@ record, logged or lost.
    * - ``[3:0]``
      - Code: 1 data mismatch, 2 meta mismatch, 3 tag not in flight, 4 wrong
        response for the tag, 5 bad header (reserved kind, a DRS in half 1 or a
-       fourth DRS), 6 credit overflow, 7 snoop overflow
+       fourth DRS), 6 credit overflow (tag and line 0), 7 snoop overflow
    * - ``[11:4]``
      - Tag (or BI-ID for code 7)
    * - ``[20:12]``
@@ -751,7 +766,8 @@ Resets
        the shadow valid bits and waits ``RESPONSE_WAIT`` cycles before issue.
    * - ``hresetn``
      - The registers take their reset values, and the log is emptied on both
-       sides (records made meanwhile are lost and counted). When it ends, the
+       sides. Records made meanwhile are lost, and the lost count in
+       ``LOG_STATUS`` starts again from them. When it ends, the
        AHB block sends the reset values to the core, so the generator stops. A
        transfer in the first ``hclk`` cycle after ``hresetn`` rises is
        accepted.
@@ -762,8 +778,8 @@ lane whose ``rx_clkN`` starts only after ``rx_rst_nN`` has been released stays
 down until its next reset.
 
 No port accepts a transfer into logic that is in reset: lane beats are
-dropped, ``tx_valid`` and ``tx_replay_req`` are 0, and AHB writes during
-``hresetn`` are ignored.
+dropped, ``tx_valid`` and ``tx_replay_req`` are 0 from the third core cycle
+after ``core_rst_n`` falls, and AHB writes during ``hresetn`` are ignored.
 
 Where requests meet
 -------------------

@@ -327,11 +327,17 @@ at the sustained workload's power, with 2.5 mW for each fakeram_256x128 and
 Size
 ----
 
-The planned size is about 50,000 placed cells. The largest parts are the
-four lane slices (about 3,400 flops at 12 entries), the 256-bit receive
-pipeline with its CRC, the per-tag state of the tracker and the 512-bit
-compares of the banks. One elastic-buffer entry costs about 500 cells over
-the four lanes. The depth is set by the skew budget above, and the outline is
-derived from the cell area and the 12,500 um2 of macros at 52% utilization
-and 4:1. The figures of
-that synthesis are in ``runs/``.
+The requirements plan about 50,000 placed cells. The first synthesis of the
+whole RTL gave 77,689 cells (run ``place_1`` in ``runs/``), so the planned
+size is corrected to about 80,000 synthesized cells and, with buffers and
+taps, about 85,000 placed. The tracker (25,500 cells) and the checker
+(16,500) are the excess over the plan. Completions without data are answered
+from per-tag state in flops (R14), which costs about 4,300 flops with their
+256:1 and 512:1 reads, and the checker commits in link order with a snoop
+table, which the snoop outcomes of the specification need. Either could be
+made smaller only by giving back the fix of R14 or an outcome of the
+specification, and nothing was added to reach a size. The lane
+slices (four of about 2,200 cells at 12 entries), the flit check with its
+CRC (5,200) and the banks' 512-bit compares (2,300 each) are as planned. The
+outline is derived from the cell area and the 12,500 um2 of macros at 52%
+utilization and 4:1.

@@ -1,0 +1,30 @@
+Runs
+====
+
+One row for each flow run that decided something. Slack is the worst on
+``core_clk`` at SS with OCV derates, in ps; TNS in ns. Hold, overflow and DRC
+are blank until the stage that measures them has run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - place_1
+     - fffa3ca (see record)
+     - detailed placement
+     - -328.9
+     - -514
+     -
+     -
+     -
+     - 13,224
+     - place_1.rst
