@@ -117,7 +117,8 @@
       "+test=snoop",
       "+test=errors",
       "+test=credits",
-      "+test=counterexamples"
+      "+test=counterexamples",
+      "+test=snoop_issue"
     ]
   },
   "spec": "doc/interface.rst",

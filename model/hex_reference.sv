@@ -27,6 +27,7 @@ package hex_reference;
   localparam int CODE_CREDIT_OVERFLOW = 6;
   localparam int CODE_SNOOP_OVERFLOW = 7;
 
+  // The line is always checked, as 0 where none applies, and the meta fields where they apply
   typedef struct {
     int code;
     int tag;
@@ -34,8 +35,9 @@ package hex_reference;
     int expected_meta;
     int received_meta;
     bit check_tag;
-    bit check_line;
-    bit check_meta;
+    bit check_expected;
+    bit check_received;
+    realtime key;
   } record_t;
 
   typedef struct {
@@ -379,7 +381,7 @@ package hex_reference;
     endfunction
 
     function void add_record(int code, int tag, int line, int expected_meta, int received_meta, bit check_tag,
-                             bit check_line, bit check_meta);
+                             bit check_expected, bit check_received, realtime key);
       record_t record;
       record.code = code;
       record.tag = tag;
@@ -387,8 +389,9 @@ package hex_reference;
       record.expected_meta = expected_meta;
       record.received_meta = received_meta;
       record.check_tag = check_tag;
-      record.check_line = check_line;
-      record.check_meta = check_meta;
+      record.check_expected = check_expected;
+      record.check_received = check_received;
+      record.key = key;
       errors++;
       expected_records.push_back(record);
       if (verbose) begin
@@ -397,8 +400,8 @@ package hex_reference;
     endfunction
 
     // Injected credit overflow, which the device knows and the flits cannot show
-    function void expect_credit_overflow();
-      add_record(CODE_CREDIT_OVERFLOW, 0, 0, 0, 0, 0, 0, 0);
+    function void expect_credit_overflow(realtime key);
+      add_record(CODE_CREDIT_OVERFLOW, 0, 0, 0, 0, 1, 0, 0, key);
     endfunction
 
     function void retire(int tag);
@@ -423,14 +426,14 @@ package hex_reference;
         KIND_DRS: begin
           drs_count++;
           if (tag_kind[tag] == REQ_NONE) begin
-            add_record(CODE_NOT_IN_FLIGHT, tag, 0, 0, item.meta, 1, 0, 0);
+            add_record(CODE_NOT_IN_FLIGHT, tag, 0, 0, item.meta, 1, 0, 1, item.key);
           end else if (tag_kind[tag] != REQ_MEMRD) begin
-            add_record(CODE_WRONG_RESPONSE, tag, tag_line[tag], 0, item.meta, 1, 1, 0);
+            add_record(CODE_WRONG_RESPONSE, tag, tag_line[tag], 0, item.meta, 1, 0, 1, item.key);
           end else begin
             if (tag_checked[tag] && item.data != tag_expected_data[tag]) begin
-              add_record(CODE_DATA, tag, tag_line[tag], tag_expected_meta[tag], item.meta, 1, 1, 0);
+              add_record(CODE_DATA, tag, tag_line[tag], tag_expected_meta[tag], item.meta, 1, 1, 1, item.key);
             end else if (tag_checked[tag] && item.meta != tag_expected_meta[tag]) begin
-              add_record(CODE_META, tag, tag_line[tag], tag_expected_meta[tag], item.meta, 1, 1, 1);
+              add_record(CODE_META, tag, tag_line[tag], tag_expected_meta[tag], item.meta, 1, 1, 1, item.key);
             end
             retire(tag);
           end
@@ -438,9 +441,9 @@ package hex_reference;
         KIND_CMP: begin
           ndr_count++;
           if (tag_kind[tag] == REQ_NONE) begin
-            add_record(CODE_NOT_IN_FLIGHT, tag, 0, 0, 0, 1, 0, 0);
+            add_record(CODE_NOT_IN_FLIGHT, tag, 0, 0, 0, 1, 0, 0, item.key);
           end else if (tag_kind[tag] != REQ_MEMWR) begin
-            add_record(CODE_WRONG_RESPONSE, tag, tag_line[tag], 0, 0, 1, 1, 0);
+            add_record(CODE_WRONG_RESPONSE, tag, tag_line[tag], 0, 0, 1, 0, 0, item.key);
           end else begin
             retire(tag);
           end
@@ -448,9 +451,9 @@ package hex_reference;
         KIND_ACK: begin
           ndr_count++;
           if (tag_kind[tag] == REQ_NONE) begin
-            add_record(CODE_NOT_IN_FLIGHT, tag, 0, 0, 0, 1, 0, 0);
+            add_record(CODE_NOT_IN_FLIGHT, tag, 0, 0, 0, 1, 0, 0, item.key);
           end else if (tag_kind[tag] != REQ_CONFLICT) begin
-            add_record(CODE_WRONG_RESPONSE, tag, tag_line[tag], 0, 0, 1, 1, 0);
+            add_record(CODE_WRONG_RESPONSE, tag, tag_line[tag], 0, 0, 1, 0, 0, item.key);
           end else begin
             resolve_conflict(tag, item.key);
             retire(tag);
@@ -460,7 +463,7 @@ package hex_reference;
           return commit_snoop(item, now);
         end
         default: begin
-          add_record(CODE_BAD_HEADER, 0, 0, 0, 0, 0, 0, 0);
+          add_record(CODE_BAD_HEADER, 0, 0, 0, 0, 0, 0, 0, item.key);
         end
       endcase
       return 1;
@@ -505,7 +508,7 @@ package hex_reference;
       held_t entry;
       if (held_index(line) >= 0 || held.size() >= 4) begin
         snoops++;
-        add_record(CODE_SNOOP_OVERFLOW, item.bi_id, line, 0, 0, 1, 1, 0);
+        add_record(CODE_SNOOP_OVERFLOW, item.bi_id, line, 0, 0, 1, 0, 0, item.key);
         return 1;
       end
       conflict_index = find_tx(OP_BICONFLICT, -1, line, 0.0);

@@ -84,7 +84,9 @@ module hex_checker (
   output logic [7:0]       latency_cycles,
   output logic             log_valid,
   output logic [63:0]      log_record,
-  input  logic             log_full
+  input  logic             log_full,
+  output logic [1:0]       snoop_near_valid,
+  output logic [1:0][8:0]  snoop_near_line
 );
 
   localparam int QUEUE_DEPTH = 16;
@@ -213,47 +215,58 @@ module hex_checker (
 
   // Intake: one message a cycle reads the side table, in link order
 
-  logic [1:0][ITEM_BITS-1:0]            arriving_item;
+  logic [1:0][ITEM_BITS-1:0]              arriving_item;
+  logic [1:0][ITEM_BITS-1:0]              arriving_order;
+  logic [1:0]                             arriving_count;
   logic [INTAKE_DEPTH-1:0][ITEM_BITS-1:0] waiting_item;
-  logic [1:0]                           waiting_count;
-  logic [INTAKE_DEPTH+1:0][ITEM_BITS-1:0] order_item;
-  logic [2:0]                           order_total;
-  logic                                 intake_valid;
-  logic [ITEM_BITS-1:0]                 intake_item;
+  logic [1:0]                             waiting_count;
+  logic [INTAKE_DEPTH:0][ITEM_BITS-1:0]   order_item;
+  logic [2:0]                             order_total;
+  logic                                   intake_valid;
+  logic [ITEM_BITS-1:0]                   intake_item;
 
   for (genvar k = 0; k < 2; k++) begin : g_arriving
     assign arriving_item[k] = {msg_first[k], msg_drs_index[k], msg_half[k], msg_flit_id[k], msg_bi_id[k], msg_snoop_type[k],
                                msg_line[k], message_class(msg_kind[k])};
   end
 
+  assign arriving_order[0] = msg_valid[0] ? arriving_item[0] : arriving_item[1];
+  assign arriving_order[1] = arriving_item[1];
+  assign arriving_count = {1'b0, msg_valid[0]} + {1'b0, msg_valid[1]};
+  assign order_total = {1'b0, waiting_count} + {1'b0, arriving_count};
+
+  // Waiting messages first, then the arrivals
   always_comb begin
-    order_total = 3'd0;
-    for (int i = 0; i < INTAKE_DEPTH + 2; i++) begin
-      order_item[i] = '0;
-    end
-    for (int i = 0; i < INTAKE_DEPTH; i++) begin
-      if (i < waiting_count) begin
-        order_item[order_total] = waiting_item[i];
-        order_total = order_total + 3'd1;
-      end
-    end
-    for (int k = 0; k < 2; k++) begin
-      if (msg_valid[k]) begin
-        order_item[order_total] = arriving_item[k];
-        order_total = order_total + 3'd1;
+    for (int p = 0; p <= INTAKE_DEPTH; p++) begin
+      if (p < waiting_count) begin
+        order_item[p] = waiting_item[p];
+      end else if (p < order_total) begin
+        order_item[p] = arriving_order[p - waiting_count];
+      end else begin
+        order_item[p] = '0;
       end
     end
   end
 
-  assign side_tag = order_item[0][ITEM_FIELDS +: 8];
-  assign busy_line = order_item[0][ITEM_FIELDS +: 9];
+  // The side table read takes the first message, with no idle case, to keep its address short. Its
+  // select has its own register, apart from the waiting count, so that it drives few loads.
+  logic [1:0] waiting_next;
+  logic       side_from_waiting;
+  logic [8:0] side_field;
+
+  assign waiting_next = (order_total == 3'd0) ? 2'd0 : order_total[1:0] - 2'd1;
+  assign side_field = side_from_waiting ? waiting_item[0][ITEM_FIELDS +: 9] : arriving_order[0][ITEM_FIELDS +: 9];
+  assign side_tag = side_field[7:0];
+  assign busy_line = side_field;
 
   always_ff @(posedge core_clock) begin
     if (core_reset) begin
       waiting_count <= 2'd0;
+      side_from_waiting <= 1'b0;
       intake_valid <= 1'b0;
     end else begin
-      waiting_count <= (order_total == 3'd0) ? 2'd0 : order_total[1:0] - 2'd1;
+      waiting_count <= waiting_next;
+      side_from_waiting <= (waiting_next != 2'd0);
       intake_valid <= (order_total != 3'd0);
     end
   end
@@ -277,6 +290,7 @@ module hex_checker (
   logic [7:0][1:0] record_parts;
   logic [7:0]      record_equal;
   logic [7:0][1:0] record_state;
+  logic [7:0][1:0] record_state_next;
 
   // Check pipeline: the bank reads in the cycle of the request
   logic         request_valid;
@@ -310,6 +324,8 @@ module hex_checker (
 
     // Keep the line state copy current with this cycle's events
     assign state_now = state_read ? state_value : record_state[r];
+
+    assign record_state_next[r] = state_next;
 
     always_comb begin
       state_next = state_now;
@@ -396,54 +412,6 @@ module hex_checker (
   logic              beat_push;
   logic              beat_pop;
 
-  logic         head_from_buffer;
-  logic         head_present;
-  logic [2:0]   head_id;
-  logic [3:0]   head_flit;
-  logic         head_part;
-  logic [255:0] head_data;
-  logic         head_belongs;
-  logic         head_allocating;
-  logic         head_skip;
-  logic [1:0]   head_bypass;
-  logic         head_known;
-  logic [8:0]   head_line;
-  logic         head_issue;
-  logic         head_drop;
-
-  assign head_from_buffer = (beat_count != 2'd0);
-  assign head_present = head_from_buffer || data_valid;
-  assign head_id = head_from_buffer ? beat_id[beat_read] : {data_flit_id[0], data_drs_index};
-  assign head_flit = head_from_buffer ? beat_flit[beat_read] : data_flit_id;
-  assign head_part = head_from_buffer ? beat_part[beat_read] : data_part;
-  assign head_data = head_from_buffer ? beat_data[beat_read] : data_beat;
-
-  // A beat that comes with its own header finds an old record of the same copy number
-  assign head_allocating = (lookup_valid[0] && (lookup_id[0][2:0] == head_id)) || (lookup_valid[1] && (lookup_id[1][2:0] == head_id));
-
-  // The line comes from the record or straight from the tracker macro
-  assign head_belongs = record_seen[head_id] && (record_flit[head_id] == head_flit) && !head_allocating;
-  assign head_bypass[0] = entry_valid[0] && (entry_id[0][2:0] == head_id);
-  assign head_bypass[1] = entry_valid[1] && (entry_id[1][2:0] == head_id);
-  assign head_skip = head_belongs && ((record_found[head_id] && record_skip[head_id]) ||
-                                      (head_bypass[0] && !entry_busy[0]) || (head_bypass[1] && !entry_busy[1]));
-  assign head_known = head_belongs && (record_found[head_id] || (head_bypass != 2'b00)) && !head_skip;
-  assign head_issue = head_present && head_known;
-  assign head_drop = (head_from_buffer && !head_belongs) || (head_present && head_skip);
-
-  always_comb begin
-    if (head_bypass[0] && entry_busy[0]) begin
-      head_line = entry_data[0][8:0];
-    end else if (head_bypass[1] && entry_busy[1]) begin
-      head_line = entry_data[1][8:0];
-    end else begin
-      head_line = record_line[head_id];
-    end
-  end
-
-  assign beat_pop = head_from_buffer && (head_issue || head_drop);
-  assign beat_push = data_valid && (head_from_buffer || !(head_issue || head_drop));
-
   for (genvar b = 0; b < 2; b++) begin : g_beat
     logic         slot_load;
     logic         slot_clock;
@@ -490,6 +458,110 @@ module hex_checker (
     end
   end
 
+  // Judge the buffered and the arriving beat in parallel
+  logic [1:0][2:0] candidate_id;
+  logic [1:0][3:0] candidate_flit;
+  logic [1:0]      candidate_part;
+  logic [1:0]      candidate_belongs;
+  logic [1:0]      candidate_skip;
+  logic [1:0]      candidate_known;
+  logic [1:0][8:0] candidate_line;
+
+  assign candidate_id[0] = beat_id[beat_read];
+  assign candidate_flit[0] = beat_flit[beat_read];
+  assign candidate_part[0] = beat_part[beat_read];
+  assign candidate_id[1] = {data_flit_id[0], data_drs_index};
+  assign candidate_flit[1] = data_flit_id;
+  assign candidate_part[1] = data_part;
+
+  for (genvar c = 0; c < 2; c++) begin : g_candidate
+    logic [7:0] id_select;
+    logic [7:0] flit_match;
+    logic       allocating;
+    logic [1:0] bypass;
+    logic       found_here;
+    logic       skip_here;
+    logic [8:0] line_here;
+
+    for (genvar r = 0; r < 8; r++) begin : g_record_match
+      assign id_select[r] = (candidate_id[c] == r);
+      assign flit_match[r] = record_seen[r] && (record_flit[r] == candidate_flit[c]);
+    end
+
+    // A beat that comes with its own header finds an old record of the same copy number
+    assign allocating = (lookup_valid[0] && (lookup_id[0][2:0] == candidate_id[c])) ||
+                        (lookup_valid[1] && (lookup_id[1][2:0] == candidate_id[c]));
+
+    assign found_here = |(record_found & id_select);
+    assign skip_here = |(record_found & record_skip & id_select);
+
+    always_comb begin
+      line_here = 9'd0;
+      for (int r = 0; r < 8; r++) begin
+        line_here = line_here | ({9{id_select[r]}} & record_line[r]);
+      end
+    end
+
+    // The line comes from the record or straight from the tracker macro
+    assign candidate_belongs[c] = ((flit_match & id_select) != 8'd0) && !allocating;
+    assign bypass[0] = entry_valid[0] && (entry_id[0][2:0] == candidate_id[c]);
+    assign bypass[1] = entry_valid[1] && (entry_id[1][2:0] == candidate_id[c]);
+    assign candidate_skip[c] = candidate_belongs[c] && (skip_here || (bypass[0] && !entry_busy[0]) || (bypass[1] && !entry_busy[1]));
+    assign candidate_known[c] = candidate_belongs[c] && (found_here || (bypass != 2'b00)) && !candidate_skip[c];
+
+    always_comb begin
+      if (bypass[0] && entry_busy[0]) begin
+        candidate_line[c] = entry_data[0][8:0];
+      end else if (bypass[1] && entry_busy[1]) begin
+        candidate_line[c] = entry_data[1][8:0];
+      end else begin
+        candidate_line[c] = line_here;
+      end
+    end
+  end
+
+  logic         head_from_buffer;
+  logic         head_issue;
+  logic         head_drop;
+  logic [2:0]   head_id;
+  logic         head_part;
+  logic [8:0]   head_line;
+  logic [255:0] head_data;
+
+  assign head_from_buffer = (beat_count != 2'd0);
+  assign head_issue = head_from_buffer ? candidate_known[0] : (data_valid && candidate_known[1]);
+  assign head_drop = head_from_buffer ? (!candidate_belongs[0] || candidate_skip[0]) : (data_valid && candidate_skip[1]);
+  assign head_id = head_from_buffer ? candidate_id[0] : candidate_id[1];
+  assign head_part = head_from_buffer ? candidate_part[0] : candidate_part[1];
+  assign head_line = head_from_buffer ? candidate_line[0] : candidate_line[1];
+
+  assign beat_pop = head_from_buffer && (head_issue || head_drop);
+  assign beat_push = data_valid && (head_from_buffer || !(head_issue || head_drop));
+
+  // Each group of sixteen data bits picks its head beat with its own copy of the beat pointer and
+  // count. The copies are kept by their own feedback, so synthesis cannot merge them, and each one
+  // drives only the multiplexers of its group.
+  localparam int DATA_GROUPS = 16;
+
+  logic [DATA_GROUPS-1:0]      group_read;
+  logic [DATA_GROUPS-1:0][1:0] group_count;
+
+  for (genvar g = 0; g < DATA_GROUPS; g++) begin : g_data_group
+    always_ff @(posedge core_clock) begin
+      if (core_reset) begin
+        group_read[g] <= 1'b0;
+        group_count[g] <= 2'd0;
+      end else begin
+        if (beat_pop) begin
+          group_read[g] <= !group_read[g];
+        end
+        group_count[g] <= group_count[g] + {1'b0, beat_push} - {1'b0, beat_pop};
+      end
+    end
+
+    assign head_data[16 * g +: 16] = (group_count[g] != 2'd0) ? beat_data[group_read[g]][16 * g +: 16] : data_beat[16 * g +: 16];
+  end
+
   // Check requests to the banks, straight from the head beat
 
   always_ff @(posedge core_clock) begin
@@ -511,25 +583,55 @@ module hex_checker (
     compare_stage_bank <= request_line[0];
   end
 
+  // The received half-line goes to the banks a cycle after the read, when the macro data is out
+  logic         request_clock;
+  logic [255:0] request_data;
+
+  hex_clock_gate u_request_clock_gate (
+    .clk         (core_clock),
+    .enable      (head_issue || core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (request_clock)
+  );
+
+  always_ff @(posedge request_clock) begin
+    request_data <= head_data;
+  end
+
   assign check_valid[0] = head_issue && !head_line[0];
   assign check_valid[1] = head_issue && head_line[0];
   assign check_part = head_part;
   assign check_row = head_line[8:1];
-  assign check_data = head_data;
+  assign check_data = request_data;
   assign state_line = request_line;
 
-  // Commit queue in link order, entry QUEUE_DEPTH is the intake register
+  // Commit queue in link order. The slots form a ring and are updated in place, so a commit moves
+  // only the head and the decision drives few loads.
 
-  logic [4:0]                          queue_count;
-  logic [QUEUE_DEPTH-1:0][ITEM_BITS-1:0] queue_item;
-  logic [QUEUE_DEPTH-1:0]              queue_busy;
-  logic [QUEUE_DEPTH-1:0][1:0]         queue_kind;
-  logic [QUEUE_DEPTH-1:0][8:0]         queue_tag_line;
-  logic [QUEUE_DEPTH-1:0]              queue_line_busy;
-  logic [QUEUE_DEPTH-1:0]              queue_decided;
-  logic [QUEUE_DEPTH-1:0]              queue_accept;
-  logic [QUEUE_DEPTH-1:0]              queue_data_done;
+  logic [4:0]                            queue_count;
+  logic [QUEUE_DEPTH-1:0]                head_slot;
+  logic [QUEUE_DEPTH-1:0]                second_slot;
+  logic [QUEUE_DEPTH-1:0]                near_slot;
+  logic [QUEUE_DEPTH-1:0]                decide_slot_low;
+  logic [QUEUE_DEPTH-1:0]                tail_slot;
+  logic [QUEUE_DEPTH-1:0][ITEM_BITS-1:0] slot_item;
+  logic [QUEUE_DEPTH-1:0]                slot_busy;
+  logic [QUEUE_DEPTH-1:0][1:0]           slot_kind;
+  logic [QUEUE_DEPTH-1:0][8:0]           slot_tag_line;
+  logic [QUEUE_DEPTH-1:0]                slot_line_busy;
+  logic [QUEUE_DEPTH-1:0]                slot_decided;
+  logic [QUEUE_DEPTH-1:0]                slot_accept;
+  logic [QUEUE_DEPTH-1:0]                slot_data_done;
+  logic [QUEUE_DEPTH-1:0]                slot_mismatch;
+  logic [QUEUE_DEPTH-1:0][8:0]           slot_record_line;
+  logic [QUEUE_DEPTH-1:0]                slot_ready;
+  logic [QUEUE_DEPTH-1:0]                slot_effective;
+  logic [QUEUE_DEPTH-1:0]                slot_retires;
+  logic [QUEUE_DEPTH-1:0]                slot_timed;
+  logic [QUEUE_DEPTH-1:0]                slot_special;
+  logic [QUEUE_DEPTH-1:0]                slot_pair;
 
+  // Position QUEUE_DEPTH is the intake register, which takes its state from the tracker reads
   logic [QUEUE_DEPTH:0][ITEM_BITS-1:0] all_item;
   logic [QUEUE_DEPTH:0]                base_busy;
   logic [QUEUE_DEPTH:0][1:0]           base_kind;
@@ -538,6 +640,8 @@ module hex_checker (
   logic [QUEUE_DEPTH:0]                base_decided;
   logic [QUEUE_DEPTH:0]                base_accept;
   logic [QUEUE_DEPTH:0]                base_data_done;
+  logic [QUEUE_DEPTH:0]                base_mismatch;
+  logic [QUEUE_DEPTH:0][8:0]           base_record_line;
   logic [QUEUE_DEPTH:0]                now_busy;
   logic [QUEUE_DEPTH:0][1:0]           now_kind;
   logic [QUEUE_DEPTH:0][8:0]           now_tag_line;
@@ -545,22 +649,32 @@ module hex_checker (
   logic [QUEUE_DEPTH:0]                now_decided;
   logic [QUEUE_DEPTH:0]                now_accept;
   logic [QUEUE_DEPTH:0]                now_data_done;
+  logic [QUEUE_DEPTH:0]                now_mismatch;
+  logic [QUEUE_DEPTH:0][8:0]           now_record_line;
+  logic [QUEUE_DEPTH:0]                now_ready;
+  logic [QUEUE_DEPTH:0]                now_effective;
+  logic [QUEUE_DEPTH:0]                now_retires;
+  logic [QUEUE_DEPTH:0]                now_timed;
+  logic [QUEUE_DEPTH:0]                now_special;
 
-  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue_base
-    assign all_item[i] = queue_item[i];
-    assign base_busy[i] = queue_busy[i];
-    assign base_kind[i] = queue_kind[i];
-    assign base_tag_line[i] = queue_tag_line[i];
-    assign base_line_busy[i] = queue_line_busy[i];
-    assign base_decided[i] = queue_decided[i];
-    assign base_accept[i] = queue_accept[i];
-    assign base_data_done[i] = queue_data_done[i];
+  for (genvar k = 0; k < QUEUE_DEPTH; k++) begin : g_slot_base
+    assign all_item[k] = slot_item[k];
+    assign base_busy[k] = slot_busy[k];
+    assign base_kind[k] = slot_kind[k];
+    assign base_tag_line[k] = slot_tag_line[k];
+    assign base_line_busy[k] = slot_line_busy[k];
+    assign base_decided[k] = slot_decided[k];
+    assign base_accept[k] = slot_accept[k];
+    assign base_data_done[k] = slot_data_done[k];
+    assign base_mismatch[k] = slot_mismatch[k];
+    assign base_record_line[k] = slot_record_line[k];
   end
 
-  // The intake register takes its state from the tracker reads
   logic [3:0] intake_verdict;
+  logic [2:0] intake_record;
 
   assign intake_verdict = {intake_item[ITEM_FLIT +: 3], intake_item[ITEM_HALF]};
+  assign intake_record = {intake_item[ITEM_FLIT], intake_item[ITEM_DRS +: 2]};
   assign all_item[QUEUE_DEPTH] = intake_item;
   assign base_busy[QUEUE_DEPTH] = side_busy;
   assign base_kind[QUEUE_DEPTH] = side_kind;
@@ -569,20 +683,31 @@ module hex_checker (
   assign base_decided[QUEUE_DEPTH] = verdict_known[intake_verdict] && (verdict_epoch[intake_verdict] == intake_item[ITEM_FLIT + 3]);
   assign base_accept[QUEUE_DEPTH] = verdict_pass[intake_verdict];
   assign base_data_done[QUEUE_DEPTH] = 1'b0;
+  assign base_mismatch[QUEUE_DEPTH] = !(record_seen[intake_record] && (record_flit[intake_record] == intake_item[ITEM_FLIT +: 4]));
+  assign base_record_line[QUEUE_DEPTH] = record_line[intake_record];
 
-  // Bring every copy up to the end of this cycle
+  // Bring every slot and the intake up to the end of this cycle
   for (genvar i = 0; i <= QUEUE_DEPTH; i++) begin : g_copy
+    logic [2:0] class_code;
     logic [7:0] tag;
     logic [8:0] line;
     logic [4:0] awaited;
     logic [2:0] record_index;
     logic       is_drs;
+    logic [1:0] allocate;
+    logic [1:0] found;
+    logic       kind_matches;
 
+    assign class_code = all_item[i][ITEM_CLASS +: 3];
     assign tag = all_item[i][ITEM_FIELDS +: 8];
     assign line = all_item[i][ITEM_FIELDS +: 9];
     assign awaited = {all_item[i][ITEM_FLIT +: 4], all_item[i][ITEM_HALF]};
     assign record_index = {all_item[i][ITEM_FLIT], all_item[i][ITEM_DRS +: 2]};
-    assign is_drs = (all_item[i][ITEM_CLASS +: 3] == CLASS_DRS);
+    assign is_drs = (class_code == CLASS_DRS);
+    assign allocate[0] = lookup_valid[0] && (lookup_id[0][2:0] == record_index);
+    assign allocate[1] = lookup_valid[1] && (lookup_id[1][2:0] == record_index);
+    assign found[0] = entry_valid[0] && (entry_id[0][2:0] == record_index);
+    assign found[1] = entry_valid[1] && (entry_id[1][2:0] == record_index);
 
     always_comb begin
       now_busy[i] = base_busy[i];
@@ -617,16 +742,156 @@ module hex_checker (
       end
 
       now_data_done[i] = base_data_done[i];
-      if (is_drs && record_seen[record_index] && (record_flit[record_index] == awaited[4:1])) begin
+      if (is_drs && !base_mismatch[i]) begin
         if ((compare_last && (compare_stage_id == record_index)) || (record_parts[record_index] == 2'b11)) begin
           now_data_done[i] = 1'b1;
         end
       end
+
+      // Follow the DRS record through a new header and a tracker entry
+      now_mismatch[i] = base_mismatch[i];
+      if (allocate != 2'b00) begin
+        now_mismatch[i] = ((allocate[0] ? msg_flit_id[0] : msg_flit_id[1]) != awaited[4:1]);
+      end
+
+      now_record_line[i] = base_record_line[i];
+      if (found[0]) begin
+        now_record_line[i] = entry_busy[0] ? entry_data[0][8:0] : 9'd0;
+      end else if (found[1]) begin
+        now_record_line[i] = entry_busy[1] ? entry_data[1][8:0] : 9'd0;
+      end
+
+      case (class_code)
+        CLASS_CMP: kind_matches = (now_kind[i] == KIND_WRITE);
+        CLASS_DRS: kind_matches = (now_kind[i] == KIND_READ);
+        CLASS_ACK: kind_matches = (now_kind[i] == KIND_CONFLICT);
+        default: kind_matches = 1'b0;
+      endcase
+
+      now_ready[i] = now_decided[i] && (!now_accept[i] || !is_drs || now_data_done[i] || now_mismatch[i]);
+      now_effective[i] = now_decided[i] && now_accept[i];
+      now_retires[i] = now_effective[i] && now_busy[i] && kind_matches;
+      now_timed[i] = now_retires[i] && all_item[i][ITEM_FIRST];
+      now_special[i] = now_effective[i] && ((class_code == CLASS_SNOOP) || (class_code == CLASS_ACK) ||
+                                            (is_drs && record_state_next[record_index][1]));
+    end
+  end
+
+  // Next slot contents
+  logic [QUEUE_DEPTH-1:0]                slot_write;
+  logic [QUEUE_DEPTH-1:0][ITEM_BITS-1:0] next_item;
+  logic [QUEUE_DEPTH-1:0][8:0]           next_tag_line;
+  logic [QUEUE_DEPTH-1:0][8:0]           next_record_line;
+  logic [QUEUE_DEPTH-1:0]                next_effective;
+  logic [QUEUE_DEPTH-1:0]                next_retires;
+  logic [QUEUE_DEPTH-1:0]                next_timed;
+  logic [QUEUE_DEPTH-1:0]                next_special;
+  logic [QUEUE_DEPTH-1:0]                next_pair;
+
+  assign slot_write = intake_valid ? tail_slot : '0;
+
+  for (genvar k = 0; k < QUEUE_DEPTH; k++) begin : g_next
+    assign next_item[k] = slot_write[k] ? intake_item : slot_item[k];
+    assign next_tag_line[k] = slot_write[k] ? now_tag_line[QUEUE_DEPTH] : now_tag_line[k];
+    assign next_record_line[k] = slot_write[k] ? now_record_line[QUEUE_DEPTH] : now_record_line[k];
+    assign next_effective[k] = slot_write[k] ? now_effective[QUEUE_DEPTH] : now_effective[k];
+    assign next_retires[k] = slot_write[k] ? now_retires[QUEUE_DEPTH] : now_retires[k];
+    assign next_timed[k] = slot_write[k] ? now_timed[QUEUE_DEPTH] : now_timed[k];
+    assign next_special[k] = slot_write[k] ? now_special[QUEUE_DEPTH] : now_special[k];
+  end
+
+  // Lane 1 goes with lane 0 only when the two cannot interact. This is decided a cycle ahead, for
+  // each slot and the slot before it.
+  for (genvar k = 0; k < QUEUE_DEPTH; k++) begin : g_pair
+    localparam int P = (k + QUEUE_DEPTH - 1) % QUEUE_DEPTH;
+    logic [2:0] class_before;
+    logic [2:0] class_here;
+    logic [7:0] tag_before;
+    logic [7:0] tag_here;
+    logic       tagged_before;
+    logic       tagged_here;
+
+    assign class_before = next_item[P][ITEM_CLASS +: 3];
+    assign class_here = next_item[k][ITEM_CLASS +: 3];
+    assign tag_before = next_item[P][ITEM_FIELDS +: 8];
+    assign tag_here = next_item[k][ITEM_FIELDS +: 8];
+    assign tagged_before = (class_before == CLASS_CMP) || (class_before == CLASS_DRS) || (class_before == CLASS_ACK);
+    assign tagged_here = (class_here == CLASS_CMP) || (class_here == CLASS_DRS) || (class_here == CLASS_ACK);
+
+    assign next_pair[k] = !(next_retires[P] && next_retires[k] && (tag_before[7] == tag_here[7])) &&
+                          !(next_special[P] && next_special[k]) &&
+                          !(next_timed[P] && next_timed[k]) &&
+                          !(next_effective[P] && next_effective[k] && tagged_before && tagged_here && (tag_before == tag_here)) &&
+                          !(next_effective[P] && next_effective[k] && (class_before == CLASS_ACK) && (class_here == CLASS_DRS) &&
+                            (next_tag_line[P] == next_record_line[k]));
+  end
+
+  always_ff @(posedge core_clock) begin
+    for (int k = 0; k < QUEUE_DEPTH; k++) begin
+      slot_item[k] <= next_item[k];
+      slot_busy[k] <= slot_write[k] ? now_busy[QUEUE_DEPTH] : now_busy[k];
+      slot_kind[k] <= slot_write[k] ? now_kind[QUEUE_DEPTH] : now_kind[k];
+      slot_tag_line[k] <= next_tag_line[k];
+      slot_line_busy[k] <= slot_write[k] ? now_line_busy[QUEUE_DEPTH] : now_line_busy[k];
+      slot_decided[k] <= slot_write[k] ? now_decided[QUEUE_DEPTH] : now_decided[k];
+      slot_accept[k] <= slot_write[k] ? now_accept[QUEUE_DEPTH] : now_accept[k];
+      slot_data_done[k] <= slot_write[k] ? now_data_done[QUEUE_DEPTH] : now_data_done[k];
+      slot_mismatch[k] <= slot_write[k] ? now_mismatch[QUEUE_DEPTH] : now_mismatch[k];
+      slot_record_line[k] <= next_record_line[k];
+      slot_ready[k] <= slot_write[k] ? now_ready[QUEUE_DEPTH] : now_ready[k];
+      slot_effective[k] <= next_effective[k];
+      slot_retires[k] <= next_retires[k];
+      slot_timed[k] <= next_timed[k];
+      slot_special[k] <= next_special[k];
+      slot_pair[k] <= next_pair[k];
     end
   end
 
   // Head of the queue: lanes 0 and 1
 
+  localparam int VIEW_BITS = ITEM_BITS + 14;
+  localparam int FLAG_BITS = 6;
+
+  logic [QUEUE_DEPTH-1:0][VIEW_BITS-1:0] slot_view;
+  logic [QUEUE_DEPTH-1:0][FLAG_BITS-1:0] slot_flags;
+  logic [1:0][QUEUE_DEPTH-1:0]           lane_slot;
+  logic [1:0][QUEUE_DEPTH-1:0]           lane_decide_slot;
+  logic [1:0][VIEW_BITS-1:0]             lane_view;
+  logic [1:0][FLAG_BITS-1:0]             lane_flags;
+
+  for (genvar k = 0; k < QUEUE_DEPTH; k++) begin : g_view
+    assign slot_view[k] = {slot_mismatch[k], slot_line_busy[k], slot_tag_line[k], slot_kind[k], slot_busy[k], slot_item[k]};
+    assign slot_flags[k] = {slot_pair[k], slot_special[k], slot_timed[k], slot_retires[k], slot_effective[k], slot_ready[k]};
+  end
+
+  assign lane_slot[0] = head_slot;
+  assign lane_slot[1] = second_slot;
+  assign lane_decide_slot[0] = ~decide_slot_low;
+  assign lane_decide_slot[1] = ~{decide_slot_low[QUEUE_DEPTH-2:0], decide_slot_low[QUEUE_DEPTH-1]};
+
+  for (genvar e = 0; e < 2; e++) begin : g_lane_view
+    for (genvar b = 0; b < VIEW_BITS; b++) begin : g_bit
+      logic [QUEUE_DEPTH-1:0] column;
+
+      for (genvar k = 0; k < QUEUE_DEPTH; k++) begin : g_column
+        assign column[k] = slot_view[k][b];
+      end
+
+      assign lane_view[e][b] = |(column & lane_slot[e]);
+    end
+
+    for (genvar f = 0; f < FLAG_BITS; f++) begin : g_flag
+      logic [QUEUE_DEPTH-1:0] column;
+
+      for (genvar k = 0; k < QUEUE_DEPTH; k++) begin : g_column
+        assign column[k] = slot_flags[k][f];
+      end
+
+      assign lane_flags[e][f] = |(column & lane_decide_slot[e]);
+    end
+  end
+
+  logic [1:0][ITEM_BITS-1:0] lane_item;
   logic [1:0]      lane_present;
   logic [1:0][2:0] lane_class;
   logic [1:0][7:0] lane_tag;
@@ -635,77 +900,71 @@ module hex_checker (
   logic [1:0]      lane_type;
   logic [1:0][7:0] lane_bi_id;
   logic [1:0][2:0] lane_record;
+  logic [1:0]      lane_busy;
+  logic [1:0][1:0] lane_kind;
+  logic [1:0][8:0] lane_tag_line;
+  logic [1:0]      lane_line_busy;
+  logic [1:0]      lane_mismatch;
   logic [1:0]      lane_effective;
   logic [1:0]      lane_ready;
   logic [1:0]      lane_retires;
-  logic [1:0]      lane_special;
   logic [1:0]      lane_timed;
-  logic [1:0]      lane_tagged;
+  logic [1:0]      lane_special;
   logic [1:0]      lane_commit;
   logic [1:0]      lane_resolved;
-  logic [1:0]      lane_mismatch;
   logic [1:0][1:0] lane_expected;
   logic [1:0]      lane_checked;
   logic [1:0]      lane_equal;
   logic [1:0][7:0] lane_stamp;
-  logic [1:0][8:0] lane_record_line;
+  logic [1:0]      lane_retire;
+  logic [1:0]      lane_free;
+  logic            second_pair;
+
+  assign lane_present[0] = (queue_count != 5'd0);
+  assign lane_present[1] = (queue_count > 5'd1);
 
   for (genvar e = 0; e < 2; e++) begin : g_lane
     logic [1:0] state;
-    logic       kind_matches;
 
-    assign lane_present[e] = (queue_count > e);
-    assign lane_class[e] = queue_item[e][ITEM_CLASS +: 3];
-    assign lane_tag[e] = queue_item[e][ITEM_FIELDS +: 8];
-    assign lane_meta[e] = queue_item[e][ITEM_FIELDS + 8 +: 2];
-    assign lane_line[e] = queue_item[e][ITEM_FIELDS +: 9];
-    assign lane_type[e] = queue_item[e][ITEM_FIELDS + 9];
-    assign lane_bi_id[e] = queue_item[e][ITEM_FIELDS + 10 +: 8];
-    assign lane_record[e] = {queue_item[e][ITEM_FLIT], queue_item[e][ITEM_DRS +: 2]};
-    assign lane_stamp[e] = verdict_time[{queue_item[e][ITEM_FLIT +: 3], queue_item[e][ITEM_HALF]}];
+    assign lane_item[e] = lane_view[e][ITEM_BITS-1:0];
+    assign lane_busy[e] = lane_view[e][ITEM_BITS];
+    assign lane_kind[e] = lane_view[e][ITEM_BITS + 1 +: 2];
+    assign lane_tag_line[e] = lane_view[e][ITEM_BITS + 3 +: 9];
+    assign lane_line_busy[e] = lane_view[e][ITEM_BITS + 12];
+    assign lane_mismatch[e] = lane_view[e][ITEM_BITS + 13];
 
-    assign lane_mismatch[e] = !(record_seen[lane_record[e]] && (record_flit[lane_record[e]] == queue_item[e][ITEM_FLIT +: 4]));
+    assign lane_class[e] = lane_item[e][ITEM_CLASS +: 3];
+    assign lane_tag[e] = lane_item[e][ITEM_FIELDS +: 8];
+    assign lane_meta[e] = lane_item[e][ITEM_FIELDS + 8 +: 2];
+    assign lane_line[e] = lane_item[e][ITEM_FIELDS +: 9];
+    assign lane_type[e] = lane_item[e][ITEM_FIELDS + 9];
+    assign lane_bi_id[e] = lane_item[e][ITEM_FIELDS + 10 +: 8];
+    assign lane_record[e] = {lane_item[e][ITEM_FLIT], lane_item[e][ITEM_DRS +: 2]};
+    assign lane_stamp[e] = verdict_time[{lane_item[e][ITEM_FLIT +: 3], lane_item[e][ITEM_HALF]}];
+
     assign state = record_state[lane_record[e]];
     assign lane_resolved[e] = (lane_class[e] == CLASS_DRS) && state[1];
     assign lane_expected[e] = lane_resolved[e] ? (state[0] ? META_S : META_I) : record_expected[lane_record[e]];
     assign lane_checked[e] = record_checked[lane_record[e]];
     assign lane_equal[e] = record_equal[lane_record[e]] && !lane_mismatch[e];
-    assign lane_record_line[e] = record_line[lane_record[e]];
-    assign lane_effective[e] = lane_present[e] && core_ready && queue_decided[e] && queue_accept[e];
 
     // Discard at once while the core is not ready
-    assign lane_ready[e] = lane_present[e] && (!core_ready || (queue_decided[e] &&
-                           (!queue_accept[e] || (lane_class[e] != CLASS_DRS) || queue_data_done[e] || lane_mismatch[e])));
-
-    always_comb begin
-      case (lane_class[e])
-        CLASS_CMP: kind_matches = (queue_kind[e] == KIND_WRITE);
-        CLASS_DRS: kind_matches = (queue_kind[e] == KIND_READ);
-        CLASS_ACK: kind_matches = (queue_kind[e] == KIND_CONFLICT);
-        default: kind_matches = 1'b0;
-      endcase
-    end
-
-    assign lane_tagged[e] = (lane_class[e] == CLASS_CMP) || (lane_class[e] == CLASS_DRS) || (lane_class[e] == CLASS_ACK);
-    assign lane_retires[e] = lane_effective[e] && queue_busy[e] && kind_matches;
-    assign lane_timed[e] = lane_retires[e] && queue_item[e][ITEM_FIRST];
-    assign lane_special[e] = lane_effective[e] && ((lane_class[e] == CLASS_SNOOP) || (lane_class[e] == CLASS_ACK) || lane_resolved[e]);
+    assign lane_ready[e] = lane_present[e] && (!core_ready || lane_flags[e][0]);
+    assign lane_effective[e] = lane_present[e] && core_ready && lane_flags[e][1];
+    assign lane_retires[e] = lane_present[e] && core_ready && lane_flags[e][2];
+    assign lane_timed[e] = lane_present[e] && core_ready && lane_flags[e][3];
+    assign lane_special[e] = lane_present[e] && core_ready && lane_flags[e][4];
   end
 
-  // Lane 1 goes with lane 0 only when the two cannot interact
-  logic lane_pair_ok;
-  logic lane_pair_both;
-
-  assign lane_pair_both = lane_effective[0] && lane_effective[1];
-  assign lane_pair_ok = !(lane_retires[0] && lane_retires[1] && (lane_tag[0][7] == lane_tag[1][7])) &&
-                        !(lane_special[0] && lane_special[1]) &&
-                        !(lane_timed[0] && lane_timed[1]) &&
-                        !(lane_pair_both && lane_tagged[0] && lane_tagged[1] && (lane_tag[0] == lane_tag[1])) &&
-                        !(lane_pair_both && (lane_class[0] == CLASS_ACK) && (lane_class[1] == CLASS_DRS) &&
-                          (queue_tag_line[0] == lane_record_line[1]));
-
   assign lane_commit[0] = lane_ready[0];
-  assign lane_commit[1] = lane_ready[0] && lane_ready[1] && lane_pair_ok;
+  assign second_pair = lane_flags[1][5];
+  assign lane_commit[1] = lane_ready[0] && lane_ready[1] && (!core_ready || second_pair);
+
+  // Retires of each lane
+  for (genvar e = 0; e < 2; e++) begin : g_lane_retire
+    assign lane_retire[e] = lane_commit[e] && lane_retires[e];
+    assign lane_free[e] = lane_retire[e] && ((lane_class[e] == CLASS_CMP) || (lane_class[e] == CLASS_DRS));
+  end
 
   // Snoop table
 
@@ -713,186 +972,187 @@ module hex_checker (
   logic [3:0][7:0] held_bi_id;
   logic [3:0]      held_done;
 
-  // Effects of each committing lane
+  // Effects of each committing lane. Their values are found before the commit decision, which only
+  // enables them.
+
+  // At most one BISnp, BIConflictAck or resolved DRS commits in a cycle, and it is lane 0's when lane 0 has one
+  logic       special_lane;
+  logic       special_commit;
+  logic [2:0] special_class;
+  logic [8:0] special_line;
+  logic [8:0] special_tag_line;
+  logic       special_type;
+  logic [7:0] special_bi_id;
+  logic       special_forward;
+
+  assign special_lane = !lane_special[0];
+  assign special_commit = lane_commit[special_lane] && lane_special[special_lane];
+  assign special_class = lane_class[special_lane];
+  assign special_line = lane_line[special_lane];
+  assign special_tag_line = lane_tag_line[special_lane];
+  assign special_type = lane_type[special_lane];
+  assign special_bi_id = lane_bi_id[special_lane];
+
+  assign special_forward = special_lane && lane_free[0];
+
+  // BISnp and BIConflictAck against the snoop table, compared for both lanes before the special lane is known
+  logic [1:0][3:0] lane_snoop_match;
+  logic [1:0][3:0] lane_ack_match;
+  logic [3:0]      snoop_match;
+  logic            snoop_overflow_case;
+  logic            snoop_busy_case;
+
+  for (genvar e = 0; e < 2; e++) begin : g_held_compare
+    for (genvar h = 0; h < 4; h++) begin : g_entry
+      assign lane_snoop_match[e][h] = held_valid[h] && (held_line[h] == lane_line[e]);
+      assign lane_ack_match[e][h] = held_valid[h] && (held_line[h] == lane_tag_line[e]);
+    end
+  end
+
+  // Lane 0 may free the line that lane 1 looks at
+  assign snoop_match = lane_snoop_match[special_lane];
+  assign snoop_overflow_case = (snoop_match != 4'd0) || (held_valid == 4'b1111);
+  assign snoop_busy_case = lane_line_busy[special_lane] && !(special_forward && (lane_tag_line[0] == lane_line[1]));
+
+  // The lowest entry answers a BIConflictAck
+  logic [3:0] ack_match;
+  logic [3:0] ack_entry;
+  logic       ack_type_held;
+  logic [7:0] ack_bi_id_held;
+  logic       ack_done;
+  logic       ack_case;
+
+  assign ack_match = lane_ack_match[special_lane];
+  assign ack_entry = ack_match & ~(ack_match << 1) & ~(ack_match << 2) & ~(ack_match << 3);
+
+  always_comb begin
+    ack_type_held = 1'b0;
+    ack_bi_id_held = 8'd0;
+    for (int h = 0; h < 4; h++) begin
+      ack_type_held = ack_type_held | (ack_entry[h] & held_type[h]);
+      ack_bi_id_held = ack_bi_id_held | ({8{ack_entry[h]}} & held_bi_id[h]);
+    end
+  end
+
+  assign ack_done = ((ack_entry & held_done) != 4'd0) || (special_forward && (lane_tag_line[0] == lane_tag_line[1]));
+  assign ack_case = lane_busy[special_lane] && (lane_kind[special_lane] == KIND_CONFLICT) && (ack_match != 4'd0);
+
+  // Outcome of the special lane
+  logic       snoop_now;
+  logic       snoop_now_conflict;
+  logic       snoop_now_overflow;
+  logic [8:0] snoop_now_line;
+  logic       snoop_now_type;
+  logic [7:0] snoop_now_bi_id;
+  logic       snoop_now_done;
+  logic       ack_now;
+  logic [3:0] ack_now_entry;
+  logic       meta_now;
+  logic [8:0] meta_now_line;
+  logic [1:0] meta_now_state;
+  logic       resolve_now;
+  logic [8:0] resolve_now_line;
+  logic       resolve_now_share;
+  logic       drs_meta;
+
+  assign snoop_now = special_commit && (special_class == CLASS_SNOOP);
+  assign snoop_now_overflow = snoop_now && snoop_overflow_case;
+  assign snoop_now_conflict = snoop_now && !snoop_overflow_case && snoop_busy_case;
+  assign ack_now = special_commit && (special_class == CLASS_ACK) && ack_case;
+  assign ack_now_entry = ack_entry;
+  assign drs_meta = special_commit && (special_class == CLASS_DRS) && lane_busy[special_lane] && (lane_kind[special_lane] == KIND_READ) &&
+                    lane_resolved[special_lane];
+  assign meta_now = (snoop_now && !snoop_overflow_case && !snoop_busy_case) || (ack_now && ack_done) || drs_meta;
+  assign resolve_now = ack_now && !ack_done;
+  assign resolve_now_line = special_tag_line;
+  assign resolve_now_share = ack_type_held;
+  assign snoop_now_line = (special_class == CLASS_SNOOP) ? special_line : special_tag_line;
+  assign snoop_now_type = (special_class == CLASS_SNOOP) ? special_type : ack_type_held;
+  assign snoop_now_bi_id = (special_class == CLASS_SNOOP) ? special_bi_id : ack_bi_id_held;
+
+  // A held snoop whose request completes in lane 1 of the same cycle
+  assign snoop_now_done = lane_free[1] && (lane_tag_line[1] == lane_line[0]);
+
+  always_comb begin
+    case (special_class)
+      CLASS_SNOOP: begin
+        meta_now_line = special_line;
+        meta_now_state = special_type ? META_S : META_I;
+      end
+      CLASS_ACK: begin
+        meta_now_line = special_tag_line;
+        meta_now_state = ack_type_held ? META_S : META_I;
+      end
+      default: begin
+        meta_now_line = special_tag_line;
+        meta_now_state = lane_expected[special_lane];
+      end
+    endcase
+  end
+
+  // Latency of the timed lane, of which there is at most one
+  logic       timed_lane;
+  logic       latency_now;
+  logic [7:0] latency_now_cycles;
+
+  assign timed_lane = !lane_timed[0];
+  assign latency_now = (lane_commit[0] && lane_timed[0]) || (lane_commit[1] && lane_timed[1]);
+  assign latency_now_cycles = cycle_count[7:0] - lane_stamp[timed_lane];
+
+  // Error records and events of each lane
 
   logic [1:0]       lane_record_valid;
   logic [1:0][63:0] lane_record_value;
   logic [1:0]       lane_drs_event;
   logic [1:0]       lane_ndr_event;
-  logic [1:0]       lane_retire;
-  logic [1:0]       lane_free;
-  logic             snoop_now;
-  logic             snoop_now_conflict;
-  logic             snoop_now_overflow;
-  logic [8:0]       snoop_now_line;
-  logic             snoop_now_type;
-  logic [7:0]       snoop_now_bi_id;
-  logic             snoop_now_done;
-  logic             ack_now;
-  logic [3:0]       ack_now_entry;
-  logic             meta_now;
-  logic [8:0]       meta_now_line;
-  logic [1:0]       meta_now_state;
-  logic             resolve_now;
-  logic [8:0]       resolve_now_line;
-  logic             resolve_now_share;
-  logic             latency_now;
-  logic [7:0]       latency_now_cycles;
-  logic [3:0]       held_match;
-  logic             request_done;
-  logic             forward_free;
-  logic             line_busy_now;
 
-  always_comb begin
-    lane_record_valid = 2'b00;
-    lane_record_value = '0;
-    lane_drs_event = 2'b00;
-    lane_ndr_event = 2'b00;
-    lane_retire = 2'b00;
-    lane_free = 2'b00;
-    snoop_now = 1'b0;
-    snoop_now_conflict = 1'b0;
-    snoop_now_overflow = 1'b0;
-    snoop_now_line = 9'd0;
-    snoop_now_type = 1'b0;
-    snoop_now_bi_id = 8'd0;
-    snoop_now_done = 1'b0;
-    ack_now = 1'b0;
-    ack_now_entry = 4'd0;
-    meta_now = 1'b0;
-    meta_now_line = 9'd0;
-    meta_now_state = META_I;
-    resolve_now = 1'b0;
-    resolve_now_line = 9'd0;
-    resolve_now_share = 1'b0;
-    latency_now = 1'b0;
-    latency_now_cycles = 8'd0;
-    held_match = 4'd0;
-    request_done = 1'b0;
-    forward_free = 1'b0;
-    line_busy_now = 1'b0;
+  for (genvar e = 0; e < 2; e++) begin : g_lane_record
+    logic record_case;
 
-    for (int e = 0; e < 2; e++) begin
-      // Lane 0 may free the line that lane 1 looks at
-      forward_free = (e == 1) && lane_retire[0] && lane_free[0];
-
-      if (lane_commit[e] && lane_effective[e]) begin
-        case (lane_class[e])
-          CLASS_CMP: begin
-            lane_ndr_event[e] = 1'b1;
-            if (!queue_busy[e]) begin
-              lane_record_valid[e] = 1'b1;
-              lane_record_value[e] = make_record(CODE_NOT_IN_FLIGHT, lane_tag[e], 9'd0, META_I, META_I, cycle_count);
-            end else if (queue_kind[e] != KIND_WRITE) begin
-              lane_record_valid[e] = 1'b1;
-              lane_record_value[e] = make_record(CODE_WRONG_RESPONSE, lane_tag[e], queue_tag_line[e], META_I, META_I, cycle_count);
-            end else begin
-              lane_retire[e] = 1'b1;
-              lane_free[e] = 1'b1;
-            end
+    always_comb begin
+      record_case = 1'b0;
+      lane_record_value[e] = make_record(CODE_BAD_HEADER, 8'd0, 9'd0, META_I, META_I, cycle_count);
+      case (lane_class[e])
+        CLASS_CMP, CLASS_ACK: begin
+          if (!lane_busy[e]) begin
+            record_case = 1'b1;
+            lane_record_value[e] = make_record(CODE_NOT_IN_FLIGHT, lane_tag[e], 9'd0, META_I, META_I, cycle_count);
+          end else if (lane_kind[e] != ((lane_class[e] == CLASS_CMP) ? KIND_WRITE : KIND_CONFLICT)) begin
+            record_case = 1'b1;
+            lane_record_value[e] = make_record(CODE_WRONG_RESPONSE, lane_tag[e], lane_tag_line[e], META_I, META_I, cycle_count);
           end
-
-          CLASS_DRS: begin
-            lane_drs_event[e] = 1'b1;
-            if (!queue_busy[e]) begin
-              lane_record_valid[e] = 1'b1;
-              lane_record_value[e] = make_record(CODE_NOT_IN_FLIGHT, lane_tag[e], 9'd0, META_I, lane_meta[e], cycle_count);
-            end else if (queue_kind[e] != KIND_READ) begin
-              lane_record_valid[e] = 1'b1;
-              lane_record_value[e] = make_record(CODE_WRONG_RESPONSE, lane_tag[e], queue_tag_line[e], META_I, lane_meta[e], cycle_count);
-            end else begin
-              lane_retire[e] = 1'b1;
-              lane_free[e] = 1'b1;
-              if (lane_checked[e] && !lane_equal[e]) begin
-                lane_record_valid[e] = 1'b1;
-                lane_record_value[e] = make_record(CODE_DATA, lane_tag[e], queue_tag_line[e], lane_expected[e], lane_meta[e], cycle_count);
-              end else if (lane_checked[e] && (lane_meta[e] != lane_expected[e])) begin
-                lane_record_valid[e] = 1'b1;
-                lane_record_value[e] = make_record(CODE_META, lane_tag[e], queue_tag_line[e], lane_expected[e], lane_meta[e], cycle_count);
-              end
-              // The snoop's update waited for this completion
-              if (lane_resolved[e]) begin
-                meta_now = 1'b1;
-                meta_now_line = queue_tag_line[e];
-                meta_now_state = lane_expected[e];
-              end
-            end
-          end
-
-          CLASS_ACK: begin
-            lane_ndr_event[e] = 1'b1;
-            if (!queue_busy[e]) begin
-              lane_record_valid[e] = 1'b1;
-              lane_record_value[e] = make_record(CODE_NOT_IN_FLIGHT, lane_tag[e], 9'd0, META_I, META_I, cycle_count);
-            end else if (queue_kind[e] != KIND_CONFLICT) begin
-              lane_record_valid[e] = 1'b1;
-              lane_record_value[e] = make_record(CODE_WRONG_RESPONSE, lane_tag[e], queue_tag_line[e], META_I, META_I, cycle_count);
-            end else begin
-              lane_retire[e] = 1'b1;
-              for (int s = 0; s < 4; s++) begin
-                held_match[s] = held_valid[s] && (held_line[s] == queue_tag_line[e]);
-              end
-              for (int s = 3; s >= 0; s--) begin
-                if (held_match[s]) begin
-                  ack_now_entry = 4'd1 << s;
-                  request_done = held_done[s] || (forward_free && (queue_tag_line[0] == queue_tag_line[e]));
-                  snoop_now_type = held_type[s];
-                  snoop_now_bi_id = held_bi_id[s];
-                end
-              end
-              if (held_match != 4'd0) begin
-                ack_now = 1'b1;
-                snoop_now_line = queue_tag_line[e];
-                if (request_done) begin
-                  meta_now = 1'b1;
-                  meta_now_line = queue_tag_line[e];
-                  meta_now_state = snoop_now_type ? META_S : META_I;
-                end else begin
-                  resolve_now = 1'b1;
-                  resolve_now_line = queue_tag_line[e];
-                  resolve_now_share = snoop_now_type;
-                end
-              end
-            end
-          end
-
-          CLASS_SNOOP: begin
-            snoop_now = 1'b1;
-            snoop_now_line = lane_line[e];
-            snoop_now_type = lane_type[e];
-            snoop_now_bi_id = lane_bi_id[e];
-            for (int s = 0; s < 4; s++) begin
-              held_match[s] = held_valid[s] && (held_line[s] == lane_line[e]);
-            end
-            line_busy_now = queue_line_busy[e] && !(forward_free && (queue_tag_line[0] == lane_line[e]));
-            if ((held_match != 4'd0) || (held_valid == 4'b1111)) begin
-              snoop_now_overflow = 1'b1;
-              lane_record_valid[e] = 1'b1;
-              lane_record_value[e] = make_record(CODE_SNOOP_OVERFLOW, lane_bi_id[e], lane_line[e], META_I, META_I, cycle_count);
-            end else if (line_busy_now) begin
-              snoop_now_conflict = 1'b1;
-            end else begin
-              meta_now = 1'b1;
-              meta_now_line = lane_line[e];
-              meta_now_state = lane_type[e] ? META_S : META_I;
-            end
-          end
-
-          default: begin
-            lane_record_valid[e] = 1'b1;
-            lane_record_value[e] = make_record(CODE_BAD_HEADER, 8'd0, 9'd0, META_I, META_I, cycle_count);
-          end
-        endcase
-
-        if (lane_timed[e]) begin
-          latency_now = 1'b1;
-          latency_now_cycles = cycle_count[7:0] - lane_stamp[e];
         end
-      end
+
+        CLASS_DRS: begin
+          if (!lane_busy[e]) begin
+            record_case = 1'b1;
+            lane_record_value[e] = make_record(CODE_NOT_IN_FLIGHT, lane_tag[e], 9'd0, META_I, lane_meta[e], cycle_count);
+          end else if (lane_kind[e] != KIND_READ) begin
+            record_case = 1'b1;
+            lane_record_value[e] = make_record(CODE_WRONG_RESPONSE, lane_tag[e], lane_tag_line[e], META_I, lane_meta[e], cycle_count);
+          end else if (lane_checked[e] && !lane_equal[e]) begin
+            record_case = 1'b1;
+            lane_record_value[e] = make_record(CODE_DATA, lane_tag[e], lane_tag_line[e], lane_expected[e], lane_meta[e], cycle_count);
+          end else if (lane_checked[e] && (lane_meta[e] != lane_expected[e])) begin
+            record_case = 1'b1;
+            lane_record_value[e] = make_record(CODE_META, lane_tag[e], lane_tag_line[e], lane_expected[e], lane_meta[e], cycle_count);
+          end
+        end
+
+        CLASS_SNOOP: begin
+          record_case = snoop_overflow_case;
+          lane_record_value[e] = make_record(CODE_SNOOP_OVERFLOW, lane_bi_id[e], lane_line[e], META_I, META_I, cycle_count);
+        end
+
+        default: begin
+          record_case = 1'b1;
+        end
+      endcase
     end
 
-    // A held snoop whose request completes in lane 1 of the same cycle
-    snoop_now_done = lane_retire[1] && lane_free[1] && (queue_tag_line[1] == snoop_now_line);
+    assign lane_record_valid[e] = lane_commit[e] && lane_effective[e] && record_case;
+    assign lane_drs_event[e] = lane_commit[e] && lane_effective[e] && (lane_class[e] == CLASS_DRS);
+    assign lane_ndr_event[e] = lane_commit[e] && lane_effective[e] && ((lane_class[e] == CLASS_CMP) || (lane_class[e] == CLASS_ACK));
   end
 
   // Retire and resolve to the tracker
@@ -901,7 +1161,7 @@ module hex_checker (
     assign retire_valid[e] = lane_retire[e];
     assign retire_tag[e] = lane_tag[e];
     assign retire_free[e] = lane_free[e];
-    assign retire_line[e] = queue_tag_line[e];
+    assign retire_line[e] = lane_tag_line[e];
   end
 
   assign resolve_valid = resolve_now;
@@ -954,7 +1214,17 @@ module hex_checker (
     end
   end
 
-  // Queue shift and append
+  // Head and tail pointers. Lane 0, lane 1, the commit flags and the next lanes each read the slots
+  // through their own copy of the head. The copies are kept by their own feedback, and the one for
+  // the flags is active low, so synthesis cannot merge them and the decision starts from few loads.
+
+  function automatic logic [QUEUE_DEPTH-1:0] rotate_slot(input logic [QUEUE_DEPTH-1:0] slot, input logic [1:0] count);
+    case (count)
+      2'd1: return {slot[QUEUE_DEPTH-2:0], slot[QUEUE_DEPTH-1]};
+      2'd2: return {slot[QUEUE_DEPTH-3:0], slot[QUEUE_DEPTH-1:QUEUE_DEPTH-2]};
+      default: return slot;
+    endcase
+  endfunction
 
   logic [1:0] commit_count;
   logic [4:0] kept_count;
@@ -965,31 +1235,78 @@ module hex_checker (
   always_ff @(posedge core_clock) begin
     if (core_reset) begin
       queue_count <= 5'd0;
+      head_slot <= QUEUE_DEPTH'(1);
+      second_slot <= QUEUE_DEPTH'(2);
+      near_slot <= QUEUE_DEPTH'(1);
+      decide_slot_low <= ~QUEUE_DEPTH'(1);
+      tail_slot <= QUEUE_DEPTH'(1);
     end else begin
       queue_count <= kept_count + {4'd0, intake_valid};
+      head_slot <= rotate_slot(head_slot, commit_count);
+      second_slot <= rotate_slot(second_slot, commit_count);
+      near_slot <= rotate_slot(near_slot, commit_count);
+      decide_slot_low <= rotate_slot(decide_slot_low, commit_count);
+      if (intake_valid) begin
+        tail_slot <= {tail_slot[QUEUE_DEPTH-2:0], tail_slot[QUEUE_DEPTH-1]};
+      end
     end
   end
 
-  always_ff @(posedge core_clock) begin
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if ((i == kept_count) && intake_valid) begin
-        queue_item[i] <= intake_item;
-        queue_busy[i] <= now_busy[QUEUE_DEPTH];
-        queue_kind[i] <= now_kind[QUEUE_DEPTH];
-        queue_tag_line[i] <= now_tag_line[QUEUE_DEPTH];
-        queue_line_busy[i] <= now_line_busy[QUEUE_DEPTH];
-        queue_decided[i] <= now_decided[QUEUE_DEPTH];
-        queue_accept[i] <= now_accept[QUEUE_DEPTH];
-        queue_data_done[i] <= now_data_done[QUEUE_DEPTH];
-      end else if (i + commit_count < QUEUE_DEPTH) begin
-        queue_item[i] <= queue_item[i + commit_count];
-        queue_busy[i] <= now_busy[i + commit_count];
-        queue_kind[i] <= now_kind[i + commit_count];
-        queue_tag_line[i] <= now_tag_line[i + commit_count];
-        queue_line_busy[i] <= now_line_busy[i + commit_count];
-        queue_decided[i] <= now_decided[i + commit_count];
-        queue_accept[i] <= now_accept[i + commit_count];
-        queue_data_done[i] <= now_data_done[i + commit_count];
+  // BISnp lines in the next cycle's commit lanes
+
+  logic [QUEUE_DEPTH-1:0]  snoop_slot;
+  logic [3:0][QUEUE_DEPTH-1:0] ahead_slot;
+  logic [3:0]              ahead_snoop;
+  logic [3:0][8:0]         ahead_line;
+  logic                    intake_snoop;
+
+  for (genvar k = 0; k < QUEUE_DEPTH; k++) begin : g_snoop_slot
+    assign snoop_slot[k] = (slot_item[k][ITEM_CLASS +: 3] == CLASS_SNOOP);
+  end
+
+  assign intake_snoop = (intake_item[ITEM_CLASS +: 3] == CLASS_SNOOP);
+
+  for (genvar a = 0; a < 4; a++) begin : g_ahead
+    if (a == 0) begin : g_head
+      assign ahead_slot[a] = near_slot;
+    end else begin : g_rotated
+      assign ahead_slot[a] = {near_slot[QUEUE_DEPTH-1-a:0], near_slot[QUEUE_DEPTH-1:QUEUE_DEPTH-a]};
+    end
+
+    assign ahead_snoop[a] = |(snoop_slot & ahead_slot[a]);
+
+    for (genvar b = 0; b < 9; b++) begin : g_line_bit
+      logic [QUEUE_DEPTH-1:0] column;
+
+      for (genvar k = 0; k < QUEUE_DEPTH; k++) begin : g_column
+        assign column[k] = slot_item[k][ITEM_FIELDS + b];
+      end
+
+      assign ahead_line[a][b] = |(column & ahead_slot[a]);
+    end
+  end
+
+  for (genvar e = 0; e < 2; e++) begin : g_near
+    logic       near_valid;
+    logic [8:0] near_line;
+
+    always_comb begin
+      if (kept_count > e) begin
+        near_valid = ahead_snoop[commit_count + e];
+        near_line = ahead_line[commit_count + e];
+      end else begin
+        near_valid = (kept_count == e) && intake_valid && intake_snoop;
+        near_line = intake_item[ITEM_FIELDS +: 9];
+      end
+    end
+
+    always_ff @(posedge core_clock) begin
+      if (core_reset) begin
+        snoop_near_valid[e] <= 1'b0;
+        snoop_near_line[e] <= 9'd0;
+      end else begin
+        snoop_near_valid[e] <= near_valid;
+        snoop_near_line[e] <= near_valid ? near_line : 9'd0;
       end
     end
   end
@@ -1006,7 +1323,6 @@ module hex_checker (
   logic             stage_clock;
   logic [1:0][63:0] stage_next;
   logic [1:0]       stage_count_next;
-  logic [1:0]       stage_fill;
 
   assign made_valid[0] = lane_record_valid[0];
   assign made_valid[1] = lane_record_valid[1];
@@ -1016,24 +1332,34 @@ module hex_checker (
   assign made_record[2] = make_record(CODE_CREDIT_OVERFLOW, 8'd0, 9'd0, META_I, META_I, cycle_count);
   assign stage_pop = (stage_count != 2'd0) && !log_full;
 
+  // Records in arrival order, the first and second of this cycle
+  logic [63:0] first_record;
+  logic [63:0] second_record;
+  logic [1:0]  stage_kept;
+  logic [1:0]  made_total;
+  logic [2:0]  stage_wanted;
+
+  assign stage_kept = stage_count - {1'b0, stage_pop};
+  assign first_record = made_valid[0] ? made_record[0] : (made_valid[1] ? made_record[1] : made_record[2]);
+  assign second_record = (made_valid[0] && made_valid[1]) ? made_record[1] : made_record[2];
+  assign made_total = {1'b0, made_valid[0]} + {1'b0, made_valid[1]} + {1'b0, made_valid[2]};
+
+  // A record is lost when the records ahead of it fill the stage
+  assign made_lost[0] = made_valid[0] && (stage_kept == 2'd2);
+  assign made_lost[1] = made_valid[1] && ((stage_kept + {1'b0, made_valid[0]}) >= 2'd2);
+  assign made_lost[2] = made_valid[2] && (({1'b0, stage_kept} + {2'b0, made_valid[0]} + {2'b0, made_valid[1]}) >= 3'd2);
+  assign stage_wanted = {1'b0, stage_kept} + {1'b0, made_total};
+  assign stage_count_next = (stage_wanted >= 3'd2) ? 2'd2 : stage_wanted[1:0];
+
   always_comb begin
-    stage_next = stage_record;
-    made_lost = 3'b000;
-    if (stage_pop) begin
-      stage_next[0] = stage_record[1];
+    stage_next[0] = (stage_kept != 2'd0) ? (stage_pop ? stage_record[1] : stage_record[0]) : first_record;
+    if (stage_kept == 2'd2) begin
+      stage_next[1] = stage_record[1];
+    end else if (stage_kept == 2'd1) begin
+      stage_next[1] = first_record;
+    end else begin
+      stage_next[1] = second_record;
     end
-    stage_fill = stage_count - {1'b0, stage_pop};
-    for (int n = 0; n < 3; n++) begin
-      if (made_valid[n]) begin
-        if (stage_fill != 2'd2) begin
-          stage_next[stage_fill[0]] = made_record[n];
-          stage_fill = stage_fill + 2'd1;
-        end else begin
-          made_lost[n] = 1'b1;
-        end
-      end
-    end
-    stage_count_next = stage_fill;
   end
 
   assign stage_load = stage_pop || (made_valid != 3'b000) || core_reset;

@@ -175,20 +175,22 @@ module hex_flit_check (
     end
   end
 
+  // Only the valid flags of the pipeline reset, which keeps the reset
+  // net small; the fields that they qualify load without it
   always_ff @(posedge core_clock) begin
     if (core_reset) begin
       end1_valid <= 1'b0;
       end1_abandon <= 1'b0;
-      end1_half <= 1'b0;
-      end1_flit_id <= 4'd0;
-      end1_stamp <= 8'd0;
     end else begin
       end1_valid <= last_beat || abandon_verdict;
       end1_abandon <= abandon_verdict;
-      end1_half <= abandon_verdict ? next_index[2] : beat_index[2];
-      end1_flit_id <= fc_flit_id;
-      end1_stamp <= cycle_count[7:0];
     end
+  end
+
+  always_ff @(posedge core_clock) begin
+    end1_half <= abandon_verdict ? next_index[2] : beat_index[2];
+    end1_flit_id <= fc_flit_id;
+    end1_stamp <= cycle_count[7:0];
   end
 
   // Hold the control beat's CRC, sequence and credit words
@@ -203,24 +205,18 @@ module hex_flit_check (
 
   hex_clock_gate u_control_clock_gate (
     .clk         (core_clock),
-    .enable      (control_load || core_reset),
+    .enable      (control_load),
     .test_enable (scan_en),
     .gated_clk   (control_clock)
   );
 
   always_ff @(posedge control_clock) begin
-    if (core_reset) begin
-      stored_crc <= 32'd0;
-      flit_seq <= 10'd0;
-      credit_word <= 24'd0;
-    end else begin
-      stored_crc <= fc_data[255:224];
-      if (!fc_index[2]) begin
-        flit_seq <= fc_data[9:0];
-      end
-      if (fc_index[2]) begin
-        credit_word <= fc_data[23:0];
-      end
+    stored_crc <= fc_data[255:224];
+    if (!fc_index[2]) begin
+      flit_seq <= fc_data[9:0];
+    end
+    if (fc_index[2]) begin
+      credit_word <= fc_data[23:0];
     end
   end
 
@@ -255,13 +251,15 @@ module hex_flit_check (
   assign syndrome_next = ((fc_index == 3'd0) ? 32'd0 : syndrome) ^ beat_fold;
 
   always_ff @(posedge core_clock) begin
+    if (fc_valid) begin
+      syndrome <= syndrome_next;
+    end
+  end
+
+  always_ff @(posedge core_clock) begin
     if (core_reset) begin
-      syndrome <= 32'd0;
       fec_nonzero <= 1'b0;
     end else begin
-      if (fc_valid) begin
-        syndrome <= syndrome_next;
-      end
       fec_nonzero <= fc_valid && (fc_index == 3'd7) && (syndrome_next != 32'd0);
     end
   end
@@ -287,6 +285,9 @@ module hex_flit_check (
   always_ff @(posedge core_clock) begin
     term2 <= check_term;
     seq2 <= flit_seq;
+    end2_half <= end1_half;
+    end2_flit_id <= end1_flit_id;
+    end2_stamp <= end1_stamp;
   end
 
   always_ff @(posedge core_clock) begin
@@ -297,9 +298,6 @@ module hex_flit_check (
       seq_behind2 <= 1'b0;
       end2_valid <= 1'b0;
       end2_abandon <= 1'b0;
-      end2_half <= 1'b0;
-      end2_flit_id <= 4'd0;
-      end2_stamp <= 8'd0;
     end else begin
       term2_valid <= fc_valid;
       term2_first <= control1;
@@ -307,9 +305,6 @@ module hex_flit_check (
       seq_behind2 <= (seq_distance != 10'd0) && !seq_distance[9];
       end2_valid <= end1_valid;
       end2_abandon <= end1_abandon;
-      end2_half <= end1_half;
-      end2_flit_id <= end1_flit_id;
-      end2_stamp <= end1_stamp;
     end
   end
 
@@ -330,9 +325,7 @@ module hex_flit_check (
   end
 
   always_ff @(posedge core_clock) begin
-    if (core_reset) begin
-      crc_ahead <= AHEAD_INIT;
-    end else if (term2_valid) begin
+    if (term2_valid) begin
       crc_ahead <= ahead_next;
     end
   end
@@ -371,8 +364,9 @@ module hex_flit_check (
   // wait of 0 or 1 is taken from the setting.
   logic timeout_short;
   logic wait_over;
+  logic replay_request;
 
-  assign wait_over = tx_replay_req ? timeout_short : (replay_wait[15:1] == 15'd0);
+  assign wait_over = replay_request ? timeout_short : (replay_wait[15:1] == 15'd0);
   assign request_again = replay_pending && !seq_good && wait_over;
   assign request = request_new || request_again;
 
@@ -417,19 +411,22 @@ module hex_flit_check (
   always_ff @(posedge core_clock) begin
     if (core_reset) begin
       replay_wait <= 16'd0;
-      tx_replay_req <= 1'b0;
+      replay_request <= 1'b0;
       tx_replay_seq <= 10'd0;
     end else begin
-      if (tx_replay_req) begin
+      if (replay_request) begin
         replay_wait <= timeout_less_one;
       end else if (replay_wait != 16'd0) begin
         replay_wait <= replay_wait - 16'd1;
       end
-      tx_replay_req <= request;
+      replay_request <= request;
       tx_replay_seq <= expected_seq;
     end
   end
 
+  // The register clears only at the next edge, so the port is also held
+  // low combinationally while the unit is in reset
+  assign tx_replay_req = replay_request && !core_reset;
   assign event_replay = tx_replay_req;
 
   // Register the verdict, credits and events (cycle 3)
@@ -437,29 +434,26 @@ module hex_flit_check (
   always_ff @(posedge core_clock) begin
     if (core_reset) begin
       verdict_valid <= 1'b0;
-      verdict_half <= 1'b0;
-      verdict_flit_id <= 4'd0;
       verdict_accept <= 1'b0;
-      verdict_stamp <= 8'd0;
       credit_valid <= 1'b0;
-      credit_req <= 8'd0;
-      credit_rwd <= 8'd0;
-      credit_birsp <= 8'd0;
       event_half_ok <= 1'b0;
       event_half_bad <= 1'b0;
       event_fec_nonzero <= 1'b0;
     end else begin
       verdict_valid <= end2_valid;
-      verdict_half <= end2_half;
-      verdict_flit_id <= end2_flit_id;
       verdict_accept <= accept;
-      verdict_stamp <= end2_stamp;
       credit_valid <= half1_accept;
-      {credit_birsp, credit_rwd, credit_req} <= credit_word;
       event_half_ok <= accept;
       event_half_bad <= complete && !crc_ok;
       event_fec_nonzero <= fec_nonzero;
     end
+  end
+
+  always_ff @(posedge core_clock) begin
+    verdict_half <= end2_half;
+    verdict_flit_id <= end2_flit_id;
+    verdict_stamp <= end2_stamp;
+    {credit_birsp, credit_rwd, credit_req} <= credit_word;
   end
 
   // Count core cycles in two halves, with the carry registered a cycle ahead

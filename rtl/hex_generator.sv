@@ -156,7 +156,7 @@ module hex_generator (
   logic active_last;
   logic start;
 
-  assign active = core_ready && cfg_enable && !core_reset;
+  assign active = core_ready && cfg_enable;
   assign start = active && !active_last;
 
   always_ff @(posedge core_clock) begin
@@ -206,6 +206,7 @@ module hex_generator (
   logic [2:0][7:0] credit_returned;
   logic [2:0]      credit_spent;
   logic [2:0]      credit_over;
+  logic [2:0]      credit_ready;
   logic            make_birsp;
   logic            make_conflict;
   logic            make_read;
@@ -233,6 +234,14 @@ module hex_generator (
       else
         credit[k] <= total[7:0];
     end
+
+    // A credit is there next cycle, kept as a flag for the issue decision
+    always_ff @(posedge core_clock) begin
+      if (core_reset)
+        credit_ready[k] <= 1'b0;
+      else
+        credit_ready[k] <= credit_over[k] || (total[7:0] != 8'd0);
+    end
   end
 
   always_ff @(posedge core_clock) begin
@@ -244,62 +253,72 @@ module hex_generator (
 
   // Snoop answers wait here, in commit order, for their credit. Requests
   // are made only while it is empty, so a request never leaves ahead of
-  // an earlier BIRsp for its line.
+  // an earlier BIRsp for its line. Entry 0 is the oldest, so the issue
+  // port reads the head from registers.
+  logic [3:0]      answer_valid;
   logic [3:0]      answer_conflict;
   logic [3:0]      answer_share;
   logic [3:0][7:0] answer_bi_id;
   logic [3:0][8:0] answer_line;
-  logic [1:0]      answer_head;
-  logic [2:0]      answer_count;
   logic            answer_waiting;
   logic            answer_push_snoop;
   logic            answer_push_ack;
   logic            answer_pop;
 
-  assign answer_waiting = answer_count != 3'd0;
+  assign answer_waiting = answer_valid[0];
   assign answer_push_snoop = snoop_commit && !snoop_overflow;
   assign answer_push_ack = ack_commit;
   assign answer_pop = make_birsp || make_conflict;
 
-  // Write at the tail; a full FIFO drops the answer, which a device that
-  // keeps to four unanswered snoops never causes
+  // Shift out the head, then append behind the last entry; a full FIFO
+  // drops the answer, which a device that keeps to four unanswered snoops
+  // never causes
   always_ff @(posedge core_clock) begin
-    logic [2:0] kept;
-    logic [1:0] tail;
-    kept = answer_count - {2'd0, answer_pop};
-    tail = answer_head + answer_count[1:0];
-    if (answer_push_snoop && (kept < 3'd4)) begin
-      answer_conflict[tail] <= snoop_conflict;
-      answer_share[tail] <= snoop_type;
-      answer_bi_id[tail] <= snoop_bi_id;
-      answer_line[tail] <= snoop_line;
-      kept = kept + 3'd1;
-      tail = tail + 2'd1;
-    end
-    if (answer_push_ack && (kept < 3'd4)) begin
-      answer_conflict[tail] <= 1'b0;
-      answer_share[tail] <= ack_type;
-      answer_bi_id[tail] <= ack_bi_id;
-      answer_line[tail] <= 9'd0;
-    end
-  end
+    logic [3:0]      valid;
+    logic [3:0]      conflict;
+    logic [3:0]      share;
+    logic [3:0][7:0] bi_id;
+    logic [3:0][8:0] line;
+    logic [2:0]      tail;
 
-  always_ff @(posedge core_clock) begin
-    logic [2:0] count;
-    if (core_reset) begin
-      answer_head <= 2'd0;
-      answer_count <= 3'd0;
+    valid = answer_valid;
+    conflict = answer_conflict;
+    share = answer_share;
+    bi_id = answer_bi_id;
+    line = answer_line;
+    if (answer_pop) begin
+      valid = valid >> 1;
+      conflict = conflict >> 1;
+      share = share >> 1;
+      bi_id = bi_id >> 8;
+      line = line >> 9;
     end
-    else begin
-      count = answer_count - {2'd0, answer_pop};
-      if (answer_push_snoop && (count < 3'd4))
-        count = count + 3'd1;
-      if (answer_push_ack && (count < 3'd4))
-        count = count + 3'd1;
-      answer_count <= count;
-      if (answer_pop)
-        answer_head <= answer_head + 2'd1;
+
+    tail = 3'(valid[0]) + 3'(valid[1]) + 3'(valid[2]) + 3'(valid[3]);
+    if (answer_push_snoop && (tail < 3'd4)) begin
+      valid[tail[1:0]] = 1'b1;
+      conflict[tail[1:0]] = snoop_conflict;
+      share[tail[1:0]] = snoop_type;
+      bi_id[tail[1:0]] = snoop_bi_id;
+      line[tail[1:0]] = snoop_line;
+      tail = tail + 3'd1;
     end
+    if (answer_push_ack && (tail < 3'd4)) begin
+      valid[tail[1:0]] = 1'b1;
+      conflict[tail[1:0]] = 1'b0;
+      share[tail[1:0]] = ack_type;
+      bi_id[tail[1:0]] = ack_bi_id;
+      line[tail[1:0]] = 9'd0;
+    end
+
+    if (core_reset)
+      answer_valid <= 4'd0;
+    else
+      answer_valid <= valid;
+    answer_conflict <= conflict;
+    answer_share <= share;
+    answer_bi_id <= bi_id;
+    answer_line <= line;
   end
 
   // Transmit queue of messages in the order they were made. An answer that
@@ -309,8 +328,8 @@ module hex_generator (
 
   assign queue_room = queue_count != 3'd4;
 
-  assign make_birsp = answer_waiting && !answer_conflict[answer_head] && (credit[2] != 8'd0) && queue_room && !core_reset;
-  assign make_conflict = answer_waiting && answer_conflict[answer_head] && (credit[0] != 8'd0) && free_tag_valid && queue_room && !core_reset;
+  assign make_birsp = answer_waiting && !answer_conflict[0] && credit_ready[2] && queue_room;
+  assign make_conflict = answer_waiting && answer_conflict[0] && credit_ready[0] && free_tag_valid && queue_room;
 
   // Candidate stages. The query stage presents the line to the tracker
   // and reads its meta word; the issue stage decides with both results.
@@ -324,9 +343,10 @@ module hex_generator (
   logic        issue_stage_write;
   logic [1:0]  issue_stage_meta;
   logic [31:0] issue_stage_seed;
-  logic        issue_stage_blocked;
+  logic [8:0]  query_select;
+  logic        query_answer;
 
-  assign query_line = query_candidate;
+  assign query_line = query_select;
 
   // Meta port users, in the stated order of priority: the clear after
   // reset, snoop and conflict updates, the meta write of a MemWr, and the
@@ -459,7 +479,7 @@ module hex_generator (
 
   assign generating = active && !exhausted && !start;
   assign meta_word = meta_read_data[issue_stage_line[0]];
-  assign class_credit = issue_stage_write ? (credit[1] != 8'd0) : (credit[0] != 8'd0);
+  assign class_credit = issue_stage_write ? credit_ready[1] : credit_ready[0];
   // The candidate's own read found no update pending, so the update
   // engine cannot hold its bank's meta port in this cycle
   assign bank_free = !issue_stage_write || write_ready[issue_stage_line[0]];
@@ -472,7 +492,7 @@ module hex_generator (
 
   assign near_snoop = (snoop_near_valid[0] && (snoop_near_line[0] == issue_stage_line)) || (snoop_near_valid[1] && (snoop_near_line[1] == issue_stage_line));
 
-  assign line_blocked = issue_stage_blocked
+  assign line_blocked = query_answer
     || near_snoop
     || (last_issue_valid && (last_issue_line == issue_stage_line));
 
@@ -526,24 +546,41 @@ module hex_generator (
     end
   end
 
+  // Line query. The select copy drives only the tracker's 512-way read,
+  // so that it can be placed beside it, and synthesis must not merge it
+  // with the candidate.
+  (* keep *)
+  always_ff @(posedge core_clock) begin
+    if (issue_retry)
+      query_select <= issue_stage_line;
+    else if (draw)
+      query_select <= lfsr[8:0];
+  end
+
+  // Sample the answer every cycle. It is used only in the cycle after the
+  // query advanced, for the candidate that it was asked for.
+  always_ff @(posedge core_clock)
+    query_answer <= query_blocked;
+
   always_ff @(posedge core_clock) begin
     if (query_advance) begin
       issue_stage_line <= query_candidate;
       issue_stage_write <= query_write;
       issue_stage_meta <= query_meta;
       issue_stage_seed <= query_seed;
-      issue_stage_blocked <= query_blocked;
     end
   end
 
-  // Tracker issue port, used by requests and BIConflict
-  assign issue_valid = issue_request || make_conflict;
+  // Tracker issue port, used by requests and BIConflict. Reset gates the
+  // port only, which keeps the reset tree off the long issue path; every
+  // register that an issue writes has reset priority in the same cycle.
+  assign issue_valid = (issue_request || make_conflict) && !core_reset;
   assign issue_tag = free_tag;
 
   always_comb begin
     if (answer_waiting) begin
       issue_kind = KIND_CONFLICT;
-      issue_line = answer_line[answer_head];
+      issue_line = answer_line[0];
       issue_meta = 2'd0;
       issue_valid_bit = 1'b0;
       issue_write_count = 8'd0;
@@ -575,9 +612,9 @@ module hex_generator (
 
   always_comb begin
     if (make_birsp)
-      push_entry = {OPCODE_BIRSP, answer_bi_id[answer_head], 2'd0, answer_share[answer_head], 9'd0, 32'd0};
+      push_entry = {OPCODE_BIRSP, answer_bi_id[0], 2'd0, answer_share[0], 9'd0, 32'd0};
     else if (make_conflict)
-      push_entry = {OPCODE_CONFLICT, free_tag, 2'd0, 1'b0, answer_line[answer_head], 32'd0};
+      push_entry = {OPCODE_CONFLICT, free_tag, 2'd0, 1'b0, answer_line[0], 32'd0};
     else if (issue_stage_write)
       push_entry = {OPCODE_WRITE, free_tag, issue_stage_meta, 1'b0, issue_stage_line, issue_stage_seed};
     else
@@ -687,8 +724,10 @@ module hex_generator (
     end
   end
 
+  // Follow the head entry until its data beats start, which keeps
+  // tx_ready off this enable
   always_ff @(posedge core_clock) begin
-    if (advance && (data_left == 2'd0) && next_valid && (first_opcode == OPCODE_WRITE))
+    if (data_left == 2'd0)
       data_seed <= first_entry[31:0];
   end
 

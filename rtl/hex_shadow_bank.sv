@@ -72,7 +72,7 @@ module hex_shadow_bank #(
   logic [3:0][127:0] data_read;
 
   for (genvar m = 0; m < 4; m++) begin : g_data_port
-    assign data_enable[m] = check_use[m / 2] || write_drain[m / 2];
+    assign data_enable[m] = check_use[m / 2] || (write_pending[m / 2] && !core_reset);
     assign data_write[m] = write_drain[m / 2];
     assign data_address[m] = check_use[m / 2] ? check_row : write_row;
   end
@@ -124,23 +124,9 @@ module hex_shadow_bank #(
     .read_data  (meta_read_data)
   );
 
-  // Received half-line, held beside the macros
-
-  logic         check_clock;
-  logic [255:0] compare_data;
-  logic         compare_valid;
-  logic         compare_part;
-
-  hex_clock_gate u_check_clock_gate (
-    .clk         (core_clock),
-    .enable      (check_valid || core_reset),
-    .test_enable (scan_en),
-    .gated_clk   (check_clock)
-  );
-
-  always_ff @(posedge check_clock) begin
-    compare_data <= check_data;
-  end
+  // The checker sends the received half-line from its own register in the cycle after the read
+  logic compare_valid;
+  logic compare_part;
 
   always_ff @(posedge core_clock) begin
     if (core_reset) begin
@@ -158,8 +144,8 @@ module hex_shadow_bank #(
   logic [1:0]   word_equal;
 
   assign shadow_half = compare_part ? {data_read[3], data_read[2]} : {data_read[1], data_read[0]};
-  assign word_equal[0] = (shadow_half[127:0] == compare_data[127:0]);
-  assign word_equal[1] = (shadow_half[255:128] == compare_data[255:128]);
+  assign word_equal[0] = (shadow_half[127:0] == check_data[127:0]);
+  assign word_equal[1] = (shadow_half[255:128] == check_data[255:128]);
 
   always_ff @(posedge core_clock) begin
     if (core_reset) begin

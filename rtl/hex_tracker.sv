@@ -175,15 +175,55 @@ module hex_tracker (
     end
   end
 
+  // Wide reads are AND-OR trees on a predecoded select, so that no address bit drives the whole table
+
+  function automatic logic [511:0] line_select(input logic [8:0] line);
+    logic [31:0] high;
+    logic [15:0] low;
+    for (int n = 0; n < 32; n++) begin
+      high[n] = (line[8:4] == n);
+    end
+    for (int n = 0; n < 16; n++) begin
+      low[n] = (line[3:0] == n);
+    end
+    for (int l = 0; l < 512; l++) begin
+      line_select[l] = high[l / 16] && low[l % 16];
+    end
+  endfunction
+
+  function automatic logic [255:0] tag_select(input logic [7:0] tag);
+    logic [15:0] high;
+    logic [15:0] low;
+    for (int n = 0; n < 16; n++) begin
+      high[n] = (tag[7:4] == n);
+      low[n] = (tag[3:0] == n);
+    end
+    for (int t = 0; t < 256; t++) begin
+      tag_select[t] = high[t / 16] && low[t % 16];
+    end
+  endfunction
+
+  logic [511:0] state_low_plane;
+  logic [511:0] state_high_plane;
+
+  for (genvar l = 0; l < 512; l++) begin : g_state_plane
+    assign state_low_plane[l] = line_state[l][0];
+    assign state_high_plane[l] = line_state[l][1];
+  end
+
   // Line query for the generator
 
-  logic [3:0] held_hit;
+  logic [3:0]   held_hit;
+  logic [511:0] query_select;
+  logic         query_busy;
 
   for (genvar s = 0; s < 4; s++) begin : g_held
     assign held_hit[s] = held_valid[s] && (held_line[s] == query_line);
   end
 
-  assign query_blocked = line_busy[query_line] || (held_hit != 4'd0) || (update_valid && (update_line == query_line));
+  assign query_select = line_select(query_line);
+  assign query_busy = |(line_busy & query_select);
+  assign query_blocked = query_busy || (held_hit != 4'd0) || (update_valid && (update_line == query_line));
 
   // Side table read, corrected to the state after this cycle
 
@@ -195,10 +235,35 @@ module hex_tracker (
   logic [1:0] issue_kind_read;
   logic [8:0] issue_line_read;
 
+  logic [255:0]      side_select;
+  logic [1:0][255:0] kind_plane;
+  logic [8:0][255:0] line_plane;
+  logic [1:0]        side_read_kind;
+  logic [8:0]        side_read_line;
+
+  for (genvar t = 0; t < 256; t++) begin : g_tag_plane
+    for (genvar b = 0; b < 2; b++) begin : g_kind_bit
+      assign kind_plane[b][t] = tag_kind[t][b];
+    end
+    for (genvar b = 0; b < 9; b++) begin : g_line_bit
+      assign line_plane[b][t] = tag_line[t][b];
+    end
+  end
+
+  assign side_select = tag_select(side_tag);
+
+  for (genvar b = 0; b < 2; b++) begin : g_side_kind
+    assign side_read_kind[b] = |(kind_plane[b] & side_select);
+  end
+
+  for (genvar b = 0; b < 9; b++) begin : g_side_line
+    assign side_read_line[b] = |(line_plane[b] & side_select);
+  end
+
   always_ff @(posedge core_clock) begin
-    side_raw_busy <= tag_busy[side_tag];
-    side_raw_kind <= tag_kind[side_tag];
-    side_raw_line <= tag_line[side_tag];
+    side_raw_busy <= |(tag_busy & side_select);
+    side_raw_kind <= side_read_kind;
+    side_raw_line <= side_read_line;
     side_issued <= issue_valid && (issue_tag == side_tag);
     side_retired <= (retire_valid[0] && (retire_tag[0] == side_tag)) || (retire_valid[1] && (retire_tag[1] == side_tag));
     issue_kind_read <= issue_kind;
@@ -220,11 +285,18 @@ module hex_tracker (
   logic       state_resolved;
   logic       resolve_share_read;
 
+  logic [511:0] busy_select;
+  logic [511:0] state_select;
+
+  assign busy_select = line_select(busy_line);
+  assign state_select = line_select(state_line);
+
   always_ff @(posedge core_clock) begin
-    busy_raw <= line_busy[busy_line];
+    busy_raw <= |(line_busy & busy_select);
     busy_issued <= issue_busy_line && (issue_line == busy_line);
     busy_retired <= (retire_frees[0] && (retire_line[0] == busy_line)) || (retire_frees[1] && (retire_line[1] == busy_line));
-    state_raw <= line_state[state_line];
+    state_raw[0] <= |(state_low_plane & state_select);
+    state_raw[1] <= |(state_high_plane & state_select);
     state_issued <= issue_busy_line && (issue_line == state_line);
     state_retired <= (retire_frees[0] && (retire_line[0] == state_line)) || (retire_frees[1] && (retire_line[1] == state_line));
     state_resolved <= resolve_valid && (resolve_line == state_line);
@@ -318,81 +390,123 @@ module hex_tracker (
 
   // Tags in flight
 
-  logic [1:0] retire_count;
+  logic [8:0] flight_issued;
+  logic [8:0] flight_less_one;
+  logic [8:0] flight_less_two;
 
-  assign retire_count = {1'b0, retire_valid[0]} + {1'b0, retire_valid[1]};
+  assign flight_issued = tags_in_flight + {8'd0, issue_valid};
+  assign flight_less_one = flight_issued - 9'd1;
+  assign flight_less_two = flight_issued - 9'd2;
 
   always_ff @(posedge core_clock) begin
     if (core_reset) begin
       tags_in_flight <= 9'd0;
+    end else if (retire_valid == 2'b11) begin
+      tags_in_flight <= flight_less_two;
+    end else if (retire_valid != 2'b00) begin
+      tags_in_flight <= flight_less_one;
     end else begin
-      tags_in_flight <= tags_in_flight + {8'd0, issue_valid} - {7'd0, retire_count};
+      tags_in_flight <= flight_issued;
     end
   end
 
-  // Lookup queues, one per macro
+  // Lookup queues, one per macro. Each item carries its tag's busy bit, which is read in parallel
+  // with the ordering and kept current while the item waits.
 
-  logic [1:0][10:0]      lookup_item;
-  logic [1:0]            read_enable;
-  logic [1:0][6:0]       read_address;
-  logic [1:0][3:0]       read_id;
-  logic [1:0][2:0]       order_total;
+  localparam int LOOKUP_BITS = 15;
 
-  assign lookup_item[0] = {lookup_id[0], lookup_tag[0][6:0]};
-  assign lookup_item[1] = {lookup_id[1], lookup_tag[1][6:0]};
+  // Item: address, read id, busy, then hits of this cycle's issue and retires
+  function automatic logic [2:0] event_hits(input logic [7:0] tag, input logic [7:0] issued_tag, input logic [1:0][7:0] retired_tag);
+    return {retired_tag[1] == tag, retired_tag[0] == tag, issued_tag == tag};
+  endfunction
+
+  logic [1:0][LOOKUP_BITS-1:0] lookup_item;
+  logic [1:0]                  lookup_busy;
+  logic [1:0]                  read_enable;
+  logic [1:0][6:0]             read_address;
+  logic [1:0][3:0]             read_id;
+  logic [1:0][2:0]             order_total;
+
+  for (genvar k = 0; k < 2; k++) begin : g_lookup_item
+    assign lookup_busy[k] = |(tag_busy & tag_select(lookup_tag[k]));
+    assign lookup_item[k] = {event_hits(lookup_tag[k], issue_tag, retire_tag), lookup_busy[k], lookup_id[k], lookup_tag[k][6:0]};
+  end
 
   for (genvar m = 0; m < 2; m++) begin : g_queue
-    logic [1:0]       request;
-    logic [6:0][10:0] order_item;
-    logic [2:0]       total;
-    logic [3:0][10:0] queue_item;
-    logic [2:0]       queue_count;
+    logic [1:0]                  request;
+    logic [1:0]                  front_request;
+    logic [1:0]                  back_request;
+    logic [1:0]                  front_count;
+    logic [1:0]                  back_count;
+    logic [1:0][LOOKUP_BITS-1:0] front_item;
+    logic [1:0][LOOKUP_BITS-1:0] back_item;
+    logic [3:0][LOOKUP_BITS-1:0] waiting_item;
+    logic [5:0][LOOKUP_BITS-1:0] stored_item;
+    logic [4:0][LOOKUP_BITS-1:0] order_item;
+    logic [3:0][LOOKUP_BITS-4:0] queue_item;
+    logic [2:0]                  queue_count;
+    logic [2:0]                  total;
 
     assign request[0] = lookup_valid[0] && (lookup_tag[0][7] == m);
     assign request[1] = lookup_valid[1] && (lookup_tag[1][7] == m);
 
+    for (genvar i = 0; i < 4; i++) begin : g_wait
+      assign waiting_item[i] = {event_hits({m[0], queue_item[i][6:0]}, issue_tag, retire_tag), queue_item[i]};
+    end
+
     // Order: a half's first message, the queue, then the other new requests
+    assign front_request = request & lookup_first;
+    assign back_request = request & ~lookup_first;
+    assign front_count = {1'b0, front_request[0]} + {1'b0, front_request[1]};
+    assign back_count = {1'b0, back_request[0]} + {1'b0, back_request[1]};
+    assign front_item[0] = front_request[0] ? lookup_item[0] : lookup_item[1];
+    assign front_item[1] = lookup_item[1];
+    assign back_item[0] = back_request[0] ? lookup_item[0] : lookup_item[1];
+    assign back_item[1] = lookup_item[1];
+    assign total = {1'b0, front_count} + queue_count + {1'b0, back_count};
+
+    // The queue followed by the other new requests
     always_comb begin
-      total = 3'd0;
-      for (int i = 0; i < 7; i++) begin
-        order_item[i] = 11'd0;
-      end
-      for (int k = 0; k < 2; k++) begin
-        if (request[k] && lookup_first[k]) begin
-          order_item[total] = lookup_item[k];
-          total = total + 3'd1;
+      for (int j = 0; j < 6; j++) begin
+        if (j < queue_count) begin
+          stored_item[j] = waiting_item[j];
+        end else if (j == queue_count) begin
+          stored_item[j] = back_item[0];
+        end else begin
+          stored_item[j] = back_item[1];
         end
       end
-      for (int i = 0; i < 4; i++) begin
-        if (i < queue_count) begin
-          order_item[total] = queue_item[i];
-          total = total + 3'd1;
-        end
-      end
-      for (int k = 0; k < 2; k++) begin
-        if (request[k] && !lookup_first[k]) begin
-          order_item[total] = lookup_item[k];
-          total = total + 3'd1;
+    end
+
+    always_comb begin
+      for (int p = 0; p < 5; p++) begin
+        if (p < front_count) begin
+          order_item[p] = front_item[p];
+        end else begin
+          order_item[p] = stored_item[p - front_count];
         end
       end
     end
 
     assign order_total[m] = total;
-    assign read_enable[m] = (total != 3'd0);
+    assign read_enable[m] = (request != 2'b00) || (queue_count != 3'd0);
     assign read_address[m] = order_item[0][6:0];
     assign read_id[m] = order_item[0][10:7];
 
     always_ff @(posedge core_clock) begin
       if (core_reset) begin
         queue_count <= 3'd0;
-      end else if (total != 3'd0) begin
+      end else if (read_enable[m]) begin
         queue_count <= total - 3'd1;
       end
     end
 
+    // Follow each waiting tag through this cycle's issue and retires
     always_ff @(posedge core_clock) begin
       for (int i = 0; i < 4; i++) begin
-        queue_item[i] <= order_item[i + 1];
+        queue_item[i] <= {(issue_valid && order_item[i + 1][12]) ||
+                          (order_item[i + 1][11] && !((retire_valid[0] && order_item[i + 1][13]) || (retire_valid[1] && order_item[i + 1][14]))),
+                          order_item[i + 1][10:0]};
       end
     end
 
@@ -404,7 +518,7 @@ module hex_tracker (
         entry_valid[m] <= read_enable[m];
       end
       entry_id[m] <= read_id[m];
-      entry_busy[m] <= tag_busy[{m[0], read_address[m]}];
+      entry_busy[m] <= order_item[0][11];
     end
   end
 

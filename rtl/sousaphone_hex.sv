@@ -106,13 +106,67 @@ module sousaphone_hex #(
 
   // Core reset
 
-  logic core_reset;
+  logic core_reset_synced;
 
   hex_reset_sync u_core_reset_sync (
     .clk        (core_clock),
     .reset_n_in (core_rst_n),
-    .reset_out  (core_reset)
+    .reset_out  (core_reset_synced)
   );
+
+  // Unit resets, one register each, all one cycle after the synchronizer.
+  // Each copy is kept, because synthesis would merge equal registers into
+  // one that drives every unit across the core again.
+  logic deskew_reset;
+  logic flit_check_reset;
+  logic unpack_reset;
+  logic tracker_reset;
+  logic bank0_reset;
+  logic bank1_reset;
+  logic checker_reset;
+  logic generator_reset;
+  logic core_regs_reset;
+  logic log_fifo_reset;
+
+  (* keep *)
+  always_ff @(posedge core_clock)
+    deskew_reset <= core_reset_synced;
+
+  (* keep *)
+  always_ff @(posedge core_clock)
+    flit_check_reset <= core_reset_synced;
+
+  (* keep *)
+  always_ff @(posedge core_clock)
+    unpack_reset <= core_reset_synced;
+
+  (* keep *)
+  always_ff @(posedge core_clock)
+    tracker_reset <= core_reset_synced;
+
+  (* keep *)
+  always_ff @(posedge core_clock)
+    bank0_reset <= core_reset_synced;
+
+  (* keep *)
+  always_ff @(posedge core_clock)
+    bank1_reset <= core_reset_synced;
+
+  (* keep *)
+  always_ff @(posedge core_clock)
+    checker_reset <= core_reset_synced;
+
+  (* keep *)
+  always_ff @(posedge core_clock)
+    generator_reset <= core_reset_synced;
+
+  (* keep *)
+  always_ff @(posedge core_clock)
+    core_regs_reset <= core_reset_synced;
+
+  (* keep *)
+  always_ff @(posedge core_clock)
+    log_fifo_reset <= core_reset_synced;
 
   // Lane slices
 
@@ -240,7 +294,7 @@ module sousaphone_hex #(
     .EB_DEPTH (EB_DEPTH)
   ) u_deskew (
     .core_clk     (core_clock),
-    .core_reset   (core_reset),
+    .core_reset   (deskew_reset),
     .lane_up      (lane_up),
     .head_valid   (head_valid),
     .head_start   (head_start),
@@ -324,7 +378,7 @@ module sousaphone_hex #(
 
   hex_flit_check u_flit_check (
     .core_clock         (core_clock),
-    .core_reset         (core_reset),
+    .core_reset         (flit_check_reset),
     .scan_en            (scan_en),
     .beat_data          (beat_data),
     .beat_valid         (beat_valid),
@@ -377,7 +431,7 @@ module sousaphone_hex #(
 
   hex_unpack u_unpack (
     .core_clock     (core_clock),
-    .core_reset     (core_reset),
+    .core_reset     (unpack_reset),
     .scan_en        (scan_en),
     .fc_valid       (fc_valid),
     .fc_data        (fc_data),
@@ -425,19 +479,9 @@ module sousaphone_hex #(
   logic [7:0]        free_tag;
   logic [8:0]        query_line;
   logic              query_blocked;
-  logic              update_valid;
-  logic [8:0]        update_line;
   logic [1:0]        entry_busy;
   logic [1:0]        snoop_near_valid;
   logic [1:0][8:0]   snoop_near_line;
-
-  // The generator blocks a line under a meta update itself
-  assign update_valid = 1'b0;
-  assign update_line = 9'd0;
-
-  // Lines of BISnp in the checker's commit stage
-  assign snoop_near_valid = 2'b00;
-  assign snoop_near_line = '0;
   logic              credit_overflow;
   logic              write_valid;
   logic [8:0]        write_line;
@@ -502,7 +546,7 @@ module sousaphone_hex #(
 
   hex_tracker u_tracker (
     .core_clock        (core_clock),
-    .core_reset        (core_reset),
+    .core_reset        (tracker_reset),
     .scan_en           (scan_en),
     .cycle_count       (cycle_count[15:0]),
     .issue_valid       (issue_valid),
@@ -519,8 +563,8 @@ module sousaphone_hex #(
     .query_blocked     (query_blocked),
     .held_valid        (held_valid),
     .held_line         (held_line),
-    .update_valid      (update_valid),
-    .update_line       (update_line),
+    .update_valid      (meta_update),
+    .update_line       (meta_update_line),
     .lookup_valid      (lookup_valid),
     .lookup_tag        (lookup_tag),
     .lookup_first      (lookup_first),
@@ -552,7 +596,7 @@ module sousaphone_hex #(
     .BANK (0)
   ) u_bank0 (
     .core_clock      (core_clock),
-    .core_reset      (core_reset),
+    .core_reset      (bank0_reset),
     .scan_en         (scan_en),
     .write_valid     (write_valid),
     .write_line      (write_line),
@@ -575,7 +619,7 @@ module sousaphone_hex #(
     .BANK (1)
   ) u_bank1 (
     .core_clock      (core_clock),
-    .core_reset      (core_reset),
+    .core_reset      (bank1_reset),
     .scan_en         (scan_en),
     .write_valid     (write_valid),
     .write_line      (write_line),
@@ -598,7 +642,7 @@ module sousaphone_hex #(
 
   hex_checker u_checker (
     .core_clock        (core_clock),
-    .core_reset        (core_reset),
+    .core_reset        (checker_reset),
     .scan_en           (scan_en),
     .cycle_count       (cycle_count),
     .core_ready        (core_ready),
@@ -680,14 +724,16 @@ module sousaphone_hex #(
     .latency_cycles    (latency_cycles),
     .log_valid         (log_valid),
     .log_record        (log_record),
-    .log_full          (log_full)
+    .log_full          (log_full),
+    .snoop_near_valid  (snoop_near_valid),
+    .snoop_near_line   (snoop_near_line)
   );
 
   // Generator
 
   hex_generator u_generator (
     .core_clock          (core_clock),
-    .core_reset          (core_reset),
+    .core_reset          (generator_reset),
     .scan_en             (scan_en),
     .cfg_enable          (cfg_enable),
     .cfg_valid           (cfg_valid),
@@ -754,7 +800,7 @@ module sousaphone_hex #(
 
   hex_core_regs u_core_regs (
     .core_clock          (core_clock),
-    .core_reset          (core_reset),
+    .core_reset          (core_regs_reset),
     .scan_en             (scan_en),
     .config_toggle       (config_toggle),
     .config_data         (config_data),
@@ -804,7 +850,7 @@ module sousaphone_hex #(
 
   hex_log_fifo u_log_fifo (
     .core_clock     (core_clock),
-    .core_reset     (core_reset),
+    .core_reset     (log_fifo_reset),
     .hclk           (ahb_clock),
     .hresetn        (hresetn),
     .scan_en        (scan_en),

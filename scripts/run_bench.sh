@@ -20,6 +20,7 @@ runs=(
   "+test=errors"
   "+test=credits"
   "+test=counterexamples"
+  "+test=snoop_issue"
 )
 
 # Pick runs by name, for example: scripts/run_bench.sh replay snoop

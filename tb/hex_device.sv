@@ -115,6 +115,19 @@ package hex_device_pkg;
     bit mark_split_flit = 0;
     bit mark_found = 0;
     longint marked_entry = -1;
+    int drs_first_slot = 0;
+
+    // Requests in arrival order
+    realtime request_times[$];
+    int request_lines[$];
+
+    // BISnp aimed at the issue of known lines
+    bit probe_armed = 0;
+    realtime probe_first_time = 0.0;
+    int probe_delta = 0;
+    int probe_offsets[$];
+    int probe_lines[$];
+    int probe_placed = 0;
 
     hex_random random;
     hex_reference_model reference;
@@ -397,6 +410,8 @@ package hex_device_pkg;
           if (now - last_birsp_time[line] < 50.0) begin
             stat_request_after_birsp++;
           end
+          request_times.push_back(now);
+          request_lines.push_back(line);
           line_owner[line] = tag;
           line_release[line] = 0.0;
           line_receive_time[line] = now;
@@ -712,12 +727,16 @@ package hex_device_pkg;
         slot_used[s] = 0;
       end
 
-      // Place a directed flit verbatim
+      // Place a directed flit verbatim, with BI-IDs and snoop table entries for its BISnp
       if (directed_flits.size() > 0) begin
         directed = 1;
         for (int s = 0; s < 8; s++) begin
           slots[s] = directed_flits[0][32 * s +: 32];
           slot_used[s] = (slots[s] != 0);
+          if (slots[s][31:28] == KIND_BISNP) begin
+            int id = register_snoop(slots[s][8:0], slots[s][9], 1, (s < 4) ? key0 : key1, position_base + s);
+            slots[s][17:10] = id[7:0];
+          end
           if (slots[s][31:28] == KIND_DRS && drs_count < 3 && s < 4) begin
             drs_data[drs_count] = random.line_data();
             drs_count++;
@@ -726,9 +745,9 @@ package hex_device_pkg;
         void'(directed_flits.pop_front());
       end
 
-      // Pick up to three DRS for slots 0 to 2
+      // Pick up to three DRS, from slot drs_first_slot on
       if (!directed && !output_paused) begin
-        for (int i = 0; i < output_queue.size() && drs_count < 3; i++) begin
+        for (int i = 0; i < output_queue.size() && drs_count < 3 && drs_first_slot + drs_count < 4; i++) begin
           if (output_queue[i].kind != KIND_DRS) begin
             continue;
           end
@@ -743,7 +762,8 @@ package hex_device_pkg;
           drs_count++;
         end
         if (drs_pairing && drs_count == 1) begin
-          for (int i = chosen[0] + 1; i < output_queue.size() && drs_count < 3; i++) begin
+          for (int i = chosen[0] + 1; i < output_queue.size() && drs_count < 3 && drs_first_slot + drs_count < 4;
+               i++) begin
             if (output_queue[i].kind == KIND_DRS) begin
               chosen.push_back(i);
               drs_count++;
@@ -759,16 +779,16 @@ package hex_device_pkg;
           header.line = 0;
           header.snoop_type = 0;
           header.bi_id = 0;
-          slots[k] = encode_header(header);
-          slot_used[k] = 1;
+          slots[drs_first_slot + k] = encode_header(header);
+          slot_used[drs_first_slot + k] = 1;
           drs_data[k] = response.data;
           if (!response.old) begin
-            set_release(response.tag, response.line, (k == 0) ? key0 : key1, position_base + k);
+            set_release(response.tag, response.line, (k == 0) ? key0 : key1, position_base + drs_first_slot + k);
           end
         end
 
         // Bad fourth DRS behind three good ones
-        if (fourth_drs_tag >= 0 && drs_count == 3) begin
+        if (fourth_drs_tag >= 0 && drs_count == 3 && drs_first_slot == 0) begin
           header_t header;
           header.kind = KIND_DRS;
           header.tag = fourth_drs_tag;
@@ -833,7 +853,9 @@ package hex_device_pkg;
       end
 
       // Snoops in the spare slots
-      if (!directed) begin
+      if (!directed && probe_armed) begin
+        place_probe(slots, slot_used, position_base, start, key1);
+      end else if (!directed) begin
         place_snoops(slots, slot_used, position_base, key0, key1);
       end
 
@@ -857,7 +879,7 @@ package hex_device_pkg;
         if (inject_credit_overflow == c) begin
           count = 255;
           inject_credit_overflow = -1;
-          reference.expect_credit_overflow();
+          reference.expect_credit_overflow(key1);
         end else begin
           pending_return[c] -= count;
         end
@@ -927,6 +949,66 @@ package hex_device_pkg;
       return -1;
     endfunction
 
+    // Snoop table entry of a BISnp about to be sent, marked as overflow if it breaks the rules
+    function int register_snoop(int line, int snoop_type, bit force_rules, realtime key, longint position);
+      int id = free_bi_id();
+      if (id < 0) begin
+        return -1;
+      end
+      snoops[id].used = 1;
+      snoops[id].line = line;
+      snoops[id].snoop_type = snoop_type;
+      snoops[id].key = key;
+      snoops[id].position = position;
+      snoops[id].placed = 1;
+      snoops[id].conflict = 0;
+      snoops[id].ack_placed = 0;
+      snoops[id].ack_key = 0.0;
+      snoops[id].request_after = 0;
+      snoops[id].overflow = force_rules && (outstanding_snoops >= 4 || line_snoop[line] >= 0);
+      if (!snoops[id].overflow) begin
+        line_snoop[line] = id;
+        outstanding_snoops++;
+      end
+      stat_snoops++;
+      return id;
+    endfunction
+
+    // BISnp m goes in slot 4 + m, on the line that reached the port probe_delta + 2m cycles after this
+    // flit's start, counted on the learned burst. So the four cover four consecutive delays.
+    function void place_probe(ref logic [31:0] slots[8], ref bit slot_used[8], input longint position_base,
+                              input realtime start, input realtime key1);
+      int base = int'((start - probe_first_time) / core_period);
+      probe_armed = 0;
+      for (int m = 0; m < 4; m++) begin
+        int wanted = base + probe_delta + 2 * m;
+        int index = -1;
+        header_t header;
+        int id;
+        foreach (probe_offsets[k]) begin
+          if (probe_offsets[k] == wanted) begin
+            index = k;
+          end
+        end
+        if (index < 0 || slot_used[4 + m] || outstanding_snoops >= 4 || line_snoop[probe_lines[index]] >= 0) begin
+          continue;
+        end
+        id = register_snoop(probe_lines[index], m % 2, 0, key1, position_base + 4 + m);
+        if (id < 0) begin
+          continue;
+        end
+        header.kind = KIND_BISNP;
+        header.tag = 0;
+        header.meta = 0;
+        header.line = probe_lines[index];
+        header.snoop_type = m % 2;
+        header.bi_id = id;
+        slots[4 + m] = encode_header(header);
+        slot_used[4 + m] = 1;
+        probe_placed++;
+      end
+    endfunction
+
     // Directed snoops first, then random ones at the set rate
     function void place_snoops(ref logic [31:0] slots[8], ref bit slot_used[8], input longint position_base,
                                input realtime key0, input realtime key1);
@@ -950,8 +1032,9 @@ package hex_device_pkg;
           have = (line_snoop[order.line] < 0);
         end
         if (have) begin
-          int id = free_bi_id();
           header_t header;
+          int id = register_snoop(order.line, order.snoop_type, order.force_rules, (s < 4) ? key0 : key1,
+                                  position_base + s);
           if (id < 0) begin
             return;
           end
@@ -963,22 +1046,6 @@ package hex_device_pkg;
           header.bi_id = id;
           slots[s] = encode_header(header);
           slot_used[s] = 1;
-          snoops[id].used = 1;
-          snoops[id].line = order.line;
-          snoops[id].snoop_type = order.snoop_type;
-          snoops[id].key = (s < 4) ? key0 : key1;
-          snoops[id].position = position_base + s;
-          snoops[id].placed = 1;
-          snoops[id].conflict = 0;
-          snoops[id].ack_placed = 0;
-          snoops[id].ack_key = 0.0;
-          snoops[id].request_after = 0;
-          snoops[id].overflow = order.force_rules && (outstanding_snoops >= 4 || line_snoop[order.line] >= 0);
-          if (!snoops[id].overflow) begin
-            line_snoop[order.line] = id;
-            outstanding_snoops++;
-          end
-          stat_snoops++;
           return;
         end
       end

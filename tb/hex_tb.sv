@@ -331,6 +331,22 @@ module hex_tb;
       device.enable(cfg_credit, cfg_max_outstanding);
     endtask
 
+    // Core reset with nothing in flight
+    task automatic quiet_core_reset();
+      #0.37;
+      core_rst_n = 1'b0;
+      device.core_reset();
+      device.output_paused = 0;
+      reference.core_reset();
+      log_read_index = 0;
+      #50.0;
+      core_rst_n = 1'b1;
+      core_release_time = $realtime;
+      device.enable(cfg_credit, cfg_max_outstanding);
+      expected_realigns = 0;
+      wait_aligned(4000);
+    endtask
+
     task automatic enable_generator();
       device.enable(cfg_credit, cfg_max_outstanding);
       u_ahb.write(REG_CTRL, 1);
@@ -462,21 +478,36 @@ module hex_tb;
                counters.realigns, counters.cycles);
     endtask
 
-    function automatic bit record_matches(logic [63:0] record, record_t expected);
+    // Every field of a record against the specification's layout
+    function automatic string record_fault(logic [63:0] record, record_t expected);
+      longint stamp_low;
+      longint stamp_high;
       if (record[3:0] != expected.code) begin
-        return 0;
+        return $sformatf("code %0d, expected %0d", record[3:0], expected.code);
       end
       if (expected.check_tag && record[11:4] != expected.tag[7:0]) begin
-        return 0;
+        return $sformatf("tag %0d, expected %0d", record[11:4], expected.tag);
       end
-      if (expected.check_line && record[20:12] != expected.line[8:0]) begin
-        return 0;
+      if (record[20:12] != expected.line[8:0]) begin
+        return $sformatf("line %0d, expected %0d", record[20:12], expected.line);
       end
-      if (expected.check_meta && (record[22:21] != expected.expected_meta[1:0] ||
-                                  record[24:23] != expected.received_meta[1:0])) begin
-        return 0;
+      if (expected.check_expected && record[22:21] != expected.expected_meta[1:0]) begin
+        return $sformatf("expected meta value %0d, expected %0d", record[22:21], expected.expected_meta);
       end
-      return record[31:25] == 0;
+      if (expected.check_received && record[24:23] != expected.received_meta[1:0]) begin
+        return $sformatf("received meta value %0d, expected %0d", record[24:23], expected.received_meta);
+      end
+      if (record[31:25] != 0) begin
+        return "reserved bits 31:25 set";
+      end
+
+      // The stamp falls between the half's arrival and a generous commit bound
+      stamp_low = longint'((expected.key - core_release_time) / core_period) - 16;
+      stamp_high = longint'((expected.key - core_release_time) / core_period) + 64;
+      if (expected.key > core_release_time && (record[63:32] < stamp_low || record[63:32] > stamp_high)) begin
+        return $sformatf("cycle count %0d outside %0d to %0d", record[63:32], stamp_low, stamp_high);
+      end
+      return "";
     endfunction
 
     // Read and pop the log; records must follow the reference in order
@@ -505,10 +536,13 @@ module hex_tb;
         end
         if (log_read_index >= reference.expected_records.size()) begin
           fail($sformatf("unexpected log record %h", record));
-        end else if (!record_matches(record, reference.expected_records[log_read_index])) begin
-          fail($sformatf("log record %h, expected code %0d tag %0d line %0d", record,
-                         reference.expected_records[log_read_index].code, reference.expected_records[log_read_index].tag,
-                         reference.expected_records[log_read_index].line));
+        end else begin
+          string fault = record_fault(record, reference.expected_records[log_read_index]);
+          if (fault != "") begin
+            record_t wanted = reference.expected_records[log_read_index];
+            fail($sformatf("log record %0d (%h): %s, for code %0d tag %0d line %0d meta %0d/%0d", log_read_index, record,
+                           fault, wanted.code, wanted.tag, wanted.line, wanted.expected_meta, wanted.received_meta));
+          end
         end
         if (record[63:32] < last_cycle) begin
           fail("log record cycle counts go backwards");
@@ -874,7 +908,10 @@ module hex_tb;
       snapshot(early);
       check(early.cycles <= longint'((early.done_time - core_release_time) / core_period) + 2,
             $sformatf("CYCLES %0d just after the core reset", early.cycles));
-      check(early.reads == 0 && early.drs_count == 0 && early.errors == 0, "counters not cleared by the core reset");
+      check(early.reads == 0 && early.writes == 0 && early.drs_count == 0 && early.ndr_count == 0 && early.snoops == 0 &&
+            early.conflicts == 0 && early.errors == 0 && early.replays == 0 && early.realigns == 0,
+            "counters not cleared by the core reset");
+      check(early.latency == 0, $sformatf("LATENCY %h just after the core reset, before any retire", early.latency));
       wait_aligned(4000);
       while ($realtime < core_release_time + 300.0 * core_period) begin
         wait_cycles(1);
@@ -917,7 +954,49 @@ module hex_tb;
       wait_cycles(1500);
       core_reset_case(1);
       wait_cycles(1500);
+      core_and_ahb_reset_case();
       drain_and_audit(20000);
+    endtask
+
+    // Core and AHB reset together, the core released first. The configuration that the AHB block held
+    // before its reset is not a fresh copy, so nothing may be issued until the registers are written again.
+    task automatic core_and_ahb_reset_case();
+      longint requests;
+      logic [31:0] value;
+      cfg_response_wait = 64;
+      u_ahb.write(REG_RESPONSE_WAIT, cfg_response_wait);
+      repeat (40) @(negedge hclk);
+      #0.37;
+      core_rst_n = 1'b0;
+      u_ahb.reset_assert();
+      device.core_reset();
+      reference.core_reset();
+      log_read_index = 0;
+      #50.0;
+      core_rst_n = 1'b1;
+      core_release_time = $realtime;
+      expected_realigns = 0;
+      device.output_paused = 0;
+      requests = device.received_reads + device.received_writes + device.received_conflicts;
+      wait_cycles(300 + cfg_response_wait + 600);
+      check(device.received_reads + device.received_writes + device.received_conflicts == requests,
+            "requests issued after a core reset while hresetn still holds the registers");
+      u_ahb.reset_release();
+      u_ahb.read(REG_CTRL, value);
+      check(value == 0, $sformatf("CTRL %h after hresetn", value));
+      repeat (40) @(negedge hclk);
+      wait_cycles(300);
+      check(device.received_reads + device.received_writes + device.received_conflicts == requests,
+            "requests issued after hresetn, before CTRL.ENABLE was written");
+      $display("core reset released %0d core cycles before hresetn: no request until the registers are written",
+               300 + cfg_response_wait + 600);
+
+      // Traffic again
+      program_config();
+      device.enable(cfg_credit, cfg_max_outstanding);
+      wait_aligned(4000);
+      enable_generator();
+      wait_cycles(1500 + cfg_response_wait);
     endtask
 
     // Register map as seen at the AHB port
@@ -1123,9 +1202,41 @@ module hex_tb;
       u_ahb.write(REG_MIX, cfg_mix);
       wait_cycles(200);
       enable_generator();
-      wait_cycles(2500);
+      wait_cycles(1500);
+
+      // First DRS of the flit in slot 2, so that its data beats come with its lookup
+      device.drs_first_slot = 2;
+      wait_cycles(1000);
+      device.drs_first_slot = 0;
       device.drs_pairing = 0;
       drain(20000);
+
+      // A WRITE_SHARE of 2 gives about 8 writes in 1024 requests, and the bound leaves a wide margin
+      cfg_mix = 2;
+      cfg_issue_count = 1024;
+      u_ahb.write(REG_MIX, cfg_mix);
+      u_ahb.write(REG_ISSUE_COUNT, cfg_issue_count);
+      wait_cycles(100);
+      begin
+        longint writes_before = device.received_writes;
+        longint writes;
+        enable_generator();
+        start = $realtime;
+        while (device.requests_since_enable < cfg_issue_count && $realtime - start < 8000.0) begin
+          wait_cycles(10);
+        end
+        writes = device.received_writes - writes_before;
+        check(device.requests_since_enable == cfg_issue_count, $sformatf("%0d requests with ISSUE_COUNT %0d",
+                                                                         device.requests_since_enable, cfg_issue_count));
+        check(writes >= 1 && writes <= 24, $sformatf("%0d writes in %0d requests with WRITE_SHARE 2", writes,
+                                                     device.requests_since_enable));
+        $display("WRITE_SHARE 2: %0d writes in %0d requests", writes, device.requests_since_enable);
+      end
+      drain(20000);
+      cfg_mix = 32'h20;
+      cfg_issue_count = 0;
+      u_ahb.write(REG_MIX, cfg_mix);
+      u_ahb.write(REG_ISSUE_COUNT, cfg_issue_count);
 
       // A small MAX_OUTSTANDING is reached and never passed
       cfg_max_outstanding = 5;
@@ -1140,18 +1251,20 @@ module hex_tb;
     endtask
 
     // Request in the device's queue, with the line not snooped
-    function automatic int pending_request(int op, bit served, realtime after);
+    function automatic int pending_request(int op, bit served, realtime after, bit written = 0);
       if (!served) begin
         foreach (device.input_queue[i]) begin
           if (device.input_queue[i].op == op && device.input_queue[i].ready > after &&
-              device.line_snoop[device.input_queue[i].line] < 0) begin
+              device.line_snoop[device.input_queue[i].line] < 0 &&
+              (!written || reference.shadow_valid[device.input_queue[i].line])) begin
             return device.input_queue[i].line;
           end
         end
       end else begin
         foreach (device.output_queue[i]) begin
           if (device.output_queue[i].kind == ((op == OP_MEMRD) ? KIND_DRS : KIND_CMP) && !device.output_queue[i].old &&
-              device.line_snoop[device.output_queue[i].line] < 0) begin
+              device.line_snoop[device.output_queue[i].line] < 0 &&
+              (!written || reference.shadow_valid[device.output_queue[i].line])) begin
             return device.output_queue[i].line;
           end
         end
@@ -1168,7 +1281,7 @@ module hex_tb;
     endfunction
 
     // BISnp on a line with a request in flight; the device answers in either order
-    task automatic snoop_case(int op, bit completion_first, int snoop_type);
+    task automatic snoop_case(int op, bit completion_first, int snoop_type, bit written = 0);
       int line = -1;
       int id;
       bit conflict = 0;
@@ -1178,7 +1291,7 @@ module hex_tb;
       end
       while (line < 0 && $realtime - start < 4000.0) begin
         wait_cycles(1);
-        line = pending_request(op, completion_first, $realtime + 60.0);
+        line = pending_request(op, completion_first, $realtime + 60.0, written);
       end
       if (line < 0) begin
         fail($sformatf("snoop case opcode %0d: no request found", op));
@@ -1198,9 +1311,10 @@ module hex_tb;
       end
       check(conflict, $sformatf("BISnp on line %0d with opcode %0d in flight got no BIConflict", line, op));
       check(id >= 0 && !device.snoops[id].used, $sformatf("BISnp on line %0d not answered", line));
-      $display("BISnp %s on line %0d with %s in flight, %s first: answered after %0.0f ns",
-               snoop_type ? "BISnpData" : "BISnpInv", line, (op == OP_MEMRD) ? "MemRd" : "MemWr",
-               completion_first ? "completion" : "BIConflictAck", $realtime - start);
+      $display("BISnp %s on %s line %0d with %s in flight, %s first: answered after %0.0f ns",
+               snoop_type ? "BISnpData" : "BISnpInv", written ? "written" : "any", line,
+               (op == OP_MEMRD) ? "MemRd" : "MemWr", completion_first ? "completion" : "BIConflictAck",
+               $realtime - start);
     endtask
 
     task automatic test_snoop();
@@ -1229,6 +1343,12 @@ module hex_tb;
         snoop_case(OP_MEMWR, 1, repeat_index);
       end
 
+      // A read of a written line, so that its completion is checked against the snoop's result
+      for (int repeat_index = 0; repeat_index < 4; repeat_index++) begin
+        snoop_case(OP_MEMRD, 0, repeat_index % 2, 1);
+        snoop_case(OP_MEMRD, 1, repeat_index % 2, 1);
+      end
+
       // BISnp on a line whose snoop is held
       device.conflict_latency = 400;
       start = $realtime;
@@ -1243,7 +1363,7 @@ module hex_tb;
                $realtime - start < 6000.0) begin
           wait_cycles(1);
         end
-        order_snoop(line, 1, 1);
+        overflow_flit(line, line);
         wait_cycles(100);
       end else begin
         fail("no request for the held-snoop overflow case");
@@ -1286,7 +1406,7 @@ module hex_tb;
             end
           end
           if (held == 4) begin
-            order_snoop(line, 0, 1);
+            overflow_flit(line, (line + 256) % 512);
             lines.push_back(line);
           end
         end
@@ -1301,6 +1421,123 @@ module hex_tb;
       device.snoop_per_thousand = 1000;
       wait_cycles(3000);
       drain_and_audit(30000);
+    endtask
+
+    // Wait until the device has seen a number of requests
+    task automatic wait_requests(int count, int limit_ns);
+      realtime start = $realtime;
+      while (device.request_times.size() < count && $realtime - start < limit_ns) begin
+        wait_cycles(1);
+      end
+    endtask
+
+    // Stop issue and wait only until everything is answered
+    task automatic quick_drain(int limit_ns);
+      realtime start = $realtime;
+      int quiet = 0;
+      u_ahb.write(REG_CTRL, 0);
+      while (quiet < 20 && $realtime - start < limit_ns) begin
+        wait_cycles(1);
+        if (device.idle() && device.tags_in_flight == 0) begin
+          quiet++;
+        end else begin
+          quiet = 0;
+        end
+      end
+      check(quiet >= 20, "issue probe: requests and snoops not answered");
+    endtask
+
+    // BISnp aimed at the cycle in which their line is issued. A burst of reads from one seed repeats its
+    // lines and spacing after every rise of ENABLE, so the delay from a flit's start to the BISnp's intake
+    // and commit need not be known: it is swept one cycle a trial.
+    task automatic test_snoop_issue();
+      int burst = 64;
+      int lines[$];
+      int offsets[$];
+      int same;
+      int aimed = 0;
+      int trials = 0;
+      int repeated = 0;
+      watchdog_ns = 40000.0;
+      set_lanes(300, -300, -300, 300, 0.0, 1.5, 3.0, 0.8);
+      device.skp_interval = 32;
+      device.latency_min = 80;
+      device.latency_max = 100;
+      device.conflict_latency = 20;
+      cfg_mix = 0;
+      cfg_issue_count = burst;
+      cfg_max_outstanding = 256;
+      cfg_response_wait = 64;
+      power_up(4'hF);
+      wait_aligned(4000);
+
+      // Learn the burst
+      device.request_times.delete();
+      device.request_lines.delete();
+      enable_generator();
+      wait_requests(burst, 4000);
+      for (int k = 0; k < device.request_times.size(); k++) begin
+        offsets.push_back(int'((device.request_times[k] - device.request_times[0]) / core_period));
+        lines.push_back(device.request_lines[k]);
+      end
+      check(lines.size() == burst, $sformatf("issue probe: %0d of %0d requests", lines.size(), burst));
+      check(device.received_writes == 0, $sformatf("%0d writes with WRITE_SHARE 0", device.received_writes));
+      $display("issue probe: %0d reads over %0d cycles", lines.size(),
+               (lines.size() > 0) ? offsets[lines.size() - 1] : 0);
+      quick_drain(4000);
+
+      // Repeat it with four BISnp a trial
+      for (int delay = 6; delay <= 34 && lines.size() == burst; delay++) begin
+        device.request_times.delete();
+        device.request_lines.delete();
+        device.probe_placed = 0;
+        enable_generator();
+        wait_requests(1, 4000);
+        if (device.request_lines.size() == 0 || device.request_lines[0] != lines[0]) begin
+          fail("issue probe: the burst did not start from the same line after ENABLE rose");
+          break;
+        end
+        device.probe_first_time = device.request_times[0];
+        device.probe_delta = delay;
+        device.probe_offsets = offsets;
+        device.probe_lines = lines;
+        device.probe_armed = 1;
+        wait_requests(burst, 4000);
+        trials++;
+        aimed += device.probe_placed;
+        same = 0;
+        while (same < device.request_lines.size() && same < burst && device.request_lines[same] == lines[same]) begin
+          same++;
+        end
+        repeated += same;
+        $display("issue probe, delay %0d: %0d BISnp aimed, %0d requests in the learned order", delay,
+                 device.probe_placed, same);
+        quick_drain(4000);
+      end
+      $display("issue probe: %0d trials, %0d BISnp aimed, %0d requests repeated the learned order", trials, aimed,
+               repeated);
+      check(aimed >= 3 * trials, $sformatf("issue probe: only %0d BISnp aimed in %0d trials", aimed, trials));
+      drain_and_audit(20000);
+    endtask
+
+    function automatic logic [31:0] snoop_word(int line, int snoop_type);
+      header_t header;
+      header.kind = KIND_BISNP;
+      header.tag = 0;
+      header.meta = 0;
+      header.line = line;
+      header.snoop_type = snoop_type;
+      header.bi_id = 0;
+      return encode_header(header);
+    endfunction
+
+    // Two BISnp that must overflow, one alone and one in the second commit lane
+    task automatic overflow_flit(int first_line, int second_line);
+      logic [255:0] words = '0;
+      words[32 * 0 +: 32] = snoop_word(first_line, 1);
+      words[32 * 6 +: 32] = header_word(6, 0);
+      words[32 * 7 +: 32] = snoop_word(second_line, 0);
+      device.directed_flits.push_back(words);
     endtask
 
     function automatic logic [31:0] header_word(int kind, int tag);
@@ -1364,7 +1601,25 @@ module hex_tb;
         words[32 * 1 +: 32] = header_word(KIND_DRS, write_tag);
         words[32 * 4 +: 32] = header_word(KIND_DRS, read_tag);
         device.directed_flits.push_back(words);
-        wait_cycles(60);
+
+        // Each wrong kind once alone and once in the second commit lane, beside a bad header. Each half
+        // makes at most two records, so the log stage never overflows.
+        words = '0;
+        words[32 * 0 +: 32] = header_word(6, 0);
+        words[32 * 1 +: 32] = header_word(KIND_ACK, write_tag);
+        words[32 * 4 +: 32] = header_word(KIND_ACK, read_tag);
+        device.directed_flits.push_back(words);
+        words = '0;
+        words[32 * 0 +: 32] = header_word(KIND_DRS, write_tag) | (32'd2 << 8);
+        words[32 * 6 +: 32] = header_word(8, 0);
+        words[32 * 7 +: 32] = header_word(KIND_CMP, read_tag);
+        device.directed_flits.push_back(words);
+        words = '0;
+        words[32 * 0 +: 32] = header_word(KIND_ACK, write_tag);
+        words[32 * 6 +: 32] = header_word(10, 0);
+        words[32 * 7 +: 32] = header_word(KIND_ACK, read_tag);
+        device.directed_flits.push_back(words);
+        wait_cycles(80);
       end else begin
         fail("no tags for the wrong-response case");
       end
@@ -1388,11 +1643,18 @@ module hex_tb;
       // Tags not in flight and reserved kinds, with nothing in flight, one or two records a flit
       drain(20000);
       words = '0;
-      words[32 * 0 +: 32] = header_word(KIND_DRS, 5);
+      words[32 * 0 +: 32] = header_word(KIND_DRS, 5) | (32'd3 << 8);
       device.directed_flits.push_back(words);
       words = '0;
       words[32 * 4 +: 32] = header_word(KIND_CMP, 9);
       words[32 * 5 +: 32] = header_word(KIND_ACK, 140);
+      device.directed_flits.push_back(words);
+      words = '0;
+      words[32 * 0 +: 32] = header_word(7, 0);
+      words[32 * 1 +: 32] = header_word(KIND_DRS, 201) | (32'd2 << 8);
+      words[32 * 4 +: 32] = header_word(KIND_ACK, 77);
+      words[32 * 6 +: 32] = header_word(8, 0);
+      words[32 * 7 +: 32] = header_word(KIND_CMP, 133);
       device.directed_flits.push_back(words);
       words = '0;
       words[32 * 2 +: 32] = header_word(6, 11);
@@ -1406,7 +1668,10 @@ module hex_tb;
       device.inject_credit_overflow = CLASS_REQ;
       read_log_now();
 
-      // Every read fails: the log fills and counts what it loses
+      // Every read fails, with BISnp meta updates between. After a core reset only the reads of lines
+      // written since are checked, so a valid bit that an update corrupts shows in the counts.
+      quiet_core_reset();
+      device.snoop_per_thousand = 600;
       u_ahb.read(REG_LOG_STATUS, log_status);
       lost_before = log_status[31:16];
       check(lost_before == 0, $sformatf("%0d records lost before the log was full", lost_before));
@@ -1553,6 +1818,8 @@ module hex_tb;
       int line;
       int first_id;
       int second_id;
+      int device_meta;
+      int shadow_meta;
       realtime start;
       logic [31:0] status;
       watchdog_ns = 80000.0;
@@ -1656,15 +1923,18 @@ module hex_tb;
         while (device.line_snoop[line] >= 0 && $realtime - start < 14000.0) begin
           wait_cycles(1);
         end
+
+        // Compare as the second BIRsp arrives, since a new request for the line may follow it at once
+        device_meta = device.memory_meta[line];
+        shadow_meta = reference.shadow_meta[line];
         wait_cycles(100);
         check(device.conflicts_on_line[line] >= 2, $sformatf("S2: %0d BIConflict for line %0d, two expected",
                                                             device.conflicts_on_line[line], line));
         check(device.birsp_on_line[line] >= 2, $sformatf("S2: %0d BIRsp for line %0d", device.birsp_on_line[line], line));
-        check(device.memory_meta[line] == META_S && reference.shadow_meta[line] == META_S,
-              $sformatf("S2: line %0d meta-state %0d at the device, %0d in the shadow", line, device.memory_meta[line],
-                        reference.shadow_meta[line]));
+        check(device_meta == META_S && shadow_meta == META_S,
+              $sformatf("S2: line %0d meta-state %0d at the device, %0d in the shadow", line, device_meta, shadow_meta));
         $display("S2: line %0d, BI-IDs %0d and %0d, %0d BIConflict, final meta-state %0d", line, first_id, second_id,
-                 device.conflicts_on_line[line], device.memory_meta[line]);
+                 device.conflicts_on_line[line], device_meta);
       end
       device.latency_min = 16;
       device.latency_max = 48;
@@ -1832,6 +2102,7 @@ module hex_tb;
       "errors": runner.test_errors();
       "credits": runner.test_credits();
       "counterexamples": runner.test_counterexamples();
+      "snoop_issue": runner.test_snoop_issue();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -164,6 +164,8 @@ module hex_checker_tb;
   logic             log_valid;
   logic [63:0]      log_record;
   logic             log_full;
+  logic [1:0]       snoop_near_valid;
+  logic [1:0][8:0]  snoop_near_line;
 
   hex_checker u_checker (
     .core_clock        (core_clock),
@@ -249,7 +251,9 @@ module hex_checker_tb;
     .latency_cycles    (latency_cycles),
     .log_valid         (log_valid),
     .log_record        (log_record),
-    .log_full          (log_full)
+    .log_full          (log_full),
+    .snoop_near_valid  (snoop_near_valid),
+    .snoop_near_line   (snoop_near_line)
   );
 
   hex_tracker u_tracker (
@@ -1026,6 +1030,11 @@ module hex_checker_tb;
   logic [1:0] log_stall;
   int         log_fill;
 
+  // Commit lanes of the cycle before, in which a committed BISnp must have shown its line
+  logic [1:0]      near_before_valid;
+  logic [1:0][8:0] near_before_line;
+  int              near_checks;
+
   always @(negedge core_clock) begin
     if (cycle < debug_until) begin
       for (int k = 0; k < 2; k++) begin
@@ -1089,6 +1098,10 @@ module hex_checker_tb;
       end
       if (snoop_commit) begin
         int word;
+        if (!((near_before_valid[0] && (near_before_line[0] == snoop_line)) || (near_before_valid[1] && (near_before_line[1] == snoop_line)))) begin
+          fail($sformatf("BISnp of line %0d committed without showing in a commit lane", snoop_line));
+        end
+        near_checks++;
         word = ({snoop_bi_id, snoop_type, snoop_line} * 4) + (snoop_overflow ? 1 : (snoop_conflict ? 2 : 0));
         if (expect_snoop_head == expect_snoop_tail) begin
           fail("snoop commit that the reference does not expect");
@@ -1161,6 +1174,8 @@ module hex_checker_tb;
         end
       end
     end
+    near_before_valid = core_reset ? 2'b00 : snoop_near_valid;
+    near_before_line = snoop_near_line;
   end
 
   // Error log FIFO on the other side, drained slowly with stalls
@@ -1230,6 +1245,7 @@ module hex_checker_tb;
     seen_overflows = 0;
     seen_resolved = 0;
     seen_retire_pairs = 0;
+    near_checks = 0;
     issued_reads = 0;
     issued_writes = 0;
     issued_conflicts = 0;
@@ -1395,6 +1411,7 @@ module hex_checker_tb;
              seen_drs, seen_ndr, seen_conflicts, seen_overflows, seen_retire_pairs);
     $display("hex_checker_tb: %0d error records (%0d logged, %0d lost), %0d latency figures, largest %0d cycles",
              seen_errors, logged, seen_lost, seen_latency, largest_latency);
+    $display("hex_checker_tb: %0d BISnp commits found in the commit lanes of the cycle before", near_checks);
     for (int n = 0; n < 16; n++) begin
       if (latency_count[n] != 0) begin
         $display("hex_checker_tb: latency %0d cycles: %0d halves", n, latency_count[n]);

@@ -89,6 +89,9 @@ module hex_shadow_bank_tb;
   logic [1:0]      expect_valid [0:1];
   logic [1:0][1:0] expect_equal [0:1];
 
+  // Received half-line of a check, sent in the cycle after it
+  logic [255:0] next_data;
+
   initial begin
     core_clock = 1'b0;
     forever #0.5 core_clock = ~core_clock;
@@ -148,6 +151,8 @@ module hex_shadow_bank_tb;
       end
     end
     idle_inputs();
+    check_data = next_data;
+    next_data = '0;
   endtask
 
   // Present a write on the shared bus
@@ -163,7 +168,7 @@ module hex_shadow_bank_tb;
     writes++;
   endtask
 
-  // Present a check, with an optional flipped bit in one macro word
+  // Present a check, with an optional flipped bit in one macro word that follows a cycle later
   task automatic drive_check(input logic [8:0] line, input logic part, input int flip_word);
     logic [255:0] received;
     logic [1:0]   equal;
@@ -179,7 +184,7 @@ module hex_shadow_bank_tb;
     check_valid[line[0]] = 1'b1;
     check_part = part;
     check_row = line[8:1];
-    check_data = received;
+    next_data = received;
     next_valid[line[0]] = 1'b1;
     next_equal[line[0]] = equal;
     checks++;
@@ -212,6 +217,7 @@ module hex_shadow_bank_tb;
     end
     next_valid = '0;
     next_equal = '0;
+    next_data = '0;
     for (int s = 0; s < 2; s++) begin
       expect_valid[s] = '0;
       expect_equal[s] = '0;
