@@ -488,8 +488,7 @@ a MemWr with probability ``MIX.WRITE_SHARE`` / 256, else a MemRd. Its line is
 drawn from the seeded sequence and redrawn while a request for it is in flight
 or its snoop is held. Its tag is the lowest free tag of the tracker macro
 that is not the one used by the previous request, or of the other macro when
-that one is full. At most ``MAX_OUTSTANDING`` requests are in flight; BIConflict tags do not
-count against it. A tag that
+that one is full. At most ``MAX_OUTSTANDING`` tags are in flight, BIConflict tags included. A tag that
 retires can be picked again from the second cycle after its retire, including
 when two tags retire in one cycle.
 

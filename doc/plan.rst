@@ -257,6 +257,11 @@ because a pointer that jumps to 0 on one side changes several bits at once.
 ``hresetn`` is deasserted synchronously by the fabric, so the AHB block uses it
 directly as a synchronous reset, timed as an AHB input.
 
+The core reset's synchronizer drives one register for each core unit, placed
+near it, and every unit takes its reset from that register, one cycle after
+the synchronizer. The copies are kept apart in synthesis, so that no single
+flop drives the synchronous reset of about 16,000 flops across the core.
+
 Timing budgets
 --------------
 

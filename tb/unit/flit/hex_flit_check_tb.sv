@@ -148,6 +148,7 @@ module hex_flit_check_tb;
   int     duplicate_percent;
   int     ignore_percent;
   int     gap_percent;
+  int     stray_percent;
   int     tally_flits;
   int     tally_abandons;
   int     tally_restarts;
@@ -163,6 +164,11 @@ module hex_flit_check_tb;
   int     tally_verdicts;
   int     tally_fc;
   int     tally_wraps;
+  int     tally_strays;
+  int     tally_old_copies;
+  int     tally_behind_511;
+  int     tally_behind_512;
+  int     tally_pending_resets;
   int     errors;
   longint cycle;
 
@@ -187,22 +193,37 @@ module hex_flit_check_tb;
     logic [9:0] seq;
     seq = 10'($urandom);
     for (int f = 0; f < count; f++) begin
-      flit_t flit;
-      int    stop_beat;
-      logic  abandon;
-      logic  restart;
+      flit_t      flit;
+      int         stop_beat;
+      logic       abandon;
+      logic       restart;
+      logic       stray;
+      logic [9:0] distance;
       if (replay_scheduled && (cycle >= replay_at)) begin
         seq = replay_seq;
         replay_scheduled = 1'b0;
       end
-      flit = build_flit(seq, ($urandom_range(0, 99) < 5));
+
+      // Pick an old or far copy, weighted to both sides of 511 behind
+      stray = ($urandom_range(0, 99) < stray_percent);
+      distance = 10'd0;
+      if (stray) begin
+        case ($urandom_range(0, 9))
+          0, 1, 2: distance = 10'($urandom_range(1, 4));
+          3, 4:    distance = 10'($urandom_range(1, 511));
+          5, 6:    distance = 10'd511;
+          7, 8:    distance = 10'd512;
+          default: distance = 10'($urandom_range(513, 1023));
+        endcase
+      end
+      flit = build_flit(seq - distance, ($urandom_range(0, 99) < 5));
       for (int h = 0; h < 2; h++) begin
         if ($urandom_range(0, 99) < corrupt_percent) begin
           flit = corrupt(flit, h);
         end
       end
-      abandon = ($urandom_range(0, 99) < abandon_percent);
-      restart = !abandon && ($urandom_range(0, 99) < restart_percent);
+      abandon = !stray && ($urandom_range(0, 99) < abandon_percent);
+      restart = !stray && !abandon && ($urandom_range(0, 99) < restart_percent);
       stop_beat = (abandon || restart) ? $urandom_range(1, 7) : 8;
       for (int b = 0; b < stop_beat; b++) begin
         while ($urandom_range(0, 99) < gap_percent) begin
@@ -215,7 +236,9 @@ module hex_flit_check_tb;
         step();
       end
       tally_flits++;
-      if (abandon) begin
+      if (stray) begin
+        tally_strays++;
+      end else if (abandon) begin
         tally_abandons++;
         idle_inputs();
         aligned = 1'b0;
@@ -332,16 +355,31 @@ module hex_flit_check_tb;
   // Apply the rules to a half at its verdict cycle
   task automatic judge(input half_end_t half_end, output logic accept, output logic request, output logic bad,
                        output logic credit);
-    logic seq_hit;
+    logic       seq_hit;
+    logic [9:0] behind;
+    logic       old_copy;
     accept = 1'b0;
     request = 1'b0;
     bad = half_end.complete && !half_end.crc_ok;
     credit = 1'b0;
     seq_hit = ref_expected_valid && (half_end.seq == ref_expected);
+    behind = ref_expected - half_end.seq;
+    old_copy = ref_expected_valid && half_end.complete && !half_end.half && half_end.crc_ok && (behind >= 10'd1) &&
+               (behind <= 10'd511);
+    if (old_copy) begin
+      tally_old_copies++;
+      if (behind == 10'd511) begin
+        tally_behind_511++;
+      end
+    end else if (ref_expected_valid && half_end.complete && !half_end.half && half_end.crc_ok && (behind == 10'd512)) begin
+      tally_behind_512++;
+    end
     if (!half_end.complete) begin
       ref_copy_ok = 1'b0;
     end else if (!half_end.half) begin
-      if (!half_end.crc_ok || (ref_expected_valid && !seq_hit)) begin
+      if (old_copy) begin
+        ref_copy_ok = 1'b0;
+      end else if (!half_end.crc_ok || (ref_expected_valid && !seq_hit)) begin
         ref_copy_ok = 1'b0;
         request = ref_expected_valid && !ref_pending;
       end else if (!ref_expected_valid) begin
@@ -385,6 +423,10 @@ module hex_flit_check_tb;
     half_end_t   half_end;
     logic [15:0] timeout;
     if (core_reset) begin
+      if (ref_pending) begin
+        tally_pending_resets++;
+      end
+      check(!tx_replay_req, "tx_replay_req during core reset");
       clear_reference();
       reset_seen = 1'b1;
     end else if (reset_seen) begin
@@ -542,6 +584,7 @@ module hex_flit_check_tb;
     duplicate_percent = 0;
     ignore_percent = 0;
     gap_percent = 0;
+    stray_percent = 0;
     pulse_reset();
 
     $display("flit check: clean link, back-to-back beats");
@@ -552,6 +595,10 @@ module hex_flit_check_tb;
     gap_percent = 10;
     ignore_percent = 15;
     send_flits(6000);
+
+    $display("flit check: old and far copies, 1 to 1023 behind");
+    stray_percent = 4;
+    send_flits(3000);
 
     $display("flit check: alignment losses, restarted and repeated flits");
     abandon_percent = 2;
@@ -571,13 +618,41 @@ module hex_flit_check_tb;
     cfg_replay_timeout = 16'd97;
     send_flits(1500);
 
+    $display("flit check: core resets while a replay is pending, timeout 1");
+    cfg_replay_timeout = 16'd1;
+    fork
+      send_flits(2000);
+      begin
+        repeat (20) begin
+          repeat ($urandom_range(50, 400)) step();
+
+          // Wait for a pending replay, bounded so a silent unit cannot hang the run
+          for (int w = 0; (w < 2000) && !replay_pending; w++) begin
+            step();
+          end
+          repeat ($urandom_range(0, 3)) step();
+          pulse_reset();
+        end
+      end
+    join
+
     repeat (20) step();
     if (verdict_queue.size() != 0) begin
       $display("ERROR: %0d verdicts never came", verdict_queue.size());
       errors++;
     end
+
+    // Check coverage of the replay rules
+    if ((tally_old_copies == 0) || (tally_behind_511 == 0) || (tally_behind_512 == 0) || (tally_pending_resets == 0)) begin
+      $display("ERROR: not covered: %0d old copies, %0d at 511 behind, %0d at 512 behind, %0d resets while pending",
+               tally_old_copies, tally_behind_511, tally_behind_512, tally_pending_resets);
+      errors++;
+    end
     $display("flit check: %0d flits sent, %0d abandoned, %0d restarted, %0d repeated, %0d sequence wraps",
              tally_flits, tally_abandons, tally_restarts, tally_duplicates, tally_wraps);
+    $display("flit check: %0d stray copies sent, %0d old copies dropped without a request (%0d at 511 behind), %0d at 512 behind",
+             tally_strays, tally_old_copies, tally_behind_511, tally_behind_512);
+    $display("flit check: %0d core resets while a replay was pending", tally_pending_resets);
     $display("flit check: %0d verdicts, %0d accepted, %0d failed CRC, %0d consumed halves skipped, %0d FEC syndromes",
              tally_verdicts, tally_accepted, tally_bad, tally_skipped, tally_fec);
     $display("flit check: %0d replay requests, %0d repeated by timeout, %0d lost by the device",

@@ -4,7 +4,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build="$root/build/flit"
+build="${1:-$root/build/flit}"
 cells="$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 status=0
 
