@@ -17,21 +17,26 @@ OPENROAD ?= openroad -no_init -exit
 FLOW_ENV := BUILD_DIR=$(BUILD) SDC_FILE=$(SDC_FILE) RTL_FILES="$(RTL_FILES)"
 SETTINGS := flow/settings.tcl flow/load_kit.tcl
 
-.PHONY: synth floorplan place ci-place check-floorplan FORCE
+.PHONY: synth floorplan stitch place ci-place check-floorplan scan-shift FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/3_floorplan.odb
+stitch: $(BUILD)/5_scan.odb
 place: $(BUILD)/6_dplace.odb
 
-ci-place: $(BUILD)/5_gplace.odb
-	$(call run_tool,ci_checks,$(FLOW_ENV) CHECK_ODB=$(BUILD)/5_gplace.odb $(OPENROAD) flow/ci_checks.tcl)
+ci-place: $(BUILD)/5_scan.odb
+	$(call run_tool,ci_checks,$(FLOW_ENV) CHECK_ODB=$(BUILD)/5_scan.odb $(OPENROAD) flow/ci_checks.tcl)
 	@grep -E "(PASS|FAIL)" $(LOGS)/ci_checks.log
-	$(call run_tool,check_floorplan_gplace,$(FLOW_ENV) CHECK_ODB=$(BUILD)/5_gplace.odb CHECK_STAGE=global $(OPENROAD) scripts/check_floorplan.tcl)
-	@grep -E "(PASS|FAIL)" $(LOGS)/check_floorplan_gplace.log
+	$(call run_tool,check_floorplan_scan,$(FLOW_ENV) CHECK_ODB=$(BUILD)/5_scan.odb CHECK_STAGE=global $(OPENROAD) scripts/check_floorplan.tcl)
+	@grep -E "(PASS|FAIL)" $(LOGS)/check_floorplan_scan.log
 
 check-floorplan: $(BUILD)/6_dplace.odb
 	$(call run_tool,check_floorplan,$(FLOW_ENV) CHECK_ODB=$(BUILD)/6_dplace.odb $(OPENROAD) scripts/check_floorplan.tcl)
 	@grep -E "(PASS|FAIL)" $(LOGS)/check_floorplan.log
+
+# Shift a pattern through every chain of the placed netlist
+scan-shift: $(BUILD)/6_dplace.odb
+	BUILD=$(BUILD) scripts/scan_shift_sim.sh
 
 # Run one tool with its log, and print the wall time
 define run_tool
@@ -69,8 +74,11 @@ $(BUILD)/pdn.digest: $(BUILD)/3_floorplan.odb FORCE
 $(BUILD)/gplace.digest: $(BUILD)/4_pdn.odb FORCE
 	$(call digest,$(BUILD)/4_pdn.odb $(SDC_INPUTS) $(SETTINGS) flow/place_global.tcl)
 
-$(BUILD)/dplace.digest: $(BUILD)/5_gplace.odb FORCE
-	$(call digest,$(BUILD)/5_gplace.odb $(SDC_INPUTS) $(SETTINGS) flow/place_detail.tcl)
+$(BUILD)/stitch.digest: $(BUILD)/5_gplace.odb FORCE
+	$(call digest,$(BUILD)/5_gplace.odb $(BUILD)/synth/plain_flops.txt $(SETTINGS) flow/scan_stitch.tcl)
+
+$(BUILD)/dplace.digest: $(BUILD)/5_scan.odb FORCE
+	$(call digest,$(BUILD)/5_scan.odb $(SDC_INPUTS) $(SETTINGS) flow/place_detail.tcl)
 
 # Stages
 $(BUILD)/1_synth.v: $(BUILD)/synth.digest
@@ -91,6 +99,10 @@ $(BUILD)/4_pdn.odb: $(BUILD)/pdn.digest
 $(BUILD)/5_gplace.odb: $(BUILD)/gplace.digest
 	$(call run_tool,5_gplace,$(FLOW_ENV) $(OPENROAD) flow/place_global.tcl)
 	@sed -n '/^Worst setup slack per clock (global placement, SS)/,/^wns/p' $(LOGS)/5_gplace.log
+
+$(BUILD)/5_scan.odb: $(BUILD)/stitch.digest
+	$(call run_tool,5_scan,$(FLOW_ENV) $(OPENROAD) flow/scan_stitch.tcl)
+	@sed -n '/^Scan chains:/p' $(LOGS)/5_scan.log
 
 $(BUILD)/6_dplace.odb: $(BUILD)/dplace.digest
 	$(call run_tool,6_dplace,$(FLOW_ENV) $(OPENROAD) flow/place_detail.tcl)
@@ -114,15 +126,27 @@ define expect_failure
 	done
 endef
 
-.PHONY: check-floorplan-bad check-ci-bad
-check-floorplan-bad: $(BUILD)/5_gplace.odb
-	$(call run_tool,bad_macro_orientation,SOURCE_ODB=$(BUILD)/5_gplace.odb TARGET_ODB=$(BUILD)/bad/macro_r180.odb $(OPENROAD) tests/cases/bad_macro_orientation.tcl)
+.PHONY: check-floorplan-bad check-ci-bad scan-shift-bad
+check-floorplan-bad: $(BUILD)/5_scan.odb
+	$(call run_tool,bad_macro_orientation,SOURCE_ODB=$(BUILD)/5_scan.odb TARGET_ODB=$(BUILD)/bad/macro_r180.odb $(OPENROAD) tests/cases/bad_macro_orientation.tcl)
 	$(call expect_failure,check_floorplan_bad,$(FLOW_ENV) CHECK_ODB=$(BUILD)/bad/macro_r180.odb CHECK_STAGE=global $(OPENROAD) scripts/check_floorplan.tcl,macro_orientation)
+	$(call run_tool,bad_scan_chains,BUILD_DIR=$(BUILD) TARGET_ODB=$(BUILD)/bad/scan_chains.odb $(OPENROAD) tests/cases/bad_scan_chains.tcl)
+	$(call expect_failure,check_floorplan_bad_chains,$(FLOW_ENV) CHECK_ODB=$(BUILD)/bad/scan_chains.odb CHECK_STAGE=global $(OPENROAD) scripts/check_floorplan.tcl,chain_ports chain_domains chain_lengths chain_synchronizers chain_ends)
 
 check-ci-bad: $(BUILD)/5_gplace.odb
 	$(call run_tool,bad_ci_database,SOURCE_ODB=$(BUILD)/5_gplace.odb TARGET_ODB=$(BUILD)/bad/overlap_loose_supply.odb $(OPENROAD) tests/cases/bad_ci_database.tcl)
 	$(call expect_failure,ci_checks_bad,$(FLOW_ENV) CHECK_ODB=$(BUILD)/bad/overlap_loose_supply.odb $(OPENROAD) flow/ci_checks.tcl,macros_legal supply_pins)
 	$(call expect_failure,ci_checks_bad_constraints,BUILD_DIR=$(BUILD) SDC_FILE=tests/cases/bad_constraints.sdc CHECK_ODB=$(BUILD)/5_gplace.odb $(OPENROAD) flow/ci_checks.tcl,sdc_matches check_setup)
+
+scan-shift-bad: $(BUILD)/6_dplace.odb
+	$(call run_tool,bad_scan_netlist,BUILD_DIR=$(BUILD) TARGET_NETLIST=$(BUILD)/bad/scan_swapped.v $(OPENROAD) tests/cases/bad_scan_netlist.tcl)
+	@if BUILD=$(BUILD) SCAN_NETLIST=$(BUILD)/bad/scan_swapped.v SCAN_SIM_DIR=$(BUILD)/bad/scan_sim scripts/scan_shift_sim.sh > $(LOGS)/scan_shift_bad.log 2>&1; then \
+	  echo "== scan_shift_bad: the simulation passed a bad netlist"; exit 1; \
+	fi; \
+	if ! grep -E -q "^chain +7 .*FAIL$$" $(LOGS)/scan_shift_bad.log; then \
+	  tail -n 20 $(LOGS)/scan_shift_bad.log; echo "== scan_shift_bad: failed, but not on chain 7"; exit 1; \
+	fi; \
+	grep -E "FAIL" $(LOGS)/scan_shift_bad.log
 
 # Testbench, outside signoff
 .PHONY: bench

@@ -4,7 +4,7 @@ source flow/settings.tcl
 source flow/load_kit.tcl
 
 set build_dir $::env(BUILD_DIR)
-read_db $build_dir/5_gplace.odb
+read_db $build_dir/5_scan.odb
 read_kit_liberty SS
 read_sdc_strict $::env(SDC_FILE)
 set_wire_parasitics

@@ -65,6 +65,24 @@ set plain_flop_modules {hex_sync hex_reset_sync}
 # Scan
 set scan_flop_cell SDFHx1
 set scan_enable_port scan_en
+set scan_port_buffer_cell BUFx4_ASAP7_75t_$primary_vt
+
+# A longer scan link gets a buffer at its source, so that the functional net sees one pin and no wire
+set scan_link_buffer_cell BUFx2_ASAP7_75t_$primary_vt
+set scan_link_buffer_length 10.0
+
+# Clock of each root mux, and of the chains in port order, the rest on core_clk
+set scan_clock_muxes {
+  u_rx_clock_mux0  rx_clk0
+  u_rx_clock_mux1  rx_clk1
+  u_rx_clock_mux2  rx_clk2
+  u_rx_clock_mux3  rx_clk3
+  u_ahb_clock_mux  hclk
+  u_core_clock_mux core_clk
+}
+set scan_chain_clocks {rx_clk0 rx_clk1 rx_clk2 rx_clk3 hclk}
+set scan_shared_clock core_clk
+set scan_length_tolerance 0.10
 
 # Floorplan
 set start_utilization 0.52

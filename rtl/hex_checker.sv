@@ -148,6 +148,15 @@ module hex_checker (
     return {stamp, 7'd0, received, expected, line, tag, code};
   endfunction
 
+  function automatic logic kind_matches(input logic [2:0] class_code, input logic [1:0] kind);
+    case (class_code)
+      CLASS_CMP: return (kind == KIND_WRITE);
+      CLASS_DRS: return (kind == KIND_READ);
+      CLASS_ACK: return (kind == KIND_CONFLICT);
+      default: return 1'b0;
+    endcase
+  endfunction
+
   function automatic logic tag_retired(input logic [7:0] tag, input logic [1:0] valid, input logic [1:0][7:0] retired);
     return (valid[0] && (retired[0] == tag)) || (valid[1] && (retired[1] == tag));
   endfunction
@@ -202,6 +211,13 @@ module hex_checker (
       verdict_pass[incoming_index] <= verdict_accept;
       verdict_time[incoming_index] <= verdict_stamp;
     end
+  end
+
+  // Cycles since each half's last beat, subtracted before any lane picks one
+  logic [15:0][7:0] verdict_age;
+
+  for (genvar j = 0; j < 16; j++) begin : g_age
+    assign verdict_age[j] = cycle_count[7:0] - verdict_time[j];
   end
 
   // Lookups go straight to the tracker queues
@@ -627,6 +643,7 @@ module hex_checker (
   logic [QUEUE_DEPTH-1:0]                slot_ready;
   logic [QUEUE_DEPTH-1:0]                slot_effective;
   logic [QUEUE_DEPTH-1:0]                slot_retires;
+  logic [QUEUE_DEPTH-1:0]                slot_frees;
   logic [QUEUE_DEPTH-1:0]                slot_timed;
   logic [QUEUE_DEPTH-1:0]                slot_special;
   logic [QUEUE_DEPTH-1:0]                slot_pair;
@@ -653,7 +670,9 @@ module hex_checker (
   logic [QUEUE_DEPTH:0][8:0]           now_record_line;
   logic [QUEUE_DEPTH:0]                now_ready;
   logic [QUEUE_DEPTH:0]                now_effective;
+  logic [QUEUE_DEPTH:0]                now_issued;
   logic [QUEUE_DEPTH:0]                now_retires;
+  logic [QUEUE_DEPTH:0]                now_frees;
   logic [QUEUE_DEPTH:0]                now_timed;
   logic [QUEUE_DEPTH:0]                now_special;
 
@@ -696,7 +715,9 @@ module hex_checker (
     logic       is_drs;
     logic [1:0] allocate;
     logic [1:0] found;
-    logic       kind_matches;
+    logic       retired;
+    logic       base_matches;
+    logic       issue_matches;
 
     assign class_code = all_item[i][ITEM_CLASS +: 3];
     assign tag = all_item[i][ITEM_FIELDS +: 8];
@@ -709,17 +730,16 @@ module hex_checker (
     assign found[0] = entry_valid[0] && (entry_id[0][2:0] == record_index);
     assign found[1] = entry_valid[1] && (entry_id[1][2:0] == record_index);
 
+    // An issue of the tag replaces its state, and decides the flags last
+    assign now_issued[i] = issue_valid && (issue_tag == tag);
+    assign retired = tag_retired(tag, retire_valid, retire_tag);
+    assign base_matches = kind_matches(class_code, base_kind[i]);
+    assign issue_matches = kind_matches(class_code, issue_kind);
+
     always_comb begin
-      now_busy[i] = base_busy[i];
-      now_kind[i] = base_kind[i];
-      now_tag_line[i] = base_tag_line[i];
-      if (issue_valid && (issue_tag == tag)) begin
-        now_busy[i] = 1'b1;
-        now_kind[i] = issue_kind;
-        now_tag_line[i] = issue_line;
-      end else if (tag_retired(tag, retire_valid, retire_tag)) begin
-        now_busy[i] = 1'b0;
-      end
+      now_busy[i] = now_issued[i] || (base_busy[i] && !retired);
+      now_kind[i] = now_issued[i] ? issue_kind : base_kind[i];
+      now_tag_line[i] = now_issued[i] ? issue_line : base_tag_line[i];
 
       now_line_busy[i] = base_line_busy[i];
       if (line_freed(line, retire_frees, retire_line)) begin
@@ -761,16 +781,10 @@ module hex_checker (
         now_record_line[i] = entry_busy[1] ? entry_data[1][8:0] : 9'd0;
       end
 
-      case (class_code)
-        CLASS_CMP: kind_matches = (now_kind[i] == KIND_WRITE);
-        CLASS_DRS: kind_matches = (now_kind[i] == KIND_READ);
-        CLASS_ACK: kind_matches = (now_kind[i] == KIND_CONFLICT);
-        default: kind_matches = 1'b0;
-      endcase
-
       now_ready[i] = now_decided[i] && (!now_accept[i] || !is_drs || now_data_done[i] || now_mismatch[i]);
       now_effective[i] = now_decided[i] && now_accept[i];
-      now_retires[i] = now_effective[i] && now_busy[i] && kind_matches;
+      now_retires[i] = now_effective[i] && (now_issued[i] ? issue_matches : (base_busy[i] && !retired && base_matches));
+      now_frees[i] = now_retires[i] && ((class_code == CLASS_CMP) || is_drs);
       now_timed[i] = now_retires[i] && all_item[i][ITEM_FIRST];
       now_special[i] = now_effective[i] && ((class_code == CLASS_SNOOP) || (class_code == CLASS_ACK) ||
                                             (is_drs && record_state_next[record_index][1]));
@@ -781,6 +795,9 @@ module hex_checker (
   logic [QUEUE_DEPTH-1:0]                slot_write;
   logic [QUEUE_DEPTH-1:0][ITEM_BITS-1:0] next_item;
   logic [QUEUE_DEPTH-1:0][8:0]           next_tag_line;
+  logic [QUEUE_DEPTH-1:0][8:0]           next_base_tag_line;
+  logic [QUEUE_DEPTH-1:0]                next_issued;
+  logic [QUEUE_DEPTH-1:0]                next_frees;
   logic [QUEUE_DEPTH-1:0][8:0]           next_record_line;
   logic [QUEUE_DEPTH-1:0]                next_effective;
   logic [QUEUE_DEPTH-1:0]                next_retires;
@@ -793,6 +810,9 @@ module hex_checker (
   for (genvar k = 0; k < QUEUE_DEPTH; k++) begin : g_next
     assign next_item[k] = slot_write[k] ? intake_item : slot_item[k];
     assign next_tag_line[k] = slot_write[k] ? now_tag_line[QUEUE_DEPTH] : now_tag_line[k];
+    assign next_base_tag_line[k] = slot_write[k] ? base_tag_line[QUEUE_DEPTH] : base_tag_line[k];
+    assign next_issued[k] = slot_write[k] ? now_issued[QUEUE_DEPTH] : now_issued[k];
+    assign next_frees[k] = slot_write[k] ? now_frees[QUEUE_DEPTH] : now_frees[k];
     assign next_record_line[k] = slot_write[k] ? now_record_line[QUEUE_DEPTH] : now_record_line[k];
     assign next_effective[k] = slot_write[k] ? now_effective[QUEUE_DEPTH] : now_effective[k];
     assign next_retires[k] = slot_write[k] ? now_retires[QUEUE_DEPTH] : now_retires[k];
@@ -823,7 +843,7 @@ module hex_checker (
                           !(next_timed[P] && next_timed[k]) &&
                           !(next_effective[P] && next_effective[k] && tagged_before && tagged_here && (tag_before == tag_here)) &&
                           !(next_effective[P] && next_effective[k] && (class_before == CLASS_ACK) && (class_here == CLASS_DRS) &&
-                            (next_tag_line[P] == next_record_line[k]));
+                            (next_issued[P] ? (issue_line == next_record_line[k]) : (next_base_tag_line[P] == next_record_line[k])));
   end
 
   always_ff @(posedge core_clock) begin
@@ -841,6 +861,7 @@ module hex_checker (
       slot_ready[k] <= slot_write[k] ? now_ready[QUEUE_DEPTH] : now_ready[k];
       slot_effective[k] <= next_effective[k];
       slot_retires[k] <= next_retires[k];
+      slot_frees[k] <= next_frees[k];
       slot_timed[k] <= next_timed[k];
       slot_special[k] <= next_special[k];
       slot_pair[k] <= next_pair[k];
@@ -849,8 +870,8 @@ module hex_checker (
 
   // Head of the queue: lanes 0 and 1
 
-  localparam int VIEW_BITS = ITEM_BITS + 14;
-  localparam int FLAG_BITS = 6;
+  localparam int VIEW_BITS = 14;
+  localparam int FLAG_BITS = 7;
 
   logic [QUEUE_DEPTH-1:0][VIEW_BITS-1:0] slot_view;
   logic [QUEUE_DEPTH-1:0][FLAG_BITS-1:0] slot_flags;
@@ -860,8 +881,8 @@ module hex_checker (
   logic [1:0][FLAG_BITS-1:0]             lane_flags;
 
   for (genvar k = 0; k < QUEUE_DEPTH; k++) begin : g_view
-    assign slot_view[k] = {slot_mismatch[k], slot_line_busy[k], slot_tag_line[k], slot_kind[k], slot_busy[k], slot_item[k]};
-    assign slot_flags[k] = {slot_pair[k], slot_special[k], slot_timed[k], slot_retires[k], slot_effective[k], slot_ready[k]};
+    assign slot_view[k] = {slot_mismatch[k], slot_line_busy[k], slot_tag_line[k], slot_kind[k], slot_busy[k]};
+    assign slot_flags[k] = {slot_frees[k], slot_pair[k], slot_special[k], slot_timed[k], slot_retires[k], slot_effective[k], slot_ready[k]};
   end
 
   assign lane_slot[0] = head_slot;
@@ -915,7 +936,7 @@ module hex_checker (
   logic [1:0][1:0] lane_expected;
   logic [1:0]      lane_checked;
   logic [1:0]      lane_equal;
-  logic [1:0][7:0] lane_stamp;
+  logic [1:0][7:0] lane_age;
   logic [1:0]      lane_retire;
   logic [1:0]      lane_free;
   logic            second_pair;
@@ -926,12 +947,11 @@ module hex_checker (
   for (genvar e = 0; e < 2; e++) begin : g_lane
     logic [1:0] state;
 
-    assign lane_item[e] = lane_view[e][ITEM_BITS-1:0];
-    assign lane_busy[e] = lane_view[e][ITEM_BITS];
-    assign lane_kind[e] = lane_view[e][ITEM_BITS + 1 +: 2];
-    assign lane_tag_line[e] = lane_view[e][ITEM_BITS + 3 +: 9];
-    assign lane_line_busy[e] = lane_view[e][ITEM_BITS + 12];
-    assign lane_mismatch[e] = lane_view[e][ITEM_BITS + 13];
+    assign lane_busy[e] = lane_view[e][0];
+    assign lane_kind[e] = lane_view[e][1 +: 2];
+    assign lane_tag_line[e] = lane_view[e][3 +: 9];
+    assign lane_line_busy[e] = lane_view[e][12];
+    assign lane_mismatch[e] = lane_view[e][13];
 
     assign lane_class[e] = lane_item[e][ITEM_CLASS +: 3];
     assign lane_tag[e] = lane_item[e][ITEM_FIELDS +: 8];
@@ -940,7 +960,7 @@ module hex_checker (
     assign lane_type[e] = lane_item[e][ITEM_FIELDS + 9];
     assign lane_bi_id[e] = lane_item[e][ITEM_FIELDS + 10 +: 8];
     assign lane_record[e] = {lane_item[e][ITEM_FLIT], lane_item[e][ITEM_DRS +: 2]};
-    assign lane_stamp[e] = verdict_time[{lane_item[e][ITEM_FLIT +: 3], lane_item[e][ITEM_HALF]}];
+    assign lane_age[e] = verdict_age[{lane_item[e][ITEM_FLIT +: 3], lane_item[e][ITEM_HALF]}];
 
     assign state = record_state[lane_record[e]];
     assign lane_resolved[e] = (lane_class[e] == CLASS_DRS) && state[1];
@@ -963,7 +983,7 @@ module hex_checker (
   // Retires of each lane
   for (genvar e = 0; e < 2; e++) begin : g_lane_retire
     assign lane_retire[e] = lane_commit[e] && lane_retires[e];
-    assign lane_free[e] = lane_retire[e] && ((lane_class[e] == CLASS_CMP) || (lane_class[e] == CLASS_DRS));
+    assign lane_free[e] = lane_commit[e] && lane_present[e] && core_ready && lane_flags[e][6];
   end
 
   // Snoop table
@@ -1097,7 +1117,7 @@ module hex_checker (
 
   assign timed_lane = !lane_timed[0];
   assign latency_now = (lane_commit[0] && lane_timed[0]) || (lane_commit[1] && lane_timed[1]);
-  assign latency_now_cycles = cycle_count[7:0] - lane_stamp[timed_lane];
+  assign latency_now_cycles = lane_age[timed_lane];
 
   // Error records and events of each lane
 
@@ -1252,52 +1272,48 @@ module hex_checker (
     end
   end
 
-  // BISnp lines in the next cycle's commit lanes
+  // Items of the next cycle's commit lanes, taken from the lanes, the two slots behind them and the
+  // intake, and the BISnp lines among them for the generator's issue check
 
-  logic [QUEUE_DEPTH-1:0]  snoop_slot;
-  logic [3:0][QUEUE_DEPTH-1:0] ahead_slot;
-  logic [3:0]              ahead_snoop;
-  logic [3:0][8:0]         ahead_line;
-  logic                    intake_snoop;
+  logic [3:2][QUEUE_DEPTH-1:0] ahead_slot;
+  logic [3:0][ITEM_BITS-1:0]   ahead_item;
 
-  for (genvar k = 0; k < QUEUE_DEPTH; k++) begin : g_snoop_slot
-    assign snoop_slot[k] = (slot_item[k][ITEM_CLASS +: 3] == CLASS_SNOOP);
-  end
+  assign ahead_item[0] = lane_item[0];
+  assign ahead_item[1] = lane_item[1];
 
-  assign intake_snoop = (intake_item[ITEM_CLASS +: 3] == CLASS_SNOOP);
+  for (genvar a = 2; a < 4; a++) begin : g_ahead
+    assign ahead_slot[a] = {near_slot[QUEUE_DEPTH-1-a:0], near_slot[QUEUE_DEPTH-1:QUEUE_DEPTH-a]};
 
-  for (genvar a = 0; a < 4; a++) begin : g_ahead
-    if (a == 0) begin : g_head
-      assign ahead_slot[a] = near_slot;
-    end else begin : g_rotated
-      assign ahead_slot[a] = {near_slot[QUEUE_DEPTH-1-a:0], near_slot[QUEUE_DEPTH-1:QUEUE_DEPTH-a]};
-    end
-
-    assign ahead_snoop[a] = |(snoop_slot & ahead_slot[a]);
-
-    for (genvar b = 0; b < 9; b++) begin : g_line_bit
+    for (genvar b = 0; b < ITEM_BITS; b++) begin : g_bit
       logic [QUEUE_DEPTH-1:0] column;
 
       for (genvar k = 0; k < QUEUE_DEPTH; k++) begin : g_column
-        assign column[k] = slot_item[k][ITEM_FIELDS + b];
+        assign column[k] = slot_item[k][b];
       end
 
-      assign ahead_line[a][b] = |(column & ahead_slot[a]);
+      assign ahead_item[a][b] = |(column & ahead_slot[a]);
     end
   end
 
-  for (genvar e = 0; e < 2; e++) begin : g_near
-    logic       near_valid;
-    logic [8:0] near_line;
+  for (genvar e = 0; e < 2; e++) begin : g_next_lane
+    logic [ITEM_BITS-1:0] next_lane_item;
+    logic                 next_lane_present;
+    logic                 near_valid;
 
     always_comb begin
       if (kept_count > e) begin
-        near_valid = ahead_snoop[commit_count + e];
-        near_line = ahead_line[commit_count + e];
+        next_lane_item = ahead_item[commit_count + e];
+        next_lane_present = 1'b1;
       end else begin
-        near_valid = (kept_count == e) && intake_valid && intake_snoop;
-        near_line = intake_item[ITEM_FIELDS +: 9];
+        next_lane_item = intake_item;
+        next_lane_present = (kept_count == e) && intake_valid;
       end
+    end
+
+    assign near_valid = next_lane_present && (next_lane_item[ITEM_CLASS +: 3] == CLASS_SNOOP);
+
+    always_ff @(posedge core_clock) begin
+      lane_item[e] <= next_lane_item;
     end
 
     always_ff @(posedge core_clock) begin
@@ -1306,7 +1322,7 @@ module hex_checker (
         snoop_near_line[e] <= 9'd0;
       end else begin
         snoop_near_valid[e] <= near_valid;
-        snoop_near_line[e] <= near_valid ? near_line : 9'd0;
+        snoop_near_line[e] <= near_valid ? next_lane_item[ITEM_FIELDS +: 9] : 9'd0;
       end
     end
   end

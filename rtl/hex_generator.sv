@@ -341,6 +341,7 @@ module hex_generator (
   logic        issue_stage_valid;
   logic [8:0]  issue_stage_line;
   logic        issue_stage_write;
+  logic [1:0]  issue_stage_kind;
   logic [1:0]  issue_stage_meta;
   logic [31:0] issue_stage_seed;
   logic [8:0]  query_select;
@@ -562,6 +563,14 @@ module hex_generator (
   always_ff @(posedge core_clock)
     query_answer <= query_blocked;
 
+  // The kind has its own register, which keeps the wide fanout of the
+  // write flag off the issue port
+  (* keep *)
+  always_ff @(posedge core_clock) begin
+    if (query_advance)
+      issue_stage_kind <= query_write ? KIND_WRITE : KIND_READ;
+  end
+
   always_ff @(posedge core_clock) begin
     if (query_advance) begin
       issue_stage_line <= query_candidate;
@@ -586,7 +595,7 @@ module hex_generator (
       issue_write_count = 8'd0;
     end
     else begin
-      issue_kind = issue_stage_write ? KIND_WRITE : KIND_READ;
+      issue_kind = issue_stage_kind;
       issue_line = issue_stage_line;
       issue_meta = issue_stage_write ? issue_stage_meta : meta_word[1:0];
       issue_valid_bit = meta_word[2];

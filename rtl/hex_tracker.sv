@@ -75,6 +75,22 @@ module hex_tracker (
   assign issue_busy_line = issue_valid && ((issue_kind == KIND_READ) || (issue_kind == KIND_WRITE));
   assign retire_frees = retire_valid & retire_free;
 
+  // A resolve is written a cycle after it arrives, which keeps the commit decision off the line
+  // table. Its line is busy, so no issue can meet it, and the state read applies it while it waits.
+  logic              pending_valid;
+  logic [8:0]        pending_line;
+  logic              pending_share;
+
+  always_ff @(posedge core_clock) begin
+    if (core_reset) begin
+      pending_valid <= 1'b0;
+    end else begin
+      pending_valid <= resolve_valid;
+    end
+    pending_line <= resolve_line;
+    pending_share <= resolve_share;
+  end
+
   // Predecode tags by nibble and lines by 5 and 4 bits
   for (genvar n = 0; n < 16; n++) begin : g_predecode_low
     assign issue_tag_low[n] = (issue_tag[3:0] == n);
@@ -86,14 +102,14 @@ module hex_tracker (
     assign issue_line_low[n] = (issue_line[3:0] == n);
     assign retire_line_low[0][n] = (retire_line[0][3:0] == n);
     assign retire_line_low[1][n] = (retire_line[1][3:0] == n);
-    assign resolve_line_low[n] = (resolve_line[3:0] == n);
+    assign resolve_line_low[n] = (pending_line[3:0] == n);
   end
 
   for (genvar n = 0; n < 32; n++) begin : g_predecode_high
     assign issue_line_high[n] = issue_busy_line && (issue_line[8:4] == n);
     assign retire_line_high[0][n] = retire_frees[0] && (retire_line[0][8:4] == n);
     assign retire_line_high[1][n] = retire_frees[1] && (retire_line[1][8:4] == n);
-    assign resolve_line_high[n] = resolve_valid && (resolve_line[8:4] == n);
+    assign resolve_line_high[n] = pending_valid && (pending_line[8:4] == n);
   end
 
   for (genvar t = 0; t < 256; t++) begin : g_tag_decode
@@ -170,7 +186,7 @@ module hex_tracker (
       end else if (line_issue_hit[l]) begin
         line_state[l] <= LINE_BUSY;
       end else if (line_resolve_hit[l] && line_busy[l]) begin
-        line_state[l] <= {1'b1, resolve_share};
+        line_state[l] <= {1'b1, pending_share};
       end
     end
   end
@@ -225,7 +241,8 @@ module hex_tracker (
   assign query_busy = |(line_busy & query_select);
   assign query_blocked = query_busy || (held_hit != 4'd0) || (update_valid && (update_line == query_line));
 
-  // Side table read, corrected to the state after this cycle
+  // Side table read, corrected to the state after this cycle. The read takes two steps: the cycle of
+  // the request registers the sixteen tags that share its high nibble, and the next cycle picks one.
 
   logic       side_raw_busy;
   logic [1:0] side_raw_kind;
@@ -235,64 +252,97 @@ module hex_tracker (
   logic [1:0] issue_kind_read;
   logic [8:0] issue_line_read;
 
-  logic [255:0]      side_select;
-  logic [1:0][255:0] kind_plane;
-  logic [8:0][255:0] line_plane;
-  logic [1:0]        side_read_kind;
-  logic [8:0]        side_read_line;
+  logic [15:0]       side_high;
+  logic [3:0]        side_low;
+  logic [15:0]       side_row_busy;
+  logic [15:0][1:0]  side_row_kind;
+  logic [15:0][8:0]  side_row_line;
 
-  for (genvar t = 0; t < 256; t++) begin : g_tag_plane
-    for (genvar b = 0; b < 2; b++) begin : g_kind_bit
-      assign kind_plane[b][t] = tag_kind[t][b];
-    end
-    for (genvar b = 0; b < 9; b++) begin : g_line_bit
-      assign line_plane[b][t] = tag_line[t][b];
-    end
+  for (genvar n = 0; n < 16; n++) begin : g_side_high
+    assign side_high[n] = (side_tag[7:4] == n);
   end
 
-  assign side_select = tag_select(side_tag);
+  for (genvar j = 0; j < 16; j++) begin : g_side_row
+    logic [15:0]      busy_column;
+    logic [1:0][15:0] kind_column;
+    logic [8:0][15:0] line_column;
 
-  for (genvar b = 0; b < 2; b++) begin : g_side_kind
-    assign side_read_kind[b] = |(kind_plane[b] & side_select);
-  end
+    for (genvar n = 0; n < 16; n++) begin : g_column
+      assign busy_column[n] = tag_busy[16 * n + j];
+      for (genvar b = 0; b < 2; b++) begin : g_kind_bit
+        assign kind_column[b][n] = tag_kind[16 * n + j][b];
+      end
+      for (genvar b = 0; b < 9; b++) begin : g_line_bit
+        assign line_column[b][n] = tag_line[16 * n + j][b];
+      end
+    end
 
-  for (genvar b = 0; b < 9; b++) begin : g_side_line
-    assign side_read_line[b] = |(line_plane[b] & side_select);
+    always_ff @(posedge core_clock) begin
+      side_row_busy[j] <= |(busy_column & side_high);
+      for (int b = 0; b < 2; b++) begin
+        side_row_kind[j][b] <= |(kind_column[b] & side_high);
+      end
+      for (int b = 0; b < 9; b++) begin
+        side_row_line[j][b] <= |(line_column[b] & side_high);
+      end
+    end
   end
 
   always_ff @(posedge core_clock) begin
-    side_raw_busy <= |(tag_busy & side_select);
-    side_raw_kind <= side_read_kind;
-    side_raw_line <= side_read_line;
+    side_low <= side_tag[3:0];
     side_issued <= issue_valid && (issue_tag == side_tag);
     side_retired <= (retire_valid[0] && (retire_tag[0] == side_tag)) || (retire_valid[1] && (retire_tag[1] == side_tag));
     issue_kind_read <= issue_kind;
     issue_line_read <= issue_line;
   end
 
+  assign side_raw_busy = side_row_busy[side_low];
+  assign side_raw_kind = side_row_kind[side_low];
+  assign side_raw_line = side_row_line[side_low];
   assign side_busy = side_issued || (side_raw_busy && !side_retired);
   assign side_kind = side_issued ? issue_kind_read : side_raw_kind;
   assign side_line = side_issued ? issue_line_read : side_raw_line;
 
-  // Line busy and line state reads, corrected the same way
+  // Line busy and line state reads, corrected the same way. The busy read takes two steps like the
+  // side table read, and the state read also applies a resolve that is still waiting.
 
   logic       busy_raw;
   logic       busy_issued;
   logic       busy_retired;
   logic [1:0] state_raw;
+  logic [1:0] state_waiting;
   logic       state_issued;
   logic       state_retired;
   logic       state_resolved;
+  logic       state_pending;
   logic       resolve_share_read;
+  logic       pending_share_read;
 
-  logic [511:0] busy_select;
+  logic [31:0]  busy_high;
+  logic [3:0]   busy_low;
+  logic [15:0]  busy_row;
   logic [511:0] state_select;
 
-  assign busy_select = line_select(busy_line);
+  for (genvar n = 0; n < 32; n++) begin : g_busy_high
+    assign busy_high[n] = (busy_line[8:4] == n);
+  end
+
+  for (genvar j = 0; j < 16; j++) begin : g_busy_row
+    logic [31:0] column;
+
+    for (genvar n = 0; n < 32; n++) begin : g_column
+      assign column[n] = line_busy[16 * n + j];
+    end
+
+    always_ff @(posedge core_clock) begin
+      busy_row[j] <= |(column & busy_high);
+    end
+  end
+
   assign state_select = line_select(state_line);
 
   always_ff @(posedge core_clock) begin
-    busy_raw <= |(line_busy & busy_select);
+    busy_low <= busy_line[3:0];
     busy_issued <= issue_busy_line && (issue_line == busy_line);
     busy_retired <= (retire_frees[0] && (retire_line[0] == busy_line)) || (retire_frees[1] && (retire_line[1] == busy_line));
     state_raw[0] <= |(state_low_plane & state_select);
@@ -300,20 +350,24 @@ module hex_tracker (
     state_issued <= issue_busy_line && (issue_line == state_line);
     state_retired <= (retire_frees[0] && (retire_line[0] == state_line)) || (retire_frees[1] && (retire_line[1] == state_line));
     state_resolved <= resolve_valid && (resolve_line == state_line);
+    state_pending <= pending_valid && (pending_line == state_line);
     resolve_share_read <= resolve_share;
+    pending_share_read <= pending_share;
   end
 
+  assign busy_raw = busy_row[busy_low];
   assign busy_value = !busy_retired && (busy_issued || busy_raw);
+  assign state_waiting = (state_pending && (state_raw != LINE_IDLE)) ? {1'b1, pending_share_read} : state_raw;
 
   always_comb begin
     if (state_retired) begin
       state_value = LINE_IDLE;
     end else if (state_issued) begin
       state_value = LINE_BUSY;
-    end else if (state_resolved && (state_raw != LINE_IDLE)) begin
+    end else if (state_resolved && (state_waiting != LINE_IDLE)) begin
       state_value = {1'b1, resolve_share_read};
     end else begin
-      state_value = state_raw;
+      state_value = state_waiting;
     end
   end
 
@@ -570,6 +624,10 @@ module hex_tracker (
           assert (!(held_valid[s] && (held_line[s] == issue_line)))
           else $error("line %0d issued while its snoop is held", issue_line);
         end
+      end
+      if (resolve_valid) begin
+        assert (!(issue_busy_line && (issue_line == resolve_line)))
+        else $error("line %0d resolved in the cycle of its issue", resolve_line);
       end
       assert (!((retire_valid == 2'b11) && (retire_tag[0][7] == retire_tag[1][7])))
       else $error("two retires on tracker macro %0d in one cycle", retire_tag[0][7]);

@@ -285,6 +285,225 @@ foreach inst [$block getInsts] {
 result scan_flops [expr { $wrong_flops == 0 && $scan_flops > 0 }] \
   "$scan_flops $scan_flop_cell, $plain_flops plain synchronizer stages, $wrong_flops others"
 
+# Check the scan chains
+proc driver_of { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc plain_name { inst } {
+  return [string map {\\ {}} [$inst getName]]
+}
+
+# Follow a clock net back through buffers and clock gates to its root mux
+proc net_clock { net } {
+  global scan_clock_muxes net_clocks
+  if { $net eq "NULL" } {
+    return none
+  }
+  if { [info exists net_clocks($net)] } {
+    return $net_clocks($net)
+  }
+  set clock none
+  set driver [driver_of $net]
+  if { $driver ne "NULL" } {
+    set source [$driver getInst]
+    set master [[$source getMaster] getName]
+    set top_name [lindex [split [plain_name $source] ./] 0]
+    if { [dict exists $scan_clock_muxes $top_name] } {
+      set clock [dict get $scan_clock_muxes $top_name]
+    } elseif { [string match ICG* $master] } {
+      set clock [net_clock [[$source findITerm CLK] getNet]]
+    } elseif { [regexp {^(BUF|HB)} $master] } {
+      set clock [net_clock [[$source findITerm A] getNet]]
+    }
+  }
+  set net_clocks($net) $clock
+  return $clock
+}
+
+# Follow a net forward through buffers to the scan inputs and scan outputs that it reaches
+proc scan_sinks { net } {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if { $pin eq "SI" } {
+      lappend sinks [list flop $inst]
+    } elseif { $pin eq "A" && [regexp {^(BUF|HB)} [[$inst getMaster] getName]] } {
+      set output_net [[$inst findITerm Y] getNet]
+      if { $output_net ne "NULL" } {
+        lappend sinks {*}[scan_sinks $output_net]
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if { [string match {scan_out\[*} [$bterm getName]] } {
+      lappend sinks [list port [$bterm getName]]
+    }
+  }
+  return $sinks
+}
+
+# Follow a net back through buffers and inverters to the flop that drives it
+proc source_flop { net } {
+  while { $net ne "NULL" } {
+    set driver [driver_of $net]
+    if { $driver eq "NULL" } {
+      return NULL
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if { [regexp {^(DFF|SDF)} $master] } {
+      return $inst
+    }
+    if { ![regexp {^(BUF|HB|INV)} $master] } {
+      return NULL
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return NULL
+}
+
+set chain_faults [dict create ports 0 domains 0 synchronizers 0 ends 0]
+proc chain_fault { kind message } {
+  global chain_faults
+  if { [dict get $chain_faults $kind] < 5 } {
+    puts "  $message"
+  }
+  dict incr chain_faults $kind
+}
+
+# Name the synchronizers' first stages, which no other stage feeds
+set first_stages [dict create]
+set scan_flop_list {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { [string match SDF* $master] } {
+    lappend scan_flop_list $inst
+  }
+  if { [dict exists $plain_names [plain_name $inst]] } {
+    set source [source_flop [[$inst findITerm D] getNet]]
+    if { $source eq "NULL" || ![dict exists $plain_names [plain_name $source]] } {
+      dict set first_stages [plain_name $inst] 1
+    }
+  }
+}
+
+set chain_count 0
+set out_count 0
+foreach bterm [$block getBTerms] {
+  if { [string match {scan_in\[*} [$bterm getName]] } {
+    incr chain_count
+  }
+  if { [string match {scan_out\[*} [$bterm getName]] } {
+    incr out_count
+  }
+}
+
+# Trace every chain from scan_in to scan_out
+set on_chain [dict create]
+set lengths {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set planned [expr { $chain < [llength $scan_chain_clocks] ? [lindex $scan_chain_clocks $chain] : $scan_shared_clock }]
+  set in_port [$block findBTerm "scan_in\[$chain\]"]
+  set sinks {}
+  if { $in_port ne "NULL" && [$in_port getNet] ne "NULL" } {
+    set sinks [scan_sinks [$in_port getNet]]
+  }
+  set length 0
+  while { 1 } {
+    if { [llength $sinks] != 1 } {
+      chain_fault ports "chain $chain breaks or forks after $length flops ([llength $sinks] scan loads)"
+      break
+    }
+    lassign [lindex $sinks 0] kind sink
+    if { $kind eq "port" } {
+      if { $sink ne "scan_out\[$chain\]" } {
+        chain_fault ports "chain $chain comes out at $sink"
+      }
+      break
+    }
+    if { [dict exists $on_chain $sink] } {
+      chain_fault ports "chain $chain meets [$sink getName] a second time"
+      break
+    }
+    dict set on_chain $sink $chain
+    incr length
+    set clock [net_clock [[$sink findITerm CLK] getNet]]
+    if { $clock ne $planned } {
+      chain_fault domains "chain $chain on $planned holds [$sink getName] on $clock"
+    }
+    if { [dict exists $plain_names [plain_name $sink]] } {
+      chain_fault synchronizers "chain $chain holds synchronizer stage [$sink getName]"
+    }
+    set output_net [[$sink findITerm QN] getNet]
+    set sinks {}
+    if { $output_net ne "NULL" } {
+      set sinks [scan_sinks $output_net]
+    }
+  }
+  lappend lengths $length
+
+  # Judge the end from the port back
+  set out_port [$block findBTerm "scan_out\[$chain\]"]
+  set last NULL
+  if { $out_port ne "NULL" } {
+    set last [source_flop [$out_port getNet]]
+  }
+  if { $last eq "NULL" } {
+    chain_fault ports "scan_out\[$chain\] is driven by no flop"
+  } elseif { [dict exists $first_stages [plain_name $last]] } {
+    chain_fault ends "chain $chain ends on synchronizer first stage [$last getName]"
+  }
+}
+
+# Check every scan flop for a chain and every scan input for its source
+set unchained 0
+foreach inst $scan_flop_list {
+  if { ![dict exists $on_chain $inst] } {
+    if { $unchained < 5 } {
+      puts "  [$inst getName] is on no chain"
+    }
+    incr unchained
+  }
+  set source [source_flop [[$inst findITerm SI] getNet]]
+  if { $source ne "NULL" && [dict exists $plain_names [plain_name $source]] } {
+    chain_fault synchronizers "synchronizer stage [$source getName] drives the scan input of [$inst getName]"
+  }
+}
+
+# Compare the lengths of the shared clock's chains
+set dedicated [llength $scan_chain_clocks]
+set shared_lengths [lrange $lengths $dedicated end]
+set length_text {}
+foreach clock $scan_chain_clocks length [lrange $lengths 0 [expr { $dedicated - 1 }]] {
+  lappend length_text "$clock $length"
+}
+if { [llength $shared_lengths] > 0 } {
+  set shortest [tcl::mathfunc::min {*}$shared_lengths]
+  set longest [tcl::mathfunc::max {*}$shared_lengths]
+  lappend length_text "$scan_shared_clock [llength $shared_lengths] chains of $shortest to $longest"
+} else {
+  set shortest 0
+  set longest 0
+}
+set balanced [expr { $shortest > 0 && $longest <= $shortest * (1 + $scan_length_tolerance) }]
+
+result chain_ports [expr { [dict get $chain_faults ports] == 0 && $chain_count > $dedicated && $out_count == $chain_count }] \
+  "$chain_count scan_in and $out_count scan_out ports, [dict get $chain_faults ports] faults"
+result chain_domains [expr { [dict get $chain_faults domains] == 0 && $unchained == 0 && [llength $scan_flop_list] > 0 }] \
+  "[dict size $on_chain] of [llength $scan_flop_list] scan flops chained, [dict get $chain_faults domains] off their chain's clock, $unchained on no chain"
+result chain_lengths $balanced "[join $length_text {, }] flops (limit [expr { round(100 * $scan_length_tolerance) }]%)"
+result chain_synchronizers [expr { [dict get $chain_faults synchronizers] == 0 }] \
+  "[dict get $chain_faults synchronizers] synchronizer stages on chains or feeding a scan input"
+result chain_ends [expr { [dict get $chain_faults ends] == 0 && [dict size $first_stages] > 0 }] \
+  "[dict size $first_stages] synchronizer first stages, [dict get $chain_faults ends] chains ending on one"
+
 if { $failures > 0 } {
   puts "Floorplan check: FAIL ($failures)"
   exit 1
