@@ -133,10 +133,10 @@ check-floorplan-bad: $(BUILD)/5_scan.odb
 	$(call run_tool,bad_scan_chains,BUILD_DIR=$(BUILD) TARGET_ODB=$(BUILD)/bad/scan_chains.odb $(OPENROAD) tests/cases/bad_scan_chains.tcl)
 	$(call expect_failure,check_floorplan_bad_chains,$(FLOW_ENV) CHECK_ODB=$(BUILD)/bad/scan_chains.odb CHECK_STAGE=global $(OPENROAD) scripts/check_floorplan.tcl,chain_ports chain_domains chain_lengths chain_synchronizers chain_ends)
 
-check-ci-bad: $(BUILD)/5_gplace.odb
-	$(call run_tool,bad_ci_database,SOURCE_ODB=$(BUILD)/5_gplace.odb TARGET_ODB=$(BUILD)/bad/overlap_loose_supply.odb $(OPENROAD) tests/cases/bad_ci_database.tcl)
+check-ci-bad: $(BUILD)/5_scan.odb
+	$(call run_tool,bad_ci_database,SOURCE_ODB=$(BUILD)/5_scan.odb TARGET_ODB=$(BUILD)/bad/overlap_loose_supply.odb $(OPENROAD) tests/cases/bad_ci_database.tcl)
 	$(call expect_failure,ci_checks_bad,$(FLOW_ENV) CHECK_ODB=$(BUILD)/bad/overlap_loose_supply.odb $(OPENROAD) flow/ci_checks.tcl,macros_legal supply_pins)
-	$(call expect_failure,ci_checks_bad_constraints,BUILD_DIR=$(BUILD) SDC_FILE=tests/cases/bad_constraints.sdc CHECK_ODB=$(BUILD)/5_gplace.odb $(OPENROAD) flow/ci_checks.tcl,sdc_matches check_setup)
+	$(call expect_failure,ci_checks_bad_constraints,BUILD_DIR=$(BUILD) SDC_FILE=tests/cases/bad_constraints.sdc CHECK_ODB=$(BUILD)/5_scan.odb $(OPENROAD) flow/ci_checks.tcl,sdc_matches check_setup)
 
 scan-shift-bad: $(BUILD)/6_dplace.odb
 	$(call run_tool,bad_scan_netlist,BUILD_DIR=$(BUILD) TARGET_NETLIST=$(BUILD)/bad/scan_swapped.v $(OPENROAD) tests/cases/bad_scan_netlist.tcl)

@@ -47,7 +47,7 @@ step flow_global_place make ci-place
 
 # Early sign-off on the placed database
 step signoff_early signoff_verdict build/ci/signoff_early.log \
-    run signoff/sousaphone_hex.toml --early build/flow/5_gplace.odb \
+    run signoff/sousaphone_hex.toml --early build/flow/5_scan.odb \
     --out build/ci/signoff_early -j "$cores"
 
 # Own checks shown to fail on bad inputs
