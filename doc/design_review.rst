@@ -4,10 +4,11 @@ Design review
 The plan was reviewed against the requirements before design work began, by
 readers who had no part in it and worked concrete cases through it. A second
 reading of the plan added five cases (R13 to R17). The protocol models and
-the specification work added R18 to R24. Each row gives the failing case, its
-severity, the fix, and the testbench run (``+test=NAME``), model or flow run
-that covers it. High means that the block could not meet a requirement as
-planned, medium that it would only with luck or rework.
+the specification work added R18 to R24, and the testbench added R25 and
+R26. Each row gives the failing case, its severity, the fix, and the
+testbench run (``+test=NAME``), model or flow run that covers it. High means
+that the block could not meet a requirement as planned, medium that it would
+only with luck or rework.
 
 .. list-table::
    :header-rows: 1
@@ -56,7 +57,7 @@ planned, medium that it would only with luck or rework.
        wrong.
      - high
      - BIConflict and the outcome table of the specification's *Snoops*.
-     - ``snoop``; model ``snoop_order``
+     - ``snoop``, ``snoop_issue``; model ``snoop_order``
    * - R6
      - Two completions of one cycle need tracker macro 0's single read port.
      - high
@@ -137,26 +138,28 @@ planned, medium that it would only with luck or rework.
        requests flit k again, and its first message commits twice.
      - high
      - Half 0 is consumed from its acceptance until its half 1 is accepted.
-     - model ``link_replay`` (counterexample L1); ``lane_reset``
+     - model ``link_replay`` (counterexample L1); ``lane_reset``,
+       ``counterexamples``
    * - R19
      - BIRspS and a following MemRd of the same line reach the device in the
        other order, and the read returns the old meta value.
      - medium
      - The messages of one line leave in the order made, and the device takes
        them in that order.
-     - model ``snoop_order`` (S1); ``snoop``
+     - model ``snoop_order`` (S1); ``snoop``, ``counterexamples``
    * - R20
      - A second snoop on a line after an Ack that came ahead of the read:
        the read is compared with the meta value expected at issue.
      - medium
      - The snoop's result becomes the read's expected meta-state.
-     - model ``snoop_order`` (S2); ``snoop``
+     - model ``snoop_order`` (S2); ``counterexamples``
    * - R21
      - A BIConflict overtakes a MemWr that waits for RwD credit, and host and
        device end with different meta-states.
      - medium
      - A message is made only with credit, and messages leave in order.
-     - model ``snoop_order`` (S3); ``credits``
+     - model ``snoop_order`` (S3); ``credits``, ``counterexamples`` (the
+       case cannot arise in this RTL, which makes no MemWr without credit)
    * - R22
      - One alignment can lose up to 128 flits waiting for a SKP ordered set,
        and a second flush as many again, beyond a 256-flit retry buffer.
@@ -178,4 +181,22 @@ planned, medium that it would only with luck or rework.
      - medium
      - The line is blocked until its update is written and in the cycle after
        its issue; the free-tag pick skips tags issued in the last two cycles.
-     - model ``issue_pipeline``; ``snoop``
+     - model ``issue_pipeline``; ``snoop``, ``snoop_issue``
+   * - R25
+     - A repeated replay request reaches the device after the link has
+       recovered; every old copy that it sends back asks for a replay again,
+       and the link keeps going back while ``REPLAY_TIMEOUT`` is shorter than
+       the round trip.
+     - medium
+     - An old copy 1 to 511 flits behind the expected one is dropped without
+       a request.
+     - ``counterexamples`` (L2); model ``link_replay``
+   * - R26
+     - A BISnp commits in the cycle in which a request for its line is issued;
+       the checker sees the line free, answers BIRsp, and the device serves
+       the held request with the snoop's result against the old expected
+       meta-state.
+     - medium
+     - The checker shows the lines of BISnp in its commit lanes, and the
+       generator issues none of them.
+     - ``snoop_issue``

@@ -9,8 +9,9 @@ note says what you need to place and time a copy in the device top.
 Views
 -----
 
-``make handoff`` writes the views of the routed block into
-``build/handoff/``.
+The hand-off views are written from the routed block. The flow reaches
+detailed placement today, so none of them is built yet; this is the set that
+the hand-off stage will write.
 
 .. list-table::
    :header-rows: 1
@@ -73,11 +74,13 @@ reset.
 Scan
 ----
 
-The block has full scan with 24 chains. In shift mode ``scan_mode`` is 1 and
-every domain root inside the block runs from ``scan_clk``. ``scan_en`` is also
-the test enable of every clock gate. The chains invert (SDFHx1 has only QN), so
-a pattern shifted in comes out inverted an odd number of times per chain;
-the chain lengths and inversion counts are in the scan report of the run.
+The block has full scan with 24 chains: chains 0 to 3 on the lanes' write
+sides, chain 4 on ``hclk`` and chains 5 to 23 on ``core_clk``. In shift mode
+``scan_mode`` is 1 and every domain root inside the block runs from
+``scan_clk``. ``scan_en`` is also the test enable of every clock gate. Every
+SDFHx1 has only QN, so each flop inverts the data that it passes on; a chain
+of N flops delivers its input at ``scan_out`` after N cycles, inverted when N
+is odd. The chain lengths are in the stitch report of each run.
 
 Port timing
 -----------

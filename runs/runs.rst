@@ -28,3 +28,13 @@ are blank until the stage that measures them has run.
      -
      - 13,224
      - place_1.rst
+   * - place_2
+     - 3e1e47a
+     - detailed placement
+     - -15.1
+     - -0.19
+     -
+     -
+     -
+     - 12,788
+     - place_2.rst

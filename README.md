@@ -1,0 +1,68 @@
+# Sousaphone-HEX
+
+Sousaphone-HEX is the CXL.mem host exerciser for one x4 port of the CXL
+validation device. It receives 256-byte flits from a Type 3 memory expander on
+four 64-bit lanes, checks the CRC of every half and replays what fails, matches
+each response with its request in a 256-tag tracker, and checks read data
+against a 32 KB shadow store in 12 SRAM macros. It issues seeded reads and
+writes and answers back-invalidate snoops as 32-byte transmit beats. It is one
+flat block in ASAP7 at a 1.0 GHz core clock, in a 4:1 outline between the PHY
+(south) and the fabric (north).
+
+![Placed block, run place_2](runs/place_2.png)
+
+**Status: not signed off.** The RTL, testbench, constraints and the flow
+through detailed placement with stitched scan chains are in place. The clock
+trees, routing, power analysis and a whole sign-off run are not done yet, so
+the targets that need them are not measured.
+
+## Targets and results
+
+| Target | Required | Measured | Run, commit |
+|---|---|---|---|
+| Core clock at SS with 5% OCV | 1.0 ns | worst setup slack -15.1 ps, TNS -0.19 ns after detailed placement (placement goal: -50 ps) | place_2, 3e1e47a |
+| Lane clocks, hclk | 0.9997 ns, 4.0 ns | +369.4 ps, +1,064.8 ps | place_2, 3e1e47a |
+| Setup uncertainty, hold uncertainty | 30 ps core and lanes, 120 ps hclk; 10 ps | in `constraints/func.sdc`; early sign-off `sdc` passes | CI |
+| Clock skew and insertion, core_clk and each rx_clk | 80 ps, 350 ps | not measured: no clock tree yet | - |
+| Gray pointer buses | every bit within 600 ps, spread under 150 ps, extracted, SS and FF | bounded at 600 ps in the constraints; not measured from parasitics | - |
+| Receive latency | at most 8 cycles | 7 cycles | bench `workload`, 3e1e47a |
+| Throughput at full load | at least 31.5 bytes a cycle | 31.859 | bench `workload`, 3e1e47a |
+| Testbench with lanes 4 ns apart and 300 ppm | passes | 12 of 12 runs pass | `signoff --only bench`, 3e1e47a |
+| Coverage | 90% of lines and branches | passes | `signoff --only coverage`, 86fcc6d |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | `signoff --only mutants`, 69a48dd |
+| Starting utilization | 52% | 52% of the core from the scan netlist's cells and macros; 54.0% with taps and ties at the floorplan, 53% placed | place_2 |
+| SLVT share | at most 25% of cells | 13.2% | place_2 |
+| Static IR drop | 2% per rail (1.5% for the block) | not measured | - |
+| Size | about 50,000 placed cells | 76,366 synthesized, 82,512 placed; the plan explains the excess | place_2 |
+
+The run records are in `runs/` and the runs table is `runs/runs.rst`.
+
+## Building and testing
+
+The test command is `.ci/run`, which runs `make ci` (about 25 minutes):
+
+1. `signoff run signoff/sousaphone_hex.toml --only lock,design,bench,mutants`
+2. `make ci-place`: synthesis, scan-flop replacement, floorplan, power grid,
+   global placement and scan stitching, then the flow's checks (unconstrained
+   endpoints, constraints that match nothing, illegal macros, supply pins off
+   the grid) and the floorplan and scan check
+3. `signoff run signoff/sousaphone_hex.toml --early build/flow/5_scan.odb`
+4. the own checks on bad inputs, each of which must fail on the planted fault
+
+Other targets: `make place` (through detailed placement), `make scan-shift`
+(shift simulation through every chain), `make bench` (the testbench outside
+sign-off), `make model` (the Murphi models, outside CI; needs the Debian
+package rumur).
+
+The project needs these tools as installed on the machine: `signoff`, the
+project's sign-off command (1.6d); OpenROAD; Yosys with read_slang;
+Verilator 5; Icarus Verilog 13; KLayout; and the ASAP7 platform at
+`$FLOW_HOME/platforms/asap7`. Only SIGNOFF PASS from `signoff` is sign-off.
+
+## Documents
+
+- `doc/plan.rst`: the plan, with floorplan, clocking and derived sizes
+- `doc/interface.rst`: ports, flit format, messages, registers and resets
+- `doc/design_review.rst`: the review table
+- `doc/protocol_models.rst`: the Murphi models and what they found
+- `doc/integration.rst`: notes for the device top
