@@ -232,16 +232,17 @@ muxes and gates are LVT.
    * - Total
      - 350
 
-Each ``rx_clkN`` serves only its lane's write side, about 700 flops, and has
-the same targets. ``hclk`` serves the AHB block at the west end.
+Each ``rx_clkN`` serves only its lane's write side, 878 flops at 12 entries,
+and has the same targets. ``hclk`` serves the AHB block at the west end.
 
 Every domain root has a ``hex_clock_mux`` that selects ``scan_clk`` when
 ``scan_mode`` is 1. In shift mode all six roots run from ``scan_clk`` at
 100 MHz. The shift constraints hold ``scan_mode`` at 1 and leave ``scan_en``
 free, because an ICG whose test enable is held at 1 passes no edge in the
 timer and would leave its registers untimed. Chains never cross a domain: one
-chain for each lane, one for ``hclk``, and 19 on ``core_clk`` of about 700
-flops each, 24 in all. Scan flops are SDFHx1, which has only QN, so the chains invert. ASAP7 has
+chain for each lane (878 flops), one for ``hclk`` (416), and 19 on
+``core_clk`` of 664 or 665 flops, 24 in all (run ``place_2``). The lane
+chains set the shift length. Scan flops are SDFHx1, which has only QN, so the chains invert. ASAP7 has
 no scan flop with an asynchronous reset, so the logic uses synchronous resets
 from a per-domain ``hex_reset_sync``, and only the synchronizers' own stages
 stay off the chains. No chain ends on a synchronizer's first stage.

@@ -45,7 +45,7 @@ Results
      - 13.2%
 
 Scan chains after the stitch: 24 chains, 878 flops on each lane chain, 416
-on ``hclk`` and 19 ``core_clk`` chains of 643 to 644 flops; 16,558 tie cells
+on ``hclk`` and 19 ``core_clk`` chains of 664 to 665 flops; 16,558 tie cells
 removed from the scan inputs and 24 from ``scan_out``.
 
 The worst path after detailed placement::

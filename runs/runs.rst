@@ -38,3 +38,8 @@ are blank until the stage that measures them has run.
      -
      - 12,788
      - place_2.rst
+
+The CI sequence (``.ci/run`` on a fresh clone of ``0addf1d`` with an empty
+``HOME``) passed all five steps in about 14 minutes: function sign-off with
+mutants 163 s, flow through global placement and scan stitching 511 s, early
+sign-off, and the own checks on bad inputs.
