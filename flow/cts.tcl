@@ -276,6 +276,12 @@ proc lift_clock_gates { clock_name } {
         break
       }
       set net [$input getNet]
+
+      # Stop below the root mux, whose weak output gave the lane gates 141 ps edges
+      set upper [driver_of $net]
+      if { $upper eq "" || ![string match BUF* [[[$upper getInst] getMaster] getName]] } {
+        break
+      }
       set best $net
     }
     if { $best ne [$gate_iterm getNet] } {
@@ -306,7 +312,7 @@ proc lift_clock_gates { clock_name } {
       continue
     }
     # Split the gates from west to east into groups of a few, because one
-    # tap driving 27 spread gates gave 120 ps of wire
+    # tap driving 27 spread gates gave 120 ps of wire, and eight gave 185 ps
     set located {}
     foreach gate_iterm $lifts($net_name) {
       lappend located [list $gate_iterm {*}[iterm_location $gate_iterm]]
@@ -337,7 +343,7 @@ proc lift_clock_gates { clock_name } {
     [array size gated] $lifted $taps $target]
 }
 set tap_index 0
-set gates_per_tap 8
+set gates_per_tap 4
 if { $clock_gate_lift } {
   foreach clock_name {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 hclk} {
     lift_clock_gates $clock_name

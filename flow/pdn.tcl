@@ -36,8 +36,14 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
 # Join the memories' M4 supply bars to the M5 straps
-define_pdn_grid -name memories -macro -cells $macro_masters -voltage_domains CORE \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+set halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+define_pdn_grid -name dense_memories -macro -cells $dense_grid_masters -voltage_domains CORE -halo $halo
+add_straps dense_memories M5 $strap_m5_dense
+add_pdn_connect -grid dense_memories -layers {M4 M5}
+add_pdn_connect -grid dense_memories -layers {M5 M6}
+
+set other_masters [lmap master $macro_masters { expr { $master in $dense_grid_masters ? [continue] : $master } }]
+define_pdn_grid -name memories -macro -cells $other_masters -voltage_domains CORE -halo $halo
 add_pdn_connect -grid memories -layers {M4 M5}
 
 pdngen

@@ -16,6 +16,31 @@ remove_buffers
 # Buffer every port
 buffer_ports
 
+# Buffer scan_mode beside each root mux. buffer_ports leaves out an input
+# under case analysis, and one port wire to every mux gave 0.59 ns edges.
+set block [ord::get_db_block]
+set mode_net [[$block findBTerm scan_mode] getNet]
+set mode_buffers 0
+foreach mux [$block getInsts] {
+  if { ![regexp {^(u_[a-z0-9_]*clock_mux[0-9]*)\.u_mux$} [$mux getName] -> prefix] } {
+    continue
+  }
+  set loads {}
+  foreach iterm [$mode_net getITerms] {
+    if { [string match "${prefix}.*" [[$iterm getInst] getName]] } {
+      lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  lassign [$mux getLocation] x y
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_$primary_vt -net scan_mode -load_pins $loads \
+    -location [list [expr { $x / 1000.0 }] [expr { $y / 1000.0 }]] -buffer_name scan_mode_buffer
+  incr mode_buffers
+}
+set mode_box [[lindex [[$block findBTerm scan_mode] getBPins] 0] getBBox]
+insert_buffer -buffer_cell BUFx4f_ASAP7_75t_$primary_vt -net scan_mode -buffer_name scan_mode_buffer \
+  -location [list [expr { [$mode_box xMin] / 1000.0 }] [expr { [$mode_box yMin] / 1000.0 - 1.0 }]]
+puts "scan_mode buffers: [expr { $mode_buffers + 1 }]"
+
 # Place timing-driven at the real clock
 global_placement -timing_driven -density $place_density \
   -pad_left $cell_padding -pad_right $cell_padding \
@@ -25,8 +50,14 @@ global_placement -timing_driven -density $place_density \
 estimate_parasitics -placement
 report_clock_slacks "global placement before repair, SS"
 
-# Repair slew, capacitance and fanout, then setup
+# Repair slew, capacitance and fanout, then setup. The fanout limit gives
+# tracker_reset a tree: as a chain of six buffers along the tracker rows it
+# reached the last row gate 800 ps after the clock (run route_1). scan_mode
+# leaves case analysis for this step only, or its wires are not repaired.
+set_max_fanout $repair_max_fanout [current_design]
+unset_case_analysis [get_ports scan_mode]
 repair_design -verbose
+set_case_analysis 0 [get_ports scan_mode]
 estimate_parasitics -placement
 repair_timing -setup -verbose
 

@@ -124,9 +124,14 @@ set rail_width 0.018
 set rail_pitch 0.54
 set strap_m5 {0.12 0.072 5.4 0.300}
 set strap_m6 {0.288 0.096 5.4 0.513}
-set strap_m7 {0.544 0.5 21.6 2.0}
-set strap_m8 {1.6 1.6 24.0 6.0}
-set strap_m9 {1.6 1.6 24.0 6.0}
+set strap_m7 {0.544 0.5 5.4 2.0}
+set strap_m8 {1.6 1.6 8.0 6.0}
+set strap_m9 {1.6 1.6 12.0 6.0}
+
+# Dense M5 over the tracker and meta memories, which draw the most power
+# for their size; their supply bars met only one M5 strap in each 5.4 um
+set dense_grid_masters {fakeregfile_128x64 fakeram7_256x32}
+set strap_m5_dense {0.12 0.072 1.08 0.300}
 
 # Via cut pitches above M6
 set cut_pitch_m6_m7 0.078
@@ -144,3 +149,6 @@ set cell_padding 0
 # Stronger timing weights, or kept resizer changes, made the placer diverge
 set timing_net_weight_max 1.3
 set keep_resize_below_overflow 0
+
+# Placement repair only; neither the kit nor the constraints limit fanout
+set repair_max_fanout 48
