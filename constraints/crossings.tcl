@@ -1,7 +1,7 @@
 # Clock-domain crossings and asynchronous inputs
 
 # Reset inputs
-set reset_stages [get_cells {*reset_sync.stage1_reg*}]
+set reset_stages [get_cells {*reset_sync.stage*_reg*}]
 
 foreach reset_port {core_rst_n rx_rst_n0 rx_rst_n1 rx_rst_n2 rx_rst_n3} {
   # The raw reset is asynchronous and only reset synchronizers sample it, so it gets the crossing bound

@@ -772,9 +772,10 @@ Resets
        accepted.
 
 Each reset must be held for at least 4 cycles of every running clock of the
-domains that it resets, and of the far domain of each FIFO that it empties. A
-lane whose ``rx_clkN`` starts only after ``rx_rst_nN`` has been released stays
-down until its next reset.
+domains that it resets, and of the far domain of each FIFO that it empties.
+Each reset synchronizer clears at once when its reset falls, with or without
+a clock, so a lane whose ``rx_clkN`` starts only after ``rx_rst_nN`` has been
+released still starts in reset and comes up on its own.
 
 No port accepts a transfer into logic that is in reset: lane beats are
 dropped, ``tx_valid`` and ``tx_replay_req`` are 0 from the third core cycle

@@ -256,7 +256,9 @@ chain for each lane (878 flops), one for ``hclk`` (416), and 19 on
 chains set the shift length. Scan flops are SDFHx1, which has only QN, so the chains invert. ASAP7 has
 no scan flop with an asynchronous reset, so the logic uses synchronous resets
 from a per-domain ``hex_reset_sync``, and only the synchronizers' own stages
-stay off the chains. No chain ends on a synchronizer's first stage.
+stay off the chains. Those stages clear asynchronously and release on the
+second clock edge (DFFASRHQNx1), because a lane clock that starts after its
+reset has ended would otherwise never see the reset. No chain ends on a synchronizer's first stage.
 
 Clock gates (``hex_clock_gate``, with the test enable on ``scan_en``) stand on
 each elastic-buffer entry, the shadow banks' write registers, the error log,
@@ -331,15 +333,45 @@ crossing 1.0 ns.
 Power
 -----
 
-The grid has M1 and M2 rails, M5 and M6 straps, sparse M7 straps, and M8 and
-M9 straps. The block's supply pins are its M9 straps. Signals route on M1 to
-M7.
+The grid has M1 and M2 rails and M5 to M9 straps. The block's supply pins are
+its M9 straps. Signals route on M1 to M7, and M7 carries little signal wire, so
+its straps are as dense as those on M5 and M6.
+
+.. list-table:: Supply straps (each pair is one VDD and one VSS strap)
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+   * - M5
+     - 0.12
+     - 5.4, and 1.08 over the tracker and meta memories
+   * - M6
+     - 0.288
+     - 5.4
+   * - M7
+     - 0.544
+     - 5.4
+   * - M8
+     - 1.6
+     - 8.0
+   * - M9
+     - 1.6
+     - 12.0
 
 The static drop limit of the requirements is 2% of the supply on each rail.
 The block's own grid is given 1.5%, measured from its M9 straps, and the
 device top's grid the other 0.5%, because their drops add. The drop is taken
-at the sustained workload's power, with 2.5 mW for each fakeram_256x128 and
-1 mW for each other macro, so the macros alone draw 24 mW.
+at the sustained workload's power. Each memory draws its Liberty power at the
+workload's activity plus a fixed 2.5 mW for each fakeram_256x128 and 1 mW for
+each other macro. In run ``route_1`` that came to 5.3 mW for each data macro,
+3.8 mW for each meta macro and 6.5 mW for each tracker table, 64 mW of the
+block's 101 mW.
+
+The drop concentrates at the tracker tables, which stand back to back at the
+centre of the north edge. On the ``route_1`` grid (M7 at 21.6 um, M8 and M9 at
+24 um, M5 at 5.4 um everywhere) it read 3.28% on VDD there. An estimate on the
+same database with the grid above gave 0.79%.
 
 Size
 ----

@@ -36,14 +36,14 @@ set inverted 0
 set kept 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if { ![regexp {^DFF([HL])(QN?)x\d+_ASAP7_75t_(L|R|SL)$} $master_name -> edge output flavour] } {
-    continue
-  }
   set name [$inst getName]
   set plain_key [string map {\\ {}} $name]
   if { [dict exists $plain_names $plain_key] } {
     dict set plain_names $plain_key 1
     incr kept
+    continue
+  }
+  if { ![regexp {^DFF([HL])(QN?)x\d+_ASAP7_75t_(L|R|SL)$} $master_name -> edge output flavour] } {
     continue
   }
 
