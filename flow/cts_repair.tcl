@@ -26,6 +26,7 @@ if { $repair_mode eq "func" } {
   repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -verbose
   estimate_parasitics -placement
 }
+allow_hold_cells
 repair_timing -hold -hold_margin $hold_margin_ps -verbose
 
 set_placement_padding -global -left $cell_padding -right $cell_padding

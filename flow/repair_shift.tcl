@@ -25,6 +25,7 @@ report_clock_slacks "shift, before repair"
 repair_design -verbose
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin_ps -verbose
+allow_hold_cells
 repair_timing -hold -hold_margin $hold_margin_ps -verbose
 
 # The shift hold buffers crowd the gated counters and the log; with the

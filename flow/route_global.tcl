@@ -30,6 +30,7 @@ report_clock_hold_slacks "global route, FF" FF
 # repair the routed database missed by 320 ps (run route_1)
 repair_design -verbose
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -verbose
+allow_hold_cells
 repair_timing -hold -hold_margin $hold_margin_ps -verbose
 # The hold buffers crowd the log's entries; with the default reach 8 cells
 # found no place (run route_1). The reach is in microns.

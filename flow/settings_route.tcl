@@ -19,6 +19,16 @@ set repair_corners {SS FF}
 set setup_margin_ps 10
 set hold_margin_ps 5
 
+# Hold repair may use the delay cells that the other steps leave out. With
+# BUFx2 alone the shift session put in 14,607 hold buffers, with them 8,734.
+set hold_cells {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
+proc allow_hold_cells { } {
+  global hold_cells
+  foreach cell $hold_cells {
+    unset_dont_use [get_lib_cells */${cell}_ASAP7_75t_*]
+  }
+}
+
 # Global routing, the kit's own adjustment
 set route_layer_adjustment 0.25
 
