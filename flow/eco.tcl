@@ -53,10 +53,28 @@ while { [llength $pending] > 0 } {
 }
 puts "ECO clock buffers swapped to [vt_name $clock_cell_vt]: $swapped"
 
+# The router's cost of a net with a non-default rule underflowed an edge's
+# usage in an incremental route (GRT-0228, run route_1). The clock nets keep
+# their routed wires, so the rule is taken off before the incremental route.
+set ndr_nets 0
+foreach net [$block getNets] {
+  if { [$net getNonDefaultRule] ne "NULL" } {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "ECO non-default rules taken off: $ndr_nets nets"
+
 # Extract the routed wires at both corners
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/9_droute.spef
+
+# Repair on the extraction, with a placement estimate for each net that it
+# changes. The session holds no global routes: repair_timing on a design whose
+# every net is routed builds its trees from them, and stopped on RSZ-0074 (run
+# route_1). Once repair_design has added a buffer it keeps this estimate.
+estimate_parasitics -placement
 foreach corner $repair_corners {
   read_spef -corner $corner $build_dir/9_droute.spef
 }
@@ -79,49 +97,102 @@ proc net_pins { } {
   }
   return $pins
 }
-set before [net_pins]
 
-set setup_wns [sta::worst_slack_cmd max]
-set hold_wns [sta::worst_slack_cmd min]
-# The command gives seconds
-puts [format "ECO start: setup %.1f ps, hold %.1f ps" [expr {$setup_wns * 1e12}] [expr {$hold_wns * 1e12}]]
-
-# The router's cost of a net with a non-default rule underflowed an edge's
-# usage in an incremental route (GRT-0228, run route_1). The clock nets keep
-# their routed wires, so the rule is taken off before the incremental route.
-set ndr_nets 0
-foreach net [[ord::get_db_block] getNets] {
-  if { [$net getNonDefaultRule] ne "NULL" } {
-    $net setNonDefaultRule NULL
-    incr ndr_nets
+proc cell_masters { } {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
   }
+  return $masters
 }
-puts "ECO non-default rules taken off: $ndr_nets nets"
 
-global_route -start_incremental
+# Setup and hold in ps, TNS in ns, and pins over their slew limit
+proc timing_figures { } {
+  return [format "setup WNS %.1f ps TNS %.3f ns, hold WNS %.1f ps TNS %.3f ns, slew violations %d" \
+    [expr { [sta::worst_slack_cmd max] * 1e12 }] [expr { [sta::total_negative_slack_cmd max] * 1e9 }] \
+    [expr { [sta::worst_slack_cmd min] * 1e12 }] [expr { [sta::total_negative_slack_cmd min] * 1e9 }] \
+    [sta::max_slew_violation_count]]
+}
+
+set before [net_pins]
+set masters_before [cell_masters]
+puts "ECO before: [timing_figures]"
+
+# Keep the hold buffers, of shift mode too, which this session doesn't see
+set hold_buffers [get_cells hold*]
+set_dont_touch $hold_buffers
+repair_design -verbose
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+unset_dont_touch $hold_buffers
+allow_hold_cells
 repair_timing -hold -hold_margin 0 -verbose
+
+# Start the incremental route only now. Started before the repair, it
+# followed the resizer's net edits on a session without global routes and
+# stopped on GRT-0703.
+global_route -start_incremental
+
 # The same reach as the stages before: the log's entries are crowded
 set_placement_padding -global -left $cell_padding -right $cell_padding
 detailed_placement -max_displacement {1500 300}
 check_placement -verbose
 
+# Count the cells that the repair added, removed and resized
+set masters_after [cell_masters]
+set added 0
+set resized 0
+dict for {name master} $masters_after {
+  if { ![dict exists $masters_before $name] } {
+    incr added
+  } elseif { [dict get $masters_before $name] ne $master } {
+    incr resized
+  }
+}
+set removed [expr { [dict size $masters_before] + $added - [dict size $masters_after] }]
+puts "ECO cells: $added added, $removed removed, $resized resized"
+puts "ECO after repair, estimate: [timing_figures]"
+
 # Reroute every net whose pins changed or moved
 set after [net_pins]
-set rerouted 0
+set rerouted {}
 foreach net_name [dict keys $after] {
   if { ![dict exists $before $net_name] || [dict get $before $net_name] ne [dict get $after $net_name] } {
-    set net [[ord::get_db_block] findNet $net_name]
+    set net [$block findNet $net_name]
     set wire [$net getWire]
     if { $wire ne "NULL" } {
       odb::dbWire_destroy $wire
     }
-    incr rerouted
+    lappend rerouted $net
   }
 }
-puts "ECO nets rerouted: $rerouted"
+puts "ECO nets rerouted: [llength $rerouted]"
+
+# Save the legalized design, from which routing can be tried again
+write_db $build_dir/10_eco_placed.odb
+
 global_route -end_incremental
+set unguided 0
+foreach net $rerouted {
+  if { [$net getTermCount] > 1 && [llength [$net getGuides]] == 0 } {
+    incr unguided
+  }
+}
+puts "ECO rerouted nets without guides: $unguided"
 detailed_route -output_drc $build_dir/logs/10_eco_drc.rpt -verbose 1
+set drc_report [open $build_dir/logs/10_eco_drc.rpt]
+set violations [regexp -all -line {^violation type} [read $drc_report]]
+close $drc_report
+puts "ECO detailed-route violations: $violations"
+
+# Time the routed result on a fresh extraction
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/10_eco.spef
+foreach corner $repair_corners {
+  read_spef -corner $corner $build_dir/10_eco.spef
+}
+report_clock_slacks "after the ECO, SS"
+report_clock_hold_slacks "after the ECO, FF" FF
+puts "ECO after, extracted: [timing_figures]"
 
 global_connect
 write_db $build_dir/10_eco.odb
