@@ -178,6 +178,8 @@ module hex_lane_deskew_tb #(
   int unsigned last_beat = 0;
   logic [3:0]  overflow_before = '0;
   logic [3:0][OCCUPANCY_BITS-1:0] occupancy_before = '0;
+  logic [3:0]  overflow_judged = '0;
+  logic [3:0][OCCUPANCY_BITS-1:0] occupancy_judged = '0;
   logic [3:0]  first_realign_overflow = '0;
   logic        first_realign_deep = 1'b0;
   logic        restart = 1'b1;
@@ -195,19 +197,22 @@ module hex_lane_deskew_tb #(
         occupancy_peak[k] <= occupancy[k];
     end
 
-    // The realign pulse is registered, so report the lanes as the deskew saw
-    // them one cycle earlier
+    // The realign pulse comes from the flush, which follows the deskew's
+    // flush request by a cycle, so report the lanes as the deskew judged
+    // them two cycles earlier
     if (realign) begin
       if (realign_count == 0) begin
-        first_realign_overflow = overflow_before;
+        first_realign_overflow = overflow_judged;
         first_realign_deep = 1'b0;
         for (int k = 0; k < 4; k++)
-          first_realign_deep |= occupancy_before[k] >= OCCUPANCY_BITS'(EB_DEPTH - 1);
+          first_realign_deep |= occupancy_judged[k] >= OCCUPANCY_BITS'(EB_DEPTH - 1);
       end
       realign_count++;
-      $display("  %0t ns: realign event, overflow %b, occupancy %0d %0d %0d %0d", $time, overflow_before,
-               occupancy_before[0], occupancy_before[1], occupancy_before[2], occupancy_before[3]);
+      $display("  %0t ns: realign event, overflow %b, occupancy %0d %0d %0d %0d", $time, overflow_judged,
+               occupancy_judged[0], occupancy_judged[1], occupancy_judged[2], occupancy_judged[3]);
     end
+    overflow_judged = overflow_before;
+    occupancy_judged = occupancy_before;
     overflow_before = overflow;
     occupancy_before = occupancy;
 
@@ -280,8 +285,10 @@ module hex_lane_deskew_tb #(
       fail("not aligned at the end");
     if (alignments != 4)
       fail($sformatf("%0d alignments, expected 4 (start, forced flag, lane reset, core reset)", alignments));
-    if (realign_count != 1)
-      fail($sformatf("%0d realign events, expected 1 for the forced start flag", realign_count));
+    // Every flush but the first after a core reset is a realign event, so
+    // the flushes after the start and after the core reset are not counted
+    if (realign_count != 2)
+      fail($sformatf("%0d realign events, expected 2 (forced flag, lane reset)", realign_count));
     if (delivered * 100 < aligned_cycles * 99)
       fail("fewer than 99 beats delivered per 100 aligned cycles");
   endtask

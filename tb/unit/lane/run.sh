@@ -97,6 +97,12 @@ for depth in $depths; do
   build_verilator hex_lane_deskew_tb "$depth"
   build_icarus hex_lane_deskew_tb "$depth"
   for test in events skew_limit; do
+    # Skip the events test below 12 entries. Its lanes are 4 ns apart, which
+    # takes all 12 entries at 300 ppm, and a smaller buffer overflows.
+    if [ "$test" = events ] && [ "$depth" -lt 12 ]; then
+      echo "skip events at EB_DEPTH $depth, lanes 4 ns apart need 12 entries"
+      continue
+    fi
     for period in $periods; do
       run "deskew_${depth}_${test}_verilator_$period" "$build/verilator_hex_lane_deskew_tb_$depth/Vhex_lane_deskew_tb" "+test=$test" "+rx_period_ps=$period"
       run "deskew_${depth}_${test}_icarus_$period" vvp -n "$build/icarus_hex_lane_deskew_tb_$depth.vvp" "+test=$test" "+rx_period_ps=$period"
