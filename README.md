@@ -21,11 +21,14 @@ the routed database without it. That run misses setup by 320 ps, hold by
 The flow has since been changed for the causes found (shift repair before the
 functional repair, setup repair after global routing), but not yet run.
 
-**RTL freeze.** The RTL of commit `3e1e47a` is frozen. At the 52% starting
+**RTL freeze.** The RTL was frozen at commit `3e1e47a`. At the 52% starting
 utilization and 4:1 the synthesized netlist (12,091.5 um2 of cells and
 12,499.9 um2 of memories) gives a core of 434.646 x 108.810 um and a die of
 436.806 x 110.970 um (48,472 um2). Later RTL changes need a reason from a
-report, a review or a failing test.
+report, a review or a failing test. One has been made since: in `d4c3ddc` the
+reset synchronizers clear asynchronously, because the gate-level power_up run
+from all ones left a lane down whose clock starts after its reset (sign-off
+gatesim, run route_1).
 
 ## Targets and results
 
