@@ -371,7 +371,8 @@ block's 101 mW.
 The drop concentrates at the tracker tables, which stand back to back at the
 centre of the north edge. On the ``route_1`` grid (M7 at 21.6 um, M8 and M9 at
 24 um, M5 at 5.4 um everywhere) it read 3.28% on VDD there. An estimate on the
-same database with the grid above gave 0.79%.
+same database with the grid above gave 0.79%, and sign-off on run ``route_2``
+read 1.16% on VDD and 1.02% on VSS.
 
 Size
 ----

@@ -58,6 +58,16 @@ are blank until the stage that measures them has run.
      - 0 (routing), drc passes
      - 27,631 with memories (global route)
      - route_1.rst
+   * - route_2
+     - 7f189fb
+     - GDS and whole sign-off, no ECO
+     - -188.8
+     - -81.3
+     - -40.8 (func and shift)
+     - 0
+     - 0 (routing), drc passes
+     - 14,526 (cells)
+     - route_2.rst
 
 The CI sequence (``.ci/run`` on a fresh clone of ``0addf1d`` with an empty
 ``HOME``) passed all five steps in about 14 minutes: function sign-off with

@@ -9,17 +9,17 @@ writes and answers back-invalidate snoops as 32-byte transmit beats. It is one
 flat block in ASAP7 at a 1.0 GHz core clock, in a 4:1 outline between the PHY
 (south) and the fabric (north).
 
-![Block after global routing, run route_1](runs/route_1.png)
+![Block after detailed routing, run route_2](runs/route_2.png)
 
 **Status: not signed off.** The RTL, testbench, constraints and the flow to
-a routed database and GDS are in place. In run route_1 global routing ended
-with no overflow and detailed routing with no violation; the ECO stage stopped
-(RSZ-0074), so the whole sign-off run in both modes and the own reports read
-the routed database without it. That run misses setup by 320 ps, hold by
-30 ps, slew, clock slew and static IR drop (3.28%) (see `runs/route_1.rst` and
-`signoff/pending`).
-The flow has since been changed for the causes found (shift repair before the
-functional repair, setup repair after global routing), but not yet run.
+a routed database and GDS are in place. In run route_2 (commit `7f189fb`)
+global routing ended with no overflow and detailed routing with no
+violation. The whole sign-off run in both modes and the own reports read the
+routed database without the ECO stage, whose detailed route has not yet been
+finished. That run passes static IR drop (1.16%), power, DRC, LVS,
+equivalence, crossings, the bench on the RTL and both netlists, and misses
+setup by 189 ps, hold by 41 ps, slew on 937 pins and clock slew on 348 (see
+`runs/route_2.rst` and `signoff/pending`).
 
 **RTL freeze.** The RTL was frozen at commit `3e1e47a`. At the 52% starting
 utilization and 4:1 the synthesized netlist (12,091.5 um2 of cells and
@@ -34,33 +34,34 @@ gatesim, run route_1).
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS with 5% OCV | 1.0 ns | worst setup slack -15.1 ps, TNS -0.19 ns after detailed placement (placement goal: -50 ps) | place_2, 3e1e47a |
-| Lane clocks, hclk | 0.9997 ns, 4.0 ns | +369.4 ps, +1,064.8 ps | place_2, 3e1e47a |
-| Setup uncertainty, hold uncertainty | 30 ps core and lanes, 120 ps hclk; 10 ps | in `constraints/func.sdc`; early sign-off `sdc` passes | CI |
-| Clock skew and insertion, core_clk | 80 ps, 350 ps | routed, extracted: SS 167.2 ps, 480.4 ps; FF 122.9 ps, 320.8 ps: missed | route_1, e7705a5 |
-| Clock skew and insertion, each rx_clk | 80 ps, 350 ps | routed, extracted: at most 48.3 ps and 246.7 ps at SS, 35.4 ps and 138.8 ps at FF | route_1, e7705a5 |
-| Setup and hold after the trees | 0 | after the functional repair -48.4 ps, TNS -0.87 ns; after the shift repair -153.5 ps, TNS -26.8 ns, shift hold +4.1 ps (placement estimate); at global route -253.3 ps, TNS -91.4 ns, functional hold -34.3 ps | route_1, e7705a5 |
-| Global route | no overflow | 0 overflows, 1,000,058 um of wire | route_1, e7705a5 |
-| Detailed route | no violation | 0 after 5 passes, 810,610 um of wire, 4,766 s | route_1, e7705a5 |
-| Setup and hold, routed and extracted (sign-off) | 0 | setup func SS -320.2 ps (1,466 endpoints, TNS -96.7 ns); hold func FF -28.5 ps, shift FF -29.8 ps; no ECO | route_1, e7705a5 |
-| Scan shift through every chain (routed netlist) | passes | 24 of 24 chains | route_1, e7705a5 |
-| Four-state reset simulation | no control output unknown after reset | 11 of 11 items pass on the RTL; the netlist run is listed in `signoff/pending` | `make reset-sim`, 8fbd17a |
-| Gray pointer buses | every bit within 600 ps, spread under 150 ps, extracted, SS and FF | pass: SS worst 125.8 ps, spread at most 17.3 ps; FF worst 64.9 ps (routed, extracted, no ECO) | route_1, e7705a5 |
-| Receive latency | at most 8 cycles | 7 cycles | bench `workload`, 3e1e47a |
-| Throughput at full load | at least 31.5 bytes a cycle | 31.859 | bench `workload`, 3e1e47a |
-| Testbench with lanes 4 ns apart and 300 ppm | passes | 12 of 12 runs pass | `signoff --only bench`, 3e1e47a |
-| Coverage | 90% of lines and branches | 99.5% of lines, 98.9% of branches | `signoff --only coverage`, 3e1e47a RTL |
-| Mutants | 26 of 30, 14 of 20 in control | 90% (27 of 30), 100% in control | `signoff --only mutants`, fdfd3fa |
-| Starting utilization | 52% | 52% of the core from the scan netlist's cells and macros; 54.0% with taps and ties at the floorplan, 53% placed | place_2 |
-| SLVT share | at most 25% of cells | 12.6% of 99,112 routed cells | route_1, e7705a5 |
-| Static IR drop | 2% per rail (1.5% for the block) | 3.28% VDD, 2.86% VSS at the north-centre tracker table, 100.8 mW: missed | route_1, `signoff --only power,ir`, fdfd3fa bench |
-| Size | about 50,000 placed cells | 76,366 synthesized, 82,512 placed; the plan explains the excess | place_2 |
+| Core clock at SS with 5% OCV | 1.0 ns | routed, extracted (sign-off): worst setup slack -188.8 ps, 1,436 endpoints, TNS -81.3 ns; TT +73.7 ps, FF +149.1 ps; no ECO: missed | route_2, 7f189fb |
+| Lane clocks, hclk | 0.9997 ns, 4.0 ns | +369.4 ps, +1,064.8 ps after detailed placement; not read per clock at sign-off | place_2, 3e1e47a |
+| Setup uncertainty, hold uncertainty | 30 ps core and lanes, 120 ps hclk; 10 ps | in `constraints/func.sdc`; sign-off `sdc` passes | route_2, 7f189fb |
+| Clock skew and insertion, core_clk | 80 ps, 350 ps | routed, extracted: SS 145.0 ps, 468.2 ps; FF 121.1 ps, 313.4 ps: missed | route_2, 7f189fb |
+| Clock skew and insertion, each rx_clk | 80 ps, 350 ps | routed, extracted: at most 53.5 ps and 195.5 ps at SS, 41.1 ps and 120.5 ps at FF | route_2, 7f189fb |
+| Setup and hold after the trees | 0 | after the shift and functional repairs -45.9 ps, TNS -0.73 ns, shift hold +3.4 ps, functional hold +5.0 ps (placement estimate); at global route after its repair -195.6 ps, TNS -50.5 ns, hold -45.9 ps | route_2, 7f189fb |
+| Global route | no overflow | 0 overflows, 994,342 um of wire | route_2, 7f189fb |
+| Detailed route | no violation | 0 after 5 passes, 819,769 um of wire, 4,896 s, 36.8 GB | route_2, 7f189fb |
+| Setup and hold, routed and extracted (sign-off) | 0 | setup func SS -188.8 ps; output tx_replay_seq[6] -4.9 ps; hold func FF -40.8 ps (124 endpoints), shift FF -40.8 ps (129); no ECO: missed | route_2, 7f189fb |
+| Slew and clock slew (sign-off) | 0.32 ns; 60 ps at TT on clock pins | 937 pins over 0.32 ns at SS (worst 0.48 ns); 348 of 16,738 clock pins over 60 ps (worst 236.6 ps): missed | route_2, 7f189fb |
+| Scan shift through every chain (routed netlist) | passes | 24 of 24 chains | route_2, 7f189fb |
+| Four-state reset simulation | no control output unknown after reset | 11 of 11 items pass on the RTL; the netlist run is listed in `signoff/pending` | `make reset-sim`, route_2 |
+| Gray pointer buses | every bit within 600 ps, spread under 150 ps, extracted, SS and FF | pass: SS worst 118.7 ps, spread at most 15.5 ps; FF worst 60.1 ps | route_2, 7f189fb |
+| Receive latency | at most 8 cycles | 7 cycles | bench `workload`, route_2 sign-off |
+| Throughput at full load | at least 31.5 bytes a cycle | 31.859 | bench `workload`, route_2 sign-off |
+| Testbench with lanes 4 ns apart and 300 ppm | passes | 12 of 12 runs on the RTL; gatesim 24 of 25 items, the one miss a stale pending row | route_2 sign-off, 7f189fb |
+| Coverage | 90% of lines and branches | 99.5% of lines, 98.9% of branches | route_2 sign-off, 7f189fb |
+| Mutants | 26 of 30, 14 of 20 in control | 86.7% (26 of 30), 100% in control | route_2 sign-off, 7f189fb |
+| Starting utilization | 52% | 54.0% with taps and ties at the floorplan (target 52% +/- 3) | route_2, 7f189fb |
+| SLVT share | at most 25% of cells | 15.4% of 89,577 routed cells | route_2, 7f189fb |
+| Static IR drop | 2% per rail (1.5% for the block) | 1.16% VDD (8.1 mV), 1.02% VSS, at 101.3 mW of workload power | route_2 sign-off, 7f189fb |
+| Size | about 50,000 placed cells | 76,351 synthesized, 89,577 placed (sign-off bar 100,000); the plan explains the excess | route_2, 7f189fb |
 
 The run records are in `runs/` and the runs table is `runs/runs.rst`.
 
 ## Building and testing
 
-The test command is `.ci/run`, which runs `make ci` (about 25 minutes):
+The test command is `.ci/run`, which runs `make ci` (about 16 minutes):
 
 1. `signoff run signoff/sousaphone_hex.toml --only lock,design,bench,mutants,coverage`, then
    `make reset-sim` (the four-state reset simulation in Icarus)
