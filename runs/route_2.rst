@@ -259,7 +259,9 @@ project's checkout with the lock beside it, 1,520 s:
 
 Both failures are pending rows that no longer fail: ``synth/test=power_up``
 passes from every fill after the reset-synchronizer change, and the drop is
-within the limit. The rows are removed, so the same results now read as open.
+within the limit. The rows are removed, and ``--only gatesim,ir`` on the same
+hand-off then passed both (gatesim 24 of 24 items, 283 s; ir 2 of 2, 546 s),
+so every remaining miss is a pending row.
 
 .. list-table::
    :header-rows: 1
