@@ -15,18 +15,6 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# The router's cost of a net with a non-default rule underflowed an edge's
-# usage in an incremental route (GRT-0228, run route_1). The clock nets keep
-# their routed wires, so the rule is taken off before the incremental route.
-set ndr_nets 0
-foreach net [$block getNets] {
-  if { [$net getNonDefaultRule] ne "NULL" } {
-    $net setNonDefaultRule NULL
-    incr ndr_nets
-  }
-}
-puts "ECO non-default rules taken off: $ndr_nets nets"
-
 # Extract the routed wires at both corners
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -42,6 +30,34 @@ foreach corner $repair_corners {
 }
 report_clock_slacks "routed, before the ECO, SS"
 report_clock_hold_slacks "routed, before the ECO, FF" FF
+
+# Worst setup and hold slack in ps over both corners, and pins over their
+# slew limit
+proc figure_list { } {
+  return [list [expr { [sta::worst_slack_cmd max] * 1e12 }] [expr { [sta::worst_slack_cmd min] * 1e12 }] \
+    [sta::max_slew_violation_count]]
+}
+lassign [figure_list] setup_before hold_before slew_before
+
+# A routed database with nothing to repair goes on unchanged, without a
+# detailed route of its own
+if { $setup_before >= 0 && $hold_before >= 0 && $slew_before == 0 } {
+  puts "ECO nothing to repair: 9_droute.odb goes on unchanged"
+  file copy -force $build_dir/9_droute.odb $build_dir/10_eco.odb
+  exit
+}
+
+# The router's cost of a net with a non-default rule underflowed an edge's
+# usage in an incremental route (GRT-0228, run route_1). The clock nets keep
+# their routed wires, so the rule is taken off before the incremental route.
+set ndr_nets 0
+foreach net [$block getNets] {
+  if { [$net getNonDefaultRule] ne "NULL" } {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "ECO non-default rules taken off: $ndr_nets nets"
 
 # Note each cell and its pins, to find the nets that the repair touches
 proc net_pins { } {
@@ -83,12 +99,28 @@ puts "ECO before: [timing_figures]"
 # Keep the hold buffers, of shift mode too, which this session doesn't see
 set hold_buffers [get_cells hold*]
 set_dont_touch $hold_buffers
-repair_design -verbose
-clock_buffers_to_clock_flavour "ECO repair"
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+
+# Slew: repair_design buffers a net and then times it on the placement
+# estimate. In run route_3 it buffered 19 nets and setup went from -30.3 to
+# -80.6 ps, so it runs only where extraction finds slew misses, which the
+# slew margin of the global-route repair is there to leave few of.
+if { $slew_before > 0 } {
+  repair_design -verbose
+  clock_buffers_to_clock_flavour "ECO repair"
+}
+
+# Setup by sizing, Vt swap and pin swap only: no buffer, clone or removal
+# changes a routed net's topology, so the extraction of every net stays
+# valid but for the pin loads
+if { $setup_before < 0 } {
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal -verbose
+}
 unset_dont_touch $hold_buffers
-allow_hold_cells
-repair_timing -hold -hold_margin 0 -verbose
+if { $hold_before < 0 } {
+  allow_hold_cells
+  repair_timing -hold -hold_margin 0 -verbose
+}
 
 # Start the incremental route only now. Started before the repair, it
 # followed the resizer's net edits on a session without global routes and
@@ -141,6 +173,7 @@ foreach net $rerouted {
   }
 }
 puts "ECO rerouted nets without guides: $unguided"
+set_thread_count $droute_thread_count
 detailed_route -output_drc $build_dir/logs/10_eco_drc.rpt -verbose 1
 set drc_report [open $build_dir/logs/10_eco_drc.rpt]
 set violations [regexp -all -line {^violation type} [read $drc_report]]
@@ -158,4 +191,30 @@ report_clock_hold_slacks "after the ECO, FF" FF
 puts "ECO after, extracted: [timing_figures]"
 
 global_connect
-write_db $build_dir/10_eco.odb
+write_db $build_dir/10_eco_candidate.odb
+
+# The ECO's result goes on only when no class is worse than before it: the
+# worst setup and hold slack each at least as good (or met), and no more
+# slew misses. Otherwise the routed database goes on unchanged, and the log
+# says why.
+lassign [figure_list] setup_after hold_after slew_after
+set worse {}
+if { $setup_after < 0 && $setup_after < $setup_before } {
+  lappend worse [format "setup %.1f ps from %.1f ps" $setup_after $setup_before]
+}
+if { $hold_after < 0 && $hold_after < $hold_before } {
+  lappend worse [format "hold %.1f ps from %.1f ps" $hold_after $hold_before]
+}
+if { $slew_after > $slew_before } {
+  lappend worse "slew misses $slew_after from $slew_before"
+}
+if { $violations > 0 } {
+  lappend worse "$violations routing violations"
+}
+if { [llength $worse] > 0 } {
+  puts "ECO result rejected ([join $worse {, }]): 9_droute.odb goes on unchanged"
+  file copy -force $build_dir/9_droute.odb $build_dir/10_eco.odb
+} else {
+  puts "ECO result kept"
+  file copy -force $build_dir/10_eco_candidate.odb $build_dir/10_eco.odb
+}

@@ -3,6 +3,8 @@
 source flow/settings_route.tcl
 source flow/load_kit.tcl
 
+set_thread_count $droute_thread_count
+
 set build_dir $::env(BUILD_DIR)
 read_db $build_dir/8_groute.odb
 read_guides $build_dir/8_groute.guide

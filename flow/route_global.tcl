@@ -31,12 +31,13 @@ report_clock_hold_slacks "global route, FF" FF
 
 # Repair slew, setup and hold on the routed estimate. Without the setup
 # repair the routed database missed by 320 ps (run route_1). The resizer
-# routes each net that it changes into the existing route.
-repair_design -verbose
+# routes each net that it changes into the existing route. The margins are
+# in settings_route.tcl, with the figures that set them.
+repair_design -slew_margin $route_slew_margin_pct -verbose
 clock_buffers_to_clock_flavour "after repair_design"
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -verbose
 allow_hold_cells
-repair_timing -hold -hold_margin $hold_margin_ps -verbose
+repair_timing -hold -hold_margin $route_hold_margin_ps -verbose
 
 # Legalize, and route only the nets that moved into the route that the
 # repair timed. A fresh route of the whole block after the repair undid most

@@ -14,6 +14,17 @@ set repair_corners {SS FF}
 set setup_margin_ps 10
 set hold_margin_ps 5
 
+# Margins of the repair at global route only. The extraction after detailed
+# routing read worse than the global route's estimate in run route_3: hold
+# at FF +3.9 ps against -11.2 ps, slew over 0.32 ns at SS on 58 pins against
+# 326 (worst 0.359 ns, 12% over). The hold margin covers that 15 ps step and
+# the slew margin (percent of the limit) the 12%, so that the ECO after
+# routing has little left to change. Setup read -22.5 ps against -30.3 ps,
+# inside the 10 ps margin above. The margins are the flow's, not the
+# targets', which sign-off judges unchanged.
+set route_hold_margin_ps 20
+set route_slew_margin_pct 15
+
 # Hold repair may use the delay cells that the other steps leave out. With
 # BUFx2 alone the shift session put in 14,607 hold buffers, with them 8,734.
 set hold_cells {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
@@ -72,6 +83,12 @@ proc clock_buffers_to_clock_flavour { label } {
   }
   puts "Clock buffers swapped to [vt_name $clock_cell_vt] ($label): $swapped"
 }
+
+# Detailed routing runs alone on the machine: its memory (26 to 37 GB) does
+# not follow the thread count (run place_3), so no second job can share it,
+# and it takes the cores that the other stages leave to parallel work. The
+# count is pinned, since the router's result depends on it.
+set droute_thread_count 12
 
 # Global routing, the kit's own adjustment
 set route_layer_adjustment 0.25
