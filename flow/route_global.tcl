@@ -37,7 +37,20 @@ repair_design -slew_margin $route_slew_margin_pct -verbose
 clock_buffers_to_clock_flavour "after repair_design"
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -verbose
 allow_hold_cells
+# The wider hold margin goes to the functional endpoints only. With it on
+# the scan inputs as well, 11,331 endpoints were under it; of the 170 that
+# the repair's log named in its first 1,640 buffers, 167 were scan links
+# (Q to SI). It went on at 100 buffers a minute, which would have taken the
+# block towards the 100,000-cell bar, and was stopped (386ad7d).
+# The scan links had their shift-mode repair in 7_hold, and sign-off found
+# no scan link short in run route_3. The false path lives in this session
+# only, for this one repair, and is taken off before the plain-margin repair
+# of every endpoint after it.
+set scan_inputs [get_pins -quiet */SI]
+set_false_path -hold -to $scan_inputs
 repair_timing -hold -hold_margin $route_hold_margin_ps -verbose
+unset_path_exceptions -hold -to $scan_inputs
+repair_timing -hold -hold_margin $hold_margin_ps -verbose
 
 # Legalize, and route only the nets that moved into the route that the
 # repair timed. A fresh route of the whole block after the repair undid most
