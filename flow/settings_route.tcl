@@ -17,13 +17,12 @@ set hold_margin_ps 5
 # Margins of the repair at global route only. The extraction after detailed
 # routing read worse than the global route's estimate in run route_3: hold
 # at FF +3.9 ps against -11.2 ps, slew over 0.32 ns at SS on 58 pins against
-# 326 (worst 0.359 ns, 12% over). The hold margin covers that 15 ps step on
-# the functional endpoints (route_global.tcl says why not on the scan
-# inputs), and the slew margin (percent of the limit) the 12%, so that the
-# ECO after routing, which can only swap cell flavours, has little left.
-# Setup read -22.5 ps against -30.3 ps, inside the 10 ps margin above. The margins are the flow's, not the
+# 326 (worst 0.359 ns, 12% over). The hold margin covers that 15 ps step and
+# the slew margin (percent of the limit) the 12%, so that the ECO after
+# routing has little left to change. Setup read -22.5 ps against -30.3 ps,
+# inside the 10 ps margin above. The margins are the flow's, not the
 # targets', which sign-off judges unchanged.
-set route_hold_margin_ps 15
+set route_hold_margin_ps 20
 set route_slew_margin_pct 15
 
 # Hold repair may use the delay cells that the other steps leave out. With
