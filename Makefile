@@ -106,7 +106,7 @@ $(BUILD)/droute.digest: $(BUILD)/8_groute.odb FORCE
 	$(call digest,$(BUILD)/8_groute.odb $(ROUTE_SETTINGS) flow/route_detail.tcl)
 
 $(BUILD)/eco.digest: $(BUILD)/9_droute.odb FORCE
-	$(call digest,$(BUILD)/9_droute.odb $(SDC_INPUTS) $(ROUTE_SETTINGS) flow/eco.tcl)
+	$(call digest,$(BUILD)/9_droute.odb $(SDC_INPUTS) $(ROUTE_SETTINGS) flow/eco_extract.tcl flow/eco.tcl)
 
 $(BUILD)/final.digest: $(BUILD)/10_eco.odb FORCE
 	$(call digest,$(BUILD)/10_eco.odb $(ROUTE_SETTINGS) flow/final.tcl)
@@ -167,6 +167,7 @@ $(BUILD)/9_droute.odb: $(BUILD)/droute.digest
 
 # The last violations, by script on the routed database
 $(BUILD)/10_eco.odb: $(BUILD)/eco.digest
+	$(call run_tool,10_eco_extract,$(FLOW_ENV) $(OPENROAD) flow/eco_extract.tcl)
 	$(call run_tool,10_eco,$(FLOW_ENV) $(OPENROAD) flow/eco.tcl)
 	@grep -E "^ECO" $(LOGS)/10_eco.log
 

@@ -29,10 +29,11 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Extract the routed wires with the kit's rules, and time both corners on them
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/9_droute.spef
+# Time both corners on the extraction of the routed wires. It is made in a
+# session of its own (flow/eco_extract.tcl): extract_parasitics drops the
+# wires' patches from the database in memory, and a database written after
+# it broke the kit's minimum-area and via-enclosure rules 26,846 and 27,766
+# times at sign-off (run route_4, first ECO).
 foreach corner $repair_corners {
   read_spef -corner $corner $build_dir/9_droute.spef
 }
