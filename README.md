@@ -26,6 +26,17 @@ corners; each miss is listed in `signoff/pending` with its best figure and
 cause. The ECO stage was stopped in that run because its repair made setup
 worse, so the hand-off is the routed database without it.
 
+**Latest run, route_4** (commit `46696a9`, flow of `0fb1967`; record in
+`runs/route_4.rst`): the fixed-depth trees routed, with margins at the
+global-route repair and an ECO that swaps cell flavours only. Verdict:
+`SIGNOFF OPEN sousaphone_hex (not signed off): 26 passed; open: slack`.
+DRC, LVS, routing, electrical (no slew miss) and clocks (no clock pin over
+60 ps) pass. Open: setup -50.6 ps on the tracker's pick, hold on scan links
+(-2.0 ps) and scan ports (-19.6 ps at SS in shift), and the `core_clk` skew
+(98.9 ps) and insertion (436.7 ps) at SS (FF passes). The make of that run was
+restarted three times, so it is not a release. The table below still gives
+route_3's figures.
+
 Since the release, `flow/cts.tcl` builds clock trees of fixed depth
 (`c860d6b`), which read 82.7 ps of `core_clk` skew at SS and pass at FF on
 the placement estimate (run cts_2). They have not yet been routed, so no
