@@ -25,6 +25,13 @@ set hold_margin_ps 5
 set route_hold_margin_ps 20
 set route_slew_margin_pct 15
 
+# Margin of the shift-mode hold repair on the paths between ports and
+# registers (flow/repair_shift.tcl): run route_4 read these paths 25 ps
+# worse at sign-off than the 5 ps margin that the repair left at placement,
+# -19.6 ps at SS on scan_in[18]. 40 ps covers that step with room for the
+# further skew that the later repairs add (22 ps in route_4).
+set shift_port_hold_margin_ps 40
+
 # Hold repair may use the delay cells that the other steps leave out. With
 # BUFx2 alone the shift session put in 14,607 hold buffers, with them 8,734.
 set hold_cells {HB1xp67 HB2xp67 HB3xp67 HB4xp67}

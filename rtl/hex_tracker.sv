@@ -411,18 +411,30 @@ module hex_tracker (
     assign lowest_other[m] = pick_lowest[2 * m + 1];
     assign issue_in_macro[m] = issue_valid && (issue_tag[7] == m);
 
+    // Both candidates are registered and the issue only selects between
+    // them after the flops: the issue decision arrives late from the
+    // generator, and as the select of 16 flop inputs it was the worst
+    // setup path of the block in run route_4 (u_generator.issue_stage_line
+    // to pick_index, -50.6 ps at SS). The offered tag is the same in every
+    // cycle as with the select before the flops.
+    logic [7:0] free_held;
+    logic [7:0] other_held;
+    logic       took_other;
+
     always_ff @(posedge core_clock) begin
       if (core_reset) begin
-        pick_valid[m] <= 1'b0;
-        pick_index[m] <= 7'd0;
-      end else if (issue_in_macro[m]) begin
-        pick_valid[m] <= lowest_other[m][7];
-        pick_index[m] <= lowest_other[m][6:0];
+        free_held <= 8'd0;
+        other_held <= 8'd0;
+        took_other <= 1'b0;
       end else begin
-        pick_valid[m] <= lowest_free[m][7];
-        pick_index[m] <= lowest_free[m][6:0];
+        free_held <= lowest_free[m];
+        other_held <= lowest_other[m];
+        took_other <= issue_in_macro[m];
       end
     end
+
+    assign pick_valid[m] = took_other ? other_held[7] : free_held[7];
+    assign pick_index[m] = took_other ? other_held[6:0] : free_held[6:0];
   end
 
   always_ff @(posedge core_clock) begin
