@@ -98,6 +98,16 @@ are blank until the stage that measures them has run.
      -
      -
      - cts_2.rst
+   * - route_4
+     - 46696a9 (stages of 09380ac; make restarted, see record)
+     - GDS, ECO by flavour and whole sign-off
+     - -50.6
+     - -0.98
+     - -2.0 (func), -19.6 (shift, SS)
+     - 0
+     - 0 (routing), drc passes
+     - 14,138 (cells)
+     - route_4.rst
 
 The CI sequence (``.ci/run`` on a fresh clone of ``0addf1d`` with an empty
 ``HOME``) passed all five steps in about 14 minutes: function sign-off with
