@@ -10,8 +10,8 @@
 # of 386ad7d). So this stage swaps flavours and nothing else:
 # - setup: a cell on a failing setup path, with hold slack to give, to the
 #   next faster flavour;
-# - hold: a cell on a failing hold path, the launching scan flop among them,
-#   with setup slack to give, to the next slower flavour;
+# - hold: a cell on a failing hold path, with setup slack to give, to the
+#   next slower flavour;
 # - slew: the driver of a pin over its limit to the next faster flavour.
 # Anything that this cannot mend is left for sign-off to report.
 
@@ -136,17 +136,6 @@ proc swappable { inst } {
   return 1
 }
 
-# A scan flop, which a hold swap may make slower: a scan link (Q to the next
-# flop's SI) has no cell between the flops, and a slower launching flop is
-# the only flavour change that lengthens it (run route_4: hold -2.0 ps at FF
-# on seven links after the ECO). The flavours share the footprint, so the
-# clock wire stays as it was; the setup slack of everything that the flop drives is
-# kept at the margin below, as for any hold swap.
-proc launching_scan_flop { inst } {
-  set master_name [[$inst getMaster] getName]
-  return [expr { [regexp {^SDF} $master_name] && [flavour_of $master_name] ne "" }]
-}
-
 # Swap a cell one step slower (-1) or faster (+1); returns 1 when it did
 proc swap_flavour { inst step } {
   global flavour_order db dont_use_cells
@@ -245,7 +234,7 @@ for { set round 1 } { $round <= 6 } { incr round } {
     foreach pin_name $pins {
       set pin [get_pins $pin_name]
       set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-      if { $inst eq "NULL" || !([swappable $inst] || [launching_scan_flop $inst]) } {
+      if { $inst eq "NULL" || ![swappable $inst] } {
         continue
       }
       if { [flavour_of [[$inst getMaster] getName]] eq [lindex $flavour_order 0] } {

@@ -29,28 +29,6 @@ repair_timing -setup -setup_margin $setup_margin_ps -verbose
 allow_hold_cells
 repair_timing -hold -hold_margin $hold_margin_ps -verbose
 
-# The paths between the ports and the registers get a wider margin in this
-# mode. Their budgets count from the register nearest the mean arrival of
-# scan_clk, which spans the long core tree and the short lane trees, so the
-# core registers at the end of their tree sit furthest past that reference;
-# the repairs and routing after this stage moved them further (run route_4:
-# shift hold -19.6 ps at SS on scan_in[18], -12.6 ps at FF, scan_out[2]
-# -4.6 ps at TT, all over the 5 ps margin here). Only the scan ports' paths
-# get it: the register-to-register paths keep the plain margin, which the
-# links met at sign-off, and the functional ports, which sign-off found met
-# in this mode, get no hold buffer that their functional setup would carry.
-# The false paths live in this session only, for this repair.
-set registers [all_registers]
-set other_inputs [lsearch -all -inline -not -glob [lmap port [all_inputs -no_clocks] { get_full_name $port }] scan_in*]
-set other_outputs [lsearch -all -inline -not -glob [lmap port [all_outputs] { get_full_name $port }] scan_out*]
-set_false_path -hold -from $registers -to $registers
-set_false_path -hold -from [get_ports $other_inputs]
-set_false_path -hold -to [get_ports $other_outputs]
-repair_timing -hold -hold_margin $shift_port_hold_margin_ps -verbose
-unset_path_exceptions -hold -from $registers -to $registers
-unset_path_exceptions -hold -from [get_ports $other_inputs]
-unset_path_exceptions -hold -to [get_ports $other_outputs]
-
 # The shift hold buffers crowd the gated counters and the log; with the
 # default reach of 500 sites and 100 rows, 14 cells found no place (run route_1)
 set_placement_padding -global -left $cell_padding -right $cell_padding
@@ -61,6 +39,33 @@ estimate_parasitics -placement
 report_clock_slacks "shift, after repair"
 report_clock_hold_slacks "shift, after repair, FF" FF
 report_worst_slack -min
+
+# The paths between the ports and the registers get a wider margin in this
+# mode. Their budgets count from the register nearest the mean arrival of
+# scan_clk, which spans the long core tree and the short lane trees, so the
+# core registers at the end of their tree sit furthest past that reference;
+# the repairs and routing after this stage moved them further (run route_4:
+# shift hold -19.6 ps at SS on scan_in[18], -12.6 ps at FF, scan_out[2]
+# -4.6 ps at TT, all over the 5 ps margin here). Only the scan ports' paths
+# get it: the register-to-register paths keep the plain margin, which the
+# links met at sign-off, and the functional ports, which sign-off found met
+# in this mode, get no hold buffer that their functional setup would carry.
+# The false paths live in this session only, and come last in it: the
+# database keeps no constraint, and taking them off again with
+# unset_path_exceptions grew the session past 46 GB (killed by the kernel).
+set registers [all_registers]
+set other_inputs [lsearch -all -inline -not -glob [lmap port [all_inputs -no_clocks] { get_full_name $port }] scan_in*]
+set other_outputs [lsearch -all -inline -not -glob [lmap port [all_outputs] { get_full_name $port }] scan_out*]
+set_false_path -hold -from $registers -to $registers
+set_false_path -hold -from [get_ports $other_inputs]
+set_false_path -hold -to [get_ports $other_outputs]
+repair_timing -hold -hold_margin $shift_port_hold_margin_ps -verbose
+detailed_placement -max_displacement {1500 300}
+check_placement -verbose
+estimate_parasitics -placement
+report_clock_hold_slacks "shift, scan ports' paths only, after their repair, FF" FF
+report_worst_slack -min
+
 report_design_area
 
 global_connect
