@@ -73,9 +73,9 @@ proc slew_violation_pins { } {
 }
 
 proc figure_list { } {
-  lassign [slack_summary max] setup
-  lassign [slack_summary min] hold
-  return [list $setup $hold [llength [slew_violation_pins]]]
+  lassign [slack_summary max] setup setup_count setup_total
+  lassign [slack_summary min] hold hold_count hold_total
+  return [list $setup $hold [llength [slew_violation_pins]] $setup_total $hold_total]
 }
 proc timing_figures { } {
   lassign [slack_summary max] setup setup_count setup_total
@@ -84,7 +84,7 @@ proc timing_figures { } {
     $setup $setup_count [expr { $setup_total / 1000.0 }] $hold $hold_count [expr { $hold_total / 1000.0 }] \
     [llength [slew_violation_pins]]]
 }
-lassign [figure_list] setup_before hold_before slew_before
+lassign [figure_list] setup_before hold_before slew_before setup_total_before hold_total_before
 puts "ECO before: [timing_figures]"
 
 # A routed database with nothing to repair goes on unchanged
@@ -324,17 +324,25 @@ puts "ECO cells: $swapped swapped ($setup_swaps setup, $hold_swaps hold and $sle
 report_clock_slacks "after the ECO, SS"
 report_clock_hold_slacks "after the ECO, FF" FF
 puts "ECO after, extracted: [timing_figures]"
-lassign [figure_list] setup_after hold_after slew_after
+lassign [figure_list] setup_after hold_after slew_after setup_total_after hold_total_after
 
 # The ECO's result goes on only when no class is worse than before it and
 # no wire has to change; otherwise the routed database goes on unchanged,
 # and the log says why
+# A worst slack counts as worse only past the tolerance below, and the sum
+# over the failing endpoints must not grow: in run route_6 the setup swaps
+# took TNS from -0.809 to -0.704 ns with the worst path at -60.4 ps before
+# and after (a fraction of a picosecond apart), and an exact comparison
+# rejected them.
+set slack_tolerance_ps 0.1
 set worse {}
-if { $setup_after < 0 && $setup_after < $setup_before } {
-  lappend worse [format "setup %.1f ps from %.1f ps" $setup_after $setup_before]
+if { $setup_after < 0 && ($setup_after < $setup_before - $slack_tolerance_ps || $setup_total_after < $setup_total_before) } {
+  lappend worse [format "setup %.2f ps from %.2f ps, TNS %.3f ns from %.3f ns" $setup_after $setup_before \
+    [expr { $setup_total_after / 1000.0 }] [expr { $setup_total_before / 1000.0 }]]
 }
-if { $hold_after < 0 && $hold_after < $hold_before } {
-  lappend worse [format "hold %.1f ps from %.1f ps" $hold_after $hold_before]
+if { $hold_after < 0 && ($hold_after < $hold_before - $slack_tolerance_ps || $hold_total_after < $hold_total_before) } {
+  lappend worse [format "hold %.2f ps from %.2f ps, THS %.3f ns from %.3f ns" $hold_after $hold_before \
+    [expr { $hold_total_after / 1000.0 }] [expr { $hold_total_before / 1000.0 }]]
 }
 if { $slew_after > $slew_before } {
   lappend worse "slew misses $slew_after from $slew_before"

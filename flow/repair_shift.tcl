@@ -46,24 +46,21 @@ report_worst_slack -min
 # core registers at the end of their tree sit furthest past that reference;
 # the repairs and routing after this stage moved them further (run route_4:
 # shift hold -19.6 ps at SS on scan_in[18], -12.6 ps at FF, scan_out[2]
-# -4.6 ps at TT, all over the 5 ps margin here). Only the scan ports' paths
-# get it: the register-to-register paths keep the plain margin, which the
-# links met at sign-off, and the functional ports, which sign-off found met
-# in this mode, get no hold buffer that their functional setup would carry.
-# The false paths live in this session only, and come last in it: the
-# database keeps no constraint, and taking them off again with
-# unset_path_exceptions grew the session past 46 GB (killed by the kernel).
+# -4.6 ps at TT, all over the 5 ps margin here). Every port's paths get it,
+# the functional ports' too: with the scan ports alone (run route_6), the
+# AHB write data missed by 7.3 ps at FF (hwdata[19] to u_ahb_regs.seed[19],
+# 24 endpoints). The register-to-register paths keep the plain margin,
+# which the links met at sign-off. The false path lives in this session
+# only, and comes last in it: the database keeps no constraint, and taking
+# it off again with unset_path_exceptions grew the session past 46 GB
+# (killed by the kernel).
 set registers [all_registers]
-set other_inputs [lsearch -all -inline -not -glob [lmap port [all_inputs -no_clocks] { get_full_name $port }] scan_in*]
-set other_outputs [lsearch -all -inline -not -glob [lmap port [all_outputs] { get_full_name $port }] scan_out*]
 set_false_path -hold -from $registers -to $registers
-set_false_path -hold -from [get_ports $other_inputs]
-set_false_path -hold -to [get_ports $other_outputs]
 repair_timing -hold -hold_margin $shift_port_hold_margin_ps -verbose
 detailed_placement -max_displacement {1500 300}
 check_placement -verbose
 estimate_parasitics -placement
-report_clock_hold_slacks "shift, scan ports' paths only, after their repair, FF" FF
+report_clock_hold_slacks "shift, ports' paths only, after their repair, FF" FF
 report_worst_slack -min
 
 report_design_area
