@@ -8,8 +8,9 @@ notes give what you need to place, power, clock and time a copy in the device
 top.
 
 The block is not signed off. Release 1.0 is the routed database of run
-``route_3`` (commit ``7bc9930``, routed without the ECO stage), and its
-figures are given beside those of the earlier run ``route_2`` (``7f189fb``).
+``route_5`` (commit ``fb1e827``, one clean ``make signoff``, with the ECO
+stage), and its figures are given beside those of the earlier run
+``route_3`` (``7bc9930``).
 Figures that rest on the memories' typical-only views are estimates.
 
 Outline and orientation
@@ -94,7 +95,7 @@ Views
 ``make views`` writes the hand-off views from the final database into
 ``build/flow/views/``. ``make signoff`` runs it too. The target fails when a
 view is missing or empty, when an abstract pin is off the edge, and when a
-supply is not a pin on the M9 straps. Run ``route_3`` wrote all eleven views
+supply is not a pin on the M9 straps. Run ``route_5`` wrote all eleven views
 from its routed database, with the Liberty views at SS, TT and FF each in a
 session of its own.
 
@@ -163,22 +164,23 @@ straps.
    :widths: 40 30 30
 
    * - Figure, at the workload
-     - Run ``route_2``
-     - Run ``route_3`` (release 1.0)
+     - Run ``route_3``
+     - Run ``route_5`` (release 1.0)
    * - Power of one copy
-     - 101.3 mW (estimate, the memories draw 63.4 mW of it)
      - 101.2 mW (estimate, the memories draw 63.4 mW of it)
+     - 98.9 mW (estimate, the memories draw 63.4 mW of it)
    * - Current on each of ``VDD`` and ``VSS``
-     - about 145 mA (estimate, 101.3 mW at 0.7 V)
      - about 145 mA (estimate, 101.2 mW at 0.7 V)
+     - about 141 mA (estimate, 98.9 mW at 0.7 V)
    * - Static drop inside the block, ``VDD``
-     - 1.16% (8.1 mV)
      - 1.08% (7.59 mV)
+     - 1.12% (7.83 mV)
    * - Static drop inside the block, ``VSS``
-     - 1.02%
      - 1.12% (7.87 mV)
+     - 0.90% (6.27 mV)
 
-The four copies together draw about 580 mA on each rail (estimate).
+The four copies together draw about 565 mA on each rail (estimate, run
+``route_5``).
 
 Clocks
 ------
@@ -193,18 +195,19 @@ own tree, which starts at that clock's scan mux.
    * - Clock
      - Pin
      - Period
-     - Insertion at SS, run ``route_3``
-     - Insertion at FF, run ``route_3``
+     - Insertion at SS, run ``route_5``
+     - Insertion at FF, run ``route_5``
    * - ``core_clk``
      - south, middle
-     - 1.0 ns
-     - 307.3 to 440.2 ps (132.9 ps of skew)
-     - 181.7 to 280.4 ps (98.7 ps of skew)
+     - 337.8 to 436.7 ps, mean 379.7 ps (98.9 ps of skew); memory clock
+       pins 375.7 to 408.1 ps
+     - 217.4 to 280.6 ps, mean 246.2 ps (63.2 ps of skew); memory clock
+       pins 241.7 to 272.8 ps
    * - ``rx_clk0`` to ``rx_clk3``
      - south, in each lane's pins
      - 0.9997 ns
-     - at most 198.8 ps (skew at most 47.2 ps)
-     - at most 121.0 ps (skew at most 34.9 ps)
+     - at most 239.8 ps (skew at most 22.2 ps)
+     - at most 143.9 ps (skew at most 13.0 ps)
    * - ``hclk``
      - north, west end
      - 4.0 ns
@@ -218,8 +221,9 @@ own tree, which starts at that clock's scan mux.
 
 The targets are 80 ps of skew and 350 ps of insertion for ``core_clk`` and
 each ``rx_clkN``. ``core_clk`` misses skew at both corners and insertion at SS
-in run ``route_3``, and the block lists that miss as pending. The timing
-views of the release carry the insertion of run ``route_3``.
+in run ``route_5`` (both pass at FF), and the block lists that miss as
+pending. The timing views of the release carry the insertion of run
+``route_5``.
 
 The clocks are asynchronous to each other, so you need not balance one
 against another. Balance each one against the registers outside that it
@@ -283,7 +287,7 @@ Scan
    * - Chains
      - Clock domain
      - Flops, run ``place_2``
-     - Flops, run ``route_3``
+     - Flops, run ``route_5``
    * - 0 to 3
      - ``rx_clk0`` to ``rx_clk3``, one chain a lane
      - 878 each
@@ -312,6 +316,12 @@ The block was closed against these budgets. Every input is driven by a
 ``BUFx4_ASAP7_75t_R`` and every output loads 10 fF. Except at the lane
 inputs, a delay counts from the mean arrival of its clock at the block's
 registers.
+
+In run ``route_5`` (release 1.0) every budget is met in the functional mode.
+In shift mode the scan ports miss hold: ``scan_in`` by up to 19.6 ps at SS
+(``scan_in[18]``), 13.5 ps at TT and 12.6 ps at FF, and ``scan_out[2]`` its
+output hold by 4.6 ps at TT and 8.5 ps at FF. At the 100 MHz shift clock
+your tester path can give that delay; the block lists the miss as pending.
 
 .. list-table::
    :header-rows: 1
@@ -517,9 +527,9 @@ lies inside one clock, and the last column names what shows it safe there.
 The floorplan check (``make check-floorplan``) runs ``chain_synchronizers``
 and ``chain_ends`` on every placed database, and ``make check-floorplan-bad``
 plants such chains and expects both to fail. In run
-``route_3`` the scan-shift simulation passed 24 of 24 chains on the routed
-netlist, and the sign-off crossings check passed 15 of 15 items once the log
-FIFO's entry was corrected (``292c427``).
+``route_5`` the scan-shift simulation passed 24 of 24 chains on the routed
+netlist (1,006 shift cycles), and the sign-off crossings check passed 15 of
+15 items.
 
 Gray pointer buses
 ------------------
@@ -534,22 +544,22 @@ gray-report`` measures the ten buses and writes their table to
    :widths: 40 30 30
 
    * - Figure
-     - Run ``route_2``
      - Run ``route_3``
+     - Run ``route_5`` (release 1.0)
    * - Buses measured and passing
      - 10 of 10
      - 10 of 10
    * - Worst bit at SS
-     - 118.7 ps (``log_write_gray``)
      - 139.4 ps (``log_read_gray``)
+     - 134.4 ps (``log_read_gray``)
    * - Widest spread at SS
-     - 15.5 ps
      - 32.6 ps
+     - 33.2 ps
    * - Worst bit at FF
-     - 60.1 ps
      - 74.9 ps
+     - 71.7 ps
 
-.. list-table:: Gray pointer buses, run ``route_3``, extracted, each bit within 600 ps and under 150 ps of spread
+.. list-table:: Gray pointer buses, run ``route_5``, extracted, each bit within 600 ps and under 150 ps of spread
    :header-rows: 1
 
    * - Bus
@@ -563,80 +573,80 @@ gray-report`` measures the ten buses and writes their table to
    * - ``lane0_write_gray``
      - rx_clk0 to core_clk
      - 5
-     - 96.7
-     - 11.6
-     - 49.6
+     - 98.2
+     - 12.0
+     - 50.0
      - 6.0
      - PASS
    * - ``lane0_read_gray``
      - core_clk to rx_clk0
      - 5
-     - 105.1
-     - 5.2
-     - 53.2
-     - 2.5
+     - 106.6
+     - 6.5
+     - 54.3
+     - 3.5
      - PASS
    * - ``lane1_write_gray``
      - rx_clk1 to core_clk
      - 5
-     - 99.7
-     - 13.0
-     - 50.9
-     - 6.5
+     - 101.0
+     - 13.7
+     - 51.5
+     - 6.9
      - PASS
    * - ``lane1_read_gray``
      - core_clk to rx_clk1
      - 5
-     - 108.2
+     - 108.0
      - 9.4
      - 55.2
-     - 4.8
+     - 4.7
      - PASS
    * - ``lane2_write_gray``
      - rx_clk2 to core_clk
      - 5
-     - 104.3
-     - 15.9
+     - 104.4
+     - 14.1
      - 52.7
-     - 7.7
+     - 7.0
      - PASS
    * - ``lane2_read_gray``
      - core_clk to rx_clk2
      - 5
-     - 106.1
-     - 6.8
-     - 53.7
-     - 3.2
+     - 107.5
+     - 7.9
+     - 54.4
+     - 3.7
      - PASS
    * - ``lane3_write_gray``
      - rx_clk3 to core_clk
      - 5
-     - 102.0
-     - 17.0
-     - 51.7
-     - 7.9
+     - 103.5
+     - 17.9
+     - 52.3
+     - 8.4
      - PASS
    * - ``lane3_read_gray``
      - core_clk to rx_clk3
      - 5
-     - 105.5
-     - 3.9
-     - 53.5
-     - 1.8
+     - 106.3
+     - 5.2
+     - 54.6
+     - 3.2
      - PASS
    * - ``log_write_gray``
      - core_clk to hclk
      - 5
-     - 93.1
-     - 4.4
-     - 47.4
-     - 2.2
+     - 94.3
+     - 6.7
+     - 47.6
+     - 3.1
      - PASS
    * - ``log_read_gray``
      - hclk to core_clk
      - 5
-     - 139.4
-     - 32.6
-     - 74.9
-     - 19.7
+     - 134.4
+     - 33.2
+     - 71.7
+     - 19.9
      - PASS

@@ -108,6 +108,26 @@ are blank until the stage that measures them has run.
      - 0 (routing), drc passes
      - 14,138 (cells)
      - route_4.rst
+   * - route_5
+     - fb1e827 (release 1.0)
+     - one clean ``make signoff``: GDS, ECO, views, whole sign-off, own reports
+     - -50.6
+     - -0.98
+     - -2.0 (func), -19.6 (shift, SS)
+     - 0
+     - 0 (routing), drc passes
+     - 14,138 (cells)
+     - route_5.rst
+   * - route_6
+     - c5d4ef5
+     - one clean ``make signoff``: GDS, ECO (rejected), views, whole sign-off, own reports
+     - -60.4
+     - -0.81
+     - -2.6 (func), -7.3 (shift, FF)
+     - 0
+     - 0 (routing), drc passes
+     - 14,079 (cells)
+     - route_6.rst
 
 The CI sequence (``.ci/run`` on a fresh clone of ``0addf1d`` with an empty
 ``HOME``) passed all five steps in about 14 minutes: function sign-off with

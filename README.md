@@ -9,90 +9,110 @@ writes and answers back-invalidate snoops as 32-byte transmit beats. It is one
 flat block in ASAP7 at a 1.0 GHz core clock, in a 4:1 outline between the PHY
 (south) and the fabric (north).
 
-![Block after detailed routing, run route_3](runs/route_3.png)
+![Block after detailed routing and the ECO, run route_5 (release 1.0)](runs/route_5.png)
 
-**Status: not signed off.** Release 1.0 is commit `7bc9930` (tag `v1.0`),
-the commit from which run route_3 built the routed database, the hand-off
-views and the recorded sign-off run. Its verdict line was `SIGNOFF FAIL
-sousaphone_hex (not signed off): 23 passed; failed: crossings, record; open:
-slack, clocks, electrical`. The two failures were configuration items: the
-record row that the run itself wrote, and a stale name in the log FIFO's
-crossing entry, corrected in `292c427`, after which the crossings check
-passes on the same hand-off. DRC, LVS, equivalence, gatesim, static drop
-(1.12%), power and the bench pass. The block misses setup by 30 ps on the
-tracker's one-cycle pick, hold by 11 ps at FF, the slew limit on 326 pins,
-the clock-slew limit on 73 clock pins and the `core_clk` skew target at both
-corners; each miss is listed in `signoff/pending` with its best figure and
-cause. The ECO stage was stopped in that run because its repair made setup
-worse, so the hand-off is the routed database without it.
+**Status: not signed off.** Release 1.0 is commit `fb1e827` (tag `v1.0`).
+Run route_5 is one clean `make signoff` of that commit, from a fresh clone
+into an empty build folder: every stage, the ECO, the hand-off views, the
+recorded sign-off run and the own reports. Its verdict line:
 
-**Latest run, route_4** (commit `46696a9`, flow of `0fb1967`; record in
-`runs/route_4.rst`): the fixed-depth trees routed, with margins at the
-global-route repair and an ECO that swaps cell flavours only. Verdict:
-`SIGNOFF OPEN sousaphone_hex (not signed off): 26 passed; open: slack`.
-DRC, LVS, routing, electrical (no slew miss) and clocks (no clock pin over
-60 ps) pass. Open: setup -50.6 ps on the tracker's pick, hold on scan links
-(-2.0 ps) and scan ports (-19.6 ps at SS in shift), and the `core_clk` skew
-(98.9 ps) and insertion (436.7 ps) at SS (FF passes). The make of that run was
-restarted three times, so it is not a release. The table below still gives
-route_3's figures.
+    SIGNOFF OPEN sousaphone_hex (not signed off): 26 passed; open: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-Since the release, `flow/cts.tcl` builds clock trees of fixed depth
-(`c860d6b`), which read 82.7 ps of `core_clk` skew at SS and pass at FF on
-the placement estimate (run cts_2). They have not yet been routed, so no
-figure below comes from them.
+(lock and record read not applicable there only because the clone sat in a
+folder of its own; in this checkout the lock check runs). DRC, LVS, routing,
+equivalence, gatesim, the bench, coverage, mutants, electrical (no slew or
+capacitance miss), clocks (no clock pin over 60 ps), static drop (1.12%) and
+power pass. Open, each listed in `signoff/pending` with its best figure and
+cause:
+
+- setup at SS, -50.6 ps on the tracker's one-cycle pick
+  (`u_generator.issue_stage_line[0]` to `u_tracker.pick_index[12]`), 47
+  endpoints, TNS -0.98 ns;
+- hold at FF, -2.0 ps on seven scan links (Q to SI);
+- shift-mode hold on the scan ports: `scan_in` -19.6 ps at SS, -13.5 ps at
+  TT, -12.6 ps at FF; `scan_out[2]` output hold -4.6 ps at TT, -8.5 ps at FF;
+- the own clock report: `core_clk` skew 98.9 ps and insertion 436.7 ps at SS
+  (FF passes, 63.2 ps and 280.6 ps).
+
+Run route_5 gave run route_4's figures to the digit, so the flow repeats at
+its pinned thread counts.
+
+**After the release.** Run route_6 (commit `c5d4ef5`) selects the tracker's
+pick after its flops and gives the scan ports' paths a 40 ps hold margin in
+the shift repair. Its verdict: `SIGNOFF FAIL sousaphone_hex (not signed
+off): 25 passed; failed: electrical; open: slack`. The tracker's pick is no
+longer among the worst paths and the scan-port hold misses are gone, but
+setup reads -60.4 ps on the checker's pair check (36 endpoints, TNS
+-0.81 ns), hold -2.6 ps on scan links, shift hold -7.3 ps at FF on `hwdata`
+into the AHB block, and one pin is 1.1 ps over the 0.32 ns slew limit behind
+an SLVT driver that the flavour-only ECO cannot speed up. It is therefore
+not the release. `runs/route_6.rst` gives the record; the flow on `main`
+has since widened the shift margin to every port's paths and eased the
+ECO's guard (`75db257`).
 
 **RTL freeze.** The RTL was frozen at commit `3e1e47a`, and the outline with
 it: a core of 434.700 x 108.810 um and a die of 436.860 x 110.970 um
-(48,478 um2), which the floorplan now takes from the settings. Later RTL
-changes need a reason from a report, a review or a failing test. Two have
+(48,478 um2), which the floorplan takes from the settings. Later RTL
+changes need a reason from a report, a review or a failing test. Three have
 been made: in `d4c3ddc` the reset synchronizers clear asynchronously, for the
 gate-level power_up run from all ones (run route_1); in `c0c27c5` empty
 checker slots are masked until first written, for the four-state reset run
 on the netlist, the log FIFO's full flag is a register, for the worst routed
-path of run route_2, and `hresp` is a flop of its own.
+path of run route_2, and `hresp` is a flop of its own; in `b9b345b`, after
+the release, the tracker's pick candidates are held in flops, for the worst
+path of run route_4.
 
 ## Targets and results
 
-Every figure is from run route_3 (commit `7bc9930`, flow of `5f558c5`) unless
-the row names another run.
+Every figure is from run route_5 (commit `fb1e827`, release 1.0) unless the
+row names another run.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS with 5% OCV | 1.0 ns | routed, extracted (sign-off): worst setup slack -30.3 ps on `u_tracker.pick_index[12]`, 35 endpoints, TNS -0.40 ns: missed | route_3, 7bc9930 |
-| Lane clocks, hclk | 0.9997 ns, 4.0 ns | +324.9 ps or more on the lanes and +702.1 ps on hclk after the functional repair (placement estimate); not read per clock at sign-off | route_3, 7bc9930 |
-| Setup uncertainty, hold uncertainty | 30 ps core and lanes, 120 ps hclk; 10 ps | in `constraints/func.sdc`; sign-off `sdc` passes | route_3, 7bc9930 |
-| Clock skew and insertion, core_clk | 80 ps, 350 ps | routed, extracted: SS 132.9 ps, 440.2 ps; FF 98.7 ps, 280.4 ps: missed. Fixed-depth trees, placement estimate only: SS 82.7 ps, 424.4 ps; FF 59.4 ps, 284.0 ps | route_3, 7bc9930; cts_2, c860d6b |
-| Clock skew and insertion, each rx_clk | 80 ps, 350 ps | routed, extracted: at most 47.2 ps and 198.8 ps at SS, 34.9 ps and 121.0 ps at FF | route_3, 7bc9930 |
-| Setup and hold after the trees | 0 | functional repair -93.1 ps, TNS -3.0 ns, hold +5.0 ps (fitted placement estimate); global route after its repair -22.5 ps, TNS -0.17 ns, hold +3.9 ps | route_3, 7bc9930 |
-| Global route | no overflow | 0 overflows, 981,160 um of wire | route_3, 7bc9930 |
-| Detailed route | no violation | 0 after 5 passes, 808,653 um of wire, 6,543 s, 36.7 GB | route_3, 7bc9930 |
-| Setup and hold, routed and extracted (sign-off) | 0 | setup func SS -30.3 ps; hold func and shift FF -11.2 ps (21 endpoints); ECO stopped: missed | route_3, 7bc9930 |
-| Slew and clock slew (sign-off) | 0.32 ns; 60 ps at TT on clock pins | 326 pins over 0.32 ns at SS (worst 0.359 ns); 73 of 16,756 clock pins over 60 ps (worst 86.9 ps): missed | route_3, 7bc9930 |
-| Scan shift through every chain (routed netlist) | passes | 24 of 24 chains | route_3, 7bc9930 |
-| Four-state reset simulation | no control output unknown after reset | passes on the RTL and on the routed netlist | route_3, 7bc9930 |
-| Gray pointer buses | every bit within 600 ps, spread under 150 ps, extracted, SS and FF | pass: SS worst 139.4 ps, widest spread 32.6 ps; FF worst 74.9 ps | route_3, 7bc9930 |
-| Receive latency | at most 8 cycles | 7 cycles | bench `workload`, route_3 sign-off |
-| Throughput at full load | at least 31.5 bytes a cycle | 31.875 | bench `workload`, route_3 sign-off |
-| Testbench with lanes 4 ns apart and 300 ppm | passes | 12 of 12 runs on the RTL with the lanes 4.000 ns apart and every lane 300 ppm off; gatesim 24 of 24 items | route_3 sign-off, 7bc9930 |
-| Coverage | 90% of lines and branches | passes (3 of 3 items) | route_3 sign-off, 7bc9930 |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 in control | route_3 sign-off, 7bc9930 |
-| Starting utilization | 52% | 54.0% with taps and ties on the fixed core (target 52% +/- 3) | route_3, 7bc9930 |
-| SLVT share | at most 25% of cells | 15.5% of 88,899 routed cells; every one of 2,485 clock cells LVT | route_3, 7bc9930 |
-| Static IR drop | 1.5% per rail for the block | 1.08% VDD (7.59 mV), 1.12% VSS (7.87 mV), at 101.2 mW of workload power (an estimate: the memories have typical views only) | route_3 sign-off, 7bc9930 |
-| Die area | at most 48,500 um2 | 48,478 um2 | route_3, 7bc9930 |
-| Size | about 50,000 placed cells | 76,445 synthesized, 88,899 placed (sign-off bar 100,000); the plan explains the excess | route_3, 7bc9930 |
+| Core clock at SS with 5% OCV | 1.0 ns | routed, extracted (sign-off): worst setup slack -50.6 ps on `u_tracker.pick_index[12]`, 47 of 35,083 endpoints, TNS -0.98 ns: missed | route_5, fb1e827 |
+| Lane clocks, hclk | 0.9997 ns, 4.0 ns | after the ECO, extracted: +389.1 ps or more on the lanes, +803.0 ps on hclk | route_5, fb1e827 |
+| Setup uncertainty, hold uncertainty | 30 ps core and lanes, 120 ps hclk; 10 ps | in `constraints/func.sdc`; sign-off `sdc` passes | route_5, fb1e827 |
+| Clock skew and insertion, core_clk | 80 ps, 350 ps | routed, extracted: SS 98.9 ps, 436.7 ps (memory pins 408.1 ps): missed; FF 63.2 ps, 280.6 ps: met | route_5, fb1e827 |
+| Clock skew and insertion, each rx_clk | 80 ps, 350 ps | routed, extracted: at most 22.2 ps and 239.8 ps at SS, 13.0 ps and 143.9 ps at FF | route_5, fb1e827 |
+| Setup and hold after the trees | 0 | functional repair -118.3 ps, TNS -9.1 ns, hold +5.0 ps (placement estimate); global route after its repair -49.1 ps, TNS -1.17 ns, hold -8.5 ps | route_5, fb1e827 |
+| Global route | no overflow | 0 overflows, 966,635 um of wire | route_5, fb1e827 |
+| Detailed route | no violation | 0 violations, 797,801 um of wire and 1,063,043 vias, 1,493 s at 12 threads, peak 17.8 GB | route_5, fb1e827 |
+| Setup and hold, routed and extracted (sign-off) | 0 | setup func SS -50.6 ps; hold func FF -2.0 ps (7 scan links); shift hold on scan ports -19.6 ps at SS, output hold -8.5 ps at FF: missed | route_5, fb1e827 |
+| Slew and clock slew (sign-off) | 0.32 ns; 60 ps at TT on clock pins | 0 pins over (worst 0.306 ns at SS); 0 clock pins over | route_5, fb1e827 |
+| Scan shift through every chain (routed netlist) | passes | 24 of 24 chains | route_5, fb1e827 |
+| Four-state reset simulation | no control output unknown after reset | passes on the RTL and on the routed netlist | route_5, fb1e827 |
+| Gray pointer buses | every bit within 600 ps, spread under 150 ps, extracted, SS and FF | pass, 10 of 10: SS worst 134.4 ps, widest spread 33.2 ps; FF worst 71.7 ps | route_5, fb1e827 |
+| Receive latency | at most 8 cycles | 7 cycles | bench `workload`, route_5 sign-off |
+| Throughput at full load | at least 31.5 bytes a cycle | 31.875 | bench `workload`, route_5 sign-off |
+| Testbench with lanes 4 ns apart and 300 ppm | passes | bench 21 of 21 items on the RTL with the lanes 4.000 ns apart and every lane 300 ppm off; gatesim 24 of 24 items | route_5 sign-off, fb1e827 |
+| Coverage | 90% of lines and branches | 99.55% of lines, 98.95% of branches | route_5 sign-off, fb1e827 |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 in control | route_5 sign-off, fb1e827 |
+| Starting utilization | 52% | 54.0% with taps and ties on the fixed core (target 52% +/- 3) | route_5, fb1e827 |
+| SLVT share | at most 25% of cells | 15.5% of 84,365 routed cells; every one of 2,091 clock cells LVT | route_5, fb1e827 |
+| Static IR drop | 1.5% per rail for the block | 1.12% VDD (7.83 mV), 0.90% VSS (6.27 mV), at 98.9 mW of workload power (an estimate: the memories have typical views only) | route_5 sign-off, fb1e827 |
+| Die area | at most 48,500 um2 | 48,478 um2 | route_5, fb1e827 |
+| Size | about 50,000 placed cells | 76,445 synthesized, 84,365 placed (68,277 without buffers and ties); the plan explains the excess | route_5, fb1e827 |
+
+Stage wall times of run route_5 (8 threads, 12 for detailed routing):
+synthesis 109 s, global placement 455 s, detailed placement 24 s, trees
+26 s, shift repair 223 s, functional repair 3,265 s, global route with its
+repair 2,318 s, detailed route 1,493 s, ECO 174 s, final and GDS 60 s, views
+400 s, sign-off 1,482 s at `-j 8`, own reports 608 s.
 
 ## Release 1.0
 
-Release 1.0 is commit `7bc9930`, tagged `v1.0`. Its hand-off is the routed
-database of run route_3 without the ECO stage. `make views` builds the
-hand-off views into `build/flow/views/`: the filled GDS, the routed netlist
-with and without physical cells, an abstract LEF for the device top, Liberty
-at SS, TT and FF, SPEF at SS and FF (one extraction, since the kit has one
-set of RC rules) and a flat SDC for each mode. `doc/integration.rst` gives
-what the device top needs. The release is not signed off; the misses above
-and in `signoff/pending` stand.
+Release 1.0 is commit `fb1e827`, tagged `v1.0`; its figures are those of
+run route_5 above (`runs/route_5.rst`), whose recorded sign-off row is in
+`runs/signoff.csv`. The README named `7bc9930` (run route_3) as release
+1.0 before, but that run's steps had been run by hand rather than by one
+`make signoff`; release 1.0 is now the commit of the first clean run. The hand-off is the routed database
+after the ECO stage. `make views` builds the hand-off views into
+`build/flow/views/`: the filled GDS, the routed netlist with and without
+physical cells, an abstract LEF for the device top, Liberty at SS, TT and FF
+(each in a session of its own), SPEF at SS and FF (one extraction, since the
+kit has one set of RC rules) and a flat SDC for each mode. `doc/integration.rst`
+gives what the device top needs. The release is not signed off; the misses
+above and in `signoff/pending` stand.
 
 The run records are in `runs/`, the runs table is `runs/runs.rst`, and
 `runs/signoff.csv` holds the figures of the recorded sign-off run.
