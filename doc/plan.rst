@@ -246,8 +246,13 @@ buffer at their own level and cloned where their registers spread, and the
 two levels under the root kept in the south strip, so that the trunk runs
 level east and west and climbs once. Every sink is seven cells after the mux.
 On the placement estimate it gives 82.7 ps of skew and 424.4 ps of insertion
-at SS and passes at FF. Run ``route_3`` still used the tree builder from each
-root mux (132.9 ps and 440.2 ps at SS, routed).
+at SS and passes at FF. Routed and extracted, release 1.0 (run ``route_5``)
+reads 98.9 ps and 436.7 ps at SS and 63.2 ps and 280.6 ps at FF; run
+``route_6``, whose core tree came out one level shallower after an RTL
+change, reads 67.7 ps and 397.0 ps at SS, so skew is met at both corners
+there and insertion at SS is 47 ps over the budget. Run ``route_3`` still
+used the tree builder from each root mux (132.9 ps and 440.2 ps at SS,
+routed).
 
 Each ``rx_clkN`` serves only its lane's write side, 878 flops at 12 entries,
 and has the same targets. ``hclk`` serves the AHB block at the west end.
