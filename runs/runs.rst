@@ -128,6 +128,16 @@ are blank until the stage that measures them has run.
      - 0 (routing), drc passes
      - 14,079 (cells)
      - route_6.rst
+   * - route_7
+     - 75db257
+     - one clean ``make signoff``: GDS, ECO (kept), views, whole sign-off, own reports
+     - -64.5
+     - -0.89
+     - 0 (func), -3.6 (shift, FF)
+     - 0
+     - 0 (routing), drc passes
+     - 14,091 (cells)
+     - route_7.rst
 
 The CI sequence (``.ci/run`` on a fresh clone of ``0addf1d`` with an empty
 ``HOME``) passed all five steps in about 14 minutes: function sign-off with

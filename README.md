@@ -46,9 +46,19 @@ setup reads -60.4 ps on the checker's pair check (36 endpoints, TNS
 -0.81 ns), hold -2.6 ps on scan links, shift hold -7.3 ps at FF on `hwdata`
 into the AHB block, and one pin is 1.1 ps over the 0.32 ns slew limit behind
 an SLVT driver that the flavour-only ECO cannot speed up. It is therefore
-not the release. `runs/route_6.rst` gives the record; the flow on `main`
-has since widened the shift margin to every port's paths and eased the
-ECO's guard (`75db257`).
+not the release. `runs/route_6.rst` gives the record.
+
+**Latest run, route_7** (commit `75db257`, one clean `make signoff`;
+`runs/route_7.rst`): the shift repair's 40 ps margin on every port's paths
+and an ECO guard that keeps swaps which shrink the failing sum. Verdict:
+`SIGNOFF OPEN sousaphone_hex (not signed off): 26 passed; open: slack`, with
+two slack items left: setup -64.5 ps on the checker's pair check
+(`u_tracker.g_pick[1].took_other` to `u_checker.slot_pair[6]`, 47 endpoints,
+TNS -0.89 ns) and shift hold -3.6 ps at FF on one path from `scan_in[22]`.
+Functional hold, output hold, slew and every other check pass; `core_clk`
+skew passes at both corners (69.8 ps at SS, 49.7 ps at FF) and insertion
+misses only at SS (399.8 ps). Its hand-off is the candidate for the next
+release; release 1.0 and the table below stay with run route_5.
 
 **RTL freeze.** The RTL was frozen at commit `3e1e47a`, and the outline with
 it: a core of 434.700 x 108.810 um and a die of 436.860 x 110.970 um
