@@ -29,8 +29,11 @@ set route_slew_margin_pct 15
 # registers (flow/repair_shift.tcl): run route_4 read these paths 25 ps
 # worse at sign-off than the 5 ps margin that the repair left at placement,
 # -19.6 ps at SS on scan_in[18]. 40 ps covers that step with room for the
-# further skew that the later repairs add (22 ps in route_4).
-set shift_port_hold_margin_ps 40
+# further skew that the later repairs add (22 ps in route_4). Run route_7
+# still missed one such path by 3.6 ps at FF (scan_in[22] into
+# u_bank1.write_line_data[127]) with 40 ps: 50 ps gives that step 6 ps more
+# than it took.
+set shift_port_hold_margin_ps 50
 
 # Hold repair may use the delay cells that the other steps leave out. With
 # BUFx2 alone the shift session put in 14,607 hold buffers, with them 8,734.

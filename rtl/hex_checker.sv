@@ -167,10 +167,12 @@ module hex_checker (
 
   // Events of this cycle, for the copies of tag and line state
 
+  logic       issue_busy_kind;
   logic       issue_busy_line;
   logic [1:0] retire_frees;
 
-  assign issue_busy_line = issue_valid && ((issue_kind == KIND_READ) || (issue_kind == KIND_WRITE));
+  assign issue_busy_kind = (issue_kind == KIND_READ) || (issue_kind == KIND_WRITE);
+  assign issue_busy_line = issue_valid && issue_busy_kind;
   assign retire_frees = retire_valid & retire_free;
 
   // Verdict table, by copy and half
@@ -307,6 +309,8 @@ module hex_checker (
   logic [7:0]      record_equal;
   logic [7:0][1:0] record_state;
   logic [7:0][1:0] record_state_next;
+  logic [7:0][1:0] record_state_quiet;
+  logic [7:0][1:0] record_state_issued;
 
   // Check pipeline: the bank reads in the cycle of the request
   logic         request_valid;
@@ -341,16 +345,32 @@ module hex_checker (
     // Keep the line state copy current with this cycle's events
     assign state_now = state_read ? state_value : record_state[r];
 
-    assign record_state_next[r] = state_next;
+    // The next state is worked out for a cycle with an issue and for one
+    // without, and the issue only selects between them. The issue is decided
+    // late in the cycle, and in run route_7 its paths through this state into
+    // the checker's slot flags missed setup at SS (slot_special[2], -39.9 ps).
+    // The selected value is the one that the issue decided before.
+    logic [1:0] state_quiet;
+    logic [1:0] state_issued;
+
+    assign record_state_quiet[r] = state_quiet;
+    assign record_state_issued[r] = state_issued;
+    assign record_state_next[r] = issue_valid ? state_issued : state_quiet;
+    assign state_next = record_state_next[r];
 
     always_comb begin
-      state_next = state_now;
+      state_quiet = state_now;
       if (line_freed(record_line[r], retire_frees, retire_line)) begin
-        state_next = LINE_IDLE;
-      end else if (issue_busy_line && (issue_line == record_line[r])) begin
-        state_next = LINE_BUSY;
+        state_quiet = LINE_IDLE;
       end else if (resolve_valid && (resolve_line == record_line[r]) && (state_now != LINE_IDLE)) begin
-        state_next = {1'b1, resolve_share};
+        state_quiet = {1'b1, resolve_share};
+      end
+    end
+
+    always_comb begin
+      state_issued = state_quiet;
+      if (!line_freed(record_line[r], retire_frees, retire_line) && issue_busy_kind && (issue_line == record_line[r])) begin
+        state_issued = LINE_BUSY;
       end
     end
 
@@ -675,6 +695,7 @@ module hex_checker (
   logic [QUEUE_DEPTH:0]                now_frees;
   logic [QUEUE_DEPTH:0]                now_timed;
   logic [QUEUE_DEPTH:0]                now_special;
+  logic [QUEUE_DEPTH:0][1:0]           retires_if;
 
   for (genvar k = 0; k < QUEUE_DEPTH; k++) begin : g_slot_base
     assign all_item[k] = slot_item[k];
@@ -718,6 +739,7 @@ module hex_checker (
     logic       retired;
     logic       base_matches;
     logic       issue_matches;
+    logic       special_state;
 
     assign class_code = all_item[i][ITEM_CLASS +: 3];
     assign tag = all_item[i][ITEM_FIELDS +: 8];
@@ -735,6 +757,15 @@ module hex_checker (
     assign retired = tag_retired(tag, retire_valid, retire_tag);
     assign base_matches = kind_matches(class_code, base_kind[i]);
     assign issue_matches = kind_matches(class_code, issue_kind);
+
+    // Whether the item retires, for an issue of its tag in this cycle and for
+    // none: the late issue selects between them (see g_pair)
+    assign retires_if[i][0] = now_effective[i] && base_busy[i] && !retired && base_matches;
+    assign retires_if[i][1] = now_effective[i] && issue_matches;
+    assign special_state = issue_valid ? record_state_issued[record_index][1] : record_state_quiet[record_index][1];
+    assign now_retires[i] = now_issued[i] ? retires_if[i][1] : retires_if[i][0];
+    assign now_frees[i] = now_retires[i] && ((class_code == CLASS_CMP) || is_drs);
+    assign now_timed[i] = now_retires[i] && all_item[i][ITEM_FIRST];
 
     always_comb begin
       now_busy[i] = now_issued[i] || (base_busy[i] && !retired);
@@ -783,11 +814,8 @@ module hex_checker (
 
       now_ready[i] = now_decided[i] && (!now_accept[i] || !is_drs || now_data_done[i] || now_mismatch[i]);
       now_effective[i] = now_decided[i] && now_accept[i];
-      now_retires[i] = now_effective[i] && (now_issued[i] ? issue_matches : (base_busy[i] && !retired && base_matches));
-      now_frees[i] = now_retires[i] && ((class_code == CLASS_CMP) || is_drs);
-      now_timed[i] = now_retires[i] && all_item[i][ITEM_FIRST];
       now_special[i] = now_effective[i] && ((class_code == CLASS_SNOOP) || (class_code == CLASS_ACK) ||
-                                            (is_drs && record_state_next[record_index][1]));
+                                            (is_drs && special_state));
     end
   end
 
@@ -804,6 +832,8 @@ module hex_checker (
   logic [QUEUE_DEPTH-1:0]                next_timed;
   logic [QUEUE_DEPTH-1:0]                next_special;
   logic [QUEUE_DEPTH-1:0]                next_pair;
+  logic [QUEUE_DEPTH-1:0][1:0]           next_retires_if;
+  logic [QUEUE_DEPTH-1:0][1:0]           next_timed_if;
 
   assign slot_write = intake_valid ? tail_slot : '0;
 
@@ -823,17 +853,27 @@ module hex_checker (
     assign next_item[k] = slot_write[k] ? intake_item : slot_item[k];
     assign next_tag_line[k] = slot_write[k] ? now_tag_line[QUEUE_DEPTH] : now_tag_line[k];
     assign next_base_tag_line[k] = slot_write[k] ? base_tag_line[QUEUE_DEPTH] : base_tag_line[k];
-    assign next_issued[k] = slot_write[k] ? now_issued[QUEUE_DEPTH] : now_issued[k];
+    // The same as the issue flag of the item that the slot takes, compared with
+    // the next item's tag, which is known early
+    assign next_issued[k] = issue_valid && (issue_tag == next_item[k][ITEM_FIELDS +: 8]);
     assign next_frees[k] = slot_write[k] ? now_frees[QUEUE_DEPTH] : (slot_filled[k] && now_frees[k]);
     assign next_record_line[k] = slot_write[k] ? now_record_line[QUEUE_DEPTH] : now_record_line[k];
     assign next_effective[k] = slot_write[k] ? now_effective[QUEUE_DEPTH] : (slot_filled[k] && now_effective[k]);
     assign next_retires[k] = slot_write[k] ? now_retires[QUEUE_DEPTH] : (slot_filled[k] && now_retires[k]);
     assign next_timed[k] = slot_write[k] ? now_timed[QUEUE_DEPTH] : (slot_filled[k] && now_timed[k]);
     assign next_special[k] = slot_write[k] ? now_special[QUEUE_DEPTH] : (slot_filled[k] && now_special[k]);
+    for (genvar h = 0; h < 2; h++) begin : g_if
+      assign next_retires_if[k][h] = slot_write[k] ? retires_if[QUEUE_DEPTH][h] : (slot_filled[k] && retires_if[k][h]);
+      assign next_timed_if[k][h] = next_retires_if[k][h] && next_item[k][ITEM_FIRST];
+    end
   end
 
   // Lane 1 goes with lane 0 only when the two cannot interact. This is decided a cycle ahead, for
-  // each slot and the slot before it.
+  // each slot and the slot before it. The decision is worked out for each of the four cases of this
+  // cycle's issue hitting the tag of the slot before and of the slot itself, and the two issue flags
+  // select among them last: the issue arrives late, and run route_7 missed setup at SS on this
+  // decision (u_tracker.g_pick[1].took_other to slot_pair[6], -64.5 ps, 47 endpoints). The selected
+  // case gives the value of the single expression that it replaces.
   for (genvar k = 0; k < QUEUE_DEPTH; k++) begin : g_pair
     localparam int P = (k + QUEUE_DEPTH - 1) % QUEUE_DEPTH;
     logic [2:0] class_before;
@@ -850,12 +890,19 @@ module hex_checker (
     assign tagged_before = (class_before == CLASS_CMP) || (class_before == CLASS_DRS) || (class_before == CLASS_ACK);
     assign tagged_here = (class_here == CLASS_CMP) || (class_here == CLASS_DRS) || (class_here == CLASS_ACK);
 
-    assign next_pair[k] = !(next_retires[P] && next_retires[k] && (tag_before[7] == tag_here[7])) &&
-                          !(next_special[P] && next_special[k]) &&
-                          !(next_timed[P] && next_timed[k]) &&
-                          !(next_effective[P] && next_effective[k] && tagged_before && tagged_here && (tag_before == tag_here)) &&
-                          !(next_effective[P] && next_effective[k] && (class_before == CLASS_ACK) && (class_here == CLASS_DRS) &&
-                            (next_issued[P] ? (issue_line == next_record_line[k]) : (next_base_tag_line[P] == next_record_line[k])));
+    logic [1:0][1:0] pair_if;
+
+    for (genvar hp = 0; hp < 2; hp++) begin : g_before
+      for (genvar hk = 0; hk < 2; hk++) begin : g_here
+        assign pair_if[hp][hk] = !(next_retires_if[P][hp] && next_retires_if[k][hk] && (tag_before[7] == tag_here[7])) &&
+                                 !(next_timed_if[P][hp] && next_timed_if[k][hk]) &&
+                                 !(next_effective[P] && next_effective[k] && tagged_before && tagged_here && (tag_before == tag_here)) &&
+                                 !(next_effective[P] && next_effective[k] && (class_before == CLASS_ACK) && (class_here == CLASS_DRS) &&
+                                   ((hp != 0) ? (issue_line == next_record_line[k]) : (next_base_tag_line[P] == next_record_line[k])));
+      end
+    end
+
+    assign next_pair[k] = pair_if[next_issued[P]][next_issued[k]] && !(next_special[P] && next_special[k]);
   end
 
   always_ff @(posedge core_clock) begin

@@ -458,6 +458,7 @@ module hex_generator (
   // The issue of the last cycle, which the registered query could not see
   logic       last_issue_valid;
   logic [8:0] last_issue_line;
+  logic       last_issue_same;
 
   always_ff @(posedge core_clock) begin
     if (core_reset)
@@ -495,7 +496,7 @@ module hex_generator (
 
   assign line_blocked = query_answer
     || near_snoop
-    || (last_issue_valid && (last_issue_line == issue_stage_line));
+    || (last_issue_valid && last_issue_same);
 
   // An update committed in this cycle may be for the line read last cycle
   assign issue_request = issue_stage_valid
@@ -517,6 +518,25 @@ module hex_generator (
   assign issue_retry = issue_stage_valid && generating && !line_blocked && !issue_request;
   assign query_advance = query_valid && query_read_done && !issue_retry;
   assign draw = generating && !issue_retry && (!query_valid || query_advance);
+
+  // Whether the staged line is the line staged a cycle before, compared a
+  // cycle ahead: the compare of issue_stage_line with last_issue_line lay on
+  // the issue decision, which missed setup at SS in run route_7
+  // (issue_stage_line[0] to the checker's slot flags and the tracker's row
+  // clock gates, -47.0 ps). The flop holds the value of that compare.
+
+  always_ff @(posedge core_clock)
+    last_issue_same <= query_advance ? (query_candidate == issue_stage_line) : 1'b1;
+
+`ifndef SYNTHESIS
+  // The flop that is read in place of the compare holds the compare's value
+  always @(posedge core_clock) begin
+    if (!core_reset && last_issue_valid) begin
+      assert (last_issue_same == (last_issue_line == issue_stage_line))
+      else $error("last_issue_same %b, but last line %0d and staged line %0d", last_issue_same, last_issue_line, issue_stage_line);
+    end
+  end
+`endif
 
   always_ff @(posedge core_clock) begin
     if (core_reset || !generating) begin
