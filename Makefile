@@ -30,7 +30,7 @@ stitch: $(BUILD)/5_scan.odb
 place: $(BUILD)/6_dplace.odb
 cts: $(BUILD)/7_repair.odb
 route: $(BUILD)/9_droute.odb
-eco: $(BUILD)/10_eco.odb
+eco: $(BUILD)/10_eco_route.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
@@ -108,8 +108,11 @@ $(BUILD)/droute.digest: $(BUILD)/8_groute.odb FORCE
 $(BUILD)/eco.digest: $(BUILD)/9_droute.odb FORCE
 	$(call digest,$(BUILD)/9_droute.odb $(SDC_INPUTS) $(ROUTE_SETTINGS) flow/eco_extract.tcl flow/eco.tcl)
 
-$(BUILD)/final.digest: $(BUILD)/10_eco.odb FORCE
-	$(call digest,$(BUILD)/10_eco.odb $(ROUTE_SETTINGS) flow/final.tcl)
+$(BUILD)/eco_route.digest: $(BUILD)/10_eco.odb FORCE
+	$(call digest,$(BUILD)/10_eco.odb $(BUILD)/9_droute.spef $(SDC_INPUTS) $(SHIFT_SDC) $(ROUTE_SETTINGS) flow/eco_route.tcl scripts/eco_route.sh)
+
+$(BUILD)/final.digest: $(BUILD)/10_eco_route.odb FORCE
+	$(call digest,$(BUILD)/10_eco_route.odb $(ROUTE_SETTINGS) flow/final.tcl)
 
 $(BUILD)/gds.digest: $(BUILD)/final.odb FORCE
 	$(call digest,$(BUILD)/final.def flow/gds.sh)
@@ -171,8 +174,13 @@ $(BUILD)/10_eco.odb: $(BUILD)/eco.digest
 	$(call run_tool,10_eco,$(FLOW_ENV) $(OPENROAD) flow/eco.tcl)
 	@grep -E "^ECO" $(LOGS)/10_eco.log
 
+# Hold buffers where the flavour ECO could not mend hold, placed and routed
+$(BUILD)/10_eco_route.odb: $(BUILD)/eco_route.digest
+	$(call run_tool,10_eco_route,$(FLOW_ENV) OPENROAD="$(OPENROAD)" scripts/eco_route.sh)
+	@grep -E "^(ECO route|eco_route)" $(LOGS)/10_eco_route.log
+
 $(BUILD)/final.odb: $(BUILD)/final.digest
-	$(call run_tool,final,$(FLOW_ENV) FINAL_INPUT=10_eco.odb $(OPENROAD) flow/final.tcl)
+	$(call run_tool,final,$(FLOW_ENV) FINAL_INPUT=10_eco_route.odb $(OPENROAD) flow/final.tcl)
 
 $(BUILD)/final.gds: $(BUILD)/gds.digest
 	$(call run_tool,gds,BUILD_DIR=$(BUILD) KLAYOUT=$(KLAYOUT) flow/gds.sh)
