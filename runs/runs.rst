@@ -138,6 +138,36 @@ are blank until the stage that measures them has run.
      - 0 (routing), drc passes
      - 14,091 (cells)
      - route_7.rst
+   * - route_8
+     - 124c8a0
+     - one clean ``make signoff``: GDS, ECO (kept), views, whole sign-off, own reports
+     - +0.1
+     - 0
+     - -5.6 (func and shift, FF; 25 scan links)
+     - 0
+     - 0 (routing), drc passes
+     - 14,216 (cells)
+     - route_8.rst
+   * - route_9
+     - 0d32a6c
+     - one clean ``make signoff``, clock tree trial (not taken)
+     - +2.0
+     - 0
+     - -1.5 (func), -8.7 (shift, FF)
+     - 0
+     - 0 (routing), drc passes
+     - 14,228 (cells)
+     - route_9.rst
+   * - route_10
+     - 006573e
+     - route_8's build carried on from the hold ECO stage (54 buffers routed), whole sign-off, own reports
+     - +0.1
+     - 0
+     - +3.1 (FF, both modes)
+     - 0
+     - 0 (routing and ECO route), drc passes
+     - 14,219 (cells)
+     - route_10.rst
 
 The CI sequence (``.ci/run`` on a fresh clone of ``0addf1d`` with an empty
 ``HOME``) passed all five steps in about 14 minutes: function sign-off with
