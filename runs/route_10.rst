@@ -86,6 +86,12 @@ reran no stage but the views (which it always rebuilds), then
 
 Its figures are the row in ``runs/signoff.csv``.
 
+The own reports of the same make (``scripts/release_checks.sh``) read as in
+the make of ``006573e`` above: clock report FAIL (at SS only), cell, Gray,
+scan shift 24 of 24 and four-state reset on the RTL and the netlist PASS::
+
+   release checks: failed: clock_report
+
 What failed or went unchecked
 -----------------------------
 
