@@ -41,8 +41,11 @@ at SS.
 Open, each listed in `signoff/pending` with its best figure and cause: the
 ECO route needs the memory of a whole-block route (`eco_stage`); the block
 has 85,222 placed cells against the plan's 50,000 (`planned_cells`);
-three mutants survive the sign-off draw, and a proof settles one of them
-(`mutant_survivors`); the lane unit bench misses 4 of its 22 runs on a check
+three mutants survive the sign-off draw, a proof settles one of them and a
+directed unit test kills another (`mutant_survivors`); a DRS record can
+commit with the line state of its previous line after a device fault
+(`checker_stale_state`); the checker unit bench fails at 27 of 40 other
+seeds, one of them with a receive latency of 9 cycles (`checker_unit_seeds`); the lane unit bench misses 4 of its 22 runs on a check
 that asks more than the lane rules allow (`lane_unit_tests`); two unit
 benches do not build on Icarus 13.0 (`unit_bench_icarus`); no placement
 bound holds the port flops (`port_flops`).
@@ -86,7 +89,7 @@ another run.
 | Throughput at full load | at least 31.5 bytes a cycle | 31.875 | bench `workload`, route_13 sign-off, fe881d2 |
 | Testbench with lanes 4 ns apart and 300 ppm | passes | bench 21 of 21 items on the RTL, lanes 4 ns apart at +300 and -300 ppm; gatesim 24 of 24 items | route_13 sign-off, fe881d2 |
 | Coverage | 90% of lines and branches | 99.55% of lines, 98.97% of branches | route_13 sign-off, fe881d2 |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 in control (survivors 0, 25 and 29; a proof settles 0) | route_13 sign-off, ed53146 |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 in control (survivors 0, 25 and 29; a proof settles 0, a unit test kills 29) | route_13 sign-off, ed53146 |
 | Starting utilization | 52% | 54.3% with taps and ties on the fixed core (target 52% +/- 3) | route_13, fe881d2 |
 | SLVT share | at most 25% of cells | 16.3% of 85,222 routed cells; 1,982 clock cells, none RVT, SLVT on `core_clk` (1,550) and LVT elsewhere | route_13, fe881d2 |
 | Static IR drop | 1.5% per rail for the block | 1.30% VDD (9.08 mV), 1.11% VSS (7.77 mV), at 100.3 mW of workload power (an estimate: the memories have typical views only) | route_13 sign-off, fe881d2 |
@@ -144,7 +147,7 @@ run and the own reports: `clock-report`, `cell-report`, `gray-report`,
 (shift simulation through every chain), `make bench` (the testbench outside
 sign-off), `make model` (the Murphi models, outside CI; needs the Debian
 package rumur), `make proof-beat-buffer` (a SymbiYosys proof of the checker's
-beat buffer under the flit order, outside CI) with its `-bad` target. `scripts/clock_route_probe.sh` is a probe, not a check: it routes the clock nets of a tree-stage database alone and reads the clock report on their extraction (run cts_3).
+beat buffer under the flit order, outside CI) with its `-bad` target, `make test-record-state` (a directed checker unit test of record 2's line state, outside CI) with its `-bad` target. `scripts/clock_route_probe.sh` is a probe, not a check: it routes the clock nets of a tree-stage database alone and reads the clock report on their extraction (run cts_3).
 
 The project needs these tools as installed on the machine: `signoff`, the
 project's sign-off command (1.6d); OpenROAD; Yosys with read_slang;
