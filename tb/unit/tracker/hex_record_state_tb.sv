@@ -1,4 +1,4 @@
-// Record state after an old copy
+// Checker record state unit test
 
 `timescale 1ns / 1ps
 
@@ -323,7 +323,7 @@ module hex_record_state_tb;
     $display("ERROR cycle %0d: %s", cycle, message);
   endtask
 
-  // Verdicts two cycles after the half's last beat, as the flit check gives them
+  // Schedule verdicts two cycles after a half's last beat, as the flit check does
 
   int         verdict_due [0:7];
   logic       verdict_due_half [0:7];
@@ -346,7 +346,7 @@ module hex_record_state_tb;
     fail("verdict schedule full");
   endtask
 
-  // Issue of the early tag, armed for the cycle in which lane 0 frees line 2
+  // Hold the early read until lane 0 frees line 2
 
   logic       early_armed;
   logic [8:0] early_line;
@@ -465,7 +465,7 @@ module hex_record_state_tb;
     repeat (cycles) tick();
   endtask
 
-  // Outcomes seen at the checker ports
+  // Record the outcomes at the checker ports
 
   int          meta_count;
   logic [8:0]  meta_line [0:15];
@@ -506,7 +506,7 @@ module hex_record_state_tb;
     end
   end
 
-  // Lines and data of the test
+  // Lines and flits of the test
   localparam logic [8:0] READ_LINE = 9'd5;
   localparam logic [8:0] SNOOP_LINE = 9'd10;
   localparam logic [8:0] WRITE_LINE = 9'd2;
@@ -575,7 +575,7 @@ module hex_record_state_tb;
     core_ready = 1'b1;
     idle(4);
 
-    // Requests: a read, the write whose completion frees line 2, and four reads to fill DRS slots
+    // Issue a read, the write of line 2 and four reads for the other DRS slots
     $display("requests");
     issue(2'd1, READ_LINE, tag_read, "read");
     tick();
@@ -590,7 +590,7 @@ module hex_record_state_tb;
     issue(2'd1, 9'd31, tag_late_second, "read");
     idle(4);
 
-    // Flit N completes three reads, the third in DRS slot 2
+    // Build flit N, whose third completion is the read's
     flit_idle = '0;
     flit_n = '0;
     flit_n = put_slot(flit_n, 0, drs_word(tag_first));
@@ -600,7 +600,7 @@ module hex_record_state_tb;
     flit_n = put_line(flit_n, 1, {16{32'h22220000}});
     flit_n = put_line(flit_n, 2, {16{32'h33330000}});
 
-    // Half 1 of N fails, the request is repeated before the device answers it
+    // Fail half 1 of N, and repeat the request before the device answers it
     $display("replay of flit N, requested twice");
     send_copy("flit N, half 1 fails", flit_n, 1'b1, 1'b0, 1'b0, 1'b0);
     send_copy("flit N+1, dropped", flit_idle, 1'b0, 1'b0, 1'b0, 1'b1);
@@ -609,7 +609,7 @@ module hex_record_state_tb;
     send_copy("flit N+1", flit_idle, 1'b1, 1'b1, 1'b0, 1'b0);
     idle(4);
 
-    // The read's tag is taken again, for a read of the snooped line
+    // Take the read's tag again for the snooped line, then snoop and resolve that line
     $display("tag %0d again, snooped and resolved", tag_read);
     issue(2'd1, SNOOP_LINE, tag_again, "read");
     if (tag_again != tag_read) begin
@@ -626,8 +626,9 @@ module hex_record_state_tb;
     flit_ack = put_slot('0, 0, {4'd2, 20'd0, tag_conflict});
     send_copy("flit N+5, BIConflictAck", flit_ack, 1'b1, 1'b1, 1'b0, 1'b0);
 
-    // The repeated request brings old copies of N to N+5. The third DRS of N,
-    // in record 2, finds its tag in flight again and reads the resolved line.
+    // Send the old copies that the repeated request brings. The third DRS of
+    // the old N takes record 2, finds its tag in flight again and reads the
+    // resolved state of line 10.
     $display("old copies after the repeated request");
     send_copy("flit N, old", flit_n, 1'b0, 1'b0, 1'b0, 1'b0);
     send_copy("flit N+1, old", flit_idle, 1'b0, 1'b0, 1'b0, 1'b0);
@@ -636,8 +637,9 @@ module hex_record_state_tb;
     send_copy("flit N+4, old", flit_idle, 1'b0, 1'b0, 1'b0, 1'b0);
     send_copy("flit N+5, old", flit_ack, 1'b0, 1'b0, 1'b0, 1'b0);
 
-    // Flit N+6: the write completes, then the third DRS names a tag that is
-    // issued only later, when lane 0 frees line 2, for a read of line 0
+    // Complete the write, then send a third DRS for a tag that is issued only
+    // later, as lane 0 frees line 2, for a read of line 0. That DRS takes
+    // record 2 with no data check, so the record keeps line 10's state.
     early_line = 9'd0;
     if ($value$plusargs("early_line=%d", early_line)) begin
       $display("early read of line %0d", early_line);
@@ -653,20 +655,21 @@ module hex_record_state_tb;
     flit_early = put_line(flit_early, 0, {16{32'h44440000}});
     flit_early = put_line(flit_early, 1, {16{32'h55550000}});
     flit_early = put_line(flit_early, 2, {16{32'h66660000}});
+    // Check that record 2 holds line 10 resolved to S
     if ((u_checker.record_line[2] != SNOOP_LINE) || (u_checker.record_state[2] != 2'b11)) begin
       fail($sformatf("record 2 holds line %0d in state %0d, the test needs line %0d resolved to S",
                      u_checker.record_line[2], u_checker.record_state[2], SNOOP_LINE));
     end
     send_copy("flit N+6, early completion", flit_early, 1'b1, 1'b1, 1'b0, 1'b0);
 
-    // Flit N+7 completes the snooped read
+    // Complete the snooped read
     flit_last = '0;
     flit_last = put_slot(flit_last, 0, drs_word(tag_again));
     flit_last = put_line(flit_last, 0, {16{32'h77770000}});
     send_copy("flit N+7, completion of the snooped read", flit_last, 1'b1, 1'b1, 1'b0, 1'b0);
     idle(20);
 
-    // The test must have reached its case
+    // Check that the case was reached
     $display("checks");
     if (early_issue_cycle < 0) begin
       fail("lane 0 never freed line 2 while the early read waited");
@@ -678,7 +681,8 @@ module hex_record_state_tb;
       fail($sformatf("%0d snoop conflicts and %0d answers, expected 1 and 1", conflict_count, ack_count));
     end
 
-    // Only the snooped read's completion, after its BIConflictAck, writes a meta-state (Sousaphone-HEX interface, section Snoops)
+    // Expect one meta update, at the snooped read's completion after its
+    // BIConflictAck (Sousaphone-HEX interface, section Snoops)
     if ((meta_count != 1) || (meta_line[0] != SNOOP_LINE) || (meta_state[0] != 2'd3)) begin
       fail($sformatf("%0d meta updates, the first of line %0d to %0d; expected one, of line %0d to 3", meta_count,
                      meta_line[0], meta_state[0], SNOOP_LINE));
