@@ -1,0 +1,847 @@
+// Receive latency unit test
+
+`timescale 1ns / 1ps
+
+module hex_receive_latency_tb;
+
+  // Clock, reset and cycle count
+
+  logic        core_clock;
+  logic        core_reset;
+  logic        core_ready;
+  logic [31:0] cycle_count;
+  int          cycle;
+
+  initial begin
+    core_clock = 1'b0;
+    forever #0.5 core_clock = ~core_clock;
+  end
+
+  // Flit check side, driven by the bench
+
+  logic         fc_valid;
+  logic [255:0] fc_data;
+  logic [2:0]   fc_index;
+  logic [3:0]   fc_flit_id;
+  logic         fc_drop;
+  logic         fc_consumed;
+  logic         verdict_valid;
+  logic         verdict_half;
+  logic [3:0]   verdict_flit_id;
+  logic         verdict_accept;
+  logic [7:0]   verdict_stamp;
+  logic         credit_overflow;
+
+  // Unpack to checker
+
+  logic [1:0]       msg_valid;
+  logic [1:0][3:0]  msg_kind;
+  logic [1:0][7:0]  msg_tag;
+  logic [1:0][1:0]  msg_meta;
+  logic [1:0][8:0]  msg_line;
+  logic [1:0]       msg_snoop_type;
+  logic [1:0][7:0]  msg_bi_id;
+  logic [1:0][3:0]  msg_flit_id;
+  logic [1:0]       msg_half;
+  logic [1:0][1:0]  msg_drs_index;
+  logic [1:0]       msg_first;
+  logic             data_valid;
+  logic [1:0]       data_drs_index;
+  logic             data_part;
+  logic [3:0]       data_flit_id;
+  logic [255:0]     data_beat;
+
+  hex_unpack u_unpack (
+    .core_clock     (core_clock),
+    .core_reset     (core_reset),
+    .scan_en        (1'b0),
+    .fc_valid       (fc_valid),
+    .fc_data        (fc_data),
+    .fc_index       (fc_index),
+    .fc_flit_id     (fc_flit_id),
+    .fc_drop        (fc_drop),
+    .fc_consumed    (fc_consumed),
+    .msg_valid      (msg_valid),
+    .msg_kind       (msg_kind),
+    .msg_tag        (msg_tag),
+    .msg_meta       (msg_meta),
+    .msg_line       (msg_line),
+    .msg_snoop_type (msg_snoop_type),
+    .msg_bi_id      (msg_bi_id),
+    .msg_flit_id    (msg_flit_id),
+    .msg_half       (msg_half),
+    .msg_drs_index  (msg_drs_index),
+    .msg_first      (msg_first),
+    .data_valid     (data_valid),
+    .data_drs_index (data_drs_index),
+    .data_part      (data_part),
+    .data_flit_id   (data_flit_id),
+    .data_beat      (data_beat)
+  );
+
+  // Generator side, driven by the bench
+
+  logic         issue_valid;
+  logic [7:0]   issue_tag;
+  logic [1:0]   issue_kind;
+  logic [8:0]   issue_line;
+  logic [1:0]   issue_meta;
+  logic         issue_valid_bit;
+  logic [7:0]   issue_write_count;
+  logic         free_tag_valid;
+  logic [7:0]   free_tag;
+  logic [8:0]   tags_in_flight;
+  logic [8:0]   query_line;
+  logic         query_blocked;
+  logic         write_valid;
+  logic [8:0]   write_line;
+  logic [511:0] write_data;
+  logic [1:0]   write_ready;
+
+  // Between the units
+
+  logic [1:0]       lookup_valid;
+  logic [1:0][7:0]  lookup_tag;
+  logic [1:0]       lookup_first;
+  logic [1:0][3:0]  lookup_id;
+  logic [1:0]       entry_valid;
+  logic [1:0][3:0]  entry_id;
+  logic [1:0][63:0] entry_data;
+  logic [1:0]       entry_busy;
+  logic [7:0]       side_tag;
+  logic             side_busy;
+  logic [1:0]       side_kind;
+  logic [8:0]       side_line;
+  logic [8:0]       busy_line;
+  logic             busy_value;
+  logic [8:0]       state_line;
+  logic [1:0]       state_value;
+  logic [1:0]       retire_valid;
+  logic [1:0][7:0]  retire_tag;
+  logic [1:0]       retire_free;
+  logic [1:0][8:0]  retire_line;
+  logic             resolve_valid;
+  logic [8:0]       resolve_line;
+  logic             resolve_share;
+  logic [3:0]       held_valid;
+  logic [3:0][8:0]  held_line;
+  logic [1:0]       check_valid;
+  logic             check_part;
+  logic [7:0]       check_row;
+  logic [255:0]     check_data;
+  logic [1:0]       result_valid;
+  logic [1:0][1:0]  result_equal;
+  logic             snoop_commit;
+  logic [8:0]       snoop_line;
+  logic             snoop_type;
+  logic [7:0]       snoop_bi_id;
+  logic             snoop_conflict;
+  logic             snoop_overflow;
+  logic             ack_commit;
+  logic [8:0]       ack_line;
+  logic             ack_type;
+  logic [7:0]       ack_bi_id;
+  logic             meta_update;
+  logic [8:0]       meta_update_line;
+  logic [1:0]       meta_update_state;
+  logic [1:0]       event_drs;
+  logic [1:0]       event_ndr;
+  logic [2:0]       event_error;
+  logic [2:0]       event_lost;
+  logic             latency_valid;
+  logic [7:0]       latency_cycles;
+  logic             log_valid;
+  logic [63:0]      log_record;
+  logic             log_full;
+  logic [1:0]       snoop_near_valid;
+  logic [1:0][8:0]  snoop_near_line;
+
+  hex_checker u_checker (
+    .core_clock        (core_clock),
+    .core_reset        (core_reset),
+    .scan_en           (1'b0),
+    .cycle_count       (cycle_count),
+    .core_ready        (core_ready),
+    .msg_valid         (msg_valid),
+    .msg_kind          (msg_kind),
+    .msg_tag           (msg_tag),
+    .msg_meta          (msg_meta),
+    .msg_line          (msg_line),
+    .msg_snoop_type    (msg_snoop_type),
+    .msg_bi_id         (msg_bi_id),
+    .msg_flit_id       (msg_flit_id),
+    .msg_half          (msg_half),
+    .msg_drs_index     (msg_drs_index),
+    .msg_first         (msg_first),
+    .data_valid        (data_valid),
+    .data_drs_index    (data_drs_index),
+    .data_part         (data_part),
+    .data_flit_id      (data_flit_id),
+    .data_beat         (data_beat),
+    .verdict_valid     (verdict_valid),
+    .verdict_half      (verdict_half),
+    .verdict_flit_id   (verdict_flit_id),
+    .verdict_accept    (verdict_accept),
+    .verdict_stamp     (verdict_stamp),
+    .issue_valid       (issue_valid),
+    .issue_tag         (issue_tag),
+    .issue_kind        (issue_kind),
+    .issue_line        (issue_line),
+    .credit_overflow   (credit_overflow),
+    .lookup_valid      (lookup_valid),
+    .lookup_tag        (lookup_tag),
+    .lookup_first      (lookup_first),
+    .lookup_id         (lookup_id),
+    .entry_valid       (entry_valid),
+    .entry_id          (entry_id),
+    .entry_data        (entry_data),
+    .entry_busy        (entry_busy),
+    .side_tag          (side_tag),
+    .side_busy         (side_busy),
+    .side_kind         (side_kind),
+    .side_line         (side_line),
+    .busy_line         (busy_line),
+    .busy_value        (busy_value),
+    .state_line        (state_line),
+    .state_value       (state_value),
+    .retire_valid      (retire_valid),
+    .retire_tag        (retire_tag),
+    .retire_free       (retire_free),
+    .retire_line       (retire_line),
+    .resolve_valid     (resolve_valid),
+    .resolve_line      (resolve_line),
+    .resolve_share     (resolve_share),
+    .held_valid        (held_valid),
+    .held_line         (held_line),
+    .check_valid       (check_valid),
+    .check_part        (check_part),
+    .check_row         (check_row),
+    .check_data        (check_data),
+    .result_valid      (result_valid),
+    .result_equal      (result_equal),
+    .snoop_commit      (snoop_commit),
+    .snoop_line        (snoop_line),
+    .snoop_type        (snoop_type),
+    .snoop_bi_id       (snoop_bi_id),
+    .snoop_conflict    (snoop_conflict),
+    .snoop_overflow    (snoop_overflow),
+    .ack_commit        (ack_commit),
+    .ack_line          (ack_line),
+    .ack_type          (ack_type),
+    .ack_bi_id         (ack_bi_id),
+    .meta_update       (meta_update),
+    .meta_update_line  (meta_update_line),
+    .meta_update_state (meta_update_state),
+    .event_drs         (event_drs),
+    .event_ndr         (event_ndr),
+    .event_error       (event_error),
+    .event_lost        (event_lost),
+    .latency_valid     (latency_valid),
+    .latency_cycles    (latency_cycles),
+    .log_valid         (log_valid),
+    .log_record        (log_record),
+    .log_full          (log_full),
+    .snoop_near_valid  (snoop_near_valid),
+    .snoop_near_line   (snoop_near_line)
+  );
+
+  hex_tracker u_tracker (
+    .core_clock        (core_clock),
+    .core_reset        (core_reset),
+    .scan_en           (1'b0),
+    .cycle_count       (cycle_count[15:0]),
+    .issue_valid       (issue_valid),
+    .issue_tag         (issue_tag),
+    .issue_kind        (issue_kind),
+    .issue_line        (issue_line),
+    .issue_meta        (issue_meta),
+    .issue_valid_bit   (issue_valid_bit),
+    .issue_write_count (issue_write_count),
+    .free_tag_valid    (free_tag_valid),
+    .free_tag          (free_tag),
+    .tags_in_flight    (tags_in_flight),
+    .query_line        (query_line),
+    .query_blocked     (query_blocked),
+    .held_valid        (held_valid),
+    .held_line         (held_line),
+    .update_valid      (meta_update),
+    .update_line       (meta_update_line),
+    .lookup_valid      (lookup_valid),
+    .lookup_tag        (lookup_tag),
+    .lookup_first      (lookup_first),
+    .lookup_id         (lookup_id),
+    .entry_valid       (entry_valid),
+    .entry_id          (entry_id),
+    .entry_data        (entry_data),
+    .entry_busy        (entry_busy),
+    .side_tag          (side_tag),
+    .side_busy         (side_busy),
+    .side_kind         (side_kind),
+    .side_line         (side_line),
+    .busy_line         (busy_line),
+    .busy_value        (busy_value),
+    .state_line        (state_line),
+    .state_value       (state_value),
+    .retire_valid      (retire_valid),
+    .retire_tag        (retire_tag),
+    .retire_free       (retire_free),
+    .retire_line       (retire_line),
+    .resolve_valid     (resolve_valid),
+    .resolve_line      (resolve_line),
+    .resolve_share     (resolve_share)
+  );
+
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    hex_shadow_bank #(
+      .BANK (b)
+    ) u_bank (
+      .core_clock      (core_clock),
+      .core_reset      (core_reset),
+      .scan_en         (1'b0),
+      .write_valid     (write_valid),
+      .write_line      (write_line),
+      .write_data      (write_data),
+      .write_ready     (write_ready[b]),
+      .meta_request    (1'b0),
+      .meta_write      (1'b0),
+      .meta_row        (8'd0),
+      .meta_write_data (32'd0),
+      .meta_read_data  (),
+      .check_valid     (check_valid[b]),
+      .check_part      (check_part),
+      .check_row       (check_row),
+      .check_data      (check_data),
+      .result_valid    (result_valid[b]),
+      .result_equal    (result_equal[b])
+    );
+  end
+
+  int         errors;
+  int         budget;
+  logic [7:0] stamp_early;
+
+  task fail(input string message);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, message);
+  endtask
+
+  // Schedule verdicts two cycles after a half's last beat, as the flit check does
+
+  int         verdict_due [0:7];
+  logic       verdict_due_half [0:7];
+  logic [3:0] verdict_due_id [0:7];
+  logic       verdict_due_accept [0:7];
+  logic [7:0] verdict_due_stamp [0:7];
+  logic [3:0] copy_id;
+
+  task schedule_verdict(input logic half, input logic accept);
+    for (int v = 0; v < 8; v++) begin
+      if (verdict_due[v] < 0) begin
+        verdict_due[v] = cycle + 2;
+        verdict_due_half[v] = half;
+        verdict_due_id[v] = copy_id;
+        verdict_due_accept[v] = accept;
+        verdict_due_stamp[v] = cycle_count[7:0] - 8'd1 - stamp_early;
+        return;
+      end
+    end
+    fail("verdict schedule full");
+  endtask
+
+  // Clear the inputs of a new cycle, then drive the verdicts due in it
+  task tick();
+    @(posedge core_clock);
+    #0.1;
+    cycle++;
+    cycle_count = cycle_count + 32'd1;
+    fc_valid = 1'b0;
+    fc_drop = 1'b0;
+    fc_consumed = 1'b0;
+    issue_valid = 1'b0;
+    issue_kind = 2'd0;
+    issue_meta = 2'd0;
+    issue_valid_bit = 1'b0;
+    issue_write_count = 8'd0;
+    write_valid = 1'b0;
+    verdict_valid = 1'b0;
+    for (int v = 0; v < 8; v++) begin
+      if (verdict_due[v] == cycle) begin
+        verdict_valid = 1'b1;
+        verdict_half = verdict_due_half[v];
+        verdict_flit_id = verdict_due_id[v];
+        verdict_accept = verdict_due_accept[v];
+        verdict_stamp = verdict_due_stamp[v];
+        verdict_due[v] = -1;
+      end
+    end
+  endtask
+
+  task idle(input int cycles);
+    repeat (cycles) tick();
+  endtask
+
+  // Issue one request with the tag that the pick offers, two cycles apart as the generator does
+  task issue(input logic [1:0] kind, input logic [8:0] line, output logic [7:0] tag, input string name);
+    while ((kind == 2'd2) && !write_ready[line[0]]) begin
+      tick();
+    end
+    query_line = line;
+    #0.01;
+    if (!free_tag_valid) begin
+      fail($sformatf("%s: no free tag", name));
+    end
+    if ((kind != 2'd3) && query_blocked) begin
+      fail($sformatf("%s: line %0d is blocked", name, line));
+    end
+    tag = free_tag;
+    issue_valid = 1'b1;
+    issue_tag = tag;
+    issue_kind = kind;
+    issue_line = line;
+    issue_meta = (kind == 2'd2) ? 2'd2 : 2'd0;
+    issue_valid_bit = (kind == 2'd2);
+    if (kind == 2'd2) begin
+      write_valid = 1'b1;
+      write_line = line;
+      write_data = {16{32'h5a5a0000 | 32'(line)}};
+    end
+    $display("  cycle %0d: %s, tag %0d kind %0d line %0d", cycle, name, tag, kind, line);
+    tick();
+    tick();
+  endtask
+
+  // Flit contents
+
+  localparam logic [3:0] KIND_CMP = 4'd1;
+  localparam logic [3:0] KIND_ACK = 4'd2;
+  localparam logic [3:0] KIND_DRS = 4'd3;
+  localparam logic [3:0] KIND_SNOOP = 4'd4;
+
+  function automatic logic [31:0] tag_word(input logic [3:0] kind, input logic [7:0] tag, input logic [1:0] meta);
+    return {kind, 18'd0, meta, tag};
+  endfunction
+
+  function automatic logic [31:0] snoop_word(input logic [8:0] line, input logic share, input logic [7:0] bi_id);
+    return {KIND_SNOOP, 10'd0, bi_id, share, line};
+  endfunction
+
+  function automatic logic [2047:0] put_slot(input logic [2047:0] flit, input int slot, input logic [31:0] word);
+    logic [2047:0] result;
+    result = flit;
+    result[256 * ((slot < 4) ? 0 : 4) + 32 * (1 + slot % 4) +: 32] = word;
+    return result;
+  endfunction
+
+  function automatic logic [31:0] get_slot(input logic [2047:0] flit, input int slot);
+    return flit[256 * ((slot < 4) ? 0 : 4) + 32 * (1 + slot % 4) +: 32];
+  endfunction
+
+  function automatic logic [2047:0] put_line(input logic [2047:0] flit, input int drs, input logic [511:0] data);
+    int beats [0:5];
+    logic [2047:0] result;
+    beats = '{1, 2, 3, 5, 6, 7};
+    result = flit;
+    result[256 * beats[2 * drs] +: 256] = data[255:0];
+    result[256 * beats[2 * drs + 1] +: 256] = data[511:256];
+    return result;
+  endfunction
+
+  // Messages to time in each half: the first one that lies wholly in the
+  // half and retires a tag (the interface's figure), and the first message
+  // of any kind whose header stands in the half
+
+  localparam int COPIES = 16;
+
+  string       copy_name [0:COPIES-1];
+  int          half_read [0:COPIES-1][0:1];
+  int          timed_slot [0:COPIES-1][0:1];
+  logic [7:0]  timed_tag [0:COPIES-1][0:1];
+  int          first_slot [0:COPIES-1][0:1];
+  logic [31:0] first_word [0:COPIES-1][0:1];
+  int          copies_sent;
+
+  task note_halves(input logic [2047:0] flit);
+    int drs_seen;
+    logic [31:0] word;
+    drs_seen = 0;
+    for (int h = 0; h < 2; h++) begin
+      timed_slot[copies_sent][h] = -1;
+      first_slot[copies_sent][h] = -1;
+      for (int s = 4 * h; s < 4 * h + 4; s++) begin
+        word = get_slot(flit, s);
+        if (word[31:28] == 4'd0) begin
+          continue;
+        end
+        if (first_slot[copies_sent][h] < 0) begin
+          first_slot[copies_sent][h] = s;
+          first_word[copies_sent][h] = word;
+        end
+        if ((timed_slot[copies_sent][h] < 0) &&
+            ((word[31:28] == KIND_CMP) || (word[31:28] == KIND_ACK) || ((word[31:28] == KIND_DRS) && (drs_seen == 0)))) begin
+          timed_slot[copies_sent][h] = s;
+          timed_tag[copies_sent][h] = word[7:0];
+        end
+        if (word[31:28] == KIND_DRS) begin
+          drs_seen++;
+        end
+      end
+    end
+  endtask
+
+  // Send one copy of a flit, both halves accepted. The last beat of a half
+  // is read from the elastic buffers one cycle before the flit check
+  // registers it.
+  task send_copy(input string name, input logic [2047:0] flit);
+    copy_id = copy_id + 4'd1;
+    copy_name[copies_sent] = name;
+    note_halves(flit);
+    $display("  cycle %0d: copy %0d, %s", cycle, copy_id, name);
+    for (int b = 0; b < 8; b++) begin
+      fc_valid = 1'b1;
+      fc_data = flit[256 * b +: 256];
+      fc_index = b;
+      fc_flit_id = copy_id;
+      if (b % 4 == 3) begin
+        half_read[copies_sent][b / 4] = cycle - 1;
+        schedule_verdict(b / 4, 1'b1);
+      end
+      tick();
+    end
+    copies_sent++;
+  endtask
+
+  // Record the commits at the checker ports. A BISnp shows on snoop_commit
+  // the cycle after its commit.
+
+  int retire_cycle [0:255];
+  int snoop_cycle [0:511];
+  int monitor_figure [int];
+  int meta_count;
+  int meta_word [0:15];
+  int conflict_count;
+  int ack_count;
+  int snoop_count;
+  int record_count;
+
+  always @(negedge core_clock) begin
+    if (!core_reset) begin
+      for (int e = 0; e < 2; e++) begin
+        if (retire_valid[e]) begin
+          retire_cycle[retire_tag[e]] = cycle;
+          $display("  cycle %0d: lane %0d retires tag %0d", cycle, e, retire_tag[e]);
+        end
+      end
+      if (snoop_commit) begin
+        snoop_cycle[snoop_line] = cycle - 1;
+        snoop_count++;
+        $display("  cycle %0d: BISnp of line %0d committed, conflict %b overflow %b", cycle - 1, snoop_line, snoop_conflict,
+                 snoop_overflow);
+        if (snoop_conflict) begin
+          conflict_count++;
+        end
+        if (snoop_overflow) begin
+          fail($sformatf("snoop overflow on line %0d", snoop_line));
+        end
+      end
+      if (ack_commit) begin
+        ack_count++;
+        $display("  cycle %0d: BIConflictAck of line %0d committed", cycle - 1, ack_line);
+      end
+      if (meta_update) begin
+        $display("  cycle %0d: meta update of line %0d to %0d", cycle, meta_update_line, meta_update_state);
+        if (meta_count < 16) begin
+          meta_word[meta_count] = 4 * meta_update_line + meta_update_state;
+        end
+        meta_count++;
+      end
+      if (latency_valid) begin
+        monitor_figure[cycle - 1] = latency_cycles;
+      end
+      if (log_valid) begin
+        record_count++;
+        $display("  cycle %0d: error record code %0d tag %0d", cycle, log_record[3:0], log_record[11:4]);
+      end
+    end
+  end
+
+  // Commit cycle of a message, or -1 if it never committed
+  function automatic int commit_cycle(input logic [31:0] word);
+    if (word[31:28] == KIND_SNOOP) begin
+      return snoop_cycle[word[8:0]];
+    end
+    return retire_cycle[word[7:0]];
+  endfunction
+
+  // Lines and tags of the test
+
+  localparam logic [8:0] RESOLVED_LINE = 9'd50;
+  localparam logic [8:0] HELD_LINE = 9'd60;
+
+  logic [7:0] macro0_tag [0:11];
+  logic [7:0] other_tag [0:11];
+  logic [7:0] tag_held_read;
+  logic [7:0] tag_conflict_resolved;
+  logic [7:0] tag_conflict_held;
+
+  logic [2047:0] flit_snoop;
+  logic [2047:0] flit_answer;
+  logic [2047:0] flit_before;
+  logic [2047:0] flit_worst;
+  logic [2047:0] flit_rest;
+
+  int requested;
+  int others;
+  logic held_issued;
+  int timed_halves;
+  int largest_timed;
+  int largest_first;
+
+  initial begin
+    // Take the budget and, for the bad-input run, a tighter one and stamps taken early
+    errors = 0;
+    budget = 8;
+    if ($value$plusargs("budget=%d", budget)) begin
+      $display("budget set to %0d cycles", budget);
+    end
+    stamp_early = 8'd0;
+    if ($value$plusargs("stamp_early=%d", stamp_early)) begin
+      $display("verdict stamps %0d cycles early", stamp_early);
+    end
+    cycle = 0;
+    cycle_count = 32'd0;
+    core_reset = 1'b1;
+    core_ready = 1'b0;
+    fc_valid = 1'b0;
+    fc_data = '0;
+    fc_index = 3'd0;
+    fc_flit_id = 4'd0;
+    fc_drop = 1'b0;
+    fc_consumed = 1'b0;
+    verdict_valid = 1'b0;
+    verdict_half = 1'b0;
+    verdict_flit_id = 4'd0;
+    verdict_accept = 1'b0;
+    verdict_stamp = 8'd0;
+    credit_overflow = 1'b0;
+    query_line = 9'd0;
+    issue_valid = 1'b0;
+    issue_tag = 8'd0;
+    issue_kind = 2'd0;
+    issue_line = 9'd0;
+    issue_meta = 2'd0;
+    issue_valid_bit = 1'b0;
+    issue_write_count = 8'd0;
+    write_valid = 1'b0;
+    write_line = 9'd0;
+    write_data = '0;
+    log_full = 1'b0;
+    copy_id = 4'd0;
+    copies_sent = 0;
+    held_issued = 1'b0;
+    conflict_count = 0;
+    ack_count = 0;
+    snoop_count = 0;
+    record_count = 0;
+    meta_count = 0;
+    for (int v = 0; v < 8; v++) begin
+      verdict_due[v] = -1;
+    end
+    for (int t = 0; t < 256; t++) begin
+      retire_cycle[t] = -1;
+    end
+    for (int l = 0; l < 512; l++) begin
+      snoop_cycle[l] = -1;
+    end
+
+    repeat (4) @(posedge core_clock);
+    #0.1;
+    core_reset = 1'b0;
+    core_ready = 1'b1;
+    idle(4);
+
+    // Issue twelve requests in tracker macro 0. The pick alternates between
+    // the macros, so every other request takes a macro 1 tag: the read that
+    // will hold a snoop, and writes completed at the end.
+    $display("requests");
+    requested = 0;
+    others = 0;
+    while (requested < 12) begin
+      logic [7:0] tag;
+      if (free_tag[7] == 1'b0) begin
+        case (requested)
+          0, 1, 2, 10: issue(2'd1, 9'd20 + 9'(requested), tag, "read");
+          11: issue(2'd1, RESOLVED_LINE, tag, "read of the line to resolve");
+          default: issue(2'd2, 9'd30 + 9'(requested), tag, "write");
+        endcase
+        macro0_tag[requested] = tag;
+        requested++;
+      end else if (!held_issued) begin
+        issue(2'd1, HELD_LINE, tag_held_read, "read of the line to hold");
+        held_issued = 1'b1;
+      end else begin
+        issue(2'd2, 9'd100 + 9'(others), tag, "other write");
+        other_tag[others] = tag;
+        others++;
+      end
+    end
+    idle(4);
+
+    // Snoop both lines with reads in flight, then send the two BIConflicts
+    $display("snoops on the two lines");
+    flit_snoop = '0;
+    flit_snoop = put_slot(flit_snoop, 4, snoop_word(RESOLVED_LINE, 1'b1, 8'd1));
+    flit_snoop = put_slot(flit_snoop, 5, snoop_word(HELD_LINE, 1'b0, 8'd2));
+    send_copy("two BISnps", flit_snoop);
+    for (int wait_cycles = 0; (wait_cycles < 20) && (conflict_count < 2); wait_cycles++) begin
+      tick();
+    end
+    issue(2'd3, RESOLVED_LINE, tag_conflict_resolved, "BIConflict");
+    issue(2'd3, HELD_LINE, tag_conflict_held, "BIConflict");
+
+    // Answer the first BIConflict only. Its read is held by the device until
+    // the BIRsp, so its completion follows the ack and is a resolved DRS.
+    flit_answer = put_slot('0, 0, tag_word(KIND_ACK, tag_conflict_resolved, 2'd0));
+    send_copy("BIConflictAck of the line to resolve", flit_answer);
+    idle(100);
+
+    // Build a flit of eight completions on macro 0. Two retires on one macro
+    // never commit together, so the seven that wait for half 1's verdict
+    // take one cycle each, and the next flit's half 0 waits behind them.
+    flit_before = '0;
+    flit_before = put_slot(flit_before, 0, tag_word(KIND_DRS, macro0_tag[0], 2'd0));
+    flit_before = put_slot(flit_before, 1, tag_word(KIND_DRS, macro0_tag[1], 2'd0));
+    flit_before = put_slot(flit_before, 2, tag_word(KIND_DRS, macro0_tag[2], 2'd0));
+    for (int s = 3; s < 8; s++) begin
+      flit_before = put_slot(flit_before, s, tag_word(KIND_CMP, macro0_tag[s], 2'd0));
+    end
+    flit_before = put_line(flit_before, 0, {16{32'h11110000}});
+    flit_before = put_line(flit_before, 1, {16{32'h22220000}});
+    flit_before = put_line(flit_before, 2, {16{32'h33330000}});
+
+    // Build the worst flit, sent right after it. Each neighbour pair is on
+    // macro 0 or is two of BISnp, BIConflictAck and resolved DRS, so it also
+    // commits one item a cycle. The device then has four BISnps unanswered,
+    // the held one and three new ones.
+    flit_worst = '0;
+    flit_worst = put_slot(flit_worst, 0, tag_word(KIND_CMP, macro0_tag[8], 2'd0));
+    flit_worst = put_slot(flit_worst, 1, tag_word(KIND_CMP, macro0_tag[9], 2'd0));
+    flit_worst = put_slot(flit_worst, 2, tag_word(KIND_DRS, macro0_tag[10], 2'd0));
+    flit_worst = put_slot(flit_worst, 3, tag_word(KIND_DRS, macro0_tag[11], 2'd3));
+    flit_worst = put_slot(flit_worst, 4, snoop_word(9'd70, 1'b0, 8'd3));
+    flit_worst = put_slot(flit_worst, 5, snoop_word(9'd71, 1'b0, 8'd4));
+    flit_worst = put_slot(flit_worst, 6, snoop_word(9'd72, 1'b0, 8'd5));
+    flit_worst = put_slot(flit_worst, 7, tag_word(KIND_ACK, tag_conflict_held, 2'd0));
+    flit_worst = put_line(flit_worst, 0, {16{32'h44440000}});
+    flit_worst = put_line(flit_worst, 1, {16{32'h55550000}});
+
+    $display("worst case");
+    send_copy("eight completions on macro 0", flit_before);
+    send_copy("two Cmp, two DRS, three BISnps and a BIConflictAck", flit_worst);
+    idle(100);
+
+    // Complete the held read and the other writes
+    $display("remaining completions");
+    flit_rest = put_slot('0, 0, tag_word(KIND_DRS, tag_held_read, 2'd0));
+    flit_rest = put_line(flit_rest, 0, {16{32'h66660000}});
+    for (int s = 1; (s < 8) && (s <= others); s++) begin
+      flit_rest = put_slot(flit_rest, s, tag_word(KIND_CMP, other_tag[s - 1], 2'd0));
+    end
+    send_copy("held read and other writes", flit_rest);
+    flit_rest = '0;
+    for (int s = 0; s + 7 < others; s++) begin
+      flit_rest = put_slot(flit_rest, s, tag_word(KIND_CMP, other_tag[s + 7], 2'd0));
+    end
+    send_copy("other writes", flit_rest);
+    idle(24);
+
+    // Work out both figures for every half
+    $display("figures (last beat read to commit, in core cycles)");
+    largest_timed = 0;
+    largest_first = 0;
+    timed_halves = 0;
+    for (int c = 0; c < copies_sent; c++) begin
+      for (int h = 0; h < 2; h++) begin
+        int timed;
+        int first;
+        string line;
+        if (first_slot[c][h] < 0) begin
+          continue;
+        end
+        line = $sformatf("  copy %0d half %0d (%s): last beat read at cycle %0d", c + 1, h, copy_name[c], half_read[c][h]);
+        first = commit_cycle(first_word[c][h]);
+        if (first < 0) begin
+          fail($sformatf("copy %0d half %0d: slot %0d never committed", c + 1, h, first_slot[c][h]));
+        end else begin
+          line = {line, $sformatf("; first message (slot %0d) %0d", first_slot[c][h], first - half_read[c][h])};
+          largest_first = (first - half_read[c][h] > largest_first) ? first - half_read[c][h] : largest_first;
+        end
+        if (timed_slot[c][h] >= 0) begin
+          timed_halves++;
+          timed = retire_cycle[timed_tag[c][h]];
+          if (timed < 0) begin
+            fail($sformatf("copy %0d half %0d: tag %0d never retired", c + 1, h, timed_tag[c][h]));
+          end else begin
+            line = {line, $sformatf("; first tag retire (slot %0d, tag %0d) %0d", timed_slot[c][h], timed_tag[c][h],
+                                    timed - half_read[c][h])};
+            largest_timed = (timed - half_read[c][h] > largest_timed) ? timed - half_read[c][h] : largest_timed;
+
+            // Check the LATENCY figure against the bench's own
+            if (!monitor_figure.exists(timed)) begin
+              fail($sformatf("copy %0d half %0d: no LATENCY figure for the retire at cycle %0d", c + 1, h, timed));
+            end else if (monitor_figure[timed] != timed - half_read[c][h]) begin
+              fail($sformatf("copy %0d half %0d: LATENCY figure %0d, the bench measured %0d", c + 1, h, monitor_figure[timed],
+                             timed - half_read[c][h]));
+            end
+          end
+        end
+        $display("%s", line);
+      end
+    end
+
+    // Check that the case was reached as built
+    if ((conflict_count != 2) || (ack_count != 2) || (snoop_count != 5)) begin
+      fail($sformatf("%0d BISnps, %0d held and %0d answered by an ack; expected 5, 2 and 2", snoop_count, conflict_count,
+                     ack_count));
+    end
+    // Expect the resolved DRS to write the snoop's result, then the three
+    // BISnps and the held read's DRS to write I (Sousaphone-HEX interface,
+    // section Snoops)
+    if ((meta_count != 5) || (meta_word[0] != 4 * RESOLVED_LINE + 3) || (meta_word[1] != 4 * 70) ||
+        (meta_word[2] != 4 * 71) || (meta_word[3] != 4 * 72) || (meta_word[4] != 4 * HELD_LINE)) begin
+      fail($sformatf("%0d meta updates, expected line %0d to S, lines 70 to 72 and line %0d to I", meta_count,
+                     RESOLVED_LINE, HELD_LINE));
+    end
+    if (record_count != 0) begin
+      fail($sformatf("%0d error records for traffic without faults", record_count));
+    end
+    if (tags_in_flight != 9'd0) begin
+      fail($sformatf("%0d tags still in flight", tags_in_flight));
+    end
+    if (monitor_figure.num() != timed_halves) begin
+      fail($sformatf("%0d LATENCY figures, the bench timed %0d halves", monitor_figure.num(), timed_halves));
+    end
+
+    // Hold both figures to the budget
+    $display("largest: %0d cycles to the first tag retire, %0d to the first message", largest_timed, largest_first);
+    if (largest_timed > budget) begin
+      fail($sformatf("receive latency %0d cycles to the first tag retire, the budget is %0d", largest_timed, budget));
+    end
+    if (largest_first > budget) begin
+      fail($sformatf("receive latency %0d cycles to the first message, the budget is %0d", largest_first, budget));
+    end
+
+    if (errors == 0) begin
+      $display("1 passed, 0 failed");
+    end else begin
+      $display("0 passed, 1 failed (%0d errors)", errors);
+    end
+    $finish;
+  end
+
+  initial begin
+    #10000;
+    $display("0 passed, 1 failed (watchdog)");
+    $finish;
+  end
+
+endmodule
