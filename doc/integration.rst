@@ -7,12 +7,10 @@ quad to the south and the fabric and transmit flit layer to the north. These
 notes give what you need to place, power, clock and time a copy in the device
 top.
 
-These notes describe the hand-off candidate for release 1.1, the routed
-database of run ``route_13`` (commit ``fe881d2``), and every figure below
-comes from that run. Route_13 is run ``route_12``, one clean ``make
-signoff``, restarted from the ECO route with three buffers added on long nets,
-so it is not yet a release. Its sign-off verdict is ``SIGNOFF PASS sousaphone_hex: 28 passed`` (sign-off run at ``ed53146``, which adds only tests). Figures
-that rest on the memories' typical-only views are estimates.
+These notes describe release 1.1, the routed database of run ``route_14``
+(one clean ``make signoff`` at commit ``bf8f1e2``), and every figure below
+comes from that run. Its sign-off verdict is ``SIGNOFF PASS sousaphone_hex: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``. Figures that
+rest on the memories' typical-only views are estimates.
 
 Outline and orientation
 -----------------------
@@ -96,7 +94,7 @@ Views
 ``make views`` writes the hand-off views from the final database into
 ``build/flow/views/``. ``make signoff`` runs it too. The target fails when a
 view is missing or empty, when an abstract pin is off the edge, and when a
-supply is not a pin on the M9 straps. Run ``route_13`` wrote all eleven views
+supply is not a pin on the M9 straps. Run ``route_14`` wrote all eleven views
 from its routed database, with the Liberty views at SS, TT and FF each in a
 session of its own.
 
@@ -165,7 +163,7 @@ straps.
    :widths: 50 50
 
    * - Figure, at the workload
-     - Run ``route_13`` (release 1.1 candidate)
+     - Run ``route_14`` (release 1.1)
    * - Power of one copy
      - 100.3 mW (estimate, the memories draw 63.4 mW of it)
    * - Current on each of ``VDD`` and ``VSS``
@@ -176,7 +174,7 @@ straps.
      - 1.11% (7.77 mV)
 
 The four copies together draw about 573 mA on each rail (estimate,
-run ``route_13``).
+run ``route_14``).
 
 Clocks
 ------
@@ -191,8 +189,8 @@ own tree, which starts at that clock's scan mux.
    * - Clock
      - Pin
      - Period
-     - Insertion at SS, run ``route_13``
-     - Insertion at FF, run ``route_13``
+     - Insertion at SS, run ``route_14``
+     - Insertion at FF, run ``route_14``
    * - ``core_clk``
      - south, middle
      - 1.0 ns
@@ -215,8 +213,8 @@ own tree, which starts at that clock's scan mux.
      - 124.2 to 273.0 ps, mean 221.5 ps
 
 The targets are 80 ps of skew and 350 ps of insertion for ``core_clk`` and
-each ``rx_clkN``. Every clock meets both targets at SS and FF in run ``route_13``. The timing views of this build
-carry the insertion of run ``route_13``. ``hclk`` and ``scan_clk`` have no
+each ``rx_clkN``. Every clock meets both targets at SS and FF in run ``route_14``. The timing views of this build
+carry the insertion of run ``route_14``. ``hclk`` and ``scan_clk`` have no
 target of their own. The clock report gives their insertion so that you can
 balance against it, ``scan_clk`` in shift mode, where it drives every
 register of the block through the root muxes.
@@ -282,7 +280,7 @@ Scan
 
    * - Chains
      - Clock domain
-     - Flops, run ``route_13``
+     - Flops, run ``route_14``
    * - 0 to 3
      - ``rx_clk0`` to ``rx_clk3``, one chain a lane
      - 878 each
@@ -309,7 +307,7 @@ The block was closed against these budgets. Every input is driven by a
 inputs, a delay counts from the mean arrival of its clock at the block's
 registers.
 
-In run ``route_13`` every budget is met in both modes at SS, TT and FF, with extracted parasitics and 5% OCV. The worst setup slack is 0.5 ps (functional mode, SS), and the worst hold slack 3.0 ps in the functional mode and 3.0 ps in shift mode (FF).
+In run ``route_14`` every budget is met in both modes at SS, TT and FF, with extracted parasitics and 5% OCV. The worst setup slack is 0.5 ps (functional mode, SS), and the worst hold slack 3.0 ps in the functional mode and 3.0 ps in shift mode (FF).
 
 .. list-table::
    :header-rows: 1
@@ -515,7 +513,7 @@ lies inside one clock, and the last column names what shows it safe there.
 The floorplan check (``make check-floorplan``) runs ``chain_synchronizers``
 and ``chain_ends`` on every placed database, and ``make check-floorplan-bad``
 plants such chains and expects both to fail. In run
-``route_13`` the scan-shift simulation passed 24 of 24 chains on the routed
+``route_14`` the scan-shift simulation passed 24 of 24 chains on the routed
 netlist (1,006 shift cycles), and the sign-off crossings check passed 15 of
 15 items.
 
@@ -532,7 +530,7 @@ gray-report`` measures the ten buses and writes their table to
    :widths: 50 50
 
    * - Figure
-     - Run ``route_13`` (release 1.1 candidate)
+     - Run ``route_14`` (release 1.1)
    * - Buses measured and passing
      - 10 of 10
    * - Worst bit at SS
@@ -542,10 +540,10 @@ gray-report`` measures the ten buses and writes their table to
    * - Worst bit at FF
      - 74.6 ps
 
-The table below is ``gray_table.rst`` of run ``route_13``, as ``make
+The table below is ``gray_table.rst`` of run ``route_14``, as ``make
 gray-report`` wrote it.
 
-.. list-table:: Gray pointer buses, run ``route_13``, extracted, each bit within 600 ps and under 150 ps of spread
+.. list-table:: Gray pointer buses, run ``route_14``, extracted, each bit within 600 ps and under 150 ps of spread
    :header-rows: 1
 
    * - Bus

@@ -218,6 +218,16 @@ are blank until the stage that measures them has run.
      - 0 (ECO route), drc passes
      - 14,187 (cells)
      - route_13.rst
+   * - route_14
+     - bf8f1e2
+     - one clean ``make signoff``, release 1.1: SIGNOFF PASS, databases as route_13's from the ECO route on
+     - +0.5
+     - 0
+     - +3.0 (FF, both modes)
+     - 0
+     - 0 (routing and ECO route), drc passes
+     - 14,187 (cells)
+     - route_14.rst
 
 The CI sequence (``.ci/run`` on a fresh clone of ``0addf1d`` with an empty
 ``HOME``) passed all five steps in about 14 minutes: function sign-off with

@@ -9,34 +9,34 @@ writes and answers back-invalidate snoops as 32-byte transmit beats. It is one
 flat block in ASAP7 at a 1.0 GHz core clock, in a 4:1 outline between the PHY
 (south) and the fabric (north).
 
-![Block after detailed routing and both ECO stages, run route_13](runs/route_13.png)
+![Block after detailed routing and both ECO stages, run route_14](runs/route_14.png)
 
-**Sign-off, run route_13.** Run route_12 is one `make signoff` at commit
-`ddd30aa` with an empty build folder. It is the first with `core_clk`'s
-tree in SLVT. Its clock report passes at both corners, and sign-off failed
-on two misses that the flavour ECO left (setup -3.8 ps on one endpoint and
-one pin 20 ps over the slew limit): `SIGNOFF FAIL sousaphone_hex (not
-signed off): 26 passed; failed: slack, electrical`. Run route_13 is that
-run restarted from the ECO route at commit `fe881d2`, whose ECO route also
-buffers the long nets behind those misses (three buffers). It redid the
-ECO route, final, GDS, the views and the own reports, and `signoff run
---record` ran again on its build in the checkout of main at `ed53146`,
-which adds only tests (the errors run that catches mutant 24, and a proof).
-That sign-off's verdict line:
+**Sign-off, run route_14, release 1.1.** Run route_14 is one `make
+signoff` at commit `bf8f1e2`, from an empty build folder and with no
+restart. It has `core_clk`'s tree in SLVT with ICGx5 gates, and an ECO
+route that buffers the long nets behind the last setup and slew misses.
+`signoff run --record` ran in that checkout, with the lock compared. Its
+verdict line:
 
     SIGNOFF PASS sousaphone_hex: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The own reports all pass (`release checks: failed: none`, 7 passed with route_13's first sign-off at `fe881d2`, which also read SIGNOFF PASS): the clock report at SS, FF and in shift mode (`core_clk` 78.4 ps and 344.9 ps at SS, 62.4 ps and 250.0 ps at FF), the cell report, the Gray report (10 of 10), the scan shift simulation through every chain (24 of 24) and the four-state reset simulation on the RTL and on the routed netlist. The records are `runs/route_12.rst` and
-`runs/route_13.rst`.
+The own reports all pass (`release checks: failed: none`, 7 passed, 0 failed): the clock report at SS, FF and
+in shift mode (`core_clk` 78.4 ps and 344.9 ps at SS, 62.4 ps and 250.0
+ps at FF), the cell report, the Gray report (10 of 10), the scan shift
+simulation through every chain (24 of 24) and the four-state reset
+simulation on the RTL and on the routed netlist. The run repeats
+route_13's databases byte for byte from the ECO route on. The record is
+`runs/route_14.rst`.
 
-**Release.** Release 1.1 is not made yet. It needs one `make signoff` of
-the flow of `fe881d2` from an empty build folder, and route_13 is a
-restart. Release 1.0 (commit `fb1e827`, tag `v1.0`, run route_5) is not
-signed off: setup missed by 50.6 ps at SS, with hold misses on scan links
-and scan ports, and the `core_clk` tree missed its targets
-(`runs/route_5.rst`). Run route_11 (commit `b5726bf`) is the last clean
-run that sign-off passed, with the `core_clk` tree at 90.8 ps and 402.8 ps
-at SS.
+The margins are thin: setup +0.5 ps at SS, and the `core_clk` tree 1.6 ps
+under its skew limit and 5.1 ps under its insertion limit at SS.
+
+**Release.** Release 1.1 is the commit tagged `v1.1`, which adds to
+`bf8f1e2` only the directed checker tests, their rows in
+`signoff/pending`, and the records and documents of route_14. Release 1.0
+(commit `fb1e827`, tag `v1.0`, run route_5) is not signed off: setup
+missed by 50.6 ps at SS, with hold misses on scan links and scan ports,
+and the `core_clk` tree missed its targets (`runs/route_5.rst`).
 
 Open, each listed in `signoff/pending` with its best figure and cause: the
 ECO route needs the memory of a whole-block route (`eco_stage`); the block
@@ -66,64 +66,62 @@ is registered, for the worst paths of run route_7.
 
 ## Targets and results
 
-Every figure is from run route_13 (the flow of commit `fe881d2`, route_12
-restarted from the ECO route, signed off at `ed53146`) unless the row names
-another run.
+Every figure is from run route_14 (one clean `make signoff` at commit
+`bf8f1e2`, release 1.1) unless the row names another run.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS with 5% OCV | 1.0 ns | routed, extracted (sign-off): worst setup slack +0.5 ps at SS, +192.4 ps at TT, +248.1 ps at FF: met | route_13, fe881d2 |
-| Lane clocks, hclk | 0.9997 ns, 4.0 ns | sign-off's setup items (every clock, per mode and corner) pass | route_13, fe881d2 |
-| Setup uncertainty, hold uncertainty | 30 ps core and lanes, 120 ps hclk; 10 ps | in `constraints/func.sdc`; sign-off `sdc` passes | route_13, fe881d2 |
-| Clock skew and insertion, core_clk | 80 ps, 350 ps | routed, extracted: SS 78.4 ps, 344.9 ps (memory pins 318.9 ps); FF 62.4 ps, 250.0 ps: met at both corners | route_13, fe881d2 |
-| Clock skew and insertion, each rx_clk | 80 ps, 350 ps | routed, extracted: at most 19.4 ps and 246.2 ps at SS, 10.7 ps and 147.0 ps at FF | route_13, fe881d2 |
-| Setup and hold after the trees | 0 | functional repair +8.6 ps (placement estimate); global route after its repair +8.3 ps, hold +4.5 ps | route_12, ddd30aa |
-| Global route | no overflow | 0 overflows, 979,384 um of wire | route_12, ddd30aa |
-| Detailed route | no violation | 0 violations, 809,179 um of wire and 1,078,920 vias, 2,654 s at 12 threads, peak 17.9 GB (route_12); the ECO route of 52 hold and 3 drive buffers 0 violations, peak 20.7 GB | route_12 and route_13 |
-| Setup and hold, routed and extracted (sign-off) | 0 | setup +0.5 ps (func SS); hold +3.0 ps at FF in both modes, +7.8 ps at TT, +15.0 ps at SS: met | route_13, fe881d2 |
-| Slew and clock slew (sign-off) | 0.32 ns; 60 ps at TT on clock pins | 0 pins over (worst 0.318 ns); sign-off `clocks` passes | route_13, fe881d2 |
-| Scan shift through every chain (routed netlist) | passes | 24 of 24 chains | route_13, fe881d2 |
-| Four-state reset simulation | no control output unknown after reset | passes on the RTL and on the routed netlist | route_13, fe881d2 |
-| Gray pointer buses | every bit within 600 ps, spread under 150 ps, extracted, SS and FF | 10 of 10 at SS and at FF: SS worst 139.3 ps, widest spread 37.7 ps; FF worst 74.6 ps | route_13, fe881d2 |
-| Receive latency | at most 8 cycles | 7 cycles in the workload run; 10 cycles on a legal sequence that the commit queue serializes (7 to the half's first message of any kind): missed | bench `workload`, route_13 sign-off, fe881d2; `make test-receive-latency` (hex_receive_latency_tb), 73aeb7c |
-| Throughput at full load | at least 31.5 bytes a cycle | 31.875 | bench `workload`, route_13 sign-off, fe881d2 |
-| Testbench with lanes 4 ns apart and 300 ppm | passes | bench 21 of 21 items on the RTL, lanes 4 ns apart at +300 and -300 ppm; gatesim 24 of 24 items | route_13 sign-off, fe881d2 |
-| Coverage | 90% of lines and branches | 99.55% of lines, 98.97% of branches | route_13 sign-off, fe881d2 |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 in control (survivors 0, 25 and 29; a proof settles 0, a unit test kills 29) | route_13 sign-off, ed53146 |
-| Starting utilization | 52% | 54.3% with taps and ties on the fixed core (target 52% +/- 3) | route_13, fe881d2 |
-| SLVT share | at most 25% of cells | 16.3% of 85,222 routed cells; 1,982 clock cells, none RVT, SLVT on `core_clk` (1,550) and LVT elsewhere | route_13, fe881d2 |
-| Static IR drop | 1.5% per rail for the block | 1.30% VDD (9.08 mV), 1.11% VSS (7.77 mV), at 100.3 mW of workload power (an estimate: the memories have typical views only) | route_13 sign-off, fe881d2 |
-| Die area | at most 48,500 um2 | 48,478 um2 | route_13, fe881d2 |
-| Size | about 50,000 placed cells | 77,600 synthesized, 85,222 placed (69,446 logic cells); the plan explains the excess | route_13, fe881d2 |
+| Core clock at SS with 5% OCV | 1.0 ns | routed, extracted (sign-off): worst setup slack +0.5 ps at SS, +192.4 ps at TT, +248.1 ps at FF: met | route_14, bf8f1e2 |
+| Lane clocks, hclk | 0.9997 ns, 4.0 ns | sign-off's setup items (every clock, per mode and corner) pass | route_14, bf8f1e2 |
+| Setup uncertainty, hold uncertainty | 30 ps core and lanes, 120 ps hclk; 10 ps | in `constraints/func.sdc`; sign-off `sdc` passes | route_14, bf8f1e2 |
+| Clock skew and insertion, core_clk | 80 ps, 350 ps | routed, extracted: SS 78.4 ps, 344.9 ps (memory pins 318.9 ps); FF 62.4 ps, 250.0 ps: met at both corners | route_14, bf8f1e2 |
+| Clock skew and insertion, each rx_clk | 80 ps, 350 ps | routed, extracted: at most 19.4 ps and 246.2 ps at SS, 10.7 ps and 147.0 ps at FF | route_14, bf8f1e2 |
+| Setup and hold after the trees | 0 | functional repair +8.6 ps (placement estimate); global route after its repair +8.3 ps, hold +4.5 ps | route_14, bf8f1e2 |
+| Global route | no overflow | 0 overflows, 979,384 um of wire | route_14, bf8f1e2 |
+| Detailed route | no violation | 0 violations, 809,179 um of wire and 1,078,920 vias, 2,565 s at 12 threads, peak 18.1 GB; the ECO route of 52 hold and 3 drive buffers 0 violations, peak 20.6 GB | route_14, bf8f1e2 |
+| Setup and hold, routed and extracted (sign-off) | 0 | setup +0.5 ps (func SS); hold +3.0 ps at FF in both modes, +7.8 ps at TT, +15.0 ps at SS: met | route_14, bf8f1e2 |
+| Slew and clock slew (sign-off) | 0.32 ns; 60 ps at TT on clock pins | 0 pins over (worst 0.318 ns); sign-off `clocks` passes | route_14, bf8f1e2 |
+| Scan shift through every chain (routed netlist) | passes | 24 of 24 chains | route_14, bf8f1e2 |
+| Four-state reset simulation | no control output unknown after reset | passes on the RTL and on the routed netlist | route_14, bf8f1e2 |
+| Gray pointer buses | every bit within 600 ps, spread under 150 ps, extracted, SS and FF | 10 of 10 at SS and at FF: SS worst 139.3 ps, widest spread 37.7 ps; FF worst 74.6 ps | route_14, bf8f1e2 |
+| Receive latency | at most 8 cycles | 7 cycles in the workload run; 10 cycles on a legal sequence that the commit queue serializes (7 to the half's first message of any kind): missed | bench `workload`, route_14 sign-off, bf8f1e2; `make test-receive-latency` (hex_receive_latency_tb), 73aeb7c |
+| Throughput at full load | at least 31.5 bytes a cycle | 31.875 | bench `workload`, route_14 sign-off, bf8f1e2 |
+| Testbench with lanes 4 ns apart and 300 ppm | passes | bench 21 of 21 items on the RTL, lanes 4 ns apart at +300 and -300 ppm; gatesim 24 of 24 items | route_14 sign-off, bf8f1e2 |
+| Coverage | 90% of lines and branches | 99.55% of lines, 98.97% of branches | route_14 sign-off, bf8f1e2 |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 in control (survivors 0, 25 and 29; a proof settles 0, a unit test kills 29) | route_14 sign-off, bf8f1e2 |
+| Starting utilization | 52% | 54.3% with taps and ties on the fixed core (target 52% +/- 3) | route_14, bf8f1e2 |
+| SLVT share | at most 25% of cells | 16.3% of 85,222 routed cells; 1,982 clock cells, none RVT, SLVT on `core_clk` (1,550) and LVT elsewhere | route_14, bf8f1e2 |
+| Static IR drop | 1.5% per rail for the block | 1.30% VDD (9.08 mV), 1.11% VSS (7.77 mV), at 100.3 mW of workload power (an estimate: the memories have typical views only) | route_14 sign-off, bf8f1e2 |
+| Die area | at most 48,500 um2 | 48,478 um2 | route_14, bf8f1e2 |
+| Size | about 50,000 placed cells | 77,600 synthesized, 85,222 placed (69,446 logic cells); the plan explains the excess | route_14, bf8f1e2 |
 
-Stage wall times of run route_12 (8 threads, 12 for detailed routing and
-the ECO route): synthesis 201 s, flavours, scan, floorplan and grid 56 s,
-global placement 710 s, detailed placement 39 s, trees 42 s, shift repair
-365 s, functional repair 1,190 s, global route with its repair 2,763 s,
-detailed route 2,654 s, ECO 318 s, hold ECO with its route 1,636 s, final
-and GDS 98 s, views 509 s, sign-off beside the own reports 3,043 s. Run
-route_13's ECO route took 2,361 s and its sign-off 2353 s, while
-route_12's sign-off and a CI run shared the machine.
+Stage wall times of run route_14 (8 threads, 12 for detailed routing and
+the ECO route): synthesis 173 s, flavours, scan, floorplan and grid 55 s,
+global placement 681 s, detailed placement 47 s, trees 49 s, shift repair
+416 s, functional repair 1,533 s, global route with its repair 2,461 s,
+detailed route 2,565 s, ECO 247 s, ECO route 1,622 s, final and GDS 88 s,
+views 530 s, sign-off beside the own reports 2,414 s. Unit
+tests on Verilator shared the machine during the repair stages.
 
 ## Hand-off and releases
 
-The hand-off candidate is the routed database of run route_13, after both
-ECO stages. `make views` builds the hand-off views into
+The hand-off is the routed database of run route_14 (release 1.1), after
+both ECO stages. `make views` builds the hand-off views into
 `build/flow/views/`: the filled GDS, the routed netlist with and without
 physical cells, an abstract LEF for the device top, Liberty at SS, TT and
 FF (each in a session of its own, from constraints without port drivers),
 SPEF at SS and FF (one extraction, since the kit has one set of RC rules)
 and a flat SDC for each mode. `doc/integration.rst` gives what the device
-top needs, with route_13's figures.
+top needs, with route_14's figures.
 
 | Release | Commit, tag | Run | State |
 |---|---|---|---|
 | 1.0 | `fb1e827`, `v1.0` | route_5, one clean `make signoff` | not signed off: setup -50.6 ps at SS, hold misses on scan links and scan ports, `core_clk` 98.9 ps and 436.7 ps at SS |
-| 1.1 | not made | | waits for one clean `make signoff` of the flow of `fe881d2` |
+| 1.1 | tag `v1.1` (`bf8f1e2` with its records) | route_14, one clean `make signoff` at `bf8f1e2` | signed off: `SIGNOFF PASS sousaphone_hex: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` |
 
 The run records are in `runs/`, the runs table is `runs/runs.rst`, and
 `runs/signoff.csv` holds the figures of the recorded sign-off run
-(route_13).
+(route_14).
 
 ## Building and testing
 
