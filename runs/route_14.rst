@@ -123,6 +123,23 @@ Own reports
 - Scan shift PASS through 24 of 24 chains (1,006 cycles); four-state reset
   PASS on the RTL and on the routed netlist.
 
+At the release commit
+---------------------
+
+``make signoff`` ran again on this build at ``3b3c0d9``, which adds to
+``bf8f1e2`` the directed checker tests, their pending rows and this
+record. Make found every stage to GDS up to date, since their inputs had
+not changed, and redid the views, sign-off and the own reports::
+
+   === signoff passed in 2519 s
+   release checks: failed: none
+   7 passed, 0 failed
+   SIGNOFF PASS sousaphone_hex: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every figure above came out the same, and ``runs/signoff.csv`` again did
+not change. The commit tagged ``v1.1`` differs from ``3b3c0d9`` only in
+this record and the README.
+
 What was not run
 ----------------
 

@@ -25,8 +25,10 @@ in shift mode (`core_clk` 78.4 ps and 344.9 ps at SS, 62.4 ps and 250.0
 ps at FF), the cell report, the Gray report (10 of 10), the scan shift
 simulation through every chain (24 of 24) and the four-state reset
 simulation on the RTL and on the routed netlist. The run repeats
-route_13's databases byte for byte from the ECO route on. The record is
-`runs/route_14.rst`.
+route_13's databases byte for byte from the ECO route on. `make signoff`
+again on that build at `3b3c0d9`, the release's content but for its
+record, found every stage to GDS up to date and gave the same verdict and
+figures. The record is `runs/route_14.rst`.
 
 The margins are thin: setup +0.5 ps at SS, and the `core_clk` tree 1.6 ps
 under its skew limit and 5.1 ps under its insertion limit at SS.
@@ -125,7 +127,7 @@ The run records are in `runs/`, the runs table is `runs/runs.rst`, and
 
 ## Building and testing
 
-The test command is `.ci/run`, which runs `make ci` (2,815 s of steps on a fresh clone of `ed53146` with an empty `HOME` and `CI_CORES=4`, beside two flow runs, all 7 passed):
+The test command is `.ci/run`, which runs `make ci` (2,049 s on a fresh clone of `3b3c0d9` with an empty `HOME` and `CI_CORES=4`, beside a sign-off run, all 7 steps passed):
 
 1. `signoff run signoff/sousaphone_hex.toml --only lock,design,bench,mutants,coverage`, then
    `make reset-sim` (the four-state reset simulation in Icarus)
