@@ -2,15 +2,16 @@
 
 UNIT ?= build/unit
 
-.PHONY: test-record-state test-record-state-bad test-receive-latency test-receive-latency-bad
+.PHONY: test-record-state test-record-state-bad test-record-state-early test-record-state-early-bad
+.PHONY: test-receive-latency test-receive-latency-bad
 
 # Record 2's line state after old copies and a completion ahead of its
-# request, with that line issued as lane 0 frees line 2 (mutant 29 of the
-# sign-off draw)
+# request, with that line issued as lane 0 frees line 2
 test-record-state:
 	tb/unit/tracker/run_directed.sh hex_record_state_tb $(abspath $(UNIT))/record_state
 
-# Bit 1 of lane 0's retire line inverted in record 2's issue case must break the meta update check
+# Record 2 blind to the issue of its own tag, and bit 1 of lane 0's retire
+# line inverted in its issue case, must break the meta update check
 test-record-state-bad:
 	@rm -rf $(UNIT)/record_state_bad
 	@mkdir -p $(UNIT)/record_state_bad
@@ -25,9 +26,29 @@ test-record-state-bad:
 	  tail -n 20 $(UNIT)/record_state_bad.log; echo "== record_state_bad: failed, but not on the meta update check"; exit 1; \
 	fi
 
+# The same case with the early read on line 40: the record of the completion
+# ahead of its request must follow the issue of its tag, not keep the resolved
+# state of its previous line
+test-record-state-early:
+	tb/unit/tracker/run_directed.sh hex_record_state_tb $(abspath $(UNIT))/record_state_early $(abspath rtl) +early_line=40
+
+# Record 2 blind to the issue of its own tag must break the meta update check
+test-record-state-early-bad:
+	@rm -rf $(UNIT)/record_state_early_bad
+	@mkdir -p $(UNIT)/record_state_early_bad
+	@cp -r rtl $(UNIT)/record_state_early_bad/
+	patch -s -d $(UNIT)/record_state_early_bad -p1 < tests/cases/bad_record_follow.patch
+	@echo "== record_state_early_bad (must fail on the meta update check)"
+	@if tb/unit/tracker/run_directed.sh hex_record_state_tb $(abspath $(UNIT))/record_state_early_bad \
+	    $(abspath $(UNIT))/record_state_early_bad/rtl +early_line=40 > $(UNIT)/record_state_early_bad.log 2>&1; then \
+	  echo "== record_state_early_bad: the bench passed the changed RTL"; exit 1; \
+	fi; \
+	if ! grep -E "^ERROR cycle [0-9]+: [0-9]+ meta updates" $(UNIT)/record_state_early_bad.log; then \
+	  tail -n 20 $(UNIT)/record_state_early_bad.log; echo "== record_state_early_bad: failed, but not on the meta update check"; exit 1; \
+	fi
+
 # Receive latency of the worst legal half: eight completions on tracker macro 0,
-# then a flit whose half 1 holds three BISnps ahead of a BIConflictAck. It
-# fails while the commit queue takes 10 cycles against the budget of 8.
+# then a flit whose half 1 holds three BISnps ahead of a BIConflictAck
 test-receive-latency:
 	tb/unit/tracker/run_directed.sh hex_receive_latency_tb $(abspath $(UNIT))/receive_latency
 

@@ -63,19 +63,19 @@ module hex_checker (
   output logic [255:0]     check_data,
   input  logic [1:0]       result_valid,
   input  logic [1:0][1:0]  result_equal,
-  output logic             snoop_commit,
-  output logic [8:0]       snoop_line,
-  output logic             snoop_type,
-  output logic [7:0]       snoop_bi_id,
-  output logic             snoop_conflict,
-  output logic             snoop_overflow,
+  output logic [1:0]       snoop_commit,
+  output logic [1:0][8:0]  snoop_line,
+  output logic [1:0]       snoop_type,
+  output logic [1:0][7:0]  snoop_bi_id,
+  output logic [1:0]       snoop_conflict,
+  output logic [1:0]       snoop_overflow,
   output logic             ack_commit,
   output logic [8:0]       ack_line,
   output logic             ack_type,
   output logic [7:0]       ack_bi_id,
-  output logic             meta_update,
-  output logic [8:0]       meta_update_line,
-  output logic [1:0]       meta_update_state,
+  output logic [1:0]       meta_update,
+  output logic [1:0][8:0]  meta_update_line,
+  output logic [1:0][1:0]  meta_update_state,
   output logic [1:0]       event_drs,
   output logic [1:0]       event_ndr,
   output logic [2:0]       event_error,
@@ -311,6 +311,9 @@ module hex_checker (
   logic [7:0][1:0] record_state_next;
   logic [7:0][1:0] record_state_quiet;
   logic [7:0][1:0] record_state_issued;
+  logic [7:0][7:0] record_tag;
+  logic [7:0]      record_early_issue;
+  logic [7:0][8:0] record_issue_line;
 
   // Check pipeline: the bank reads in the cycle of the request
   logic         request_valid;
@@ -342,6 +345,23 @@ module hex_checker (
     assign state_read = compare_stage_valid && (compare_stage_id == r);
     assign compared = compare_stage_valid && (compare_stage_id == r);
 
+    // A DRS whose tag is not in flight at its lookup has no state read, and
+    // its tag may be issued before the DRS commits. The record then follows
+    // that issue, so that the commit never sees the state of the record's
+    // previous line. An issue between the lookup and the tracker entry is
+    // kept until the entry comes.
+    logic skip_found;
+    logic skip_now;
+    logic issued_tag;
+    logic early_follow;
+    logic follow;
+
+    assign skip_found = (found[0] && !entry_busy[0]) || (!found[0] && found[1] && !entry_busy[1]);
+    assign skip_now = skip_found || ((found == 2'b00) && record_found[r] && record_skip[r]);
+    assign issued_tag = issue_busy_line && (issue_tag == record_tag[r]);
+    assign early_follow = skip_found && record_early_issue[r];
+    assign follow = skip_now && issued_tag;
+
     // Keep the line state copy current with this cycle's events
     assign state_now = state_read ? state_value : record_state[r];
 
@@ -360,7 +380,9 @@ module hex_checker (
 
     always_comb begin
       state_quiet = state_now;
-      if (line_freed(record_line[r], retire_frees, retire_line)) begin
+      if (early_follow) begin
+        state_quiet = LINE_BUSY;
+      end else if (line_freed(record_line[r], retire_frees, retire_line)) begin
         state_quiet = LINE_IDLE;
       end else if (resolve_valid && (resolve_line == record_line[r]) && (state_now != LINE_IDLE)) begin
         state_quiet = {1'b1, resolve_share};
@@ -369,7 +391,9 @@ module hex_checker (
 
     always_comb begin
       state_issued = state_quiet;
-      if (!line_freed(record_line[r], retire_frees, retire_line) && issue_busy_kind && (issue_line == record_line[r])) begin
+      if (follow) begin
+        state_issued = LINE_BUSY;
+      end else if (!line_freed(record_line[r], retire_frees, retire_line) && issue_busy_kind && (issue_line == record_line[r])) begin
         state_issued = LINE_BUSY;
       end
     end
@@ -406,6 +430,9 @@ module hex_checker (
         record_flit[r] <= 4'd0;
         record_skip[r] <= 1'b0;
         record_line[r] <= 9'd0;
+        record_tag[r] <= 8'd0;
+        record_early_issue[r] <= 1'b0;
+        record_issue_line[r] <= 9'd0;
         record_expected[r] <= 2'd0;
         record_checked[r] <= 1'b0;
         record_state[r] <= LINE_IDLE;
@@ -422,12 +449,34 @@ module hex_checker (
         end else if (found[1]) begin
           record_skip[r] <= !entry_busy[1];
         end
-        if (found[0]) begin
+        if (allocate[0]) begin
+          record_tag[r] <= lookup_tag[0];
+        end else if (allocate[1]) begin
+          record_tag[r] <= lookup_tag[1];
+        end
+        if (allocate != 2'b00) begin
+          record_early_issue[r] <= issue_busy_line && (issue_tag == (allocate[0] ? lookup_tag[0] : lookup_tag[1]));
+        end else if (found != 2'b00) begin
+          record_early_issue[r] <= 1'b0;
+        end else if (issued_tag && !record_found[r]) begin
+          record_early_issue[r] <= 1'b1;
+        end
+        if ((allocate != 2'b00) || (issued_tag && !record_found[r])) begin
+          record_issue_line[r] <= issue_line;
+        end
+        if (follow) begin
+          record_line[r] <= issue_line;
+        end else if (early_follow) begin
+          record_line[r] <= record_issue_line[r];
+        end else if (found[0]) begin
           record_line[r] <= entry_busy[0] ? entry_data[0][8:0] : 9'd0;
+        end else if (found[1]) begin
+          record_line[r] <= entry_busy[1] ? entry_data[1][8:0] : 9'd0;
+        end
+        if (found[0]) begin
           record_expected[r] <= entry_busy[0] ? entry_data[0][12:11] : 2'd0;
           record_checked[r] <= entry_busy[0] && entry_data[0][13];
         end else if (found[1]) begin
-          record_line[r] <= entry_busy[1] ? entry_data[1][8:0] : 9'd0;
           record_expected[r] <= entry_busy[1] ? entry_data[1][12:11] : 2'd0;
           record_checked[r] <= entry_busy[1] && entry_data[1][13];
         end
@@ -902,7 +951,12 @@ module hex_checker (
       end
     end
 
-    assign next_pair[k] = pair_if[next_issued[P]][next_issued[k]] && !(next_special[P] && next_special[k]);
+    // Two BISnp, BIConflictAck or resolved DRS items go together only when one of them is a BISnp,
+    // so that a cycle has at most one resolve and two snoop answers
+    logic special_pair;
+
+    assign special_pair = next_special[P] && next_special[k] && (class_before != CLASS_SNOOP) && (class_here != CLASS_SNOOP);
+    assign next_pair[k] = pair_if[next_issued[P]][next_issued[k]] && !special_pair;
   end
 
   always_ff @(posedge core_clock) begin
@@ -1052,122 +1106,133 @@ module hex_checker (
   logic [3:0]      held_done;
 
   // Effects of each committing lane. Their values are found before the commit decision, which only
-  // enables them.
+  // enables them. A BISnp may commit beside another BISnp, a BIConflictAck or a resolved DRS, so
+  // lane 1 works against the snoop table and line state as lane 0 leaves them.
 
-  // At most one BISnp, BIConflictAck or resolved DRS commits in a cycle, and it is lane 0's when lane 0 has one
-  logic       special_lane;
-  logic       special_commit;
-  logic [2:0] special_class;
-  logic [8:0] special_line;
-  logic [8:0] special_tag_line;
-  logic       special_type;
-  logic [7:0] special_bi_id;
-  logic       special_forward;
+  // Snoop table as lane 1 sees it
+  logic [1:0][3:0]      table_valid;
+  logic [1:0][3:0][8:0] table_line;
+  logic [1:0][3:0]      table_done;
+  logic [1:0][3:0]      table_free;
+  logic [1:0][3:0]      lane_allocate;
+  logic [1:0][3:0]      lane_ack_entry;
 
-  assign special_lane = !lane_special[0];
-  assign special_commit = lane_commit[special_lane] && lane_special[special_lane];
-  assign special_class = lane_class[special_lane];
-  assign special_line = lane_line[special_lane];
-  assign special_tag_line = lane_tag_line[special_lane];
-  assign special_type = lane_type[special_lane];
-  assign special_bi_id = lane_bi_id[special_lane];
+  // Outcome of each lane
+  logic [1:0]       lane_snoop_now;
+  logic [1:0]       lane_overflow;
+  logic [1:0]       lane_conflict;
+  logic [1:0]       lane_snoop_done;
+  logic [1:0]       lane_ack_now;
+  logic [1:0]       lane_ack_done;
+  logic [1:0]       lane_ack_type;
+  logic [1:0][7:0]  lane_ack_bi_id;
+  logic [1:0]       lane_meta_now;
+  logic [1:0][8:0]  lane_meta_line;
+  logic [1:0][1:0]  lane_meta_state;
+  logic [1:0]       lane_drs_meta;
+  logic [1:0]       lane_line_busy_now;
 
-  assign special_forward = special_lane && lane_free[0];
-
-  // BISnp and BIConflictAck against the snoop table, compared for both lanes before the special lane is known
-  logic [1:0][3:0] lane_snoop_match;
-  logic [1:0][3:0] lane_ack_match;
-  logic [3:0]      snoop_match;
-  logic            snoop_overflow_case;
-  logic            snoop_busy_case;
-
-  for (genvar e = 0; e < 2; e++) begin : g_held_compare
-    for (genvar h = 0; h < 4; h++) begin : g_entry
-      assign lane_snoop_match[e][h] = held_valid[h] && (held_line[h] == lane_line[e]);
-      assign lane_ack_match[e][h] = held_valid[h] && (held_line[h] == lane_tag_line[e]);
-    end
-  end
+  assign table_valid[0] = held_valid;
+  assign table_line[0] = held_line;
+  assign table_done[0] = held_done;
 
   // Lane 0 may free the line that lane 1 looks at
-  assign snoop_match = lane_snoop_match[special_lane];
-  assign snoop_overflow_case = (snoop_match != 4'd0) || (held_valid == 4'b1111);
-  assign snoop_busy_case = lane_line_busy[special_lane] && !(special_forward && (lane_tag_line[0] == lane_line[1]));
+  assign lane_line_busy_now[0] = lane_line_busy[0];
+  assign lane_line_busy_now[1] = lane_line_busy[1] && !(lane_free[0] && (lane_tag_line[0] == lane_line[1]));
 
-  // The lowest entry answers a BIConflictAck
-  logic [3:0] ack_match;
-  logic [3:0] ack_entry;
-  logic       ack_type_held;
-  logic [7:0] ack_bi_id_held;
-  logic       ack_done;
-  logic       ack_case;
+  for (genvar e = 0; e < 2; e++) begin : g_effect
+    logic [3:0] snoop_match;
+    logic [3:0] ack_match;
+    logic       ack_case;
+    logic       special_commit;
 
-  assign ack_match = lane_ack_match[special_lane];
-  assign ack_entry = ack_match & ~(ack_match << 1) & ~(ack_match << 2) & ~(ack_match << 3);
+    assign special_commit = lane_commit[e] && lane_special[e];
 
-  always_comb begin
-    ack_type_held = 1'b0;
-    ack_bi_id_held = 8'd0;
-    for (int h = 0; h < 4; h++) begin
-      ack_type_held = ack_type_held | (ack_entry[h] & held_type[h]);
-      ack_bi_id_held = ack_bi_id_held | ({8{ack_entry[h]}} & held_bi_id[h]);
+    // Lowest free entry
+    always_comb begin
+      table_free[e] = 4'd0;
+      for (int s = 3; s >= 0; s--) begin
+        if (!table_valid[e][s]) begin
+          table_free[e] = 4'd1 << s;
+        end
+      end
+    end
+
+    // BISnp against the table and the line state
+    for (genvar h = 0; h < 4; h++) begin : g_entry
+      assign snoop_match[h] = table_valid[e][h] && (table_line[e][h] == lane_line[e]);
+      assign ack_match[h] = table_valid[e][h] && (table_line[e][h] == lane_tag_line[e]);
+    end
+
+    assign lane_snoop_now[e] = special_commit && (lane_class[e] == CLASS_SNOOP);
+    assign lane_overflow[e] = (snoop_match != 4'd0) || (table_valid[e] == 4'b1111);
+    assign lane_conflict[e] = lane_snoop_now[e] && !lane_overflow[e] && lane_line_busy_now[e];
+    assign lane_allocate[e] = lane_conflict[e] ? table_free[e] : 4'd0;
+
+    // The lowest entry answers a BIConflictAck
+    assign lane_ack_entry[e] = ack_match & ~(ack_match << 1) & ~(ack_match << 2) & ~(ack_match << 3);
+    assign ack_case = lane_busy[e] && (lane_kind[e] == KIND_CONFLICT) && (ack_match != 4'd0);
+    assign lane_ack_now[e] = special_commit && (lane_class[e] == CLASS_ACK) && ack_case;
+    assign lane_ack_done[e] = (lane_ack_entry[e] & table_done[e]) != 4'd0;
+
+    always_comb begin
+      lane_ack_type[e] = 1'b0;
+      lane_ack_bi_id[e] = 8'd0;
+      for (int h = 0; h < 4; h++) begin
+        lane_ack_type[e] = lane_ack_type[e] | (lane_ack_entry[e][h] & held_type[h]);
+        lane_ack_bi_id[e] = lane_ack_bi_id[e] | ({8{lane_ack_entry[e][h]}} & held_bi_id[h]);
+      end
+    end
+
+    // Resolved read completion
+    assign lane_drs_meta[e] = special_commit && (lane_class[e] == CLASS_DRS) && lane_busy[e] && (lane_kind[e] == KIND_READ) &&
+                              lane_resolved[e];
+
+    assign lane_meta_now[e] = (lane_snoop_now[e] && !lane_overflow[e] && !lane_line_busy_now[e]) ||
+                              (lane_ack_now[e] && lane_ack_done[e]) || lane_drs_meta[e];
+
+    always_comb begin
+      case (lane_class[e])
+        CLASS_SNOOP: begin
+          lane_meta_line[e] = lane_line[e];
+          lane_meta_state[e] = lane_type[e] ? META_S : META_I;
+        end
+        CLASS_ACK: begin
+          lane_meta_line[e] = lane_tag_line[e];
+          lane_meta_state[e] = lane_ack_type[e] ? META_S : META_I;
+        end
+        default: begin
+          lane_meta_line[e] = lane_tag_line[e];
+          lane_meta_state[e] = lane_expected[e];
+        end
+      endcase
     end
   end
 
-  assign ack_done = ((ack_entry & held_done) != 4'd0) || (special_forward && (lane_tag_line[0] == lane_tag_line[1]));
-  assign ack_case = lane_busy[special_lane] && (lane_kind[special_lane] == KIND_CONFLICT) && (ack_match != 4'd0);
+  // A held snoop whose request completes in lane 1 of the same cycle
+  assign lane_snoop_done[0] = lane_free[1] && (lane_tag_line[1] == lane_line[0]);
+  assign lane_snoop_done[1] = 1'b0;
 
-  // Outcome of the special lane
-  logic       snoop_now;
-  logic       snoop_now_conflict;
-  logic       snoop_now_overflow;
-  logic [8:0] snoop_now_line;
-  logic       snoop_now_type;
-  logic [7:0] snoop_now_bi_id;
-  logic       snoop_now_done;
+  // Lane 0's allocation, answer and frees, as lane 1 sees them
+  for (genvar h = 0; h < 4; h++) begin : g_table_next
+    assign table_valid[1][h] = lane_allocate[0][h] || (table_valid[0][h] && !(lane_ack_now[0] && lane_ack_entry[0][h]));
+    assign table_line[1][h] = lane_allocate[0][h] ? lane_line[0] : table_line[0][h];
+    assign table_done[1][h] = lane_allocate[0][h] ? lane_snoop_done[0] :
+                              (table_done[0][h] || (lane_free[0] && (lane_tag_line[0] == table_line[0][h])));
+  end
+
+  // At most one BIConflictAck commits in a cycle, and it resolves when its request is still in flight
+  logic       ack_lane;
   logic       ack_now;
-  logic [3:0] ack_now_entry;
-  logic       meta_now;
-  logic [8:0] meta_now_line;
-  logic [1:0] meta_now_state;
   logic       resolve_now;
   logic [8:0] resolve_now_line;
   logic       resolve_now_share;
-  logic       drs_meta;
 
-  assign snoop_now = special_commit && (special_class == CLASS_SNOOP);
-  assign snoop_now_overflow = snoop_now && snoop_overflow_case;
-  assign snoop_now_conflict = snoop_now && !snoop_overflow_case && snoop_busy_case;
-  assign ack_now = special_commit && (special_class == CLASS_ACK) && ack_case;
-  assign ack_now_entry = ack_entry;
-  assign drs_meta = special_commit && (special_class == CLASS_DRS) && lane_busy[special_lane] && (lane_kind[special_lane] == KIND_READ) &&
-                    lane_resolved[special_lane];
-  assign meta_now = (snoop_now && !snoop_overflow_case && !snoop_busy_case) || (ack_now && ack_done) || drs_meta;
-  assign resolve_now = ack_now && !ack_done;
-  assign resolve_now_line = special_tag_line;
-  assign resolve_now_share = ack_type_held;
-  assign snoop_now_line = (special_class == CLASS_SNOOP) ? special_line : special_tag_line;
-  assign snoop_now_type = (special_class == CLASS_SNOOP) ? special_type : ack_type_held;
-  assign snoop_now_bi_id = (special_class == CLASS_SNOOP) ? special_bi_id : ack_bi_id_held;
-
-  // A held snoop whose request completes in lane 1 of the same cycle
-  assign snoop_now_done = lane_free[1] && (lane_tag_line[1] == lane_line[0]);
-
-  always_comb begin
-    case (special_class)
-      CLASS_SNOOP: begin
-        meta_now_line = special_line;
-        meta_now_state = special_type ? META_S : META_I;
-      end
-      CLASS_ACK: begin
-        meta_now_line = special_tag_line;
-        meta_now_state = ack_type_held ? META_S : META_I;
-      end
-      default: begin
-        meta_now_line = special_tag_line;
-        meta_now_state = lane_expected[special_lane];
-      end
-    endcase
-  end
+  assign ack_lane = !lane_ack_now[0];
+  assign ack_now = lane_ack_now[ack_lane];
+  assign resolve_now = ack_now && !lane_ack_done[ack_lane];
+  assign resolve_now_line = lane_tag_line[ack_lane];
+  assign resolve_now_share = lane_ack_type[ack_lane];
 
   // Latency of the timed lane, of which there is at most one
   logic       timed_lane;
@@ -1219,7 +1284,7 @@ module hex_checker (
         end
 
         CLASS_SNOOP: begin
-          record_case = snoop_overflow_case;
+          record_case = lane_overflow[e];
           lane_record_value[e] = make_record(CODE_SNOOP_OVERFLOW, lane_bi_id[e], lane_line[e], META_I, META_I, cycle_count);
         end
 
@@ -1249,22 +1314,13 @@ module hex_checker (
 
   // Snoop table update, the lowest free entry takes a new snoop
 
-  logic [3:0] free_entry;
-
-  always_comb begin
-    free_entry = 4'd0;
-    for (int s = 3; s >= 0; s--) begin
-      if (!held_valid[s]) begin
-        free_entry = 4'd1 << s;
-      end
-    end
-  end
-
   for (genvar s = 0; s < 4; s++) begin : g_held
     logic allocate;
+    logic answered;
     logic freed;
 
-    assign allocate = snoop_now_conflict && free_entry[s];
+    assign allocate = lane_allocate[0][s] || lane_allocate[1][s];
+    assign answered = (lane_ack_now[0] && lane_ack_entry[0][s]) || (lane_ack_now[1] && lane_ack_entry[1][s]);
     assign freed = line_freed(held_line[s], retire_frees, retire_line);
 
     always_ff @(posedge core_clock) begin
@@ -1273,9 +1329,9 @@ module hex_checker (
         held_done[s] <= 1'b0;
       end else if (allocate) begin
         held_valid[s] <= 1'b1;
-        held_done[s] <= snoop_now_done;
+        held_done[s] <= lane_allocate[0][s] ? lane_snoop_done[0] : lane_snoop_done[1];
       end else begin
-        if (ack_now && ack_now_entry[s]) begin
+        if (answered) begin
           held_valid[s] <= 1'b0;
         end
         if (freed) begin
@@ -1286,9 +1342,9 @@ module hex_checker (
 
     always_ff @(posedge core_clock) begin
       if (allocate) begin
-        held_line[s] <= snoop_now_line;
-        held_type[s] <= snoop_now_type;
-        held_bi_id[s] <= snoop_now_bi_id;
+        held_line[s] <= lane_allocate[0][s] ? lane_line[0] : lane_line[1];
+        held_type[s] <= lane_allocate[0][s] ? lane_type[0] : lane_type[1];
+        held_bi_id[s] <= lane_allocate[0][s] ? lane_bi_id[0] : lane_bi_id[1];
       end
     end
   end
@@ -1465,18 +1521,18 @@ module hex_checker (
 
   always_ff @(posedge core_clock) begin
     if (core_reset) begin
-      snoop_commit <= 1'b0;
+      snoop_commit <= 2'b00;
       ack_commit <= 1'b0;
-      meta_update <= 1'b0;
+      meta_update <= 2'b00;
       event_drs <= 2'b00;
       event_ndr <= 2'b00;
       event_error <= 3'b000;
       event_lost <= 3'b000;
       latency_valid <= 1'b0;
     end else begin
-      snoop_commit <= snoop_now;
+      snoop_commit <= lane_snoop_now;
       ack_commit <= ack_now;
-      meta_update <= meta_now;
+      meta_update <= lane_meta_now;
       event_drs <= lane_drs_event;
       event_ndr <= lane_ndr_event;
       event_error <= made_valid;
@@ -1486,16 +1542,16 @@ module hex_checker (
   end
 
   always_ff @(posedge core_clock) begin
-    snoop_line <= snoop_now_line;
-    snoop_type <= snoop_now_type;
-    snoop_bi_id <= snoop_now_bi_id;
-    snoop_conflict <= snoop_now_conflict;
-    snoop_overflow <= snoop_now_overflow;
-    ack_line <= snoop_now_line;
-    ack_type <= snoop_now_type;
-    ack_bi_id <= snoop_now_bi_id;
-    meta_update_line <= meta_now_line;
-    meta_update_state <= meta_now_state;
+    snoop_line <= lane_line;
+    snoop_type <= lane_type;
+    snoop_bi_id <= lane_bi_id;
+    snoop_conflict <= lane_conflict;
+    snoop_overflow <= lane_snoop_now & lane_overflow;
+    ack_line <= lane_tag_line[ack_lane];
+    ack_type <= lane_ack_type[ack_lane];
+    ack_bi_id <= lane_ack_bi_id[ack_lane];
+    meta_update_line <= lane_meta_line;
+    meta_update_state <= lane_meta_state;
     latency_cycles <= latency_now_cycles;
   end
 

@@ -41,18 +41,18 @@ module hex_generator (
   input  logic [1:0][31:0]  meta_read_data,
   input  logic [1:0]        snoop_near_valid,
   input  logic [1:0][8:0]   snoop_near_line,
-  input  logic              snoop_commit,
-  input  logic [8:0]        snoop_line,
-  input  logic              snoop_type,
-  input  logic [7:0]        snoop_bi_id,
-  input  logic              snoop_conflict,
-  input  logic              snoop_overflow,
+  input  logic [1:0]        snoop_commit,
+  input  logic [1:0][8:0]   snoop_line,
+  input  logic [1:0]        snoop_type,
+  input  logic [1:0][7:0]   snoop_bi_id,
+  input  logic [1:0]        snoop_conflict,
+  input  logic [1:0]        snoop_overflow,
   input  logic              ack_commit,
   input  logic              ack_type,
   input  logic [7:0]        ack_bi_id,
-  input  logic              meta_update,
-  input  logic [8:0]        meta_update_line,
-  input  logic [1:0]        meta_update_state,
+  input  logic [1:0]        meta_update,
+  input  logic [1:0][8:0]   meta_update_line,
+  input  logic [1:0][1:0]   meta_update_state,
   output logic [255:0]      tx_data,
   output logic              tx_valid,
   input  logic              tx_ready,
@@ -261,18 +261,19 @@ module hex_generator (
   logic [3:0][7:0] answer_bi_id;
   logic [3:0][8:0] answer_line;
   logic            answer_waiting;
-  logic            answer_push_snoop;
+  logic [1:0]      answer_push_snoop;
   logic            answer_push_ack;
   logic            answer_pop;
 
   assign answer_waiting = answer_valid[0];
-  assign answer_push_snoop = snoop_commit && !snoop_overflow;
+  assign answer_push_snoop = snoop_commit & ~snoop_overflow;
   assign answer_push_ack = ack_commit;
   assign answer_pop = make_birsp || make_conflict;
 
-  // Shift out the head, then append behind the last entry; a full FIFO
-  // drops the answer, which a device that keeps to four unanswered snoops
-  // never causes
+  // Shift out the head, then append behind the last entry in commit order:
+  // lane 0's snoop, the BIConflictAck, then lane 1's snoop. The ACK never
+  // shares its lane with a snoop. A full FIFO drops the answer, which a
+  // device that keeps to four unanswered snoops never causes.
   always_ff @(posedge core_clock) begin
     logic [3:0]      valid;
     logic [3:0]      conflict;
@@ -295,12 +296,12 @@ module hex_generator (
     end
 
     tail = 3'(valid[0]) + 3'(valid[1]) + 3'(valid[2]) + 3'(valid[3]);
-    if (answer_push_snoop && (tail < 3'd4)) begin
+    if (answer_push_snoop[0] && (tail < 3'd4)) begin
       valid[tail[1:0]] = 1'b1;
-      conflict[tail[1:0]] = snoop_conflict;
-      share[tail[1:0]] = snoop_type;
-      bi_id[tail[1:0]] = snoop_bi_id;
-      line[tail[1:0]] = snoop_line;
+      conflict[tail[1:0]] = snoop_conflict[0];
+      share[tail[1:0]] = snoop_type[0];
+      bi_id[tail[1:0]] = snoop_bi_id[0];
+      line[tail[1:0]] = snoop_line[0];
       tail = tail + 3'd1;
     end
     if (answer_push_ack && (tail < 3'd4)) begin
@@ -309,6 +310,14 @@ module hex_generator (
       share[tail[1:0]] = ack_type;
       bi_id[tail[1:0]] = ack_bi_id;
       line[tail[1:0]] = 9'd0;
+      tail = tail + 3'd1;
+    end
+    if (answer_push_snoop[1] && (tail < 3'd4)) begin
+      valid[tail[1:0]] = 1'b1;
+      conflict[tail[1:0]] = snoop_conflict[1];
+      share[tail[1:0]] = snoop_type[1];
+      bi_id[tail[1:0]] = snoop_bi_id[1];
+      line[tail[1:0]] = snoop_line[1];
     end
 
     if (core_reset)
@@ -375,7 +384,7 @@ module hex_generator (
 
   assign head_line = update_queue_line[update_head];
   assign engine_start = !clearing && !engine_writing && (update_count != 4'd0);
-  assign update_quiet = !meta_update && !engine_writing && (update_count == 4'd0);
+  assign update_quiet = (meta_update == 2'b00) && !engine_writing && (update_count == 4'd0);
 
   for (genvar b = 0; b < 2; b++) begin : g_meta_port
     logic [31:0] read_word;
@@ -417,20 +426,27 @@ module hex_generator (
 
   assign query_read_done = query_read != 2'd0;
 
-  // Meta updates from the checker, written by read-modify-write that keeps
-  // the valid bit and the write count
+  // Meta updates from the checker, two a cycle at most in commit order, written by read-modify-write
+  // that keeps the valid bit and the write count
   logic [3:0] update_kept;
   logic [2:0] update_tail;
-  logic       update_push;
+  logic [1:0] update_push;
+  logic [3:0] update_pushed;
 
   assign update_kept = update_count - {3'd0, engine_start};
   assign update_tail = update_head + update_count[2:0];
-  assign update_push = meta_update && (update_kept != 4'd8);
+  assign update_push[0] = meta_update[0] && (update_kept < 4'd8);
+  assign update_push[1] = meta_update[1] && ((update_kept + {3'd0, update_push[0]}) < 4'd8);
+  assign update_pushed = {3'd0, update_push[0]} + {3'd0, update_push[1]};
 
   always_ff @(posedge core_clock) begin
-    if (update_push) begin
-      update_queue_line[update_tail] <= meta_update_line;
-      update_queue_state[update_tail] <= meta_update_state;
+    if (update_push[0]) begin
+      update_queue_line[update_tail] <= meta_update_line[0];
+      update_queue_state[update_tail] <= meta_update_state[0];
+    end
+    if (update_push[1]) begin
+      update_queue_line[update_tail + {2'd0, update_push[0]}] <= meta_update_line[1];
+      update_queue_state[update_tail + {2'd0, update_push[0]}] <= meta_update_state[1];
     end
   end
 
@@ -441,7 +457,7 @@ module hex_generator (
       engine_writing <= 1'b0;
     end
     else begin
-      update_count <= update_kept + {3'd0, update_push};
+      update_count <= update_kept + update_pushed;
       if (engine_start)
         update_head <= update_head + 3'd1;
       engine_writing <= engine_start;
@@ -501,7 +517,7 @@ module hex_generator (
   // An update committed in this cycle may be for the line read last cycle
   assign issue_request = issue_stage_valid
     && generating
-    && !meta_update
+    && (meta_update == 2'b00)
     && !answer_waiting
     && !line_blocked
     && free_tag_valid

@@ -19,8 +19,8 @@ module hex_tracker (
   output logic             query_blocked,
   input  logic [3:0]       held_valid,
   input  logic [3:0][8:0]  held_line,
-  input  logic             update_valid,
-  input  logic [8:0]       update_line,
+  input  logic [1:0]       update_valid,
+  input  logic [1:0][8:0]  update_line,
   input  logic [1:0]       lookup_valid,
   input  logic [1:0][7:0]  lookup_tag,
   input  logic [1:0]       lookup_first,
@@ -239,7 +239,8 @@ module hex_tracker (
 
   assign query_select = line_select(query_line);
   assign query_busy = |(line_busy & query_select);
-  assign query_blocked = query_busy || (held_hit != 4'd0) || (update_valid && (update_line == query_line));
+  assign query_blocked = query_busy || (held_hit != 4'd0) || (update_valid[0] && (update_line[0] == query_line)) ||
+                         (update_valid[1] && (update_line[1] == query_line));
 
   // Side table read, corrected to the state after this cycle. The read takes two steps: the cycle of
   // the request registers the sixteen tags that share its high nibble, and the next cycle picks one.

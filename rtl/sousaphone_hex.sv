@@ -528,19 +528,19 @@ module sousaphone_hex #(
 
   // Checker to generator
 
-  logic              snoop_commit;
-  logic [8:0]        snoop_line;
-  logic              snoop_type;
-  logic [7:0]        snoop_bi_id;
-  logic              snoop_conflict;
-  logic              snoop_overflow;
+  logic [1:0]        snoop_commit;
+  logic [1:0][8:0]   snoop_line;
+  logic [1:0]        snoop_type;
+  logic [1:0][7:0]   snoop_bi_id;
+  logic [1:0]        snoop_conflict;
+  logic [1:0]        snoop_overflow;
   logic              ack_commit;
   logic [8:0]        ack_line;
   logic              ack_type;
   logic [7:0]        ack_bi_id;
-  logic              meta_update;
-  logic [8:0]        meta_update_line;
-  logic [1:0]        meta_update_state;
+  logic [1:0]        meta_update;
+  logic [1:0][8:0]   meta_update_line;
+  logic [1:0][1:0]   meta_update_state;
 
   // Tracker
 
@@ -794,7 +794,7 @@ module sousaphone_hex #(
   );
 
   // Count every committed BISnp, one a cycle at most
-  assign event_snoop = {1'b0, snoop_commit};
+  assign event_snoop = snoop_commit;
 
   // Configuration copy and counters
 

@@ -131,19 +131,19 @@ module hex_receive_latency_tb;
   logic [255:0]     check_data;
   logic [1:0]       result_valid;
   logic [1:0][1:0]  result_equal;
-  logic             snoop_commit;
-  logic [8:0]       snoop_line;
-  logic             snoop_type;
-  logic [7:0]       snoop_bi_id;
-  logic             snoop_conflict;
-  logic             snoop_overflow;
+  logic [1:0]       snoop_commit;
+  logic [1:0][8:0]  snoop_line;
+  logic [1:0]       snoop_type;
+  logic [1:0][7:0]  snoop_bi_id;
+  logic [1:0]       snoop_conflict;
+  logic [1:0]       snoop_overflow;
   logic             ack_commit;
   logic [8:0]       ack_line;
   logic             ack_type;
   logic [7:0]       ack_bi_id;
-  logic             meta_update;
-  logic [8:0]       meta_update_line;
-  logic [1:0]       meta_update_state;
+  logic [1:0]       meta_update;
+  logic [1:0][8:0]  meta_update_line;
+  logic [1:0][1:0]  meta_update_state;
   logic [1:0]       event_drs;
   logic [1:0]       event_ndr;
   logic [2:0]       event_error;
@@ -531,26 +531,26 @@ module hex_receive_latency_tb;
           $display("  cycle %0d: lane %0d retires tag %0d", cycle, e, retire_tag[e]);
         end
       end
-      if (snoop_commit) begin
-        snoop_cycle[snoop_line] = cycle - 1;
+      for (int e = 0; e < 2; e++) if (snoop_commit[e]) begin
+        snoop_cycle[snoop_line[e]] = cycle - 1;
         snoop_count++;
-        $display("  cycle %0d: BISnp of line %0d committed, conflict %b overflow %b", cycle - 1, snoop_line, snoop_conflict,
-                 snoop_overflow);
-        if (snoop_conflict) begin
+        $display("  cycle %0d: BISnp of line %0d committed, conflict %b overflow %b", cycle - 1, snoop_line[e], snoop_conflict[e],
+                 snoop_overflow[e]);
+        if (snoop_conflict[e]) begin
           conflict_count++;
         end
-        if (snoop_overflow) begin
-          fail($sformatf("snoop overflow on line %0d", snoop_line));
+        if (snoop_overflow[e]) begin
+          fail($sformatf("snoop overflow on line %0d", snoop_line[e]));
         end
       end
       if (ack_commit) begin
         ack_count++;
         $display("  cycle %0d: BIConflictAck of line %0d committed", cycle - 1, ack_line);
       end
-      if (meta_update) begin
-        $display("  cycle %0d: meta update of line %0d to %0d", cycle, meta_update_line, meta_update_state);
+      for (int e = 0; e < 2; e++) if (meta_update[e]) begin
+        $display("  cycle %0d: meta update of line %0d to %0d", cycle, meta_update_line[e], meta_update_state[e]);
         if (meta_count < 16) begin
-          meta_word[meta_count] = 4 * meta_update_line + meta_update_state;
+          meta_word[meta_count] = 4 * meta_update_line[e] + meta_update_state[e];
         end
         meta_count++;
       end

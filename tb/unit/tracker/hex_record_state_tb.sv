@@ -131,19 +131,19 @@ module hex_record_state_tb;
   logic [255:0]     check_data;
   logic [1:0]       result_valid;
   logic [1:0][1:0]  result_equal;
-  logic             snoop_commit;
-  logic [8:0]       snoop_line;
-  logic             snoop_type;
-  logic [7:0]       snoop_bi_id;
-  logic             snoop_conflict;
-  logic             snoop_overflow;
+  logic [1:0]       snoop_commit;
+  logic [1:0][8:0]  snoop_line;
+  logic [1:0]       snoop_type;
+  logic [1:0][7:0]  snoop_bi_id;
+  logic [1:0]       snoop_conflict;
+  logic [1:0]       snoop_overflow;
   logic             ack_commit;
   logic [8:0]       ack_line;
   logic             ack_type;
   logic [7:0]       ack_bi_id;
-  logic             meta_update;
-  logic [8:0]       meta_update_line;
-  logic [1:0]       meta_update_state;
+  logic [1:0]       meta_update;
+  logic [1:0][8:0]  meta_update_line;
+  logic [1:0][1:0]  meta_update_state;
   logic [1:0]       event_drs;
   logic [1:0]       event_ndr;
   logic [2:0]       event_error;
@@ -482,17 +482,17 @@ module hex_record_state_tb;
           $display("  cycle %0d: lane %0d retires tag %0d, line %0d", cycle, e, retire_tag[e], retire_line[e]);
         end
       end
-      if (meta_update) begin
-        $display("  cycle %0d: meta update of line %0d to %0d", cycle, meta_update_line, meta_update_state);
+      for (int e = 0; e < 2; e++) if (meta_update[e]) begin
+        $display("  cycle %0d: meta update of line %0d to %0d", cycle, meta_update_line[e], meta_update_state[e]);
         if (meta_count < 16) begin
-          meta_line[meta_count] = meta_update_line;
-          meta_state[meta_count] = meta_update_state;
+          meta_line[meta_count] = meta_update_line[e];
+          meta_state[meta_count] = meta_update_state[e];
         end
         meta_count++;
       end
-      if (snoop_commit) begin
-        $display("  cycle %0d: BISnp of line %0d committed, conflict %b", cycle, snoop_line, snoop_conflict);
-        if (snoop_conflict) begin
+      for (int e = 0; e < 2; e++) if (snoop_commit[e]) begin
+        $display("  cycle %0d: BISnp of line %0d committed, conflict %b", cycle, snoop_line[e], snoop_conflict[e]);
+        if (snoop_conflict[e]) begin
           conflict_count++;
         end
       end
