@@ -119,6 +119,73 @@ compared by the time its half is accepted, and it retires with one cycle of
 margin. A DRS whose data ends in the half's last beat is the worst case, and
 it is the one that the table follows.
 
+Commit queue
+~~~~~~~~~~~~
+
+The table above follows one message. A message also waits for the items
+ahead of it in the checker's commit queue, which commits in link order, two
+items a cycle at most (lanes 0 and 1). The count below gives the worst legal
+sequence, with cycle 0 as the elastic-buffer read of the last beat of the
+half that is timed, and *T* as that read for half 1 of a flit.
+
+An item is ready once its half has its verdict, which is cycle 4 after that
+half's last beat. The second DRS of a flit, and every item behind it in slot
+order, waits for half 1, because its data ends there; a third DRS is ready at
+cycle 5. Lane 1 commits beside lane 0 unless the pair rule refuses it. The
+rule refuses two retires on one tracker macro, which the requirements fix,
+two items that are each timed by the latency monitor, two messages for one
+tag, a BIConflictAck ahead of a DRS on its line, and two items that are each
+a BISnp, a BIConflictAck or a resolved DRS unless one of them is a BISnp.
+
+Before release 2.0 the last rule had no exception, so every BISnp took a cycle
+of its own. The worst sequence was then 10 cycles. A flit of eight retires on
+macro 0, whose second DRS stands in slot 1, commits its last seven items in
+cycles *T*-4 to *T*+2 of the next flit, one a cycle. That next flit holds two
+Cmp, a DRS and a resolved DRS on macro 0 in half 0, then three BISnps ahead of
+a BIConflictAck in half 1, so its eight items take *T*+3 to *T*+10 and the
+BIConflictAck, the first tag retire of half 1, comes at cycle 10. The device
+then has four BISnps unanswered, the most that it may
+(Sousaphone-HEX interface, section Device behaviour).
+
+A BISnp now commits beside any other item that the rule allows, and lane 1
+works against the snoop table and line states as lane 0 leaves them. The
+checker therefore has two snoop answer ports and two meta update ports to the
+generator, in lane order, and still at most one resolve a cycle. The bound
+then follows in three steps.
+
+1. Every item of a flit has committed by cycle *T*\ +10 of that flit. Assume
+   it for the flit before, whose *T* is 8 cycles earlier, so the queue is free
+   from *T*\ +3. Item *i* of the flit is ready by *T* for *i* = 0, by *T*\ +4
+   for *i* = 1 and by *T*\ +5 for *i* >= 2. The queue commits at least one
+   ready item a cycle, so item *i* commits by *T*\ +3+\ *i*, and item 7 by
+   *T*\ +10.
+2. Half 1. Its timed item is item *k* (slot 4 to 7), and the items from slot 4
+   up to it are BISnps, because every other legal message there retires a
+   tag. With one item a cycle from *T*\ +3, *k* = 4 or 5 commits by cycle 8.
+   For *k* = 6 or 7 the BISnps pair with each other or with their
+   neighbours, and whatever lane item 4 takes, two of the items 3 to 7 go as
+   lane 1, so item 7 commits by *T*\ +8. Two BISnps for one line cannot be
+   in the queue together, because the device sends the second only after the
+   BIRsp of the first, which leaves after its commit.
+3. Half 0. Its timed item is item *j* (0 to 3): a DRS can't stand ahead of
+   the first DRS, so the items ahead of it are BISnps. Half 0's last beat is
+   read at *T*\ -4 and its items are ready by *T*, so from *T*\ +3 items 0
+   and 1, then 2 and 3, commit as pairs, and item *j* commits by *T*\ +4,
+   cycle 8 of half 0.
+
+Both halves reach 8 cycles. Half 1 does so with the sequence above, and half 0
+with three BISnps and a Cmp in slots 0 to 3 behind the same flit of eight
+retires. The queue holds at most the three items that the previous flit has
+left at *T* and the eight of the flit, against its 16 entries. The count
+covers back-to-back accepted flits. A rejected half commits nothing, and its
+items leave two a cycle.
+
+The change adds a second snoop table lookup behind lane 0's, a second push
+into the generator's answer FIFO and meta update queue, and a class compare
+in the pair rule. The pair rule is decided a cycle ahead and registered, so
+the new term is taken from the class bits of the slot items, which are
+registered, and not from the tracker's side table.
+
 Elastic buffer depth
 ~~~~~~~~~~~~~~~~~~~~
 
