@@ -511,10 +511,17 @@ module hex_receive_latency_tb;
   endtask
 
   // Record the commits at the checker ports. A BISnp shows on snoop_commit
-  // the cycle after its commit.
+  // the cycle after its commit. Tags and lines come again in some cases, so
+  // every commit is kept with its cycle.
 
-  int retire_cycle [0:255];
-  int snoop_cycle [0:511];
+  localparam int LOG_DEPTH = 512;
+
+  logic [7:0] retire_log_tag [0:LOG_DEPTH-1];
+  int         retire_log_cycle [0:LOG_DEPTH-1];
+  int         retire_log_count;
+  logic [8:0] snoop_log_line [0:LOG_DEPTH-1];
+  int         snoop_log_cycle [0:LOG_DEPTH-1];
+  int         snoop_log_count;
   int monitor_figure [int];
   int meta_count;
   int meta_word [0:15];
@@ -527,12 +534,20 @@ module hex_receive_latency_tb;
     if (!core_reset) begin
       for (int e = 0; e < 2; e++) begin
         if (retire_valid[e]) begin
-          retire_cycle[retire_tag[e]] = cycle;
+          if (retire_log_count < LOG_DEPTH) begin
+            retire_log_tag[retire_log_count] = retire_tag[e];
+            retire_log_cycle[retire_log_count] = cycle;
+          end
+          retire_log_count++;
           $display("  cycle %0d: lane %0d retires tag %0d", cycle, e, retire_tag[e]);
         end
       end
       for (int e = 0; e < 2; e++) if (snoop_commit[e]) begin
-        snoop_cycle[snoop_line[e]] = cycle - 1;
+        if (snoop_log_count < LOG_DEPTH) begin
+          snoop_log_line[snoop_log_count] = snoop_line[e];
+          snoop_log_cycle[snoop_log_count] = cycle - 1;
+        end
+        snoop_log_count++;
         snoop_count++;
         $display("  cycle %0d: BISnp of line %0d committed, conflict %b overflow %b", cycle - 1, snoop_line[e], snoop_conflict[e],
                  snoop_overflow[e]);
@@ -564,12 +579,27 @@ module hex_receive_latency_tb;
     end
   end
 
-  // Commit cycle of a message, or -1 if it never committed
-  function automatic int commit_cycle(input logic [31:0] word);
-    if (word[31:28] == KIND_SNOOP) begin
-      return snoop_cycle[word[8:0]];
+  // Find the first retire of a tag from a cycle on, or -1
+  function automatic int retire_cycle(input logic [7:0] tag, input int from);
+    for (int r = 0; (r < retire_log_count) && (r < LOG_DEPTH); r++) begin
+      if ((retire_log_tag[r] == tag) && (retire_log_cycle[r] >= from)) begin
+        return retire_log_cycle[r];
+      end
     end
-    return retire_cycle[word[7:0]];
+    return -1;
+  endfunction
+
+  // Find the commit of a message from a cycle on, or -1
+  function automatic int commit_cycle(input logic [31:0] word, input int from);
+    if (word[31:28] == KIND_SNOOP) begin
+      for (int r = 0; (r < snoop_log_count) && (r < LOG_DEPTH); r++) begin
+        if ((snoop_log_line[r] == word[8:0]) && (snoop_log_cycle[r] >= from)) begin
+          return snoop_log_cycle[r];
+        end
+      end
+      return -1;
+    end
+    return retire_cycle(word[7:0], from);
   endfunction
 
   // Lines and tags of the test
@@ -582,12 +612,12 @@ module hex_receive_latency_tb;
   logic [7:0] tag_held_read;
   logic [7:0] tag_conflict_resolved;
   logic [7:0] tag_conflict_held;
+  logic [7:0] tag_conflict_again;
 
   logic [2047:0] flit_snoop;
   logic [2047:0] flit_answer;
   logic [2047:0] flit_before;
   logic [2047:0] flit_worst;
-  logic [2047:0] flit_rest;
 
   int requested;
   int others;
@@ -595,6 +625,65 @@ module hex_receive_latency_tb;
   int timed_halves;
   int largest_timed;
   int largest_first;
+
+  // Case: the timed flit, the half and slot that it times, and what it must leave
+
+  string test_case;
+  string worst_name;
+  int    worst_copy;
+  int    case_half;
+  int    case_slot;
+  logic  answer_later;
+  logic  snoop_again;
+  int    expect_snoops;
+  int    expect_conflicts;
+  int    expect_acks;
+  int    expect_meta_word [0:15];
+  int    expect_meta_count;
+  int    figure_timed [0:COPIES-1][0:1];
+  int    figure_first [0:COPIES-1][0:1];
+
+  task expect_meta(input logic [8:0] line, input logic [1:0] state);
+    expect_meta_word[expect_meta_count] = 4 * line + state;
+    expect_meta_count++;
+  endtask
+
+  // Completions left after the timed flit, DRS first
+
+  logic [31:0] rest_word [0:31];
+  int          rest_count;
+
+  task add_rest(input logic [31:0] word);
+    rest_word[rest_count] = word;
+    rest_count++;
+  endtask
+
+  // Send them eight to a flit, with the DRS in half 0
+  task send_rest();
+    logic [2047:0] flit;
+    int next;
+    int drs;
+    int slot;
+    next = 0;
+    while (next < rest_count) begin
+      flit = '0;
+      drs = 0;
+      slot = 0;
+      while ((slot < 8) && (next < rest_count)) begin
+        if ((rest_word[next][31:28] == KIND_DRS) && ((slot > 3) || (drs == 3))) begin
+          break;
+        end
+        if (rest_word[next][31:28] == KIND_DRS) begin
+          flit = put_line(flit, drs, {16{32'h66660000 | (32'(drs) << 8)}});
+          drs++;
+        end
+        flit = put_slot(flit, slot, rest_word[next]);
+        slot++;
+        next++;
+      end
+      send_copy("remaining completions", flit);
+    end
+  endtask
 
   initial begin
     // Take the budget and, for the bad-input run, a tighter one and stamps taken early
@@ -606,6 +695,16 @@ module hex_receive_latency_tb;
     stamp_early = 8'd0;
     if ($value$plusargs("stamp_early=%d", stamp_early)) begin
       $display("verdict stamps %0d cycles early", stamp_early);
+    end
+    test_case = "half1";
+    if ($value$plusargs("case=%s", test_case)) begin
+      $display("case %s", test_case);
+    end
+    if ((test_case != "half1") && (test_case != "half1_slot6") && (test_case != "half1_same_line") && (test_case != "half0") &&
+        (test_case != "half0_ack") && (test_case != "half0_resolved") && (test_case != "half0_same_line")) begin
+      $display("ERROR cycle 0: unknown case %s", test_case);
+      $display("0 passed, 1 failed (1 errors)");
+      $finish;
     end
     cycle = 0;
     cycle_count = 32'd0;
@@ -646,12 +745,8 @@ module hex_receive_latency_tb;
     for (int v = 0; v < 8; v++) begin
       verdict_due[v] = -1;
     end
-    for (int t = 0; t < 256; t++) begin
-      retire_cycle[t] = -1;
-    end
-    for (int l = 0; l < 512; l++) begin
-      snoop_cycle[l] = -1;
-    end
+    retire_log_count = 0;
+    snoop_log_count = 0;
 
     repeat (4) @(posedge core_clock);
     #0.1;
@@ -718,40 +813,168 @@ module hex_receive_latency_tb;
     flit_before = put_line(flit_before, 1, {16{32'h22220000}});
     flit_before = put_line(flit_before, 2, {16{32'h33330000}});
 
-    // Build the worst flit, sent right after it. Each neighbour pair is on
-    // macro 0 or is two of BISnp, BIConflictAck and resolved DRS, so it also
-    // commits one item a cycle. The device then has four BISnps unanswered,
-    // the held one and three new ones.
+    // Build the timed flit of the case, sent right after it, and list what
+    // is left to complete. Every case keeps to section Device behaviour of
+    // the interface: at most four BISnps unanswered, held snoops included,
+    // one BISnp a line until its BIRsp, and a BIConflictAck after the
+    // completions already served and never behind a held request. Before the
+    // timed flit the device holds one snoop (line 60, whose read it holds)
+    // and has the BIRsp of the snoop on line 50, after which it may serve
+    // the read of line 50 and snoop the line again.
     flit_worst = '0;
-    flit_worst = put_slot(flit_worst, 0, tag_word(KIND_CMP, macro0_tag[8], 2'd0));
-    flit_worst = put_slot(flit_worst, 1, tag_word(KIND_CMP, macro0_tag[9], 2'd0));
-    flit_worst = put_slot(flit_worst, 2, tag_word(KIND_DRS, macro0_tag[10], 2'd0));
-    flit_worst = put_slot(flit_worst, 3, tag_word(KIND_DRS, macro0_tag[11], 2'd3));
-    flit_worst = put_slot(flit_worst, 4, snoop_word(9'd70, 1'b0, 8'd3));
-    flit_worst = put_slot(flit_worst, 5, snoop_word(9'd71, 1'b0, 8'd4));
-    flit_worst = put_slot(flit_worst, 6, snoop_word(9'd72, 1'b0, 8'd5));
-    flit_worst = put_slot(flit_worst, 7, tag_word(KIND_ACK, tag_conflict_held, 2'd0));
-    flit_worst = put_line(flit_worst, 0, {16{32'h44440000}});
-    flit_worst = put_line(flit_worst, 1, {16{32'h55550000}});
+    rest_count = 0;
+    answer_later = 1'b0;
+    snoop_again = 1'b0;
+    expect_meta_count = 0;
+    expect_snoops = 5;
+    expect_conflicts = 2;
+    expect_acks = 2;
+    if ((test_case == "half1") || (test_case == "half1_same_line")) begin
+      // Time half 1 at slot 7. Half 0 is all macro 0 retires, so it commits
+      // one item a cycle, and the BIConflictAck answers the held snoop
+      // without waiting for its read. With the held snoop and three new ones
+      // the device has four BISnps unanswered.
+      worst_name = "two Cmp, two DRS, three BISnps and a BIConflictAck";
+      case_half = 1;
+      case_slot = 7;
+      flit_worst = put_slot(flit_worst, 0, tag_word(KIND_CMP, macro0_tag[8], 2'd0));
+      flit_worst = put_slot(flit_worst, 1, tag_word(KIND_CMP, macro0_tag[9], 2'd0));
+      flit_worst = put_slot(flit_worst, 2, tag_word(KIND_DRS, macro0_tag[10], 2'd0));
+      flit_worst = put_slot(flit_worst, 3, tag_word(KIND_DRS, macro0_tag[11], 2'd3));
+      flit_worst = put_slot(flit_worst, 4, snoop_word(9'd70, 1'b0, 8'd3));
+      flit_worst = put_slot(flit_worst, 5, snoop_word(9'd71, 1'b0, 8'd4));
+      flit_worst = put_slot(flit_worst, 6, snoop_word(9'd72, 1'b0, 8'd5));
+      flit_worst = put_slot(flit_worst, 7, tag_word(KIND_ACK, tag_conflict_held, 2'd0));
+      flit_worst = put_line(flit_worst, 0, {16{32'h44440000}});
+      flit_worst = put_line(flit_worst, 1, {16{32'h55550000}});
+      expect_meta(RESOLVED_LINE, 2'd3);
+      if (test_case == "half1_same_line") begin
+        // Move the first BISnp to line 50, right behind its resolved read.
+        // The device served that read and may snoop the line again, both
+        // after the BIRsp of the first snoop. The BISnp finds the read
+        // retired and is answered at once.
+        worst_name = "two Cmp, two DRS, BISnps on lines 50, 71 and 72 and a BIConflictAck";
+        flit_worst = put_slot(flit_worst, 4, snoop_word(RESOLVED_LINE, 1'b0, 8'd3));
+        expect_meta(RESOLVED_LINE, 2'd0);
+      end else begin
+        expect_meta(9'd70, 2'd0);
+      end
+      expect_meta(9'd71, 2'd0);
+      expect_meta(9'd72, 2'd0);
+    end else if (test_case == "half1_slot6") begin
+      // Time half 1 at slot 6, the BIConflictAck of the held snoop behind two
+      // BISnps, with a third BISnp behind it. Half 0 and the device's four
+      // unanswered BISnps are as in the slot 7 case.
+      worst_name = "two Cmp, two DRS, two BISnps, a BIConflictAck and a BISnp";
+      case_half = 1;
+      case_slot = 6;
+      flit_worst = put_slot(flit_worst, 0, tag_word(KIND_CMP, macro0_tag[8], 2'd0));
+      flit_worst = put_slot(flit_worst, 1, tag_word(KIND_CMP, macro0_tag[9], 2'd0));
+      flit_worst = put_slot(flit_worst, 2, tag_word(KIND_DRS, macro0_tag[10], 2'd0));
+      flit_worst = put_slot(flit_worst, 3, tag_word(KIND_DRS, macro0_tag[11], 2'd3));
+      flit_worst = put_slot(flit_worst, 4, snoop_word(9'd70, 1'b0, 8'd3));
+      flit_worst = put_slot(flit_worst, 5, snoop_word(9'd71, 1'b0, 8'd4));
+      flit_worst = put_slot(flit_worst, 6, tag_word(KIND_ACK, tag_conflict_held, 2'd0));
+      flit_worst = put_slot(flit_worst, 7, snoop_word(9'd72, 1'b0, 8'd5));
+      flit_worst = put_line(flit_worst, 0, {16{32'h44440000}});
+      flit_worst = put_line(flit_worst, 1, {16{32'h55550000}});
+      expect_meta(RESOLVED_LINE, 2'd3);
+      expect_meta(9'd70, 2'd0);
+      expect_meta(9'd71, 2'd0);
+      expect_meta(9'd72, 2'd0);
+    end else begin
+      // Time half 0 at slot 3, behind three BISnps. Half 0's items are ready
+      // four cycles before half 1's, and wait behind the last of the flit of
+      // eight retires. The held snoop stays held, so with the three new
+      // BISnps the device has four unanswered, and the held snoop is
+      // answered in a later flit.
+      case_half = 0;
+      case_slot = 3;
+      answer_later = 1'b1;
+      flit_worst = put_slot(flit_worst, 0, snoop_word(9'd70, 1'b0, 8'd3));
+      flit_worst = put_slot(flit_worst, 1, snoop_word(9'd71, 1'b0, 8'd4));
+      flit_worst = put_slot(flit_worst, 2, snoop_word(9'd72, 1'b0, 8'd5));
+      expect_meta(9'd70, 2'd0);
+      expect_meta(9'd71, 2'd0);
+      if (test_case == "half0") begin
+        worst_name = "three BISnps and a Cmp";
+        flit_worst = put_slot(flit_worst, 3, tag_word(KIND_CMP, macro0_tag[8], 2'd0));
+        expect_meta(9'd72, 2'd0);
+        add_rest(tag_word(KIND_DRS, macro0_tag[10], 2'd0));
+        add_rest(tag_word(KIND_DRS, macro0_tag[11], 2'd3));
+        expect_meta(RESOLVED_LINE, 2'd3);
+      end else if (test_case == "half0_ack") begin
+        // Answer the held snoop in slot 3 instead. The ack needs no
+        // completion first, because the device holds the read of line 60.
+        answer_later = 1'b0;
+        worst_name = "three BISnps and a BIConflictAck";
+        flit_worst = put_slot(flit_worst, 3, tag_word(KIND_ACK, tag_conflict_held, 2'd0));
+        expect_meta(9'd72, 2'd0);
+        add_rest(tag_word(KIND_DRS, macro0_tag[10], 2'd0));
+        add_rest(tag_word(KIND_DRS, macro0_tag[11], 2'd3));
+        expect_meta(RESOLVED_LINE, 2'd3);
+      end else if (test_case == "half0_resolved") begin
+        // Send the read of line 50 in slot 3 as the flit's first DRS. The
+        // device served it after the BIRsp of that line's snoop.
+        worst_name = "three BISnps and a resolved DRS";
+        flit_worst = put_slot(flit_worst, 3, tag_word(KIND_DRS, macro0_tag[11], 2'd3));
+        flit_worst = put_line(flit_worst, 0, {16{32'h55550000}});
+        expect_meta(9'd72, 2'd0);
+        expect_meta(RESOLVED_LINE, 2'd3);
+        add_rest(tag_word(KIND_DRS, macro0_tag[10], 2'd0));
+      end else begin
+        // Snoop line 50 again in slot 2, ahead of its resolved read in slot
+        // 3. After the BIRsp of the first snoop the device may send the new
+        // BISnp and serve the held read, and it has four BISnps unanswered
+        // (lines 70, 71, 50 and the held 60). The new BISnp meets the read in
+        // flight, so it is held and answered after its own BIConflict.
+        worst_name = "BISnps on lines 70, 71 and 50 and the resolved DRS of line 50";
+        snoop_again = 1'b1;
+        expect_conflicts = 3;
+        expect_acks = 3;
+        flit_worst = put_slot(flit_worst, 2, snoop_word(RESOLVED_LINE, 1'b0, 8'd5));
+        flit_worst = put_slot(flit_worst, 3, tag_word(KIND_DRS, macro0_tag[11], 2'd3));
+        flit_worst = put_line(flit_worst, 0, {16{32'h55550000}});
+        expect_meta(RESOLVED_LINE, 2'd3);
+        expect_meta(RESOLVED_LINE, 2'd0);
+        add_rest(tag_word(KIND_DRS, macro0_tag[10], 2'd0));
+      end
+    end
+    add_rest(tag_word(KIND_DRS, tag_held_read, 2'd0));
+    expect_meta(HELD_LINE, 2'd0);
+    if ((case_half == 0) && (test_case != "half0")) begin
+      add_rest(tag_word(KIND_CMP, macro0_tag[8], 2'd0));
+    end
+    if (case_half == 0) begin
+      add_rest(tag_word(KIND_CMP, macro0_tag[9], 2'd0));
+    end
+    for (int o = 0; o < others; o++) begin
+      add_rest(tag_word(KIND_CMP, other_tag[o], 2'd0));
+    end
 
     $display("worst case");
     send_copy("eight completions on macro 0", flit_before);
-    send_copy("two Cmp, two DRS, three BISnps and a BIConflictAck", flit_worst);
+    worst_copy = copies_sent;
+    send_copy(worst_name, flit_worst);
     idle(100);
+
+    // Answer the held snoop and, in the same line case, the new one on line
+    // 50, whose read has completed. The held read of line 60 follows the
+    // BIRsp of its snoop.
+    if (answer_later) begin
+      $display("answers");
+      flit_answer = put_slot('0, 0, tag_word(KIND_ACK, tag_conflict_held, 2'd0));
+      if (snoop_again) begin
+        issue(2'd3, RESOLVED_LINE, tag_conflict_again, "BIConflict");
+        flit_answer = put_slot(flit_answer, 1, tag_word(KIND_ACK, tag_conflict_again, 2'd0));
+      end
+      send_copy(snoop_again ? "BIConflictAcks of lines 60 and 50" : "BIConflictAck of line 60", flit_answer);
+      idle(100);
+    end
 
     // Complete the held read and the other writes
     $display("remaining completions");
-    flit_rest = put_slot('0, 0, tag_word(KIND_DRS, tag_held_read, 2'd0));
-    flit_rest = put_line(flit_rest, 0, {16{32'h66660000}});
-    for (int s = 1; (s < 8) && (s <= others); s++) begin
-      flit_rest = put_slot(flit_rest, s, tag_word(KIND_CMP, other_tag[s - 1], 2'd0));
-    end
-    send_copy("held read and other writes", flit_rest);
-    flit_rest = '0;
-    for (int s = 0; s + 7 < others; s++) begin
-      flit_rest = put_slot(flit_rest, s, tag_word(KIND_CMP, other_tag[s + 7], 2'd0));
-    end
-    send_copy("other writes", flit_rest);
+    send_rest();
     idle(24);
 
     // Work out both figures for every half
@@ -764,23 +987,27 @@ module hex_receive_latency_tb;
         int timed;
         int first;
         string line;
+        figure_timed[c][h] = -1;
+        figure_first[c][h] = -1;
         if (first_slot[c][h] < 0) begin
           continue;
         end
         line = $sformatf("  copy %0d half %0d (%s): last beat read at cycle %0d", c + 1, h, copy_name[c], half_read[c][h]);
-        first = commit_cycle(first_word[c][h]);
+        first = commit_cycle(first_word[c][h], half_read[c][h]);
         if (first < 0) begin
           fail($sformatf("copy %0d half %0d: slot %0d never committed", c + 1, h, first_slot[c][h]));
         end else begin
+          figure_first[c][h] = first - half_read[c][h];
           line = {line, $sformatf("; first message (slot %0d) %0d", first_slot[c][h], first - half_read[c][h])};
           largest_first = (first - half_read[c][h] > largest_first) ? first - half_read[c][h] : largest_first;
         end
         if (timed_slot[c][h] >= 0) begin
           timed_halves++;
-          timed = retire_cycle[timed_tag[c][h]];
+          timed = retire_cycle(timed_tag[c][h], half_read[c][h]);
           if (timed < 0) begin
             fail($sformatf("copy %0d half %0d: tag %0d never retired", c + 1, h, timed_tag[c][h]));
           end else begin
+            figure_timed[c][h] = timed - half_read[c][h];
             line = {line, $sformatf("; first tag retire (slot %0d, tag %0d) %0d", timed_slot[c][h], timed_tag[c][h],
                                     timed - half_read[c][h])};
             largest_timed = (timed - half_read[c][h] > largest_timed) ? timed - half_read[c][h] : largest_timed;
@@ -799,17 +1026,36 @@ module hex_receive_latency_tb;
     end
 
     // Check that the case was reached as built
-    if ((conflict_count != 2) || (ack_count != 2) || (snoop_count != 5)) begin
-      fail($sformatf("%0d BISnps, %0d held and %0d answered by an ack; expected 5, 2 and 2", snoop_count, conflict_count,
-                     ack_count));
+    if ((conflict_count != expect_conflicts) || (ack_count != expect_acks) || (snoop_count != expect_snoops)) begin
+      fail($sformatf("%0d BISnps, %0d held and %0d answered by an ack; expected %0d, %0d and %0d", snoop_count, conflict_count,
+                     ack_count, expect_snoops, expect_conflicts, expect_acks));
     end
-    // Expect the resolved DRS to write the snoop's result, then the three
-    // BISnps and the held read's DRS to write I (Sousaphone-HEX interface,
-    // section Snoops)
-    if ((meta_count != 5) || (meta_word[0] != 4 * RESOLVED_LINE + 3) || (meta_word[1] != 4 * 70) ||
-        (meta_word[2] != 4 * 71) || (meta_word[3] != 4 * 72) || (meta_word[4] != 4 * HELD_LINE)) begin
-      fail($sformatf("%0d meta updates, expected line %0d to S, lines 70 to 72 and line %0d to I", meta_count,
-                     RESOLVED_LINE, HELD_LINE));
+    if (timed_slot[worst_copy][case_half] != case_slot) begin
+      fail($sformatf("copy %0d half %0d is timed at slot %0d, the case times slot %0d", worst_copy + 1, case_half,
+                     timed_slot[worst_copy][case_half], case_slot));
+    end
+
+    // Expect each resolved DRS and each answered snoop to write the snoop's
+    // result, in commit order (Sousaphone-HEX interface, section Snoops)
+    begin
+      string expected;
+      string seen;
+      logic  same;
+      expected = "";
+      seen = "";
+      same = (meta_count == expect_meta_count);
+      for (int m = 0; m < expect_meta_count; m++) begin
+        expected = {expected, $sformatf(" %0d:%0d", expect_meta_word[m] / 4, expect_meta_word[m] % 4)};
+      end
+      for (int m = 0; (m < meta_count) && (m < 16); m++) begin
+        seen = {seen, $sformatf(" %0d:%0d", meta_word[m] / 4, meta_word[m] % 4)};
+        if ((m < expect_meta_count) && (meta_word[m] != expect_meta_word[m])) begin
+          same = 1'b0;
+        end
+      end
+      if (!same) begin
+        fail($sformatf("%0d meta updates (line:state%s), expected%s", meta_count, seen, expected));
+      end
     end
     if (record_count != 0) begin
       fail($sformatf("%0d error records for traffic without faults", record_count));
@@ -822,6 +1068,9 @@ module hex_receive_latency_tb;
     end
 
     // Hold both figures to the budget
+    $display("case %s: copy %0d half %0d, %0d cycles to the first tag retire (slot %0d), %0d to the first message (slot %0d)",
+             test_case, worst_copy + 1, case_half, figure_timed[worst_copy][case_half], timed_slot[worst_copy][case_half],
+             figure_first[worst_copy][case_half], first_slot[worst_copy][case_half]);
     $display("largest: %0d cycles to the first tag retire, %0d to the first message", largest_timed, largest_first);
     if (largest_timed > budget) begin
       fail($sformatf("receive latency %0d cycles to the first tag retire, the budget is %0d", largest_timed, budget));
