@@ -5,6 +5,10 @@ UNIT ?= build/unit
 .PHONY: test-record-state test-record-state-bad test-record-state-early test-record-state-early-bad
 .PHONY: test-receive-latency test-receive-latency-bad
 
+RECEIVE_LATENCY_CASES := half0 half0-ack half0-resolved half0-same-line half1-slot6 half1-same-line
+
+.PHONY: $(addprefix test-receive-latency-,$(RECEIVE_LATENCY_CASES)) test-receive-latency-cases test-receive-latency-half0-bad
+
 # Record 2's line state after old copies and a completion ahead of its
 # request, with that line issued as lane 0 frees line 2
 test-record-state:
@@ -64,4 +68,26 @@ test-receive-latency-bad:
 	if ! grep -E "^ERROR cycle [0-9]+: receive latency [0-9]+ cycles to the first message" $(UNIT)/receive_latency_bad.log || \
 	   ! grep -m 1 -E "^ERROR cycle [0-9]+: copy [0-9]+ half [01]: LATENCY figure" $(UNIT)/receive_latency_bad.log; then \
 	  tail -n 20 $(UNIT)/receive_latency_bad.log; echo "== receive_latency_bad: failed, but not on both checks"; exit 1; \
+	fi
+
+# The other sequences of the commit queue count, one case each: half 0 timed
+# at slot 3 behind three BISnps (a Cmp, the held snoop's BIConflictAck, the
+# resolved DRS, and that DRS behind a new BISnp of its own line), and half 1
+# timed at slot 6, and at slot 7 behind a BISnp of the resolved DRS's line
+$(addprefix test-receive-latency-,$(RECEIVE_LATENCY_CASES)): test-receive-latency-%:
+	tb/unit/tracker/run_directed.sh hex_receive_latency_tb $(abspath $(UNIT))/receive_latency_$(subst -,_,$*) $(abspath rtl) \
+	    +case=$(subst -,_,$*)
+
+test-receive-latency-cases: test-receive-latency $(addprefix test-receive-latency-,$(RECEIVE_LATENCY_CASES))
+
+# A budget of 7 cycles must fail the half 0 case on its first tag retire
+test-receive-latency-half0-bad:
+	@mkdir -p $(UNIT)
+	@echo "== receive_latency_half0_bad (must fail on the first tag retire figure)"
+	@if tb/unit/tracker/run_directed.sh hex_receive_latency_tb $(abspath $(UNIT))/receive_latency_half0_bad $(abspath rtl) \
+	    +case=half0 +budget=7 > $(UNIT)/receive_latency_half0_bad.log 2>&1; then \
+	  echo "== receive_latency_half0_bad: the bench passed"; exit 1; \
+	fi; \
+	if ! grep -E "^ERROR cycle [0-9]+: receive latency [0-9]+ cycles to the first tag retire" $(UNIT)/receive_latency_half0_bad.log; then \
+	  tail -n 20 $(UNIT)/receive_latency_half0_bad.log; echo "== receive_latency_half0_bad: failed, but not on the first tag retire figure"; exit 1; \
 	fi
