@@ -129,16 +129,22 @@ sequence, with cycle 0 as the elastic-buffer read of the last beat of the
 half that is timed, and *T* as that read for half 1 of a flit.
 
 An item is ready once its half has its verdict, which is cycle 4 after that
-half's last beat. The second DRS of a flit, and every item behind it in slot
-order, waits for half 1, because its data ends there; a third DRS is ready at
-cycle 5. Lane 1 commits beside lane 0 unless the pair rule refuses it. The
+half's last beat. The second DRS of a flit waits for half 1, because its data
+ends there, and the items behind it in slot order wait for it. A third DRS
+also waits for its compare and is ready at cycle 5. These are the times of
+the RTL, which make test-receive-latency shows: the three DRS at the head of
+its first full flit commit at cycles 0, 4 and 5 after that flit's last beat.
+They are earlier than the last rows of the table above, which give one
+message's stage budget with a cycle of margin. When half 1 fails or is lost
+(a verdict comes for a later half), the second and third DRS are dropped and
+the half-0 items behind them commit at once. Lane 1 commits beside lane 0 unless the pair rule refuses it. The
 rule refuses two retires on one tracker macro, which the requirements fix,
 two items that are each timed by the latency monitor, two messages for one
 tag, a BIConflictAck ahead of a DRS on its line, and two items that are each
 a BISnp, a BIConflictAck or a resolved DRS unless one of them is a BISnp.
 
-Before release 2.0 the last rule had no exception, so every BISnp took a cycle
-of its own. The worst sequence was then 10 cycles. A flit of eight retires on
+Before release 2.0 the last rule had no exception, so no two of those items
+went together. The worst sequence was then 10 cycles. A flit of eight retires on
 macro 0, whose second DRS stands in slot 1, commits its last seven items in
 cycles *T*-4 to *T*+2 of the next flit, one a cycle. That next flit holds two
 Cmp, a DRS and a resolved DRS on macro 0 in half 0, then three BISnps ahead of
