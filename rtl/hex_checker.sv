@@ -714,7 +714,6 @@ module hex_checker (
   logic [QUEUE_DEPTH-1:0]                slot_retires;
   logic [QUEUE_DEPTH-1:0]                slot_frees;
   logic [QUEUE_DEPTH-1:0]                slot_timed;
-  logic [QUEUE_DEPTH-1:0]                slot_special;
   logic [QUEUE_DEPTH-1:0]                slot_pair;
 
   // Position QUEUE_DEPTH is the intake register, which takes its state from the tracker reads
@@ -863,8 +862,7 @@ module hex_checker (
 
       now_ready[i] = now_decided[i] && (!now_accept[i] || !is_drs || now_data_done[i] || now_mismatch[i]);
       now_effective[i] = now_decided[i] && now_accept[i];
-      now_special[i] = now_effective[i] && ((class_code == CLASS_SNOOP) || (class_code == CLASS_ACK) ||
-                                            (is_drs && special_state));
+      now_special[i] = now_effective[i] && ((class_code == CLASS_ACK) || (is_drs && special_state));
     end
   end
 
@@ -951,12 +949,9 @@ module hex_checker (
       end
     end
 
-    // Two BISnp, BIConflictAck or resolved DRS items go together only when one of them is a BISnp,
-    // so that a cycle has at most one resolve and two snoop answers
-    logic special_pair;
-
-    assign special_pair = next_special[P] && next_special[k] && (class_before != CLASS_SNOOP) && (class_here != CLASS_SNOOP);
-    assign next_pair[k] = pair_if[next_issued[P]][next_issued[k]] && !special_pair;
+    // A BIConflictAck or resolved DRS goes beside a BISnp, never beside another of its kind, so that a
+    // cycle has at most one resolve
+    assign next_pair[k] = pair_if[next_issued[P]][next_issued[k]] && !(next_special[P] && next_special[k]);
   end
 
   always_ff @(posedge core_clock) begin
@@ -976,7 +971,6 @@ module hex_checker (
       slot_retires[k] <= next_retires[k];
       slot_frees[k] <= next_frees[k];
       slot_timed[k] <= next_timed[k];
-      slot_special[k] <= next_special[k];
       slot_pair[k] <= next_pair[k];
     end
   end
@@ -984,7 +978,7 @@ module hex_checker (
   // Head of the queue: lanes 0 and 1
 
   localparam int VIEW_BITS = 14;
-  localparam int FLAG_BITS = 7;
+  localparam int FLAG_BITS = 6;
 
   logic [QUEUE_DEPTH-1:0][VIEW_BITS-1:0] slot_view;
   logic [QUEUE_DEPTH-1:0][FLAG_BITS-1:0] slot_flags;
@@ -995,7 +989,7 @@ module hex_checker (
 
   for (genvar k = 0; k < QUEUE_DEPTH; k++) begin : g_view
     assign slot_view[k] = {slot_mismatch[k], slot_line_busy[k], slot_tag_line[k], slot_kind[k], slot_busy[k]};
-    assign slot_flags[k] = {slot_frees[k], slot_pair[k], slot_special[k], slot_timed[k], slot_retires[k], slot_effective[k], slot_ready[k]};
+    assign slot_flags[k] = {slot_frees[k], slot_pair[k], slot_timed[k], slot_retires[k], slot_effective[k], slot_ready[k]};
   end
 
   assign lane_slot[0] = head_slot;
@@ -1043,7 +1037,6 @@ module hex_checker (
   logic [1:0]      lane_ready;
   logic [1:0]      lane_retires;
   logic [1:0]      lane_timed;
-  logic [1:0]      lane_special;
   logic [1:0]      lane_commit;
   logic [1:0]      lane_resolved;
   logic [1:0][1:0] lane_expected;
@@ -1086,17 +1079,16 @@ module hex_checker (
     assign lane_effective[e] = lane_present[e] && core_ready && lane_flags[e][1];
     assign lane_retires[e] = lane_present[e] && core_ready && lane_flags[e][2];
     assign lane_timed[e] = lane_present[e] && core_ready && lane_flags[e][3];
-    assign lane_special[e] = lane_present[e] && core_ready && lane_flags[e][4];
   end
 
   assign lane_commit[0] = lane_ready[0];
-  assign second_pair = lane_flags[1][5];
+  assign second_pair = lane_flags[1][4];
   assign lane_commit[1] = lane_ready[0] && lane_ready[1] && (!core_ready || second_pair);
 
   // Retires of each lane
   for (genvar e = 0; e < 2; e++) begin : g_lane_retire
     assign lane_retire[e] = lane_commit[e] && lane_retires[e];
-    assign lane_free[e] = lane_commit[e] && lane_present[e] && core_ready && lane_flags[e][6];
+    assign lane_free[e] = lane_commit[e] && lane_present[e] && core_ready && lane_flags[e][5];
   end
 
   // Snoop table
@@ -1146,7 +1138,7 @@ module hex_checker (
     logic       ack_case;
     logic       special_commit;
 
-    assign special_commit = lane_commit[e] && lane_special[e];
+    assign special_commit = lane_commit[e] && lane_effective[e];
 
     // Lowest free entry
     always_comb begin
