@@ -24,7 +24,7 @@ time-out. Logs are written to ``build/model/``.
    * - ``link_replay``
      - 478,391
      - 2,359,229
-     - 3 s
+     - 6 s
      - no error
    * - ``snoop_order``
      - 2,456
@@ -32,13 +32,13 @@ time-out. Logs are written to ``build/model/``.
      - under 1 s
      - no error
    * - ``issue_pipeline``
-     - 2,019,887
-     - 9,473,274
-     - 102 s
+     - 2,209,743
+     - 10,378,258
+     - 153 s
      - no error
 
-The whole target, generation and compile included, took 116 s of wall time
-in that run. Of the 102 s of ``issue_pipeline``, the search took 21 s and the
+The whole target, generation and compile included, took 181 s of wall time
+in that run. Of the 153 s of ``issue_pipeline``, the search took 34 s and the
 rest is rumur's proof of the liveness property, which runs on one thread.
 
 Link replay
@@ -217,6 +217,7 @@ The block side keeps every table of the specification:
 * the Req, RwD and BIRsp credits
 * the commit stage, a check-read stage and the retire stage, one entry per
   tracker macro each
+* the two commit lanes, with the pair rule of the specification
 
 .. list-table:: Cycles of one request in ``issue_pipeline``
    :header-rows: 1
@@ -270,6 +271,8 @@ These properties are checked:
   committed update.
 * No tag is taken while it is in flight, and the write register is free when
   a MemWr reaches it.
+* A cycle answers at most one BIConflictAck and resolves at most one snoop,
+  and each commit lane makes at most one meta update.
 * Each DRS carries the expected meta value, which is the device's meta-state
   when it served the read, and its data equals the shadow line at the check
   read.
@@ -284,6 +287,17 @@ of a tag taken in the previous cycle it stops on a tag issued twice (508
 states), and with the device's BIRsp credit never returned it stops on the
 liveness property.
 
+``make model-bad`` runs the model with each rule of the second commit lane
+turned off, and passes only when the model stops with the expected error.
+With ``RULE_LANE_VIEW`` false, lane 1 works against the snoop table as it
+stood before lane 0. MemWr requests are in flight on lines 0 and 1, and
+BISnpData of line 0 and BISnpInv of line 1 commit in one cycle. Both
+conflict and both take entry 0, so the snoop of line 0 is lost and never
+answered, and the model stops on the liveness property (2,281,375 states,
+173 s). With ``RULE_SPECIAL_PAIR`` false, the BIConflictAcks of lines 1 and
+0 commit in one cycle, and the model stops on its single Ack answer port
+(314,418 states).
+
 The model leaves out other banks and lines, the tracker macros' lookup
 queues and their delay (commit and retire follow the verdict at fixed
 cycles, two instead of four), the credit word of the flit (the device returns
@@ -292,7 +306,14 @@ transmit packing and ``tx_ready`` (a made message goes straight to the device
 in order), the clear after reset and ``RESPONSE_WAIT`` (the model starts with
 valid lines whose meta-state is A on both sides), the valid bit, snoop table
 overflow, which the device rules never cause with two lines, and error
-logging. A run with three requests and three tags searched 15.5 million
+logging. Of the pair rule it leaves out the term of the latency monitor, and
+the model decides each pair from the state of the cycle, where the RTL decides
+it a cycle ahead. Its own lanes need no rule against a BIConflictAck ahead of
+a DRS on its line, because lane 1 sees the resolve at once, and the rule is
+kept only to match the RTL. Two snoops fill at most two entries of the meta
+update queue and of the BIRsp queue, so the model's queues of two never
+fill, and it does not check the generator's depths of eight updates and four
+answers. A run with three requests and three tags searched 15.5 million
 states in 235 s with no error, but the liveness proof did not finish within
 the 300 s limit, so the model issues two requests. Four tags were not tried
 for the same reason.
@@ -318,18 +339,25 @@ choices, and the RTL must take the same ones:
   and nothing uses the port between them.
 * When a BIConflictAck comes before a MemRd's completion, the snoop's result
   is written over the read's expected meta-state in the tracker's per-tag
-  state.
+  state. The read's DRS is then *resolved*, and it makes the meta update when
+  it commits.
 * A request made in the same cycle as a BIRsp goes in field A and leaves
   first. The rules above make sure the two are never for the same line.
-* Verdicts commit up to two messages a cycle, at most one of them a BISnp or
-  BIConflictAck and at most one retire per tracker macro.
+* Verdicts commit up to two messages a cycle, lane 0 then lane 1, and lane 1
+  works against the snoop table and the line state as lane 0 leaves them.
+  The second message waits when both retire a tag on one tracker macro,
+  which also covers two messages for one tag, when a BIConflictAck is ahead
+  of a DRS on its line, and when each is a BISnp, a BIConflictAck or a
+  resolved DRS and neither is a BISnp. A cycle can therefore make two meta
+  updates and two BIRsp, which enter their queues in lane order.
 
 Counterexamples
 ---------------
 
 Each counterexample below was found by a run of the model before its fix.
-In ``issue_pipeline.m`` the constants ``RULE_*`` turn the fixes of P1 to P6
-off again, in that order.
+In ``issue_pipeline.m`` the first six constants ``RULE_*`` turn the fixes of
+P1 to P6 off again, in that order. The last two are the rules of the second
+commit lane that ``make model-bad`` turns off.
 Each is a scenario of the top-level testbench (see
 ``tests/cases/model_counterexamples.rst``).
 

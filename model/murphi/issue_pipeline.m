@@ -25,12 +25,17 @@ const
   RULE_BIRSP_BLOCK: true;
   RULE_META_WRITE_ORDER: true;
 
+  -- rules of the second commit lane
+  RULE_LANE_VIEW: true;
+  RULE_SPECIAL_PAIR: true;
+
 type
   line_t: 0..LINES - 1;
   tag_t: 0..TAGS - 1;
   macro_t: 0..1;
   entry_t: 0..ENTRIES - 1;
   token_t: 0..1;
+  lane_t: 0..1;
   meta_t: enum { META_I, META_A, META_S };
   snoop_t: enum { SNOOP_INV, SNOOP_DATA };
   kind_t: enum { MEM_RD, MEM_WR, BI_CONFLICT, BI_RSP, NDR_CMP, DRS_DATA, CONFLICT_ACK, BI_SNP };
@@ -65,6 +70,7 @@ type
     line: line_t;
     expected: meta_t;
     completed: boolean;
+    resolved: boolean;
   end;
 
   snoop_entry_t: record
@@ -74,6 +80,8 @@ type
     conflict_sent: boolean;
     tag: tag_t;
   end;
+
+  table_t: array [entry_t] of snoop_entry_t;
 
   update_t: record
     line: line_t;
@@ -142,7 +150,7 @@ var
 
   -- tracker, snoop table, retire pipeline
   tracker: array [tag_t] of tracker_t;
-  table: array [entry_t] of snoop_entry_t;
+  table: table_t;
   check_stage: array [macro_t] of stage_t;
   retire_stage: array [macro_t] of stage_t;
 
@@ -210,14 +218,14 @@ begin
   return 0;
 end;
 
-function held(line: line_t): boolean;
+function held_in(seen: table_t; line: line_t): boolean;
 begin
-  return exists e: entry_t do table[e].valid & table[e].line = line end;
+  return exists e: entry_t do seen[e].valid & seen[e].line = line end;
 end;
 
-function table_full(): boolean;
+function held(line: line_t): boolean;
 begin
-  return forall e: entry_t do table[e].valid end;
+  return held_in(table, line);
 end;
 
 function update_waiting(line: line_t): boolean;
@@ -327,18 +335,22 @@ begin
   outbox.count := outbox.count - 1;
 end;
 
--- message of a snoop or conflict update: BISnp with no conflict, or BIConflictAck
-function makes_update(index: 0..LINK_DEPTH - 1): boolean;
-begin
-  return link.entry[index].kind = BI_SNP | link.entry[index].kind = CONFLICT_ACK;
-end;
-
 function retires(index: 0..LINK_DEPTH - 1): boolean;
 begin
   return link.entry[index].kind != BI_SNP;
 end;
 
--- one snoop or Ack a cycle, one retire per macro a cycle, a free check stage
+-- BISnp, BIConflictAck, or DRS of a read whose snoop was resolved by its Ack
+function special(index: 0..LINK_DEPTH - 1): boolean;
+var
+  message: message_t;
+begin
+  message := link.entry[index];
+  return message.kind = BI_SNP | message.kind = CONFLICT_ACK
+    | (message.kind = DRS_DATA & tracker[message.tag].resolved);
+end;
+
+-- pair rule of the two commit lanes
 function can_commit(count: 0..2): boolean;
 var
   first: message_t;
@@ -353,15 +365,24 @@ begin
   if count = 1 then
     return true;
   end;
-  if makes_update(0) & makes_update(1) then
+  first := link.entry[0];
+  second := link.entry[1];
+
+  -- two retires on one macro, which also covers two messages for one tag
+  if retires(0) & retires(1) & macro(first.tag) = macro(second.tag) then
     return false;
   end;
-  if retires(0) & retires(1) then
-    first := link.entry[0];
-    second := link.entry[1];
-    if macro(first.tag) = macro(second.tag) then
-      return false;
-    end;
+
+  -- BIConflictAck ahead of a DRS on its line
+  if first.kind = CONFLICT_ACK & second.kind = DRS_DATA
+     & tracker[first.tag].line = tracker[second.tag].line then
+    return false;
+  end;
+
+  -- two resolving items, unless one is a BISnp
+  if RULE_SPECIAL_PAIR & special(0) & special(1)
+     & first.kind != BI_SNP & second.kind != BI_SNP then
+    return false;
   end;
   return true;
 end;
@@ -381,10 +402,10 @@ begin
   return 0;
 end;
 
-function snoop_table_slot(): entry_t;
+function snoop_table_slot(seen: table_t): entry_t;
 begin
   for e: entry_t do
-    if !table[e].valid then
+    if !seen[e].valid then
       return e;
     end;
   end;
@@ -428,6 +449,7 @@ begin
   undefine tracker[tag].line;
   undefine tracker[tag].expected;
   tracker[tag].completed := false;
+  tracker[tag].resolved := false;
 end;
 
 procedure free_entry(e: entry_t);
@@ -439,8 +461,21 @@ begin
   undefine table[e].tag;
 end;
 
--- commit of the oldest received message
-procedure commit(var update_now: boolean; var update_line: line_t; var snoop_now: boolean; var snoop_line: line_t);
+procedure note_update(lane: lane_t;
+                      var update_now: array [lane_t] of boolean; var update_line: array [lane_t] of line_t;
+                      line: line_t; meta: meta_t);
+begin
+  assert !update_now[lane] "two meta updates from one lane";
+  reference_meta[line] := meta;
+  update_now[lane] := true;
+  update_line[lane] := line;
+  push_update(line, meta);
+end;
+
+-- commit of the oldest received message, against the snoop table as seen
+procedure commit(lane: lane_t; seen: table_t;
+                 var update_now: array [lane_t] of boolean; var update_line: array [lane_t] of line_t;
+                 var ack_now: boolean; var resolve_now: boolean);
 var
   head: message_t;
   found: boolean;
@@ -459,6 +494,9 @@ begin
     else
       assert tracker[head.tag].kind = MEM_RD "DRS for a tag that is not a MemRd";
       assert head.meta = tracker[head.tag].expected "DRS meta differs from the expected meta";
+      if tracker[head.tag].resolved then
+        note_update(lane, update_now, update_line, tracker[head.tag].line, tracker[head.tag].expected);
+      end;
     end;
     tracker[head.tag].completed := true;
     check_stage[macro(head.tag)].valid := true;
@@ -472,23 +510,27 @@ begin
   case CONFLICT_ACK:
     assert tracker[head.tag].busy & !tracker[head.tag].completed "BIConflictAck for a tag not in flight";
     assert tracker[head.tag].kind = BI_CONFLICT "BIConflictAck for a tag that is not a BIConflict";
+    assert !ack_now "two BIConflictAck answers in one cycle";
+    ack_now := true;
     found := false;
     for e: entry_t do
-      if table[e].valid & table[e].conflict_sent & table[e].tag = head.tag then
+      if seen[e].valid & seen[e].conflict_sent & seen[e].tag = head.tag then
         found := true;
         entry := e;
       end;
     end;
     assert found "BIConflictAck with no held snoop";
-    request := request_tag(table[entry].line, found);
-    push_birsp(table[entry].line, table[entry].snoop);
-    if !found | tracker[request].kind = MEM_RD then
-      reference_meta[table[entry].line] := result(table[entry].snoop);
-      update_now := true;
-      update_line := table[entry].line;
-      push_update(table[entry].line, result(table[entry].snoop));
-      if found then
-        tracker[request].expected := result(table[entry].snoop);
+    request := request_tag(seen[entry].line, found);
+    push_birsp(seen[entry].line, seen[entry].snoop);
+    if !found then
+      note_update(lane, update_now, update_line, seen[entry].line, result(seen[entry].snoop));
+    else
+      -- Ack first: the read's DRS makes the update
+      assert !resolve_now "two resolves in one cycle";
+      resolve_now := true;
+      if tracker[request].kind = MEM_RD then
+        tracker[request].expected := result(seen[entry].snoop);
+        tracker[request].resolved := true;
       end;
     end;
     free_entry(entry);
@@ -499,27 +541,22 @@ begin
     check_stage[macro(head.tag)].line := tracker[head.tag].line;
 
   case BI_SNP:
-    assert !held(head.line) "BISnp on a line whose snoop is held";
-    assert !table_full() "snoop table full";
-    snoop_now := true;
-    snoop_line := head.line;
+    assert !held_in(seen, head.line) "BISnp on a line whose snoop is held";
+    assert exists e: entry_t do !seen[e].valid end "snoop table full";
     request := request_tag(head.line, found);
     conflict := found;
     if RULE_PIPELINE_CONFLICT & issue_valid & issue_line = head.line then
       conflict := true;
     end;
     if conflict then
-      entry := snoop_table_slot();
+      entry := snoop_table_slot(seen);
       table[entry].valid := true;
       table[entry].line := head.line;
       table[entry].snoop := head.snoop;
       table[entry].conflict_sent := false;
     else
       push_birsp(head.line, head.snoop);
-      reference_meta[head.line] := result(head.snoop);
-      update_now := true;
-      update_line := head.line;
-      push_update(head.line, result(head.snoop));
+      note_update(lane, update_now, update_line, head.line, result(head.snoop));
     end;
 
   else
@@ -534,10 +571,12 @@ ruleset choice: 0..LINES * 3; commits: 0..2; other_check: boolean do
     & (choice = 0 | issued < ISSUES)
   ==>
   var
-    update_now: boolean;
-    update_line: line_t;
-    snoop_now: boolean;
-    snoop_line: line_t;
+    update_now: array [lane_t] of boolean;
+    update_line: array [lane_t] of line_t;
+    fresh: 0..2;
+    ack_now: boolean;
+    resolve_now: boolean;
+    table_before: table_t;
     port_free: boolean;
     read_value: meta_t;
     read_count: token_t;
@@ -568,10 +607,12 @@ ruleset choice: 0..LINES * 3; commits: 0..2; other_check: boolean do
       busy_before[t] := tracker[t].busy;
     end;
     accepted := false;
-    update_now := false;
+    for lane: lane_t do
+      update_now[lane] := false;
+    end;
     undefine update_line;
-    snoop_now := false;
-    undefine snoop_line;
+    ack_now := false;
+    resolve_now := false;
     take_valid := false;
     undefine take;
     undefine message;
@@ -634,10 +675,21 @@ ruleset choice: 0..LINES * 3; commits: 0..2; other_check: boolean do
       undefine write_token;
     end;
 
-    -- verdicts commit the oldest received messages
-    for i := 1 to 2 do
-      if i <= commits then
-        commit(update_now, update_line, snoop_now, snoop_line);
+    -- verdicts commit the oldest received messages, lane 0 then lane 1
+    table_before := table;
+    for lane: lane_t do
+      if lane < commits then
+        if lane = 1 & !RULE_LANE_VIEW then
+          commit(lane, table_before, update_now, update_line, ack_now, resolve_now);
+        else
+          commit(lane, table, update_now, update_line, ack_now, resolve_now);
+        end;
+      end;
+    end;
+    fresh := 0;
+    for lane: lane_t do
+      if update_now[lane] then
+        fresh := fresh + 1;
       end;
     end;
 
@@ -649,7 +701,7 @@ ruleset choice: 0..LINES * 3; commits: 0..2; other_check: boolean do
       modify_pending := false;
       undefine modify_count;
       pop_update();
-    elsif update_count > 0 & !(update_now & update_count = 1)
+    elsif update_count > fresh
           & !(RULE_META_WRITE_ORDER & meta_write_waiting(updates[0].line)) then
       modify_pending := true;
       modify_count := meta_count[updates[0].line];
@@ -720,7 +772,7 @@ ruleset choice: 0..LINES * 3; commits: 0..2; other_check: boolean do
              & !(RULE_WRITE_READY & issue_valid & issue_kind = MEM_WR))) then
       blocked := line_busy(line) | held(line) | update_waiting(line)
         | (modify_pending & updates[0].line = line)
-        | (update_now & update_line = line)
+        | (exists lane: lane_t do update_now[lane] & update_line[lane] = line end)
         | (issue_valid & issue_line = line)
         | (RULE_BIRSP_BLOCK & birsp_waiting(line))
         | (RULE_WRITE_BLOCK & !write_free & write_held = line);

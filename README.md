@@ -146,7 +146,7 @@ run and the own reports: `clock-report`, `cell-report`, `gray-report`,
 `scan-shift` and `reset-sim`; hours), each own report's `-bad` target, `make scan-shift`
 (shift simulation through every chain), `make bench` (the testbench outside
 sign-off), `make model` (the Murphi models, outside CI; needs the Debian
-package rumur), `make proof-beat-buffer` (a SymbiYosys proof of the checker's
+package rumur) with its `-bad` target, `make proof-beat-buffer` (a SymbiYosys proof of the checker's
 beat buffer under the flit order, outside CI) with its `-bad` target, `make test-record-state` (a directed checker unit test of record 2's line state, outside CI) with its `-bad` target. `scripts/clock_route_probe.sh` is a probe, not a check: it routes the clock nets of a tree-stage database alone and reads the clock report on their extraction (run cts_3).
 
 The project needs these tools as installed on the machine: `signoff`, the
