@@ -79,6 +79,9 @@ module hex_tb;
   int log_read_index = 0;
   logic [63:0] logged_records[$];
 
+  // Largest LATENCY figure read in the run
+  int run_latency = 0;
+
   hex_reference_model reference;
 
   typedef struct {
@@ -360,6 +363,33 @@ module hex_tb;
       u_ahb.read(address, value);
     endtask
 
+    // Take a snapshot and read LATENCY alone, keeping the largest figure of the run. A core reset clears
+    // LATENCY, so a run reads it also just ahead of each core reset to cover the traffic before it.
+    task automatic read_latency(string when);
+      logic [31:0] value;
+      realtime written;
+      u_ahb.write(REG_SNAPSHOT, 1);
+      written = $realtime;
+      do begin
+        u_ahb.read(REG_SNAPSHOT, value);
+      end while (value[0] && $realtime - written < 20.0 * hclk_period);
+      check(value[0] == 0, "snapshot still in progress 16 hclk cycles after the write");
+      u_ahb.read(REG_LATENCY, value);
+      $display("LATENCY %s: largest %0d, last %0d", when, value[7:0], value[15:8]);
+      if (value[7:0] > run_latency) begin
+        run_latency = value[7:0];
+      end
+    endtask
+
+    // Figure of the run, from LATENCY at its end and before each core reset
+    task automatic report_latency();
+      read_latency("at the end of the run");
+      if (run_latency == 0) begin
+        $display("note: LATENCY read 0, so no half retired a tag in this run");
+      end
+      $display("FIGURE rx_latency_cycles %0d", run_latency);
+    endtask
+
     // Poll STATUS until the lanes are aligned
     task automatic wait_aligned(int limit_ns);
       logic [31:0] status;
@@ -398,6 +428,7 @@ module hex_tb;
 
     // Core reset with nothing in flight
     task automatic quiet_core_reset();
+      read_latency("before the core reset");
       #0.37;
       core_rst_n = 1'b0;
       device.core_reset();
@@ -1049,6 +1080,7 @@ module hex_tb;
         u_sink.low_cycles = 200;
       end
       wait_cycles(60);
+      read_latency("before the core reset");
       check(device.output_queue.size() > 0, "no answers pending at the core reset");
       $display("core reset with %0d answers and %0d requests at the device", device.output_queue.size(),
                device.input_queue.size());
@@ -1128,6 +1160,8 @@ module hex_tb;
       cfg_response_wait = 64;
       u_ahb.write(REG_RESPONSE_WAIT, cfg_response_wait);
       repeat (40) @(negedge hclk);
+      read_latency("before the core reset");
+      @(negedge hclk);
       #0.37;
       core_rst_n = 1'b0;
       u_ahb.reset_assert();
@@ -2301,6 +2335,11 @@ module hex_tb;
       "snoop_issue": runner.test_snoop_issue();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+
+    // The workload prints its own figure after its drain
+    if (test_name != "workload") begin
+      runner.report_latency();
+    end
     finish_run();
   end
 
