@@ -73,6 +73,14 @@ package hex_device_pkg;
     bit force_rules;
   } snoop_order_t;
 
+  // Flit of the bench's own choice: a response named by kind and tag, or a BISnp by line and type, per slot
+  typedef struct {
+    int kind[8];
+    int tag[8];
+    int line[8];
+    int snoop_type[8];
+  } planned_flit_t;
+
   class hex_device;
 
     // Link timing
@@ -141,6 +149,9 @@ package hex_device_pkg;
     response_t output_queue[$];
     snoop_order_t snoop_orders[$];
     logic [255:0] directed_flits[$];
+    planned_flit_t planned_flits[$];
+    realtime planned_starts[$];
+    line_t planned_data[3];
 
     // Stream and replay store
     entry_t ring[RING];
@@ -754,6 +765,19 @@ package hex_device_pkg;
         void'(directed_flits.pop_front());
       end
 
+      // Place planned flits in consecutive flit times, the whole group ahead of the next SKP ordered set
+      if (!directed && planned_flits.size() > 0 && entries_since_skp + planned_flits.size() - 1 < skp_interval) begin
+        directed = 1;
+        place_planned(planned_flits.pop_front(), slots, slot_used, position_base, key0, key1);
+        for (int s = 0; s < 4; s++) begin
+          if (slots[s][31:28] == KIND_DRS && drs_count < 3) begin
+            drs_data[drs_count] = planned_data[drs_count];
+            drs_count++;
+          end
+        end
+        planned_starts.push_back(start);
+      end
+
       // Pick up to three DRS, from slot drs_first_slot on
       if (!directed && !output_paused) begin
         for (int i = 0; i < output_queue.size() && drs_count < 3 && drs_first_slot + drs_count < 4; i++) begin
@@ -927,6 +951,84 @@ package hex_device_pkg;
         stat_full_flits++;
       end
       return seal_flit(flit, fec_bad);
+    endfunction
+
+    // Responses of a planned flit come from the output queue, so they keep every rule of the served ones. A
+    // BIConflictAck goes only behind every served completion of its line, and a BISnp only while fewer than four
+    // are unanswered and none is on its line.
+    function void place_planned(planned_flit_t plan, ref logic [31:0] slots[8], ref bit slot_used[8],
+                               input longint position_base, input realtime key0, input realtime key1);
+      int drs_count = 0;
+      int taken[$];
+      for (int s = 0; s < 8; s++) begin
+        header_t header;
+        realtime key = (s < 4) ? key0 : key1;
+        int index = -1;
+        if (plan.kind[s] == KIND_EMPTY) begin
+          continue;
+        end
+        header.kind = plan.kind[s];
+        header.tag = 0;
+        header.meta = 0;
+        header.line = 0;
+        header.snoop_type = 0;
+        header.bi_id = 0;
+        if (plan.kind[s] == KIND_BISNP) begin
+          if (outstanding_snoops >= 4 || line_snoop[plan.line[s]] >= 0) begin
+            fail($sformatf("planned BISnp on line %0d with %0d unanswered", plan.line[s], outstanding_snoops));
+            continue;
+          end
+          header.line = plan.line[s];
+          header.snoop_type = plan.snoop_type[s];
+          header.bi_id = register_snoop(plan.line[s], plan.snoop_type[s], 0, key, position_base + s);
+        end else begin
+          foreach (output_queue[i]) begin
+            if (output_queue[i].kind == plan.kind[s] && output_queue[i].tag == plan.tag[s] && !output_queue[i].old) begin
+              index = i;
+            end
+          end
+          if (index < 0) begin
+            fail($sformatf("planned response kind %0d tag %0d not served", plan.kind[s], plan.tag[s]));
+            continue;
+          end
+          if (plan.kind[s] == KIND_DRS && (s >= 4 || drs_count == 3)) begin
+            fail($sformatf("planned DRS tag %0d in slot %0d after %0d DRS", plan.tag[s], s, drs_count));
+            continue;
+          end
+          if (plan.kind[s] == KIND_ACK) begin
+            foreach (output_queue[i]) begin
+              bit placed = 0;
+              foreach (taken[k]) begin
+                if (taken[k] == i) begin
+                  placed = 1;
+                end
+              end
+              if (output_queue[i].line == output_queue[index].line && output_queue[i].kind != KIND_ACK && !placed) begin
+                fail($sformatf("planned BIConflictAck of line %0d ahead of the completion of tag %0d",
+                               output_queue[index].line, output_queue[i].tag));
+              end
+            end
+          end
+          header.tag = plan.tag[s];
+          if (plan.kind[s] == KIND_DRS) begin
+            header.meta = output_queue[index].meta;
+            planned_data[drs_count] = output_queue[index].data;
+            key = (drs_count == 0) ? key0 : key1;
+            drs_count++;
+          end
+          set_release(plan.tag[s], output_queue[index].line, key, position_base + s);
+          if (plan.kind[s] == KIND_ACK) begin
+            mark_ack(output_queue[index].line, key);
+          end
+          taken.push_back(index);
+        end
+        slots[s] = encode_header(header);
+        slot_used[s] = 1;
+      end
+      taken.sort();
+      for (int k = taken.size() - 1; k >= 0; k--) begin
+        output_queue.delete(taken[k]);
+      end
     endfunction
 
     function void set_release(int tag, int line, realtime key, longint position);
@@ -1177,7 +1279,7 @@ package hex_device_pkg;
 
     function bit idle();
       return input_queue.size() == 0 && output_queue.size() == 0 && outstanding_snoops == 0 &&
-             snoop_orders.size() == 0 && directed_flits.size() == 0 && !replaying;
+             snoop_orders.size() == 0 && directed_flits.size() == 0 && planned_flits.size() == 0 && !replaying;
     endfunction
 
     // Every snoop answered and every BIConflict justified
@@ -1188,6 +1290,23 @@ package hex_device_pkg;
       if (input_queue.size() != 0 || output_queue.size() != 0) begin
         fail($sformatf("device still holds %0d requests and %0d responses", input_queue.size(), output_queue.size()));
       end
+    endfunction
+
+    // Serve one held request at once; a request on a line with a BISnp unanswered stays held
+    function bit serve_now(int tag);
+      request_t request;
+      foreach (input_queue[i]) begin
+        if (input_queue[i].tag == tag && !input_queue[i].old) begin
+          request = input_queue[i];
+          if (request.op != OP_BICONFLICT && hold_on_snoop && line_snoop[request.line] >= 0) begin
+            return 0;
+          end
+          input_queue.delete(i);
+          serve(request, 0);
+          return 1;
+        end
+      end
+      return 0;
     endfunction
 
     // Tags for directed tests

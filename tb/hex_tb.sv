@@ -79,8 +79,9 @@ module hex_tb;
   int log_read_index = 0;
   logic [63:0] logged_records[$];
 
-  // Largest LATENCY figure read in the run
+  // Receive latency: the largest LATENCY read in the run, and a figure already failed by the worst-case item
   int run_latency = 0;
+  int latency_failed = -1;
 
   hex_reference_model reference;
 
@@ -546,7 +547,9 @@ module hex_tb;
                                                              reference.replays));
       check(counters.cycles >= cycles_low && counters.cycles <= cycles_high,
             $sformatf("CYCLES %0d outside %0d to %0d", counters.cycles, cycles_low, cycles_high));
-      check(counters.latency[7:0] <= 8, $sformatf("largest receive latency %0d cycles", counters.latency[7:0]));
+      // A figure that the worst-case item has already failed is counted there alone
+      check(counters.latency[7:0] <= 8 || counters.latency[7:0] == latency_failed,
+            $sformatf("largest receive latency %0d cycles", counters.latency[7:0]));
       check(counters.latency[15:8] <= counters.latency[7:0], $sformatf("last latency %0d above the largest %0d",
                                                                        counters.latency[15:8], counters.latency[7:0]));
       if (reference.drs_count + reference.ndr_count > 0) begin
@@ -1429,6 +1432,9 @@ module hex_tb;
         $display("WRITE_SHARE 2: %0d writes in %0d requests", writes, device.requests_since_enable);
       end
       drain(20000);
+
+      // The worst legal receive latency
+      worst_latency_case();
       cfg_mix = 32'h20;
       cfg_issue_count = 0;
       u_ahb.write(REG_MIX, cfg_mix);
@@ -1444,6 +1450,198 @@ module hex_tb;
       check(device.max_tags_in_flight == 5, $sformatf("largest tags in flight %0d with MAX_OUTSTANDING 5",
                                                       device.max_tags_in_flight));
       drain_and_audit(20000);
+    endtask
+
+    // Line of a request that the device holds
+    function automatic int held_line(int tag);
+      foreach (device.input_queue[i]) begin
+        if (device.input_queue[i].tag == tag && device.input_queue[i].op != OP_BICONFLICT) begin
+          return device.input_queue[i].line;
+        end
+      end
+      return -1;
+    endfunction
+
+    function automatic int conflict_tag(int line);
+      foreach (device.input_queue[i]) begin
+        if (device.input_queue[i].op == OP_BICONFLICT && device.input_queue[i].line == line) begin
+          return device.input_queue[i].tag;
+        end
+      end
+      return -1;
+    endfunction
+
+    function automatic void plan_slot(ref planned_flit_t plan, input int slot, input int kind, input int tag,
+                                      input int line = 0, input int snoop_type = 0);
+      plan.kind[slot] = kind;
+      plan.tag[slot] = tag;
+      plan.line[slot] = line;
+      plan.snoop_type[slot] = snoop_type;
+    endfunction
+
+    // Worst legal receive latency, the sequence of the directed receive latency test. The device holds a burst
+    // of requests, whose tags alternate between the tracker macros, and the bench picks from it five reads and
+    // seven writes on macro 0 and a read on macro 1. A BISnp on the line of one macro 0 read is answered by its
+    // BIConflictAck ahead of the read, whose completion is then a resolved DRS, and a BISnp on the macro 1
+    // read's line is held. Two flits then go back to back: three DRS and five Cmp on macro 0; then two Cmp, a
+    // DRS and the resolved DRS in half 0, and three BISnps on idle lines ahead of the held line's
+    // BIConflictAck in half 1, which leaves four BISnps unanswered. Every message of both flits commits in a
+    // cycle of its own, and the LATENCY figure of the half with the BIConflictAck is held to the
+    // specification's 8 cycles.
+    task automatic worst_latency_case();
+      int reads[$];
+      int writes[$];
+      int hold_tag = -1;
+      int resolved_tag;
+      int resolved_line;
+      int hold_line;
+      int resolved_conflict;
+      int hold_conflict;
+      int snoop_lines[$];
+      planned_flit_t leading;
+      planned_flit_t worst;
+      counters_t counters_before;
+      counters_t counters_after;
+      int last;
+      int largest;
+      realtime gap;
+      realtime start;
+
+      // Hold a burst of requests at the device
+      cfg_mix = 32'h80;
+      cfg_issue_count = 48;
+      u_ahb.write(REG_MIX, cfg_mix);
+      u_ahb.write(REG_ISSUE_COUNT, cfg_issue_count);
+      wait_cycles(100);
+      device.serve_paused = 1;
+      device.snoop_per_thousand = 0;
+      enable_generator();
+      start = $realtime;
+      while (device.requests_since_enable < cfg_issue_count && $realtime - start < 4000.0) begin
+        wait_cycles(1);
+      end
+      wait_cycles(20);
+      foreach (device.input_queue[i]) begin
+        if (device.input_queue[i].tag < 128 && device.input_queue[i].op == OP_MEMRD) begin
+          reads.push_back(device.input_queue[i].tag);
+        end else if (device.input_queue[i].tag < 128 && device.input_queue[i].op == OP_MEMWR) begin
+          writes.push_back(device.input_queue[i].tag);
+        end else if (device.input_queue[i].op == OP_MEMRD && hold_tag < 0) begin
+          hold_tag = device.input_queue[i].tag;
+        end
+      end
+      if (reads.size() < 5 || writes.size() < 7 || hold_tag < 0) begin
+        fail($sformatf("worst case: %0d reads and %0d writes on macro 0 and %0d reads on macro 1 held, 5, 7 and 1 needed",
+                       reads.size(), writes.size(), (hold_tag < 0) ? 0 : 1));
+        drain(20000);
+        return;
+      end
+      resolved_tag = reads[4];
+      resolved_line = held_line(resolved_tag);
+      hold_line = held_line(hold_tag);
+      $display("worst case: %0d requests held, %0d reads and %0d writes on macro 0; read tag %0d of line %0d to resolve, tag %0d of line %0d to hold",
+               device.input_queue.size(), reads.size(), writes.size(), resolved_tag, resolved_line, hold_tag, hold_line);
+
+      // Snoop both lines, and wait for the two BIConflicts
+      order_snoop(resolved_line, 1, 0);
+      order_snoop(hold_line, 0, 0);
+      start = $realtime;
+      do begin
+        wait_cycles(1);
+        resolved_conflict = conflict_tag(resolved_line);
+        hold_conflict = conflict_tag(hold_line);
+      end while ((resolved_conflict < 0 || hold_conflict < 0) && $realtime - start < 3000.0);
+      if (resolved_conflict < 0 || hold_conflict < 0) begin
+        fail($sformatf("worst case: BIConflict tags %0d and %0d for lines %0d and %0d", resolved_conflict, hold_conflict,
+                       resolved_line, hold_line));
+        drain(20000);
+        return;
+      end
+
+      // Answer the first BIConflict; its read stays held until the BIRsp, so its completion is resolved
+      check(device.serve_now(resolved_conflict), "worst case: BIConflict of the line to resolve not served");
+      start = $realtime;
+      while (device.line_snoop[resolved_line] >= 0 && $realtime - start < 3000.0) begin
+        wait_cycles(1);
+      end
+      check(device.line_snoop[resolved_line] < 0, $sformatf("worst case: no BIRsp for line %0d", resolved_line));
+
+      // Serve the twelve requests and the held line's BIConflict, and keep their answers for the two flits
+      device.output_paused = 1;
+      for (int k = 0; k < 5; k++) begin
+        check(device.serve_now(reads[k]), $sformatf("worst case: read tag %0d not served", reads[k]));
+      end
+      for (int k = 0; k < 7; k++) begin
+        check(device.serve_now(writes[k]), $sformatf("worst case: write tag %0d not served", writes[k]));
+      end
+      check(device.serve_now(hold_conflict), "worst case: BIConflict of the held line not served");
+      for (int k = 0; k < 3; k++) begin
+        int line = idle_line(snoop_lines);
+        check(line >= 0 && line != resolved_line && line != hold_line, "worst case: no idle line to snoop");
+        snoop_lines.push_back(line);
+      end
+      for (int s = 0; s < 8; s++) begin
+        plan_slot(leading, s, KIND_EMPTY, 0);
+        plan_slot(worst, s, KIND_EMPTY, 0);
+      end
+      for (int s = 0; s < 3; s++) begin
+        plan_slot(leading, s, KIND_DRS, reads[s]);
+      end
+      for (int s = 3; s < 8; s++) begin
+        plan_slot(leading, s, KIND_CMP, writes[s - 3]);
+      end
+      plan_slot(worst, 0, KIND_CMP, writes[5]);
+      plan_slot(worst, 1, KIND_CMP, writes[6]);
+      plan_slot(worst, 2, KIND_DRS, reads[3]);
+      plan_slot(worst, 3, KIND_DRS, resolved_tag);
+      for (int s = 4; s < 7; s++) begin
+        plan_slot(worst, s, KIND_BISNP, 0, snoop_lines[s - 4], 0);
+      end
+      plan_slot(worst, 7, KIND_ACK, hold_conflict);
+      snapshot(counters_before);
+
+      // Send both flits, then wait for the four BIRsps
+      device.planned_starts.delete();
+      device.planned_flits.push_back(leading);
+      device.planned_flits.push_back(worst);
+      start = $realtime;
+      while ((device.planned_flits.size() > 0 || device.outstanding_snoops > 0) && $realtime - start < 4000.0) begin
+        wait_cycles(1);
+      end
+      check(device.outstanding_snoops == 0, $sformatf("worst case: %0d BISnps unanswered", device.outstanding_snoops));
+      wait_cycles(100);
+
+      // No half after the two flits retires a tag, so the last figure is that of the BIConflictAck's half
+      snapshot(counters_after);
+      last = counters_after.latency[15:8];
+      largest = counters_after.latency[7:0];
+      gap = (device.planned_starts.size() == 2) ? device.planned_starts[1] - device.planned_starts[0] : 0.0;
+      $display("worst case: first flit DRS %0d %0d %0d, Cmp %0d %0d %0d %0d %0d", reads[0], reads[1], reads[2], writes[0],
+               writes[1], writes[2], writes[3], writes[4]);
+      $display("worst case: second flit Cmp %0d %0d, DRS %0d, resolved DRS %0d, BISnp on lines %0d %0d %0d, BIConflictAck %0d",
+               writes[5], writes[6], reads[3], resolved_tag, snoop_lines[0], snoop_lines[1], snoop_lines[2], hold_conflict);
+      $display("worst case: flits %0.3f ns apart; LATENCY last %0d largest %0d, before them %0d and %0d", gap, last, largest,
+               counters_before.latency[15:8], counters_before.latency[7:0]);
+      check(device.planned_starts.size() == 2 && gap < 8.0 * device.stream_period + 0.001,
+            $sformatf("worst case: the two flits were not sent back to back (%0.2f ns apart)", gap));
+      check(counters_after.drs_count - counters_before.drs_count == 5 &&
+            counters_after.ndr_count - counters_before.ndr_count == 8 &&
+            counters_after.snoops - counters_before.snoops == 3,
+            $sformatf("worst case: %0d DRS, %0d NDR and %0d BISnp committed, expected 5, 8 and 3",
+                      counters_after.drs_count - counters_before.drs_count,
+                      counters_after.ndr_count - counters_before.ndr_count,
+                      counters_after.snoops - counters_before.snoops));
+      check(counters_after.errors == counters_before.errors, $sformatf("worst case: %0d error records for traffic without faults",
+                                                                       counters_after.errors - counters_before.errors));
+      check(last > 0, "worst case: no LATENCY figure for the half with the BIConflictAck");
+      check(largest >= last, $sformatf("worst case: largest figure %0d below the last %0d", largest, last));
+      $display("worst case: receive latency %0d cycles in the half with the BIConflictAck", last);
+      if (last > 8) begin
+        fail($sformatf("worst case: receive latency %0d cycles in the half with the BIConflictAck, the specification's bound is 8",
+                       last));
+        latency_failed = largest;
+      end
+      drain(20000);
     endtask
 
     // Request in the device's queue, with the line not snooped
@@ -1927,9 +2125,20 @@ module hex_tb;
     endtask
 
     function automatic int free_line();
+      int none[$];
+      return idle_line(none);
+    endfunction
+
+    // Line with no request, answer or snoop at the device, other than those given
+    function automatic int idle_line(int taken[$]);
       for (int k = 0; k < 512; k++) begin
         int line = (k * 37 + 11) % 512;
         bit busy = device.line_snoop[line] >= 0;
+        foreach (taken[i]) begin
+          if (taken[i] == line) begin
+            busy = 1;
+          end
+        end
         if (device.line_owner[line] >= 0 && !(device.line_release[line] > 0.0 && $realtime > device.line_release[line])) begin
           busy = 1;
         end
