@@ -47,7 +47,7 @@ three mutants survive the sign-off draw, a proof settles one of them and a
 directed unit test kills another (`mutant_survivors`); a DRS record can
 commit with the line state of its previous line after a device fault
 (`checker_stale_state`); the checker unit bench fails at 27 of 40 other
-seeds, one of them with a receive latency of 9 cycles on traffic that breaks the device's snoop limit (`checker_unit_seeds`); a legal sequence reaches a receive latency of 10 cycles against 8 in the directed test hex_receive_latency_tb (`receive_latency`); the lane unit bench misses 4 of its 22 runs on a check
+seeds, one of them with a receive latency of 9 cycles on traffic that breaks the device's snoop limit (`checker_unit_seeds`); a legal sequence reaches a receive latency of 10 cycles against 8 in the directed test hex_receive_latency_tb (`receive_latency`), and the same sequence fails the tracker run of the top-level bench, so the mutants check scores no mutant until it passes; the lane unit bench misses 4 of its 22 runs on a check
 that asks more than the lane rules allow (`lane_unit_tests`); two unit
 benches do not build on Icarus 13.0 (`unit_bench_icarus`); no placement
 bound holds the port flops (`port_flops`).
@@ -86,9 +86,9 @@ Every figure is from run route_14 (one clean `make signoff` at commit
 | Scan shift through every chain (routed netlist) | passes | 24 of 24 chains | route_14, bf8f1e2 |
 | Four-state reset simulation | no control output unknown after reset | passes on the RTL and on the routed netlist | route_14, bf8f1e2 |
 | Gray pointer buses | every bit within 600 ps, spread under 150 ps, extracted, SS and FF | 10 of 10 at SS and at FF: SS worst 139.3 ps, widest spread 37.7 ps; FF worst 74.6 ps | route_14, bf8f1e2 |
-| Receive latency | at most 8 cycles | 7 cycles in the workload run; 10 cycles on a legal sequence that the commit queue serializes (7 to the half's first message of any kind): missed | bench `workload`, route_14 sign-off, bf8f1e2; `make test-receive-latency` (hex_receive_latency_tb), 73aeb7c |
+| Receive latency | at most 8 cycles | 7 cycles in the workload run, and at most 7 in every other run outside the worst-case item; 10 cycles on a legal sequence that the commit queue serializes (7 to the half's first message of any kind), in the unit test and in the tracker run: missed | bench `workload`, route_14 sign-off, bf8f1e2; `make test-receive-latency` (hex_receive_latency_tb), 73aeb7c; bench `tracker`, 66b6f74 |
 | Throughput at full load | at least 31.5 bytes a cycle | 31.875 | bench `workload`, route_14 sign-off, bf8f1e2 |
-| Testbench with lanes 4 ns apart and 300 ppm | passes | bench 21 of 21 items on the RTL, lanes 4 ns apart at +300 and -300 ppm; gatesim 24 of 24 items | route_14 sign-off, bf8f1e2 |
+| Testbench with lanes 4 ns apart and 300 ppm | passes | bench 21 of 21 items on the RTL, lanes 4 ns apart at +300 and -300 ppm; gatesim 24 of 24 items. Since the tracker run's worst-case item, 20 of 21 on the RTL: the tracker run fails on receive latency | route_14 sign-off, bf8f1e2; `signoff run --only lock,design,bench,goals`, 66b6f74 |
 | Coverage | 90% of lines and branches | 99.55% of lines, 98.97% of branches | route_14 sign-off, bf8f1e2 |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 in control (survivors 0, 25 and 29; a proof settles 0, a unit test kills 29) | route_14 sign-off, bf8f1e2 |
 | Starting utilization | 52% | 54.3% with taps and ties on the fixed core (target 52% +/- 3) | route_14, bf8f1e2 |
