@@ -142,19 +142,21 @@ module hex_checker_tb;
   logic [255:0]     check_data;
   logic [1:0]       result_valid;
   logic [1:0][1:0]  result_equal;
-  logic             snoop_commit;
-  logic [8:0]       snoop_line;
-  logic             snoop_type;
-  logic [7:0]       snoop_bi_id;
-  logic             snoop_conflict;
-  logic             snoop_overflow;
-  logic             ack_commit;
-  logic [8:0]       ack_line;
-  logic             ack_type;
-  logic [7:0]       ack_bi_id;
-  logic             meta_update;
-  logic [8:0]       meta_update_line;
-  logic [1:0]       meta_update_state;
+  // Snoop answers and meta updates by lane, lane 0 the older. The checker
+  // answers a BIConflictAck on lane 0 only, so that lane 1 is tied off.
+  wire [1:0]        snoop_commit;
+  wire [1:0][8:0]   snoop_line;
+  wire [1:0]        snoop_type;
+  wire [1:0][7:0]   snoop_bi_id;
+  wire [1:0]        snoop_conflict;
+  wire [1:0]        snoop_overflow;
+  wire [1:0]        ack_commit;
+  wire [1:0][8:0]   ack_line;
+  wire [1:0]        ack_type;
+  wire [1:0][7:0]   ack_bi_id;
+  wire [1:0]        meta_update;
+  wire [1:0][8:0]   meta_update_line;
+  wire [1:0][1:0]   meta_update_state;
   logic [1:0]       event_drs;
   logic [1:0]       event_ndr;
   logic [2:0]       event_error;
@@ -236,10 +238,10 @@ module hex_checker_tb;
     .snoop_bi_id       (snoop_bi_id),
     .snoop_conflict    (snoop_conflict),
     .snoop_overflow    (snoop_overflow),
-    .ack_commit        (ack_commit),
-    .ack_line          (ack_line),
-    .ack_type          (ack_type),
-    .ack_bi_id         (ack_bi_id),
+    .ack_commit        (ack_commit[0]),
+    .ack_line          (ack_line[0]),
+    .ack_type          (ack_type[0]),
+    .ack_bi_id         (ack_bi_id[0]),
     .meta_update       (meta_update),
     .meta_update_line  (meta_update_line),
     .meta_update_state (meta_update_state),
@@ -255,6 +257,11 @@ module hex_checker_tb;
     .snoop_near_valid  (snoop_near_valid),
     .snoop_near_line   (snoop_near_line)
   );
+
+  assign ack_commit[1] = 1'b0;
+  assign ack_line[1] = 9'd0;
+  assign ack_type[1] = 1'b0;
+  assign ack_bi_id[1] = 8'd0;
 
   hex_tracker u_tracker (
     .core_clock        (core_clock),
@@ -358,6 +365,47 @@ module hex_checker_tb;
   logic [1:0]   owed_meta [0:255];
   logic [511:0] owed_data [0:255];
   int           owed_time [0:255];
+  logic         owed_held [0:255];
+
+  // Device model: its meta-states, its BISnps not yet answered and the last
+  // completion that it sent for each line
+
+  localparam int SNOOP_LIMIT = 4;
+
+  logic [1:0]   device_meta [0:511];
+  logic         snoop_open [0:511];
+  int           snoops_open;
+  int           answer_due [0:511];
+  logic         answer_share [0:511];
+  logic         ack_sent [0:511];
+  int           completion_flit [0:511];
+  int           completion_slot [0:511];
+  int           snoops_sent;
+  int           snoops_discarded;
+  int           snoops_refused;
+  int           largest_snoops_open;
+  int           requests_held;
+  int           acks_deferred;
+
+  // Completions sent ahead of the BIConflictAck that resolves their line but
+  // committed after it, as a second or third DRS is when its half 1 is lost.
+  // Acks are numbered per line in the order that the device sends them.
+  int           acks_on_line [0:511];
+  int           ack_number [0:255];
+  int           acks_before [0:255];
+  logic [1:0]   served_meta [0:255];
+  int           resolving_ack [0:511];
+  int           acks_overtaking;
+
+  // Device faults, each sent on purpose and counted apart from legal traffic
+  int           fault_data;
+  int           fault_meta;
+  int           fault_no_tag;
+  int           fault_wrong_kind;
+  int           fault_reserved;
+  int           fault_snoop_line;
+  int           fault_snoop_full;
+  int           trace_tag;
 
   // Flits and the copies that carry them
 
@@ -512,6 +560,13 @@ module hex_checker_tb;
     expect_retire_tail++;
   endtask
 
+  task note_overtaking(input int slot, input int tag, input int meta, input int expected);
+    acks_overtaking++;
+    $display("note cycle %0d: %s for tag %0d of line %0d, sent ahead of the line's BIConflictAck, commits after it (copy %0d half %0d), served with meta-state %0d, meta value %0d, expected %0d",
+             cycle, (ref_class[slot] == CLASS_DRS) ? "DRS" : "Cmp", tag, tag_line[tag], ref_copy[slot], ref_half[slot], served_meta[tag], meta,
+             expected);
+  endtask
+
   // Commit one message of the reference
   task commit_ref(input int slot);
     int kind;
@@ -526,6 +581,10 @@ module hex_checker_tb;
 
     kind = ref_class[slot];
     fields = ref_fields[slot];
+    if ((kind != CLASS_SNOOP) && (fields % 256 == trace_tag)) begin
+      $display("  trace %0d: reference commits class %0d for tag %0d, copy %0d half %0d", cycle, kind, trace_tag,
+               ref_copy[slot], ref_half[slot]);
+    end
     if (cycle < debug_until) begin
       $display("  ref %0d: commit class %0d fields %h copy %0d half %0d", cycle, kind, fields, ref_copy[slot], ref_half[slot]);
     end
@@ -541,6 +600,9 @@ module hex_checker_tb;
         end else if (tag_kind[tag] != 2) begin
           add_record(4, tag, tag_line[tag], 0, 0);
         end else begin
+          if ((line_resolved[tag_line[tag]] >= 0) && (resolving_ack[tag_line[tag]] > acks_before[tag])) begin
+            note_overtaking(slot, tag, 0, 0);
+          end
           retire_ref(tag);
           retired = 1'b1;
         end
@@ -553,6 +615,9 @@ module hex_checker_tb;
           add_record(4, tag, tag_line[tag], 0, meta);
         end else begin
           expected = (line_resolved[tag_line[tag]] >= 0) ? line_resolved[tag_line[tag]] : tag_expected[tag];
+          if ((line_resolved[tag_line[tag]] >= 0) && (resolving_ack[tag_line[tag]] > acks_before[tag])) begin
+            note_overtaking(slot, tag, meta, expected);
+          end
           if (tag_checked[tag] && (ref_data[slot] !== tag_data[tag])) begin
             add_record(1, tag, tag_line[tag], expected, meta);
           end else if (tag_checked[tag] && (meta != expected)) begin
@@ -584,6 +649,7 @@ module hex_checker_tb;
             held_valid_ref[held] = 1'b0;
             if (line_busy[tag_line[tag]]) begin
               line_resolved[tag_line[tag]] = held_type_ref[held] ? 3 : 0;
+              resolving_ack[tag_line[tag]] = ack_number[tag];
             end else begin
               add_meta(tag_line[tag], held_type_ref[held] ? 3 : 0);
             end
@@ -654,11 +720,12 @@ module hex_checker_tb;
     latest_half = -1;
     for (int t = 0; t < 256; t++) begin
       tag_kind[t] = 0;
-      owed[t] = 1'b0;
     end
+    reset_device();
     for (int l = 0; l < 512; l++) begin
       line_busy[l] = 1'b0;
       line_resolved[l] = -1;
+      resolving_ack[l] = 0;
       shadow_valid[l] = 1'b0;
     end
     for (int s = 0; s < 4; s++) begin
@@ -677,19 +744,212 @@ module hex_checker_tb;
     return result;
   endfunction
 
-  // Build the next flit from what the device owes
-  task build_flit(output logic [2047:0] flit);
+  // A request may be served when due, unless it is held behind a BISnp
+  function automatic logic servable(input int tag);
+    return owed[tag] && (owed_time[tag] <= cycle) && !(owed_held[tag] && snoop_open[owed_line[tag]]);
+  endfunction
+
+  task note_sent(input int tag, input int flit_number, input int slot);
+    if (owed_kind[tag] != 3) begin
+      completion_flit[owed_line[tag]] = flit_number;
+      completion_slot[owed_line[tag]] = slot;
+      acks_before[tag] = acks_on_line[owed_line[tag]];
+      served_meta[tag] = device_meta[owed_line[tag]];
+    end
+    owed[tag] = 1'b0;
+    if (tag == trace_tag) begin
+      $display("  trace %0d: kind %0d for tag %0d in flit %0d slot %0d", cycle, owed_kind[tag], tag, flit_number, slot);
+    end
+  endtask
+
+  // A BIConflictAck goes after every completion already sent for its line.
+  // Requests for the line not yet served are held until the BIRsp, or the
+  // Ack waits for them, at random.
+  function automatic logic ack_ready(input int tag, input int flit_number, input int slot);
+    int line;
+    int waiting;
+    line = owed_line[tag];
+    if ((completion_flit[line] == flit_number) && (completion_slot[line] > slot)) begin
+      return 1'b0;
+    end
+    waiting = 0;
+    for (int t = 0; t < 256; t++) begin
+      if (owed[t] && (owed_kind[t] != 3) && (owed_line[t] == line) && !owed_held[t]) begin
+        waiting++;
+      end
+    end
+    if (waiting == 0) begin
+      return 1'b1;
+    end
+    if (!snoop_open[line] || ($urandom % 2 == 0)) begin
+      acks_deferred++;
+      return 1'b0;
+    end
+    for (int t = 0; t < 256; t++) begin
+      if (owed[t] && (owed_kind[t] != 3) && (owed_line[t] == line) && !owed_held[t]) begin
+        owed_held[t] = 1'b1;
+        requests_held++;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // A Cmp or BIConflictAck that the device owes
+  task pick_ndr(input int flit_number, input int slot, output logic [31:0] word);
+    int tag;
+    word = 32'd0;
+    for (int t = 0; t < 256; t++) begin
+      tag = $urandom % 256;
+      if (!servable(tag) || (owed_kind[tag] == 1)) begin
+        continue;
+      end
+      if (owed_kind[tag] == 3) begin
+        if (!ack_ready(tag, flit_number, slot)) begin
+          continue;
+        end
+        ack_sent[owed_line[tag]] = 1'b1;
+        acks_on_line[owed_line[tag]]++;
+        ack_number[tag] = acks_on_line[owed_line[tag]];
+        word = {4'd2, 20'd0, tag[7:0]};
+      end else begin
+        device_meta[owed_line[tag]] = owed_meta[tag];
+        word = {4'd1, 20'd0, tag[7:0]};
+      end
+      note_sent(tag, flit_number, slot);
+      break;
+    end
+  endtask
+
+  // A BISnp within the device's limits, often on a line with a request in flight
+  task pick_snoop(output logic [31:0] word);
+    int line;
+    int tag;
+    logic share;
+    word = 32'd0;
+    line = $urandom % 512;
+    if ($urandom % 2 == 0) begin
+      tag = $urandom % 256;
+      if (owed[tag] && (owed_kind[tag] != 3)) begin
+        line = owed_line[tag];
+      end
+    end
+    if (core_ready && ((snoops_open >= SNOOP_LIMIT) || snoop_open[line])) begin
+      snoops_refused++;
+      return;
+    end
+    if (line_reserved_until[line] < cycle + RESERVE_CYCLES) begin
+      line_reserved_until[line] = cycle + RESERVE_CYCLES;
+    end
+    share = $urandom;
+    word = {4'd4, 10'd0, 8'($urandom), share, line[8:0]};
+
+    // Count only what a block that is ready can answer
+    if (core_ready) begin
+      snoop_open[line] = 1'b1;
+      snoops_open++;
+      snoops_sent++;
+      if (snoops_open > largest_snoops_open) begin
+        largest_snoops_open = snoops_open;
+      end
+    end else begin
+      snoops_discarded++;
+    end
+  endtask
+
+  // Device fault: a BISnp that must overflow, because it comes before the
+  // BIConflictAck of a held snoop for its line, or of all four held snoops.
+  // The second case is rare, so it is tried more often.
+  task pick_fault_snoop(output logic [31:0] word);
+    int line;
+    int waiting;
+    int roll;
+    word = 32'd0;
+    roll = $urandom % 16;
+    waiting = 0;
+    for (int h = 0; h < 4; h++) begin
+      if (held_valid_ref[h] && snoop_open[held_line_ref[h]] && !ack_sent[held_line_ref[h]]) begin
+        waiting++;
+      end
+    end
+    if ((waiting == 4) && (roll < 4)) begin
+      line = $urandom % 512;
+      if (!snoop_open[line]) begin
+        word = {4'd4, 10'd0, 8'($urandom), 1'($urandom), line[8:0]};
+        fault_snoop_full++;
+        return;
+      end
+    end
+    for (int h = 0; h < 4; h++) begin
+      if ((roll == 0) && held_valid_ref[h] && snoop_open[held_line_ref[h]] && !ack_sent[held_line_ref[h]]) begin
+        word = {4'd4, 10'd0, 8'($urandom), 1'($urandom), 9'(held_line_ref[h])};
+        fault_snoop_line++;
+        return;
+      end
+    end
+  endtask
+
+  // The BIRsp of a snoop answer reaches the device 4 to 15 cycles after the
+  // block makes it, ahead of any request that the block issues after it
+  task note_answer(input int line, input logic share);
+    answer_due[line] = cycle + 4 + ($urandom % 12);
+    answer_share[line] = share;
+  endtask
+
+  task take_answers();
+    for (int l = 0; l < 512; l++) begin
+      if (answer_due[l] == cycle) begin
+        answer_due[l] = -1;
+        device_meta[l] = answer_share[l] ? 2'd3 : 2'd0;
+        ack_sent[l] = 1'b0;
+        if (snoop_open[l]) begin
+          snoop_open[l] = 1'b0;
+          snoops_open--;
+        end
+        for (int t = 0; t < 256; t++) begin
+          if (owed[t] && (owed_line[t] == l)) begin
+            owed_held[t] = 1'b0;
+          end
+        end
+      end
+    end
+  endtask
+
+  // Forget every snoop and held request, as after a core reset
+  task reset_device();
+    for (int l = 0; l < 512; l++) begin
+      snoop_open[l] = 1'b0;
+      answer_due[l] = -1;
+      ack_sent[l] = 1'b0;
+      completion_flit[l] = -1;
+      completion_slot[l] = -1;
+      acks_on_line[l] = 0;
+    end
+    for (int t = 0; t < 256; t++) begin
+      owed[t] = 1'b0;
+      owed_held[t] = 1'b0;
+      ack_number[t] = 0;
+      acks_before[t] = 0;
+      served_meta[t] = 2'd0;
+    end
+    snoops_open = 0;
+  endtask
+
+  // Build the next flit from what the device owes, with faults and snoops while traffic runs
+  task build_flit(input int flit_number, input logic traffic, output logic [2047:0] flit);
     int positions [0:5];
     int drs_count;
     int drs_slots [0:2];
+    int drs_end;
     int tags [0:2];
     int used [0:7];
     int tag;
-    int line;
+    logic [1:0] meta;
     logic [511:0] data;
     logic [31:0] word;
     int beat_a;
     int beat_b;
+    int data_roll;
+    int meta_roll;
 
     positions[0] = 1;
     positions[1] = 2;
@@ -718,33 +978,51 @@ module hex_checker_tb;
     drs_count = 0;
     for (int t = 0; t < 256; t++) begin
       tag = (t + cycle) % 256;
-      if ((drs_count < 3) && owed[tag] && (owed_kind[tag] == 1) && (owed_time[tag] <= cycle)) begin
+      if ((drs_count < 3) && servable(tag) && (owed_kind[tag] == 1)) begin
         tags[drs_count] = tag;
         drs_count++;
-        owed[tag] = 1'b0;
       end
     end
+    drs_end = 0;
     if (drs_count > 0) begin
       int first_slot;
       first_slot = $urandom % (5 - drs_count);
       for (int i = 0; i < drs_count; i++) begin
         drs_slots[i] = first_slot + i;
       end
+      drs_end = first_slot + drs_count;
       for (int i = 0; i < drs_count; i++) begin
         tag = tags[i];
         data = owed_data[tag];
-        if ($urandom % 12 == 0) begin
+        meta = device_meta[owed_line[tag]];
+
+        // Draw both faults first. Verilator merges neighbouring ifs on one
+        // condition, so two identical draws in them would give one value.
+        data_roll = $urandom % 12;
+        meta_roll = $urandom % 12;
+
+        // Device fault: a flipped data bit
+        if (traffic && (data_roll == 0)) begin
           int flip;
           flip = $urandom % 512;
           data[flip] = !data[flip];
+          fault_data++;
         end
-        word = {4'd3, 18'd0, ($urandom % 12 == 0) ? 2'($urandom) : owed_meta[tag], tag[7:0]};
+
+        // Device fault: a random meta value
+        if (traffic && (meta_roll == 0)) begin
+          meta = 2'($urandom);
+          fault_meta++;
+        end
+
+        word = {4'd3, 18'd0, meta, tag[7:0]};
         flit = put_slot(flit, drs_slots[i], word);
         used[drs_slots[i]] = 1;
         beat_a = positions[2 * i];
         beat_b = positions[2 * i + 1];
         flit[256 * beat_a +: 256] = data[255:0];
         flit[256 * beat_b +: 256] = data[511:256];
+        note_sent(tag, flit_number, drs_slots[i]);
       end
     end
 
@@ -757,44 +1035,40 @@ module hex_checker_tb;
       choice = $urandom % 100;
       word = 32'd0;
       if (choice < 45) begin
-        for (int t = 0; t < 256; t++) begin
-          tag = ($urandom % 256);
-          if (owed[tag] && (owed_kind[tag] != 1) && (owed_time[tag] <= cycle)) begin
-            word = {(owed_kind[tag] == 2) ? 4'd1 : 4'd2, 20'd0, tag[7:0]};
-            owed[tag] = 1'b0;
-            break;
-          end
-        end
+        pick_ndr(flit_number, s, word);
+      end else if (!traffic) begin
+        word = 32'd0;
       end else if (choice < 58) begin
-        // Snoop, often on a line with a request in flight
-        line = $urandom % 512;
-        if ($urandom % 2 == 0) begin
-          tag = $urandom % 256;
-          if (owed[tag] && (owed_kind[tag] != 3)) begin
-            line = owed_line[tag];
-          end
+        pick_fault_snoop(word);
+        if (word == 32'd0) begin
+          pick_snoop(word);
         end
-        if (line_reserved_until[line] < cycle + RESERVE_CYCLES) begin
-          line_reserved_until[line] = cycle + RESERVE_CYCLES;
-        end
-        word = {4'd4, 10'd0, 8'($urandom), 1'($urandom), line[8:0]};
       end else if (choice < 61) begin
-        // A response for a tag that is not in flight
+        // Device fault: a response for a tag that is not in flight, as a DRS
+        // in half 0 only behind the legal ones
+        int kind;
         tag = $urandom % 256;
+        kind = 1 + ($urandom % 3);
+        if ((kind == 3) && (s < drs_end)) begin
+          kind = 1 + ($urandom % 2);
+        end
         if (!owed[tag] && (tag_reserved_until[tag] < cycle)) begin
           tag_reserved_until[tag] = cycle + RESERVE_CYCLES;
-          word = {4'd1 + 4'($urandom % 3), 18'd0, 2'($urandom), tag[7:0]};
+          word = {4'(kind), 18'd0, 2'($urandom), tag[7:0]};
+          fault_no_tag++;
         end
       end else if (choice < 63) begin
-        // A response of the wrong kind for a tag in flight
+        // Device fault: a response of the wrong kind for a tag in flight
         tag = $urandom % 256;
         if (owed[tag]) begin
           tag_reserved_until[tag] = cycle + RESERVE_CYCLES;
           word = {(owed_kind[tag] == 2) ? 4'd2 : 4'd1, 20'd0, tag[7:0]};
+          fault_wrong_kind++;
         end
       end else if (choice < 65) begin
-        // Reserved kind, or a DRS in half 1
+        // Device fault: a reserved kind, or a DRS in half 1
         word = {(s >= 4) ? 4'd3 : 4'd9, 20'd0, 8'($urandom)};
+        fault_reserved++;
       end
       flit = put_slot(flit, s, word);
     end
@@ -815,7 +1089,7 @@ module hex_checker_tb;
   endtask
 
   // Drive one beat of the flit check stream
-  task drive_link();
+  task drive_link(input logic traffic);
     int chance;
     fc_valid = 1'b0;
     fc_drop = 1'b0;
@@ -832,7 +1106,7 @@ module hex_checker_tb;
       end else begin
         copy_flit = flit_next % FLIT_SLOTS;
         flit_next++;
-        build_flit(flit_content[copy_flit]);
+        build_flit(flit_next - 1, traffic, flit_content[copy_flit]);
         copy_consumed = 1'b0;
       end
       copy_content = flit_content[copy_flit];
@@ -925,6 +1199,7 @@ module hex_checker_tb;
       issue_kind = 2'd3;
       issue_line = line;
       owed[tag] = 1'b1;
+      owed_held[tag] = 1'b0;
       owed_kind[tag] = 3;
       owed_line[tag] = line;
       owed_time[tag] = cycle + 20 + ($urandom % 120);
@@ -945,8 +1220,18 @@ module hex_checker_tb;
     issue_valid = 1'b1;
     issue_tag = tag;
     issue_line = line;
+    if (tag == trace_tag) begin
+      $display("  trace %0d: issue of tag %0d for line %0d", cycle, tag, line);
+    end
     owed[tag] = 1'b1;
     owed_line[tag] = line;
+
+    // The device serves a request for a snooped line at once or holds it until the BIRsp
+    owed_held[tag] = 1'b0;
+    if (snoop_open[line] && ($urandom % 2 == 0)) begin
+      owed_held[tag] = 1'b1;
+      requests_held++;
+    end
     owed_time[tag] = cycle + 20 + ($urandom % 150);
     tag_line[tag] = line;
     line_busy[line] = 1'b1;
@@ -967,6 +1252,7 @@ module hex_checker_tb;
       shadow_meta[line] = issue_meta;
       shadow_valid[line] = 1'b1;
       owed_kind[tag] = 2;
+      owed_meta[tag] = issue_meta;
       tag_kind[tag] = 2;
       issued_writes++;
     end else begin
@@ -974,7 +1260,6 @@ module hex_checker_tb;
       issue_meta = shadow_meta[line];
       issue_valid_bit = shadow_valid[line];
       owed_kind[tag] = 1;
-      owed_meta[tag] = shadow_meta[line];
       owed_data[tag] = shadow_data[line];
       tag_kind[tag] = 1;
       tag_expected[tag] = shadow_meta[line];
@@ -1096,46 +1381,53 @@ module hex_checker_tb;
       if (retire_valid == 2'b11) begin
         seen_retire_pairs++;
       end
-      if (snoop_commit) begin
-        int word;
-        if (!((near_before_valid[0] && (near_before_line[0] == snoop_line)) || (near_before_valid[1] && (near_before_line[1] == snoop_line)))) begin
-          fail($sformatf("BISnp of line %0d committed without showing in a commit lane", snoop_line));
-        end
-        near_checks++;
-        word = ({snoop_bi_id, snoop_type, snoop_line} * 4) + (snoop_overflow ? 1 : (snoop_conflict ? 2 : 0));
-        if (expect_snoop_head == expect_snoop_tail) begin
-          fail("snoop commit that the reference does not expect");
-        end else begin
-          if (word != expect_snoop[expect_snoop_head % EXPECT_SLOTS]) begin
-            fail($sformatf("snoop commit %h, expected %h", word, expect_snoop[expect_snoop_head % EXPECT_SLOTS]));
+      for (int k = 0; k < 2; k++) begin
+        if (snoop_commit[k]) begin
+          int word;
+          if (!((near_before_valid[0] && (near_before_line[0] == snoop_line[k])) ||
+                (near_before_valid[1] && (near_before_line[1] == snoop_line[k])))) begin
+            fail($sformatf("BISnp of line %0d committed without showing in a commit lane", snoop_line[k]));
           end
-          expect_snoop_head++;
-        end
-        if (snoop_conflict) begin
-          seen_conflicts++;
-        end
-        if (snoop_overflow) begin
-          seen_overflows++;
+          near_checks++;
+          word = ({snoop_bi_id[k], snoop_type[k], snoop_line[k]} * 4) + (snoop_overflow[k] ? 1 : (snoop_conflict[k] ? 2 : 0));
+          if (expect_snoop_head == expect_snoop_tail) begin
+            fail("snoop commit that the reference does not expect");
+          end else begin
+            if (word != expect_snoop[expect_snoop_head % EXPECT_SLOTS]) begin
+              fail($sformatf("snoop commit %h, expected %h", word, expect_snoop[expect_snoop_head % EXPECT_SLOTS]));
+            end
+            expect_snoop_head++;
+          end
+          if (snoop_conflict[k]) begin
+            seen_conflicts++;
+          end
+          if (snoop_overflow[k]) begin
+            seen_overflows++;
+          end
         end
       end
-      if (ack_commit) begin
-        int word;
-        word = ({ack_line, ack_type} * 256) + ack_bi_id;
-        if ((expect_ack_head == expect_ack_tail) || (word != expect_ack[expect_ack_head % EXPECT_SLOTS])) begin
-          fail($sformatf("ack commit %h, expected %h", word, expect_ack[expect_ack_head % EXPECT_SLOTS]));
+      for (int k = 0; k < 2; k++) begin
+        if (ack_commit[k]) begin
+          int word;
+          word = ({ack_line[k], ack_type[k]} * 256) + ack_bi_id[k];
+          if ((expect_ack_head == expect_ack_tail) || (word != expect_ack[expect_ack_head % EXPECT_SLOTS])) begin
+            fail($sformatf("ack commit %h, expected %h", word, expect_ack[expect_ack_head % EXPECT_SLOTS]));
+          end
+          expect_ack_head++;
         end
-        expect_ack_head++;
       end
-      if (meta_update) begin
-        if ((expect_meta_head == expect_meta_tail) ||
-            ((meta_update_line * 4 + meta_update_state) != expect_meta[expect_meta_head % EXPECT_SLOTS])) begin
-          fail($sformatf("meta update line %0d state %0d, expected %0d", meta_update_line, meta_update_state,
-                         expect_meta[expect_meta_head % EXPECT_SLOTS]));
+      for (int k = 0; k < 2; k++) begin
+        if (meta_update[k]) begin
+          if ((expect_meta_head == expect_meta_tail) ||
+              ((meta_update_line[k] * 4 + meta_update_state[k]) != expect_meta[expect_meta_head % EXPECT_SLOTS])) begin
+            fail($sformatf("meta update line %0d state %0d, expected line %0d state %0d", meta_update_line[k], meta_update_state[k],
+                           expect_meta[expect_meta_head % EXPECT_SLOTS] / 4, expect_meta[expect_meta_head % EXPECT_SLOTS] % 4));
+          end
+          expect_meta_head++;
         end
-        expect_meta_head++;
-        if (resolve_valid) begin
-          seen_resolved++;
-        end
+      end
+      if ((meta_update != 2'b00) && resolve_valid) begin
+        seen_resolved++;
       end
       seen_drs += event_drs[0] + event_drs[1];
       seen_ndr += event_ndr[0] + event_ndr[1];
@@ -1193,6 +1485,10 @@ module hex_checker_tb;
     logic traffic;
     errors = 0;
     debug_until = 0;
+    trace_tag = -1;
+    if ($value$plusargs("trace_tag=%d", trace_tag)) begin
+      $display("tracing tag %0d", trace_tag);
+    end
     if ($value$plusargs("debug=%d", debug_until)) begin
       $display("tracing to cycle %0d", debug_until);
     end
@@ -1268,8 +1564,23 @@ module hex_checker_tb;
     for (int l = 0; l < 512; l++) begin
       shadow_data[l] = '0;
       shadow_meta[l] = 2'd0;
+      device_meta[l] = 2'd0;
       line_reserved_until[l] = -1;
     end
+    snoops_sent = 0;
+    snoops_discarded = 0;
+    snoops_refused = 0;
+    largest_snoops_open = 0;
+    requests_held = 0;
+    acks_deferred = 0;
+    acks_overtaking = 0;
+    fault_data = 0;
+    fault_meta = 0;
+    fault_no_tag = 0;
+    fault_wrong_kind = 0;
+    fault_reserved = 0;
+    fault_snoop_line = 0;
+    fault_snoop_full = 0;
     for (int t = 0; t < 256; t++) begin
       tag_reserved_until[t] = -1;
     end
@@ -1339,17 +1650,26 @@ module hex_checker_tb;
         drive_verdicts();
         advance_reference();
 
-        // Snoop outcomes feed the generator
-        if (snoop_commit && snoop_conflict) begin
-          conflict_lines[conflict_count] = snoop_line;
-          conflict_count++;
+        // Snoop outcomes feed the generator and the device, lane 0 first
+        for (int k = 0; k < 2; k++) begin
+          if (snoop_commit[k] && snoop_conflict[k]) begin
+            conflict_lines[conflict_count] = snoop_line[k];
+            conflict_count++;
+          end
+          if (snoop_commit[k] && !snoop_conflict[k] && !snoop_overflow[k]) begin
+            note_answer(snoop_line[k], snoop_type[k]);
+          end
+          if (ack_commit[k]) begin
+            note_answer(ack_line[k], ack_type[k]);
+          end
+          if (meta_update[k]) begin
+            shadow_meta[meta_update_line[k]] = meta_update_state[k];
+          end
         end
-        if (meta_update) begin
-          shadow_meta[meta_update_line] = meta_update_state;
-        end
+        take_answers();
 
         drive_issue(traffic);
-        drive_link();
+        drive_link(traffic);
         credit_overflow = traffic && core_ready && ($urandom % 2000 == 0);
         if (credit_overflow) begin
           expect_credit++;
@@ -1375,8 +1695,16 @@ module hex_checker_tb;
         break;
       end
     end
+    if (snoops_open != 0) begin
+      fail($sformatf("%0d BISnps of the device never answered", snoops_open));
+    end
     if (tags_in_flight != 0) begin
       fail($sformatf("%0d tags still in flight", tags_in_flight));
+      for (int t = 0; t < 256; t++) begin
+        if (tag_kind[t] != 0) begin
+          $display("  tag %0d of kind %0d for line %0d is in flight in the reference", t, tag_kind[t], tag_line[t]);
+        end
+      end
     end
     if (expect_retire_head != expect_retire_tail) begin
       fail($sformatf("%0d expected retires missing", expect_retire_tail - expect_retire_head));
@@ -1412,6 +1740,11 @@ module hex_checker_tb;
     $display("hex_checker_tb: %0d error records (%0d logged, %0d lost), %0d latency figures, largest %0d cycles",
              seen_errors, logged, seen_lost, seen_latency, largest_latency);
     $display("hex_checker_tb: %0d BISnp commits found in the commit lanes of the cycle before", near_checks);
+    $display("hex_checker_tb: device sent %0d BISnps (largest %0d unanswered, %0d refused at the limits, %0d to a block not ready), held %0d requests, deferred %0d BIConflictAcks",
+             snoops_sent, largest_snoops_open, snoops_refused, snoops_discarded, requests_held, acks_deferred);
+    $display("hex_checker_tb: %0d completions sent ahead of their line's BIConflictAck committed after it", acks_overtaking);
+    $display("hex_checker_tb: device faults: %0d data, %0d meta, %0d tag not in flight, %0d wrong kind, %0d reserved, %0d BISnp on a held line, %0d BISnp on a full table",
+             fault_data, fault_meta, fault_no_tag, fault_wrong_kind, fault_reserved, fault_snoop_line, fault_snoop_full);
     for (int n = 0; n < 16; n++) begin
       if (latency_count[n] != 0) begin
         $display("hex_checker_tb: latency %0d cycles: %0d halves", n, latency_count[n]);
