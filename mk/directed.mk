@@ -8,6 +8,7 @@ UNIT ?= build/unit
 RECEIVE_LATENCY_CASES := half0 half0-ack half0-resolved half0-same-line half1-slot6 half1-same-line
 
 .PHONY: $(addprefix test-receive-latency-,$(RECEIVE_LATENCY_CASES)) test-receive-latency-cases test-receive-latency-half0-bad
+.PHONY: test-checker-seeds test-checker-seeds-bad
 
 # Record 2's line state after old copies and a completion ahead of its
 # request, with that line issued as lane 0 frees line 2
@@ -91,3 +92,27 @@ test-receive-latency-half0-bad:
 	if ! grep -E "^ERROR cycle [0-9]+: receive latency [0-9]+ cycles to the first tag retire" $(UNIT)/receive_latency_half0_bad.log; then \
 	  tail -n 20 $(UNIT)/receive_latency_half0_bad.log; echo "== receive_latency_half0_bad: failed, but not on the first tag retire figure"; exit 1; \
 	fi
+
+# The checker unit bench at seeds 1 to 40, built once
+test-checker-seeds:
+	tb/unit/tracker/run_seeds.sh $(abspath $(UNIT))/checker_seeds
+
+# A read whose BIConflictAck came first, expecting the opposite of the snoop's
+# meta-state, must break the meta update check
+test-checker-seeds-bad:
+	@rm -rf $(UNIT)/checker_seeds_bad
+	@mkdir -p $(UNIT)/checker_seeds_bad
+	@cp -r rtl $(UNIT)/checker_seeds_bad/
+	patch -s -d $(UNIT)/checker_seeds_bad -p1 < tests/cases/bad_checker_seeds.patch
+	@echo "== checker_seeds_bad (must fail on the meta update check)"
+	@if tb/unit/tracker/run_seeds.sh $(abspath $(UNIT))/checker_seeds_bad $(abspath $(UNIT))/checker_seeds_bad/rtl \
+	    > $(UNIT)/checker_seeds_bad.log 2>&1; then \
+	  echo "== checker_seeds_bad: the seeds passed the changed RTL"; exit 1; \
+	fi; \
+	tail -n 1 $(UNIT)/checker_seeds_bad.log; \
+	if ! grep -q -E "^== hex_checker_tb seeds [0-9]+ to [0-9]+: [0-9]+ passed, [1-9][0-9]* failed" $(UNIT)/checker_seeds_bad.log || \
+	   ! grep -q -E "^ERROR cycle [0-9]+: meta update line [0-9]+ state [0-9]+, expected" $(UNIT)/checker_seeds_bad/seed_*.log; then \
+	  tail -n 20 $(UNIT)/checker_seeds_bad.log; echo "== checker_seeds_bad: failed, but not on the meta update check"; exit 1; \
+	fi; \
+	grep -h -m 1 -E "^ERROR cycle [0-9]+: meta update line" $(UNIT)/checker_seeds_bad/seed_*.log | head -n 3; \
+	echo "== checker_seeds_bad: $$(grep -l -E "^ERROR cycle [0-9]+: meta update line" $(UNIT)/checker_seeds_bad/seed_*.log | wc -l) seeds fail on the meta update check"
