@@ -46,8 +46,8 @@ has 85,222 placed cells against the plan's 50,000 (`planned_cells`);
 three mutants survive the sign-off draw, a proof settles one of them and a
 directed unit test kills another (`mutant_survivors`); a DRS record can
 commit with the line state of its previous line after a device fault
-(`checker_stale_state`); the checker unit bench fails at 27 of 40 other
-seeds, one of them with a receive latency of 9 cycles on traffic that breaks the device's snoop limit (`checker_unit_seeds`); a legal sequence reaches a receive latency of 10 cycles against 8 in the directed test hex_receive_latency_tb (`receive_latency`), and the same sequence fails the tracker run of the top-level bench, so the mutants check scores no mutant until it passes; the lane unit bench misses 4 of its 22 runs on a check
+(`checker_stale_state`); a read that the device serves ahead of a
+BIConflictAck for its line can commit after it and log a meta-state error on legal traffic (`ack_ahead_of_drs`); a legal sequence reaches a receive latency of 10 cycles against 8 in the directed test hex_receive_latency_tb (`receive_latency`), and the same sequence fails the tracker run of the top-level bench, so the mutants check scores no mutant until it passes; the lane unit bench misses 4 of its 22 runs on a check
 that asks more than the lane rules allow (`lane_unit_tests`); two unit
 benches do not build on Icarus 13.0 (`unit_bench_icarus`); no placement
 bound holds the port flops (`port_flops`).
@@ -147,7 +147,7 @@ run and the own reports: `clock-report`, `cell-report`, `gray-report`,
 (shift simulation through every chain), `make bench` (the testbench outside
 sign-off), `make model` (the Murphi models, outside CI; needs the Debian
 package rumur) with its `-bad` target, `make proof-beat-buffer` (a SymbiYosys proof of the checker's
-beat buffer under the flit order, outside CI) with its `-bad` target, `make test-record-state` (a directed checker unit test of record 2's line state, outside CI) with its `-bad` target. `scripts/clock_route_probe.sh` is a probe, not a check: it routes the clock nets of a tree-stage database alone and reads the clock report on their extraction (run cts_3).
+beat buffer under the flit order, outside CI) with its `-bad` target, `make test-record-state` (a directed checker unit test of record 2's line state, outside CI) with its `-bad` target, `make test-checker-seeds` (the checker unit bench at seeds 1 to 40, outside CI) with its `-bad` target. `scripts/clock_route_probe.sh` is a probe, not a check: it routes the clock nets of a tree-stage database alone and reads the clock report on their extraction (run cts_3).
 
 The project needs these tools as installed on the machine: `signoff`, the
 project's sign-off command (1.6d); OpenROAD; Yosys with read_slang;
