@@ -309,8 +309,6 @@ module hex_checker (
   logic [7:0]      record_equal;
   logic [7:0][1:0] record_state;
   logic [7:0][1:0] record_state_next;
-  logic [7:0][1:0] record_state_quiet;
-  logic [7:0][1:0] record_state_issued;
   logic [7:0][7:0] record_tag;
   logic [7:0]      record_early_issue;
   logic [7:0][8:0] record_issue_line;
@@ -366,15 +364,11 @@ module hex_checker (
     assign state_now = state_read ? state_value : record_state[r];
 
     // The next state is worked out for a cycle with an issue and for one
-    // without, and the issue only selects between them. The issue is decided
-    // late in the cycle, and in run route_7 its paths through this state into
-    // the checker's slot flags missed setup at SS (slot_special[2], -39.9 ps).
-    // The selected value is the one that the issue decided before.
+    // without, and the issue only selects between them, since it is decided
+    // late in the cycle
     logic [1:0] state_quiet;
     logic [1:0] state_issued;
 
-    assign record_state_quiet[r] = state_quiet;
-    assign record_state_issued[r] = state_issued;
     assign record_state_next[r] = issue_valid ? state_issued : state_quiet;
     assign state_next = record_state_next[r];
 
@@ -742,7 +736,7 @@ module hex_checker (
   logic [QUEUE_DEPTH:0]                now_retires;
   logic [QUEUE_DEPTH:0]                now_frees;
   logic [QUEUE_DEPTH:0]                now_timed;
-  logic [QUEUE_DEPTH:0]                now_special;
+  logic [QUEUE_DEPTH:0]                now_ack;
   logic [QUEUE_DEPTH:0][1:0]           retires_if;
 
   for (genvar k = 0; k < QUEUE_DEPTH; k++) begin : g_slot_base
@@ -787,7 +781,6 @@ module hex_checker (
     logic       retired;
     logic       base_matches;
     logic       issue_matches;
-    logic       special_state;
 
     assign class_code = all_item[i][ITEM_CLASS +: 3];
     assign tag = all_item[i][ITEM_FIELDS +: 8];
@@ -810,7 +803,6 @@ module hex_checker (
     // none: the late issue selects between them (see g_pair)
     assign retires_if[i][0] = now_effective[i] && base_busy[i] && !retired && base_matches;
     assign retires_if[i][1] = now_effective[i] && issue_matches;
-    assign special_state = issue_valid ? record_state_issued[record_index][1] : record_state_quiet[record_index][1];
     assign now_retires[i] = now_issued[i] ? retires_if[i][1] : retires_if[i][0];
     assign now_frees[i] = now_retires[i] && ((class_code == CLASS_CMP) || is_drs);
     assign now_timed[i] = now_retires[i] && all_item[i][ITEM_FIRST];
@@ -862,7 +854,7 @@ module hex_checker (
 
       now_ready[i] = now_decided[i] && (!now_accept[i] || !is_drs || now_data_done[i] || now_mismatch[i]);
       now_effective[i] = now_decided[i] && now_accept[i];
-      now_special[i] = now_effective[i] && ((class_code == CLASS_ACK) || (is_drs && special_state));
+      now_ack[i] = now_effective[i] && (class_code == CLASS_ACK);
     end
   end
 
@@ -877,7 +869,7 @@ module hex_checker (
   logic [QUEUE_DEPTH-1:0]                next_effective;
   logic [QUEUE_DEPTH-1:0]                next_retires;
   logic [QUEUE_DEPTH-1:0]                next_timed;
-  logic [QUEUE_DEPTH-1:0]                next_special;
+  logic [QUEUE_DEPTH-1:0]                next_ack;
   logic [QUEUE_DEPTH-1:0]                next_pair;
   logic [QUEUE_DEPTH-1:0][1:0]           next_retires_if;
   logic [QUEUE_DEPTH-1:0][1:0]           next_timed_if;
@@ -908,7 +900,7 @@ module hex_checker (
     assign next_effective[k] = slot_write[k] ? now_effective[QUEUE_DEPTH] : (slot_filled[k] && now_effective[k]);
     assign next_retires[k] = slot_write[k] ? now_retires[QUEUE_DEPTH] : (slot_filled[k] && now_retires[k]);
     assign next_timed[k] = slot_write[k] ? now_timed[QUEUE_DEPTH] : (slot_filled[k] && now_timed[k]);
-    assign next_special[k] = slot_write[k] ? now_special[QUEUE_DEPTH] : (slot_filled[k] && now_special[k]);
+    assign next_ack[k] = slot_write[k] ? now_ack[QUEUE_DEPTH] : (slot_filled[k] && now_ack[k]);
     for (genvar h = 0; h < 2; h++) begin : g_if
       assign next_retires_if[k][h] = slot_write[k] ? retires_if[QUEUE_DEPTH][h] : (slot_filled[k] && retires_if[k][h]);
       assign next_timed_if[k][h] = next_retires_if[k][h] && next_item[k][ITEM_FIRST];
@@ -949,9 +941,9 @@ module hex_checker (
       end
     end
 
-    // A BIConflictAck or resolved DRS goes beside a BISnp, never beside another of its kind, so that a
-    // cycle has at most one resolve
-    assign next_pair[k] = pair_if[next_issued[P]][next_issued[k]] && !(next_special[P] && next_special[k]);
+    // Two BIConflictAcks never go together, so that a cycle has at most one resolve and one answer of
+    // a held snoop
+    assign next_pair[k] = pair_if[next_issued[P]][next_issued[k]] && !(next_ack[P] && next_ack[k]);
   end
 
   always_ff @(posedge core_clock) begin
@@ -1136,9 +1128,9 @@ module hex_checker (
     logic [3:0] snoop_match;
     logic [3:0] ack_match;
     logic       ack_case;
-    logic       special_commit;
+    logic       effect_commit;
 
-    assign special_commit = lane_commit[e] && lane_effective[e];
+    assign effect_commit = lane_commit[e] && lane_effective[e];
 
     // Lowest free entry
     always_comb begin
@@ -1156,7 +1148,7 @@ module hex_checker (
       assign ack_match[h] = table_valid[e][h] && (table_line[e][h] == lane_tag_line[e]);
     end
 
-    assign lane_snoop_now[e] = special_commit && (lane_class[e] == CLASS_SNOOP);
+    assign lane_snoop_now[e] = effect_commit && (lane_class[e] == CLASS_SNOOP);
     assign lane_overflow[e] = (snoop_match != 4'd0) || (table_valid[e] == 4'b1111);
     assign lane_conflict[e] = lane_snoop_now[e] && !lane_overflow[e] && lane_line_busy_now[e];
     assign lane_allocate[e] = lane_conflict[e] ? table_free[e] : 4'd0;
@@ -1164,7 +1156,7 @@ module hex_checker (
     // The lowest entry answers a BIConflictAck
     assign lane_ack_entry[e] = ack_match & ~(ack_match << 1) & ~(ack_match << 2) & ~(ack_match << 3);
     assign ack_case = lane_busy[e] && (lane_kind[e] == KIND_CONFLICT) && (ack_match != 4'd0);
-    assign lane_ack_now[e] = special_commit && (lane_class[e] == CLASS_ACK) && ack_case;
+    assign lane_ack_now[e] = effect_commit && (lane_class[e] == CLASS_ACK) && ack_case;
     assign lane_ack_done[e] = (lane_ack_entry[e] & table_done[e]) != 4'd0;
 
     always_comb begin
@@ -1177,7 +1169,7 @@ module hex_checker (
     end
 
     // Resolved read completion
-    assign lane_drs_meta[e] = special_commit && (lane_class[e] == CLASS_DRS) && lane_busy[e] && (lane_kind[e] == KIND_READ) &&
+    assign lane_drs_meta[e] = effect_commit && (lane_class[e] == CLASS_DRS) && lane_busy[e] && (lane_kind[e] == KIND_READ) &&
                               lane_resolved[e];
 
     assign lane_meta_now[e] = (lane_snoop_now[e] && !lane_overflow[e] && !lane_line_busy_now[e]) ||

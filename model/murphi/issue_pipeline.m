@@ -340,16 +340,6 @@ begin
   return link.entry[index].kind != BI_SNP;
 end;
 
--- BISnp, BIConflictAck, or DRS of a read whose snoop was resolved by its Ack
-function special(index: 0..LINK_DEPTH - 1): boolean;
-var
-  message: message_t;
-begin
-  message := link.entry[index];
-  return message.kind = BI_SNP | message.kind = CONFLICT_ACK
-    | (message.kind = DRS_DATA & tracker[message.tag].resolved);
-end;
-
 -- pair rule of the two commit lanes
 function can_commit(count: 0..2): boolean;
 var
@@ -379,9 +369,8 @@ begin
     return false;
   end;
 
-  -- two resolving items, unless one is a BISnp
-  if RULE_SPECIAL_PAIR & special(0) & special(1)
-     & first.kind != BI_SNP & second.kind != BI_SNP then
+  -- two BIConflictAcks
+  if RULE_SPECIAL_PAIR & first.kind = CONFLICT_ACK & second.kind = CONFLICT_ACK then
     return false;
   end;
   return true;
