@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before design work began, by
 readers who had no part in it and worked concrete cases through it. A second
 reading of the plan added five cases (R13 to R17). The protocol models and
 the specification work added R18 to R24, and the testbench added R25 and
-R26. Each row gives the failing case, its severity, the fix, and the
+R26. Release 2.0 changed the commit queue, and the directed tests, the
+reading of the changed plan by a reviewer who had no part in it, and the
+protocol models added R27 to R32. Each row gives the failing case, its severity, the fix, and the
 testbench run (``+test=NAME``), model or flow run that covers it. High means
 that the block could not meet a requirement as planned, medium that it would
 only with luck or rework.
@@ -200,3 +202,57 @@ only with luck or rework.
      - The checker shows the lines of BISnp in its commit lanes, and the
        generator issues none of them.
      - ``snoop_issue``
+   * - R27
+     - A flit of eight retires on tracker macro 0 with its second DRS in
+       slot 1, then back to back a flit of two Cmp, a DRS and a resolved DRS
+       on macro 0 and three BISnps ahead of a BIConflictAck: with one BISnp,
+       BIConflictAck or resolved DRS committed a cycle, the Ack retires 10
+       cycles after its half's last beat, against 8.
+     - high
+     - Lane 1 works against the snoop table and line states as lane 0 leaves
+       them, with two snoop answer and two meta update ports, and only two
+       BIConflictAcks are kept apart.
+     - ``make test-receive-latency`` and its six cases (8 cycles at most);
+       ``tracker``; model ``issue_pipeline``
+   * - R28
+     - Read with the plan's latency table, a third DRS is ready only at
+       cycle 6 after half 1's last beat, so a flit of three DRS and a Cmp on
+       macro 0, three BISnps and a Cmp reaches 9 cycles, and a stream of such
+       flits breaks the count's first step.
+     - medium
+     - None in the RTL, which has the three DRS of a full flit ready at
+       cycles 0, 4 and 5; the plan now gives those times beside the table.
+     - ``make test-receive-latency-full-drs``, ``-full-drs-after``
+   * - R29
+     - The plan said that every item behind a flit's second DRS waits for
+       half 1; with half 1 failed or lost, a half-0 Cmp and BISnp behind it
+       would never commit, and the returned copy skips them.
+     - medium
+     - Wording. The items wait for the second DRS, which is dropped when
+       half 1 fails or a later half's verdict shows it lost, and they then
+       commit.
+     - ``make test-receive-latency-half1-failed``, ``-half1-lost``
+   * - R30
+     - A BISnp that commits in the cycle in which the next pair is decided
+       might leave a DRS and a BIConflictAck behind it paired on stale flags,
+       with two resolves in one cycle.
+     - low
+     - None. The pair is decided on each slot's state after the deciding
+       cycle, and a DRS never resolves; only a BIConflictAck does, and two of
+       them never pair.
+     - ``make test-receive-latency-pair-resolve``
+   * - R31
+     - The plan's latency table follows a DRS whose data ends in its half's
+       last beat, which is the third DRS, and that message lies in both
+       halves and is never timed.
+     - low
+     - The commit queue section gives the ready times that the count uses.
+     - Plan review only
+   * - R32
+     - A DRS ahead of its request takes a record that old copies left with a
+       resolved state; its tag is then issued on another line, and its commit
+       writes that old state to the new line's meta-state.
+     - medium
+     - The record follows the issue of its own tag, one between the lookup
+       and the tracker entry included.
+     - ``make test-record-state-early``

@@ -137,14 +137,16 @@ its first full flit commit at cycles 0, 4 and 5 after that flit's last beat.
 They are earlier than the last rows of the table above, which give one
 message's stage budget with a cycle of margin. When half 1 fails or is lost
 (a verdict comes for a later half), the second and third DRS are dropped and
-the half-0 items behind them commit at once. Lane 1 commits beside lane 0 unless the pair rule refuses it. The
-rule refuses two retires on one tracker macro, which the requirements fix,
-two items that are each timed by the latency monitor, two messages for one
-tag, a BIConflictAck ahead of a DRS on its line, and two items that are each
-a BISnp, a BIConflictAck or a resolved DRS unless one of them is a BISnp.
+the half-0 items behind them commit at once.
 
-Before release 2.0 the last rule had no exception, so no two of those items
-went together. The worst sequence was then 10 cycles. A flit of eight retires on
+Lane 1 commits beside lane 0 unless the pair rule refuses it. The rule
+refuses two retires on one tracker macro, which the requirements fix, two
+items that are each timed by the latency monitor, two messages for one tag, a
+BIConflictAck ahead of a DRS on its line, and two BIConflictAcks.
+
+Before release 2.0 the last rule covered any two items that were each a
+BISnp, a BIConflictAck or a resolved DRS, because the checker had one port for
+their effects. The worst sequence was then 10 cycles. A flit of eight retires on
 macro 0, whose second DRS stands in slot 1, commits its last seven items in
 cycles *T*-4 to *T*+2 of the next flit, one a cycle. That next flit holds two
 Cmp, a DRS and a resolved DRS on macro 0 in half 0, then three BISnps ahead of
@@ -153,11 +155,11 @@ BIConflictAck, the first tag retire of half 1, comes at cycle 10. The device
 then has four BISnps unanswered, the most that it may
 (Sousaphone-HEX interface, section Device behaviour).
 
-A BISnp now commits beside any other item that the rule allows, and lane 1
-works against the snoop table and line states as lane 0 leaves them. The
-checker therefore has two snoop answer ports and two meta update ports to the
-generator, in lane order, and still at most one resolve a cycle. The bound
-then follows in three steps.
+Lane 1 now works against the snoop table and line states as lane 0 leaves
+them, so a BISnp commits beside any item that the rule allows. The checker has
+two snoop answer ports and two meta update ports to the generator, in lane
+order, and one port for the BIConflictAck's answer and resolve, which is why
+two of them never pair. The bound then follows in three steps.
 
 1. Every item of a flit has committed by cycle *T*\ +10 of that flit. Assume
    it for the flit before, whose *T* is 8 cycles earlier, so the queue is free
@@ -186,11 +188,12 @@ left at *T* and the eight of the flit, against its 16 entries. The count
 covers back-to-back accepted flits. A rejected half commits nothing, and its
 items leave two a cycle.
 
-The change adds a second snoop table lookup behind lane 0's, a second push
-into the generator's answer FIFO and meta update queue, and a class compare
-in the pair rule. The pair rule is decided a cycle ahead and registered, so
-the new term is taken from the class bits of the slot items, which are
-registered, and not from the tracker's side table.
+The change adds a second snoop table lookup behind lane 0's and second
+pushes into the generator's answer FIFO and meta update queue. The pair rule
+is decided a cycle ahead and registered, on the critical path of route_14
+(``u_tracker.side_low[0]`` to ``u_checker.slot_pair[3]``). Its last term now
+takes only the class and verdict of two BIConflictAcks, where it used to take
+the resolved state of a DRS's record, which depends on the late issue.
 
 Elastic buffer depth
 ~~~~~~~~~~~~~~~~~~~~
