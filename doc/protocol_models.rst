@@ -32,14 +32,15 @@ time-out. Logs are written to ``build/model/``.
      - under 1 s
      - no error
    * - ``issue_pipeline``
-     - 2,209,743
-     - 10,378,258
-     - 153 s
+     - 2,216,231
+     - 10,410,370
+     - 159 s
      - no error
 
-The whole target, generation and compile included, took 181 s of wall time
-in that run. Of the 153 s of ``issue_pipeline``, the search took 34 s and the
-rest is rumur's proof of the liveness property, which runs on one thread.
+The whole target, generation and compile included, takes about three
+minutes of wall time at four threads. Of the 159 s of ``issue_pipeline``, the
+search took 42 s and the rest is rumur's proof of the liveness property,
+which runs on one thread.
 
 Link replay
 -----------
@@ -293,10 +294,10 @@ With ``RULE_LANE_VIEW`` false, lane 1 works against the snoop table as it
 stood before lane 0. MemWr requests are in flight on lines 0 and 1, and
 BISnpData of line 0 and BISnpInv of line 1 commit in one cycle. Both
 conflict and both take entry 0, so the snoop of line 0 is lost and never
-answered, and the model stops on the liveness property (2,281,375 states,
-173 s). With ``RULE_SPECIAL_PAIR`` false, the BIConflictAcks of lines 1 and
-0 commit in one cycle, and the model stops on its single Ack answer port
-(314,418 states).
+answered, and the model stops on the liveness property (2,287,863 states,
+178 s). With ``RULE_SPECIAL_PAIR`` false, two BIConflictAcks commit in one
+cycle, and the model stops on its single Ack answer port (197,186 states).
+The traces differ from run to run, because the search runs on four threads.
 
 The model leaves out other banks and lines, the tracker macros' lookup
 queues and their delay (commit and retire follow the verdict at fixed
@@ -347,9 +348,9 @@ choices, and the RTL must take the same ones:
   works against the snoop table and the line state as lane 0 leaves them.
   The second message waits when both retire a tag on one tracker macro,
   which also covers two messages for one tag, when a BIConflictAck is ahead
-  of a DRS on its line, and when each is a BISnp, a BIConflictAck or a
-  resolved DRS and neither is a BISnp. A cycle can therefore make two meta
-  updates and two BIRsp, which enter their queues in lane order.
+  of a DRS on its line, and when both are BIConflictAcks. A cycle can
+  therefore make two meta updates and two BIRsp, which enter their queues in
+  lane order.
 
 Counterexamples
 ---------------
