@@ -310,8 +310,6 @@ module hex_checker (
   logic [7:0][1:0] record_state;
   logic [7:0][1:0] record_state_next;
   logic [7:0][7:0] record_tag;
-  logic [7:0]      record_early_issue;
-  logic [7:0][8:0] record_issue_line;
 
   // Check pipeline: the bank reads in the cycle of the request
   logic         request_valid;
@@ -344,20 +342,17 @@ module hex_checker (
     assign compared = compare_stage_valid && (compare_stage_id == r);
 
     // A DRS whose tag is not in flight at its lookup has no state read, and
-    // its tag may be issued before the DRS commits. The record then follows
-    // that issue, so that the commit never sees the state of the record's
-    // previous line. An issue between the lookup and the tracker entry is
-    // kept until the entry comes.
+    // its tag may be issued before the DRS commits. The record starts from an
+    // idle line and follows that issue, so that the commit never sees the
+    // state of the record's previous line.
     logic skip_found;
     logic skip_now;
     logic issued_tag;
-    logic early_follow;
     logic follow;
 
     assign skip_found = (found[0] && !entry_busy[0]) || (!found[0] && found[1] && !entry_busy[1]);
     assign skip_now = skip_found || ((found == 2'b00) && record_found[r] && record_skip[r]);
     assign issued_tag = issue_busy_line && (issue_tag == record_tag[r]);
-    assign early_follow = skip_found && record_early_issue[r];
     assign follow = skip_now && issued_tag;
 
     // Keep the line state copy current with this cycle's events
@@ -374,8 +369,8 @@ module hex_checker (
 
     always_comb begin
       state_quiet = state_now;
-      if (early_follow) begin
-        state_quiet = LINE_BUSY;
+      if (skip_found) begin
+        state_quiet = LINE_IDLE;
       end else if (line_freed(record_line[r], retire_frees, retire_line)) begin
         state_quiet = LINE_IDLE;
       end else if (resolve_valid && (resolve_line == record_line[r]) && (state_now != LINE_IDLE)) begin
@@ -425,8 +420,6 @@ module hex_checker (
         record_skip[r] <= 1'b0;
         record_line[r] <= 9'd0;
         record_tag[r] <= 8'd0;
-        record_early_issue[r] <= 1'b0;
-        record_issue_line[r] <= 9'd0;
         record_expected[r] <= 2'd0;
         record_checked[r] <= 1'b0;
         record_state[r] <= LINE_IDLE;
@@ -448,20 +441,8 @@ module hex_checker (
         end else if (allocate[1]) begin
           record_tag[r] <= lookup_tag[1];
         end
-        if (allocate != 2'b00) begin
-          record_early_issue[r] <= issue_busy_line && (issue_tag == (allocate[0] ? lookup_tag[0] : lookup_tag[1]));
-        end else if (found != 2'b00) begin
-          record_early_issue[r] <= 1'b0;
-        end else if (issued_tag && !record_found[r]) begin
-          record_early_issue[r] <= 1'b1;
-        end
-        if ((allocate != 2'b00) || (issued_tag && !record_found[r])) begin
-          record_issue_line[r] <= issue_line;
-        end
         if (follow) begin
           record_line[r] <= issue_line;
-        end else if (early_follow) begin
-          record_line[r] <= record_issue_line[r];
         end else if (found[0]) begin
           record_line[r] <= entry_busy[0] ? entry_data[0][8:0] : 9'd0;
         end else if (found[1]) begin
@@ -1095,9 +1076,10 @@ module hex_checker (
 
   // Snoop table as lane 1 sees it
   logic [1:0][3:0]      table_valid;
-  logic [1:0][3:0][8:0] table_line;
   logic [1:0][3:0]      table_done;
   logic [1:0][3:0]      table_free;
+  logic [1:0][3:0]      table_snoop_match;
+  logic [1:0][3:0]      table_ack_match;
   logic [1:0][3:0]      lane_allocate;
   logic [1:0][3:0]      lane_ack_entry;
 
@@ -1117,7 +1099,6 @@ module hex_checker (
   logic [1:0]       lane_line_busy_now;
 
   assign table_valid[0] = held_valid;
-  assign table_line[0] = held_line;
   assign table_done[0] = held_done;
 
   // Lane 0 may free the line that lane 1 looks at
@@ -1143,10 +1124,8 @@ module hex_checker (
     end
 
     // BISnp against the table and the line state
-    for (genvar h = 0; h < 4; h++) begin : g_entry
-      assign snoop_match[h] = table_valid[e][h] && (table_line[e][h] == lane_line[e]);
-      assign ack_match[h] = table_valid[e][h] && (table_line[e][h] == lane_tag_line[e]);
-    end
+    assign snoop_match = table_snoop_match[e];
+    assign ack_match = table_ack_match[e];
 
     assign lane_snoop_now[e] = effect_commit && (lane_class[e] == CLASS_SNOOP);
     assign lane_overflow[e] = (snoop_match != 4'd0) || (table_valid[e] == 4'b1111);
@@ -1198,11 +1177,30 @@ module hex_checker (
   assign lane_snoop_done[1] = 1'b0;
 
   // Lane 0's allocation, answer and frees, as lane 1 sees them
+  // Compare every line before lane 0's outcome is known, and let that outcome select last
+  logic same_snoop_line;
+  logic same_ack_line;
+
+  assign same_snoop_line = (lane_line[0] == lane_line[1]);
+  assign same_ack_line = (lane_line[0] == lane_tag_line[1]);
+
   for (genvar h = 0; h < 4; h++) begin : g_table_next
-    assign table_valid[1][h] = lane_allocate[0][h] || (table_valid[0][h] && !(lane_ack_now[0] && lane_ack_entry[0][h]));
-    assign table_line[1][h] = lane_allocate[0][h] ? lane_line[0] : table_line[0][h];
-    assign table_done[1][h] = lane_allocate[0][h] ? lane_snoop_done[0] :
-                              (table_done[0][h] || (lane_free[0] && (lane_tag_line[0] == table_line[0][h])));
+    logic answered;
+    logic held_snoop;
+    logic held_ack;
+    logic freed;
+
+    assign answered = lane_ack_now[0] && lane_ack_entry[0][h];
+    assign held_snoop = held_valid[h] && (held_line[h] == lane_line[1]);
+    assign held_ack = held_valid[h] && (held_line[h] == lane_tag_line[1]);
+    assign freed = lane_free[0] && (lane_tag_line[0] == held_line[h]);
+
+    assign table_snoop_match[0][h] = held_valid[h] && (held_line[h] == lane_line[0]);
+    assign table_ack_match[0][h] = held_valid[h] && (held_line[h] == lane_tag_line[0]);
+    assign table_snoop_match[1][h] = lane_allocate[0][h] ? same_snoop_line : (held_snoop && !answered);
+    assign table_ack_match[1][h] = lane_allocate[0][h] ? same_ack_line : (held_ack && !answered);
+    assign table_valid[1][h] = lane_allocate[0][h] || (held_valid[h] && !answered);
+    assign table_done[1][h] = lane_allocate[0][h] ? lane_snoop_done[0] : (held_done[h] || freed);
   end
 
   // At most one BIConflictAck commits in a cycle, and it resolves when its request is still in flight
