@@ -5,9 +5,11 @@ UNIT ?= build/unit
 .PHONY: test-record-state test-record-state-bad test-record-state-early test-record-state-early-bad
 .PHONY: test-receive-latency test-receive-latency-bad
 
-RECEIVE_LATENCY_CASES := half0 half0-ack half0-resolved half0-same-line half1-slot6 half1-same-line
+RECEIVE_LATENCY_CASES := half0 half0-ack half0-resolved half0-same-line half1-slot6 half1-same-line \
+    full-drs full-drs-after half1-failed half1-lost pair-resolve pair-resolve-behind
 
 .PHONY: $(addprefix test-receive-latency-,$(RECEIVE_LATENCY_CASES)) test-receive-latency-cases test-receive-latency-half0-bad
+.PHONY: test-receive-latency-half1-failed-bad test-receive-latency-half1-lost-bad test-receive-latency-pair-resolve-bad
 
 # Record 2's line state after old copies and a completion ahead of its
 # request, with that line issued as lane 0 frees line 2
@@ -73,7 +75,11 @@ test-receive-latency-bad:
 # The other sequences of the commit queue count, one case each: half 0 timed
 # at slot 3 behind three BISnps (a Cmp, the held snoop's BIConflictAck, the
 # resolved DRS, and that DRS behind a new BISnp of its own line), and half 1
-# timed at slot 6, and at slot 7 behind a BISnp of the resolved DRS's line
+# timed at slot 6, and at slot 7 behind a BISnp of the resolved DRS's line.
+# Then half 1 timed at slot 7 behind three DRS and three BISnps, half 0
+# timed at slot 3 behind three full flits on macro 0, half 1 failing or
+# lost and its flit replayed, and a BISnp, its line's DRS and a resolving
+# BIConflictAck in one half, after an idle flit and behind eight retires
 $(addprefix test-receive-latency-,$(RECEIVE_LATENCY_CASES)): test-receive-latency-%:
 	tb/unit/tracker/run_directed.sh hex_receive_latency_tb $(abspath $(UNIT))/receive_latency_$(subst -,_,$*) $(abspath rtl) \
 	    +case=$(subst -,_,$*)
@@ -90,4 +96,54 @@ test-receive-latency-half0-bad:
 	fi; \
 	if ! grep -E "^ERROR cycle [0-9]+: receive latency [0-9]+ cycles to the first tag retire" $(UNIT)/receive_latency_half0_bad.log; then \
 	  tail -n 20 $(UNIT)/receive_latency_half0_bad.log; echo "== receive_latency_half0_bad: failed, but not on the first tag retire figure"; exit 1; \
+	fi
+
+# The second DRS committing on half 0's verdict must break the check that
+# the items behind it wait for half 1's failing verdict
+test-receive-latency-half1-failed-bad:
+	@rm -rf $(UNIT)/receive_latency_half1_failed_bad
+	@mkdir -p $(UNIT)/receive_latency_half1_failed_bad
+	@cp -r rtl $(UNIT)/receive_latency_half1_failed_bad/
+	patch -s -d $(UNIT)/receive_latency_half1_failed_bad -p1 < tests/cases/bad_second_drs_half.patch
+	@echo "== receive_latency_half1_failed_bad (must fail on the Cmp behind the second DRS)"
+	@if tb/unit/tracker/run_directed.sh hex_receive_latency_tb $(abspath $(UNIT))/receive_latency_half1_failed_bad \
+	    $(abspath $(UNIT))/receive_latency_half1_failed_bad/rtl +case=half1_failed > $(UNIT)/receive_latency_half1_failed_bad.log 2>&1; then \
+	  echo "== receive_latency_half1_failed_bad: the bench passed the changed RTL"; exit 1; \
+	fi; \
+	if ! grep -E "^ERROR cycle [0-9]+: Cmp of tag [0-9]+ \(slot 2\) at cycle [0-9]+, not after the failing verdict" \
+	    $(UNIT)/receive_latency_half1_failed_bad.log; then \
+	  tail -n 20 $(UNIT)/receive_latency_half1_failed_bad.log; \
+	  echo "== receive_latency_half1_failed_bad: failed, but not on the Cmp behind the second DRS"; exit 1; \
+	fi
+
+# A returned copy accepted again, without the consumed flag, must break the
+# check that its BISnp commits once
+test-receive-latency-half1-lost-bad:
+	@mkdir -p $(UNIT)
+	@echo "== receive_latency_half1_lost_bad (must fail on the BISnp committed twice)"
+	@if tb/unit/tracker/run_directed.sh hex_receive_latency_tb $(abspath $(UNIT))/receive_latency_half1_lost_bad $(abspath rtl) \
+	    +case=half1_lost +replay_accepted > $(UNIT)/receive_latency_half1_lost_bad.log 2>&1; then \
+	  echo "== receive_latency_half1_lost_bad: the bench passed"; exit 1; \
+	fi; \
+	if ! grep -E "^ERROR cycle [0-9]+: BISnp of line 90 committed 2 times" $(UNIT)/receive_latency_half1_lost_bad.log; then \
+	  tail -n 20 $(UNIT)/receive_latency_half1_lost_bad.log; \
+	  echo "== receive_latency_half1_lost_bad: failed, but not on the BISnp committed twice"; exit 1; \
+	fi
+
+# Two BIConflictAcks allowed to commit together, and a resolve for every
+# ack, must break the resolve monitor twice
+test-receive-latency-pair-resolve-bad:
+	@rm -rf $(UNIT)/receive_latency_pair_resolve_bad
+	@mkdir -p $(UNIT)/receive_latency_pair_resolve_bad
+	@cp -r rtl $(UNIT)/receive_latency_pair_resolve_bad/
+	patch -s -d $(UNIT)/receive_latency_pair_resolve_bad -p1 < tests/cases/bad_resolve_pair.patch
+	@echo "== receive_latency_pair_resolve_bad (must fail on two resolves in a cycle and on a resolve with no request)"
+	@if tb/unit/tracker/run_directed.sh hex_receive_latency_tb $(abspath $(UNIT))/receive_latency_pair_resolve_bad \
+	    $(abspath $(UNIT))/receive_latency_pair_resolve_bad/rtl +case=pair_resolve > $(UNIT)/receive_latency_pair_resolve_bad.log 2>&1; then \
+	  echo "== receive_latency_pair_resolve_bad: the bench passed the changed RTL"; exit 1; \
+	fi; \
+	if ! grep -E "^ERROR cycle [0-9]+: 2 resolves needed in one cycle" $(UNIT)/receive_latency_pair_resolve_bad.log || \
+	   ! grep -E "^ERROR cycle [0-9]+: resolve of line [0-9]+, which has no request in flight" $(UNIT)/receive_latency_pair_resolve_bad.log; then \
+	  tail -n 20 $(UNIT)/receive_latency_pair_resolve_bad.log; \
+	  echo "== receive_latency_pair_resolve_bad: failed, but not on both resolve checks"; exit 1; \
 	fi

@@ -320,6 +320,21 @@ module hex_receive_latency_tb;
   int         budget;
   logic [7:0] stamp_early;
 
+  // Flit copies sent, with the verdict that each half got
+
+  localparam int COPIES = 32;
+
+  int copies_sent;
+  int verdict_cycle [0:COPIES-1][0:1];
+
+  // Requests as the bench issued them, to find a tag that retires twice and
+  // the resolves that each cycle needs
+
+  int         tag_issued [0:255];
+  int         tag_retired [0:255];
+  logic [1:0] tag_kind [0:255];
+  logic [8:0] tag_line [0:255];
+
   task fail(input string message);
     errors++;
     $display("ERROR cycle %0d: %s", cycle, message);
@@ -332,6 +347,7 @@ module hex_receive_latency_tb;
   logic [3:0] verdict_due_id [0:7];
   logic       verdict_due_accept [0:7];
   logic [7:0] verdict_due_stamp [0:7];
+  int         verdict_due_copy [0:7];
   logic [3:0] copy_id;
 
   task schedule_verdict(input logic half, input logic accept);
@@ -340,6 +356,7 @@ module hex_receive_latency_tb;
         verdict_due[v] = cycle + 2;
         verdict_due_half[v] = half;
         verdict_due_id[v] = copy_id;
+        verdict_due_copy[v] = copies_sent;
         verdict_due_accept[v] = accept;
         verdict_due_stamp[v] = cycle_count[7:0] - 8'd1 - stamp_early;
         return;
@@ -371,6 +388,7 @@ module hex_receive_latency_tb;
         verdict_flit_id = verdict_due_id[v];
         verdict_accept = verdict_due_accept[v];
         verdict_stamp = verdict_due_stamp[v];
+        verdict_cycle[verdict_due_copy[v]][verdict_due_half[v]] = cycle;
         verdict_due[v] = -1;
       end
     end
@@ -394,6 +412,12 @@ module hex_receive_latency_tb;
       fail($sformatf("%s: line %0d is blocked", name, line));
     end
     tag = free_tag;
+    if (tag_issued[tag] != tag_retired[tag]) begin
+      fail($sformatf("%s: tag %0d is offered while in flight", name, tag));
+    end
+    tag_issued[tag]++;
+    tag_kind[tag] = kind;
+    tag_line[tag] = line;
     issue_valid = 1'b1;
     issue_tag = tag;
     issue_kind = kind;
@@ -450,27 +474,35 @@ module hex_receive_latency_tb;
   // half and retires a tag (the interface's figure), and the first message
   // of any kind whose header stands in the half
 
-  localparam int COPIES = 16;
-
   string       copy_name [0:COPIES-1];
   int          half_read [0:COPIES-1][0:1];
   int          timed_slot [0:COPIES-1][0:1];
   logic [7:0]  timed_tag [0:COPIES-1][0:1];
   int          first_slot [0:COPIES-1][0:1];
   logic [31:0] first_word [0:COPIES-1][0:1];
-  int          copies_sent;
 
-  task note_halves(input logic [2047:0] flit);
+  // A half that is rejected, or never arrives, commits nothing and is not
+  // timed. The BISnps of accepted halves are counted, each to commit once.
+  int snoop_expected [int];
+
+  task note_halves(input logic [2047:0] flit, input logic [1:0] accept);
     int drs_seen;
     logic [31:0] word;
     drs_seen = 0;
     for (int h = 0; h < 2; h++) begin
       timed_slot[copies_sent][h] = -1;
       first_slot[copies_sent][h] = -1;
+      verdict_cycle[copies_sent][h] = -1;
       for (int s = 4 * h; s < 4 * h + 4; s++) begin
         word = get_slot(flit, s);
-        if (word[31:28] == 4'd0) begin
+        if ((word[31:28] == 4'd0) || !accept[h]) begin
           continue;
+        end
+        if (word[31:28] == KIND_SNOOP) begin
+          if (!snoop_expected.exists(int'(word[8:0]))) begin
+            snoop_expected[int'(word[8:0])] = 0;
+          end
+          snoop_expected[int'(word[8:0])]++;
         end
         if (first_slot[copies_sent][h] < 0) begin
           first_slot[copies_sent][h] = s;
@@ -488,26 +520,37 @@ module hex_receive_latency_tb;
     end
   endtask
 
-  // Send one copy of a flit, both halves accepted. The last beat of a half
-  // is read from the elastic buffers one cycle before the flit check
-  // registers it.
-  task send_copy(input string name, input logic [2047:0] flit);
+  // Send one copy of a flit as the flit check passes it on. Each half gets
+  // the verdict in accept, and half 1 comes only when whole is set, since a
+  // half lost in a lane alignment gets none. The flit check registers the
+  // drop and consumed flags at the copy's first beat and holds them for the
+  // whole copy. The last beat of a half is read from the elastic buffers one
+  // cycle before the flit check registers it.
+  task send_flit_copy(input string name, input logic [2047:0] flit, input logic [1:0] accept, input logic whole,
+                      input logic drop, input logic consumed);
     copy_id = copy_id + 4'd1;
     copy_name[copies_sent] = name;
-    note_halves(flit);
+    note_halves(flit, accept & {whole, 1'b1});
     $display("  cycle %0d: copy %0d, %s", cycle, copy_id, name);
-    for (int b = 0; b < 8; b++) begin
+    for (int b = 0; b < (whole ? 8 : 4); b++) begin
       fc_valid = 1'b1;
       fc_data = flit[256 * b +: 256];
       fc_index = b;
       fc_flit_id = copy_id;
+      fc_drop = drop;
+      fc_consumed = consumed;
       if (b % 4 == 3) begin
         half_read[copies_sent][b / 4] = cycle - 1;
-        schedule_verdict(b / 4, 1'b1);
+        schedule_verdict(b / 4, accept[b / 4]);
       end
       tick();
     end
     copies_sent++;
+  endtask
+
+  // Send one copy with both halves accepted
+  task send_copy(input string name, input logic [2047:0] flit);
+    send_flit_copy(name, flit, 2'b11, 1'b1, 1'b0, 1'b0);
   endtask
 
   // Record the commits at the checker ports. A BISnp shows on snoop_commit
@@ -518,13 +561,19 @@ module hex_receive_latency_tb;
 
   logic [7:0] retire_log_tag [0:LOG_DEPTH-1];
   int         retire_log_cycle [0:LOG_DEPTH-1];
+  int         retire_log_lane [0:LOG_DEPTH-1];
   int         retire_log_count;
   logic [8:0] snoop_log_line [0:LOG_DEPTH-1];
   int         snoop_log_cycle [0:LOG_DEPTH-1];
+  logic       snoop_log_conflict [0:LOG_DEPTH-1];
   int         snoop_log_count;
   int monitor_figure [int];
   int meta_count;
   int meta_word [0:15];
+  int meta_cycle [0:15];
+  int resolve_count;
+  int resolve_log_line [0:15];
+  int resolve_log_cycle [0:15];
   int conflict_count;
   int ack_count;
   int snoop_count;
@@ -532,20 +581,66 @@ module hex_receive_latency_tb;
 
   always @(negedge core_clock) begin
     if (!core_reset) begin
+      int resolve_needed;
+      int resolve_needed_line;
+      resolve_needed = 0;
+      resolve_needed_line = 0;
       for (int e = 0; e < 2; e++) begin
         if (retire_valid[e]) begin
           if (retire_log_count < LOG_DEPTH) begin
             retire_log_tag[retire_log_count] = retire_tag[e];
             retire_log_cycle[retire_log_count] = cycle;
+            retire_log_lane[retire_log_count] = e;
           end
           retire_log_count++;
           $display("  cycle %0d: lane %0d retires tag %0d", cycle, e, retire_tag[e]);
+
+          // Find whether a BIConflictAck resolves: its line still has a
+          // request in flight once lane 0 has retired
+          if (tag_kind[retire_tag[e]] == 2'd3) begin
+            for (int u = 0; u < 256; u++) begin
+              if ((u != retire_tag[e]) && (tag_issued[u] > tag_retired[u]) && ((tag_kind[u] == 2'd1) || (tag_kind[u] == 2'd2)) &&
+                  (tag_line[u] == tag_line[retire_tag[e]])) begin
+                resolve_needed++;
+                resolve_needed_line = tag_line[retire_tag[e]];
+                break;
+              end
+            end
+          end
+          tag_retired[retire_tag[e]]++;
+          if (tag_retired[retire_tag[e]] > tag_issued[retire_tag[e]]) begin
+            fail($sformatf("tag %0d retired %0d times for %0d issues", retire_tag[e], tag_retired[retire_tag[e]],
+                           tag_issued[retire_tag[e]]));
+          end
         end
+      end
+
+      // Hold the single resolve port to what the cycle needs
+      if (resolve_needed > 1) begin
+        fail($sformatf("%0d resolves needed in one cycle", resolve_needed));
+      end
+      if (resolve_valid && (resolve_needed == 0)) begin
+        fail($sformatf("resolve of line %0d, which has no request in flight", resolve_line));
+      end
+      if (!resolve_valid && (resolve_needed != 0)) begin
+        fail($sformatf("no resolve for the BIConflictAck of line %0d, whose request is in flight", resolve_needed_line));
+      end
+      if (resolve_valid && (resolve_needed == 1) && (resolve_line != resolve_needed_line)) begin
+        fail($sformatf("resolve of line %0d, the BIConflictAck needs line %0d", resolve_line, resolve_needed_line));
+      end
+      if (resolve_valid) begin
+        $display("  cycle %0d: resolve of line %0d to %0d", cycle, resolve_line, resolve_share ? 3 : 0);
+        if (resolve_count < 16) begin
+          resolve_log_line[resolve_count] = resolve_line;
+          resolve_log_cycle[resolve_count] = cycle;
+        end
+        resolve_count++;
       end
       for (int e = 0; e < 2; e++) if (snoop_commit[e]) begin
         if (snoop_log_count < LOG_DEPTH) begin
           snoop_log_line[snoop_log_count] = snoop_line[e];
           snoop_log_cycle[snoop_log_count] = cycle - 1;
+          snoop_log_conflict[snoop_log_count] = snoop_conflict[e];
         end
         snoop_log_count++;
         snoop_count++;
@@ -566,6 +661,7 @@ module hex_receive_latency_tb;
         $display("  cycle %0d: meta update of line %0d to %0d", cycle, meta_update_line[e], meta_update_state[e]);
         if (meta_count < 16) begin
           meta_word[meta_count] = 4 * meta_update_line[e] + meta_update_state[e];
+          meta_cycle[meta_count] = cycle;
         end
         meta_count++;
       end
@@ -685,75 +781,467 @@ module hex_receive_latency_tb;
     end
   endtask
 
-  initial begin
-    // Take the budget and, for the bad-input run, a tighter one and stamps taken early
-    errors = 0;
-    budget = 8;
-    if ($value$plusargs("budget=%d", budget)) begin
-      $display("budget set to %0d cycles", budget);
-    end
-    stamp_early = 8'd0;
-    if ($value$plusargs("stamp_early=%d", stamp_early)) begin
-      $display("verdict stamps %0d cycles early", stamp_early);
-    end
-    test_case = "half1";
-    if ($value$plusargs("case=%s", test_case)) begin
-      $display("case %s", test_case);
-    end
-    if ((test_case != "half1") && (test_case != "half1_slot6") && (test_case != "half1_same_line") && (test_case != "half0") &&
-        (test_case != "half0_ack") && (test_case != "half0_resolved") && (test_case != "half0_same_line")) begin
-      $display("ERROR cycle 0: unknown case %s", test_case);
-      $display("0 passed, 1 failed (1 errors)");
-      $finish;
-    end
-    cycle = 0;
-    cycle_count = 32'd0;
-    core_reset = 1'b1;
-    core_ready = 1'b0;
-    fc_valid = 1'b0;
-    fc_data = '0;
-    fc_index = 3'd0;
-    fc_flit_id = 4'd0;
-    fc_drop = 1'b0;
-    fc_consumed = 1'b0;
-    verdict_valid = 1'b0;
-    verdict_half = 1'b0;
-    verdict_flit_id = 4'd0;
-    verdict_accept = 1'b0;
-    verdict_stamp = 8'd0;
-    credit_overflow = 1'b0;
-    query_line = 9'd0;
-    issue_valid = 1'b0;
-    issue_tag = 8'd0;
-    issue_kind = 2'd0;
-    issue_line = 9'd0;
-    issue_meta = 2'd0;
-    issue_valid_bit = 1'b0;
-    issue_write_count = 8'd0;
-    write_valid = 1'b0;
-    write_line = 9'd0;
-    write_data = '0;
-    log_full = 1'b0;
-    copy_id = 4'd0;
-    copies_sent = 0;
-    held_issued = 1'b0;
-    conflict_count = 0;
-    ack_count = 0;
-    snoop_count = 0;
-    record_count = 0;
-    meta_count = 0;
-    for (int v = 0; v < 8; v++) begin
-      verdict_due[v] = -1;
-    end
-    retire_log_count = 0;
-    snoop_log_count = 0;
+  // Cases that build their own requests and flits from the slot rules and
+  // section Device behaviour of the interface, without the flit of eight
+  // retires of the cases below unless they say so
 
-    repeat (4) @(posedge core_clock);
-    #0.1;
-    core_reset = 1'b0;
-    core_ready = 1'b1;
-    idle(4);
+  logic       standalone_case;
+  logic       replay_accepted;
+  logic [7:0] case_tag [0:31];
+  logic [7:0] filler_tag [0:63];
+  int         fillers;
+  int         failed_copy;
+  int         returned_copy;
+  int         next_copy [0:1];
+  int         fail_verdict;
 
+  localparam logic [8:0] LINE_M = 9'd61;
+  localparam logic [8:0] LINE_N = 9'd62;
+  localparam logic [8:0] LINE_P = 9'd63;
+  localparam logic [8:0] LINE_L = 9'd65;
+  localparam logic [8:0] LINE_IDLE = 9'd90;
+
+  logic [7:0] tag_read_m;
+  logic [7:0] tag_read_n;
+  logic [7:0] tag_read_p;
+  logic [7:0] tag_read_a;
+  logic [7:0] tag_read_b;
+  logic [7:0] tag_write_c;
+  logic [7:0] tag_write_d;
+  logic [7:0] tag_write_e;
+  logic [7:0] tag_write_w;
+  logic [7:0] tag_conflict_m;
+  logic [7:0] tag_conflict_n;
+  logic [7:0] tag_conflict_p;
+  logic [7:0] tag_conflict_l;
+
+  logic [2047:0] flit_full [0:2];
+  logic [2047:0] flit_next;
+  logic [2047:0] flit_after;
+
+  // Issue a request on one tracker macro. The pick alternates between the
+  // macros, so writes of idle lines go on the other one first, and their
+  // Cmp come at the end.
+  task issue_on(input logic macro, input logic [1:0] kind, input logic [8:0] line, output logic [7:0] tag, input string name);
+    while (free_tag[7] != macro) begin
+      issue(2'd2, 9'd400 + 9'(fillers), filler_tag[fillers], "other write");
+      add_rest(tag_word(KIND_CMP, filler_tag[fillers], 2'd0));
+      fillers++;
+    end
+    issue(kind, line, tag, name);
+  endtask
+
+  // Build a flit of three DRS and five Cmp for eight tags from first on
+  function automatic logic [2047:0] full_flit(input int first, input logic [7:0] fill);
+    logic [2047:0] flit;
+    flit = '0;
+    for (int s = 0; s < 8; s++) begin
+      flit = put_slot(flit, s, tag_word((s < 3) ? KIND_DRS : KIND_CMP, case_tag[first + s], 2'd0));
+    end
+    for (int d = 0; d < 3; d++) begin
+      flit = put_line(flit, d, {16{{fill, 16'h0000, 8'(d)}}});
+    end
+    return flit;
+  endfunction
+
+  // Wait for the BISnps committed so far to reach a count
+  task wait_snoops(input int count);
+    for (int wait_cycles = 0; (wait_cycles < 40) && (snoop_count < count); wait_cycles++) begin
+      tick();
+    end
+    if (snoop_count < count) begin
+      fail($sformatf("%0d BISnps committed, %0d expected by now", snoop_count, count));
+    end
+  endtask
+
+  task run_standalone_case();
+    fillers = 0;
+    rest_count = 0;
+    expect_meta_count = 0;
+    expect_conflicts = 0;
+    expect_acks = 0;
+    $display("requests");
+
+    if (test_case == "full_drs") begin
+      // Time half 1 at slot 7 of a flit that carries three DRS, after an
+      // idle flit. Every tag is on macro 0, so each retire takes a cycle,
+      // and the third DRS is the last item ready in half 0. The BISnps are
+      // for idle lines with no other BISnp unanswered, so the device has
+      // three unanswered, one a line, and the DRS stand in slots 0 to 2.
+      for (int i = 0; i < 3; i++) begin
+        issue_on(1'b0, 2'd1, 9'd20 + 9'(i), case_tag[i], "read");
+      end
+      issue_on(1'b0, 2'd2, 9'd33, case_tag[3], "write");
+      issue_on(1'b0, 2'd2, 9'd37, case_tag[4], "write");
+      idle(4);
+      worst_name = "three DRS and a Cmp, three BISnps and a Cmp";
+      case_half = 1;
+      case_slot = 7;
+      flit_worst = '0;
+      for (int i = 0; i < 3; i++) begin
+        flit_worst = put_slot(flit_worst, i, tag_word(KIND_DRS, case_tag[i], 2'd0));
+        flit_worst = put_line(flit_worst, i, {16{32'h44440000 | 32'(i)}});
+      end
+      flit_worst = put_slot(flit_worst, 3, tag_word(KIND_CMP, case_tag[3], 2'd0));
+      for (int i = 0; i < 3; i++) begin
+        flit_worst = put_slot(flit_worst, 4 + i, snoop_word(9'd70 + 9'(i), 1'b0, 8'(i + 1)));
+        expect_meta(9'd70 + 9'(i), 2'd0);
+      end
+      flit_worst = put_slot(flit_worst, 7, tag_word(KIND_CMP, case_tag[4], 2'd0));
+      expect_snoops = 3;
+      $display("worst case");
+      send_copy("idle flit", '0);
+      worst_copy = copies_sent;
+      send_copy(worst_name, flit_worst);
+      idle(100);
+
+    end else if (test_case == "full_drs_after") begin
+      // Send three flits of three DRS and five Cmp back to back, all on
+      // macro 0, then three BISnps and a Cmp on macro 0 in half 0. Each full
+      // flit commits its items one a cycle, so the queue is busy from one
+      // flit into the next, and half 0 of the last flit is timed at slot 3
+      // behind it. The BISnps are for idle lines with no other BISnp
+      // unanswered.
+      for (int f = 0; f < 3; f++) begin
+        for (int s = 0; s < 8; s++) begin
+          issue_on(1'b0, (s < 3) ? 2'd1 : 2'd2, 9'd200 + 9'(8 * f + s), case_tag[8 * f + s], (s < 3) ? "read" : "write");
+        end
+      end
+      issue_on(1'b0, 2'd2, 9'd230, case_tag[24], "write");
+      idle(4);
+      for (int f = 0; f < 3; f++) begin
+        flit_full[f] = full_flit(8 * f, 8'h70 + 8'(f));
+      end
+      worst_name = "three BISnps and a Cmp";
+      case_half = 0;
+      case_slot = 3;
+      flit_worst = '0;
+      for (int i = 0; i < 3; i++) begin
+        flit_worst = put_slot(flit_worst, i, snoop_word(9'd70 + 9'(i), 1'b0, 8'(i + 1)));
+        expect_meta(9'd70 + 9'(i), 2'd0);
+      end
+      flit_worst = put_slot(flit_worst, 3, tag_word(KIND_CMP, case_tag[24], 2'd0));
+      expect_snoops = 3;
+      $display("worst case");
+      send_copy("idle flit", '0);
+      for (int f = 0; f < 3; f++) begin
+        send_copy("three DRS and five Cmp on macro 0", flit_full[f]);
+      end
+      worst_copy = copies_sent;
+      send_copy(worst_name, flit_worst);
+      idle(100);
+
+    end else if ((test_case == "half1_failed") || (test_case == "half1_lost")) begin
+      // Write the two lines that the reads will check, and complete the writes
+      issue(2'd2, 9'd80, case_tag[0], "write");
+      issue(2'd2, 9'd81, case_tag[1], "write");
+      flit_next = put_slot('0, 0, tag_word(KIND_CMP, case_tag[0], 2'd0));
+      flit_next = put_slot(flit_next, 1, tag_word(KIND_CMP, case_tag[1], 2'd0));
+      send_copy("two Cmp", flit_next);
+      idle(30);
+      issue(2'd1, 9'd80, tag_read_a, "read");
+      issue(2'd1, 9'd81, tag_read_b, "read");
+      issue(2'd2, 9'd82, tag_write_c, "write");
+      issue(2'd2, 9'd83, tag_write_d, "write");
+      issue(2'd2, 9'd84, tag_write_e, "write");
+      idle(4);
+
+      // Build the flit, whose second DRS has its data in beats 3 and 5, and
+      // the flit after it. Both reads find lines written with meta value 2,
+      // so their data and meta are checked. The BISnp is for an idle line
+      // with no other BISnp unanswered.
+      worst_name = "two DRS, a Cmp and a BISnp, then a Cmp";
+      case_half = 0;
+      case_slot = 0;
+      flit_worst = '0;
+      flit_worst = put_slot(flit_worst, 0, tag_word(KIND_DRS, tag_read_a, 2'd2));
+      flit_worst = put_slot(flit_worst, 1, tag_word(KIND_DRS, tag_read_b, 2'd2));
+      flit_worst = put_slot(flit_worst, 2, tag_word(KIND_CMP, tag_write_c, 2'd0));
+      flit_worst = put_slot(flit_worst, 3, snoop_word(LINE_IDLE, 1'b0, 8'd1));
+      flit_worst = put_slot(flit_worst, 4, tag_word(KIND_CMP, tag_write_d, 2'd0));
+      flit_worst = put_line(flit_worst, 0, {16{32'h5a5a0000 | 32'd80}});
+      flit_worst = put_line(flit_worst, 1, {16{32'h5a5a0000 | 32'd81}});
+      flit_next = put_slot('0, 0, tag_word(KIND_CMP, tag_write_e, 2'd0));
+      expect_meta(LINE_IDLE, 2'd0);
+      expect_snoops = 1;
+
+      // Send the flit with half 1 failing its CRC, or lost. A lost half 1
+      // gets no verdict, because the next flit starts right after half 0,
+      // and that flit's half 0 fails on its sequence number. The flit check
+      // then requests a replay, rejects the next flit, which it registered
+      // before the request, drops the copies that follow, and marks the
+      // returned copy consumed, with its half 0 rejected and its half 1
+      // accepted. The device sends idle flits when it has nothing else, and
+      // sends every flit again from the requested one on. The lost case has
+      // one more dropped copy, so that the returned copy has the copy number
+      // parity of the first one, and the failed case the other parity.
+      $display("worst case");
+      worst_copy = copies_sent;
+      failed_copy = copies_sent;
+      if (test_case == "half1_failed") begin
+        send_flit_copy({worst_name, ", half 1 fails its CRC"}, flit_worst, 2'b01, 1'b1, 1'b0, 1'b0);
+      end else begin
+        send_flit_copy({worst_name, ", half 1 lost"}, flit_worst, 2'b01, 1'b0, 1'b0, 1'b0);
+      end
+      next_copy[0] = copies_sent;
+      send_flit_copy("the next flit, rejected", flit_next, 2'b00, 1'b1, 1'b0, 1'b0);
+      repeat ((test_case == "half1_failed") ? 1 : 2) begin
+        send_flit_copy("idle flit, dropped", '0, 2'b00, 1'b1, 1'b1, 1'b0);
+      end
+      returned_copy = copies_sent;
+      if (replay_accepted) begin
+        send_flit_copy("returned copy, accepted again", flit_worst, 2'b11, 1'b1, 1'b0, 1'b0);
+      end else begin
+        send_flit_copy("returned copy, half 0 consumed", flit_worst, 2'b10, 1'b1, 1'b0, 1'b1);
+      end
+      next_copy[1] = copies_sent;
+      send_copy("the next flit again", flit_next);
+      repeat ((test_case == "half1_failed") ? 1 : 2) begin
+        send_copy("idle flit again", '0);
+      end
+      idle(100);
+      fail_verdict = (test_case == "half1_failed") ? verdict_cycle[failed_copy][1] : verdict_cycle[next_copy[0]][0];
+
+    end else begin
+      // Hold snoops on lines 61, 62 and 63, whose reads the device holds
+      // until the BIRsp. Line 65 has a read in flight that the device
+      // serves.
+      issue(2'd1, LINE_M, tag_read_m, "read");
+      issue(2'd1, LINE_N, tag_read_n, "read");
+      issue(2'd1, LINE_P, tag_read_p, "read");
+      issue_on(1'b0, 2'd1, LINE_L, tag_read_a, "read");
+      issue_on(1'b1, 2'd2, 9'd66, tag_write_w, "write");
+      if (test_case == "pair_resolve_behind") begin
+        for (int s = 0; s < 8; s++) begin
+          issue_on(1'b0, (s < 3) ? 2'd1 : 2'd2, 9'd200 + 9'(s), case_tag[s], (s < 3) ? "read" : "write");
+        end
+      end
+      idle(4);
+      $display("snoops on three lines");
+      flit_snoop = '0;
+      flit_snoop = put_slot(flit_snoop, 4, snoop_word(LINE_M, 1'b1, 8'd1));
+      flit_snoop = put_slot(flit_snoop, 5, snoop_word(LINE_N, 1'b1, 8'd2));
+      flit_snoop = put_slot(flit_snoop, 6, snoop_word(LINE_P, 1'b1, 8'd3));
+      send_copy("three BISnps", flit_snoop);
+      wait_snoops(3);
+
+      // Put the BIConflict of line 61 on macro 1, beside the DRS of line 65
+      // on macro 0. Those of lines 62 and 63 go on different macros, and
+      // that of line 62 on the macro of line 61's read, which precedes it
+      // in the flit that answers them.
+      issue_on(1'b1, 2'd3, LINE_M, tag_conflict_m, "BIConflict");
+      issue_on(tag_read_m[7], 2'd3, LINE_N, tag_conflict_n, "BIConflict");
+      issue_on(!tag_read_m[7], 2'd3, LINE_P, tag_conflict_p, "BIConflict");
+      idle(4);
+
+      // Build the timed flit. The device may snoop line 65 and serve its
+      // read at once, since the read came before the BISnp, and it may send
+      // the BIConflictAck of line 61 without a completion, because it holds
+      // that read. It then has four BISnps unanswered, the most it may.
+      worst_name = "a Cmp, a BISnp, its line's DRS and a BIConflictAck";
+      case_half = 0;
+      case_slot = 0;
+      flit_worst = '0;
+      flit_worst = put_slot(flit_worst, 0, tag_word(KIND_CMP, tag_write_w, 2'd0));
+      flit_worst = put_slot(flit_worst, 1, snoop_word(LINE_L, 1'b1, 8'd4));
+      flit_worst = put_slot(flit_worst, 2, tag_word(KIND_DRS, tag_read_a, 2'd0));
+      flit_worst = put_slot(flit_worst, 3, tag_word(KIND_ACK, tag_conflict_m, 2'd0));
+      flit_worst = put_line(flit_worst, 0, {16{32'h65650000}});
+      expect_snoops = 4;
+      expect_conflicts = 4;
+      expect_acks = 4;
+      expect_meta(LINE_M, 2'd3);
+      expect_meta(LINE_L, 2'd3);
+      expect_meta(LINE_N, 2'd3);
+      expect_meta(LINE_P, 2'd3);
+      $display("worst case");
+      if (test_case == "pair_resolve_behind") begin
+        send_copy("eight completions on macro 0", full_flit(0, 8'h20));
+      end else begin
+        send_copy("idle flit", '0);
+      end
+      worst_copy = copies_sent;
+      send_copy(worst_name, flit_worst);
+      wait_snoops(4);
+      issue(2'd3, LINE_L, tag_conflict_l, "BIConflict");
+      idle(100);
+
+      // Serve the read of line 61 after its BIRsp, with the snoop's result,
+      // then answer the other three BIConflicts. The acks of lines 62 and
+      // 63 both resolve, and come one after the other. Line 65's ack
+      // follows its read's completion.
+      $display("answers");
+      flit_after = '0;
+      flit_after = put_slot(flit_after, 0, tag_word(KIND_DRS, tag_read_m, 2'd3));
+      flit_after = put_slot(flit_after, 1, tag_word(KIND_ACK, tag_conflict_n, 2'd0));
+      flit_after = put_slot(flit_after, 2, tag_word(KIND_ACK, tag_conflict_p, 2'd0));
+      flit_after = put_slot(flit_after, 3, tag_word(KIND_ACK, tag_conflict_l, 2'd0));
+      flit_after = put_line(flit_after, 0, {16{32'h61610000}});
+      send_copy("DRS of line 61 and three BIConflictAcks", flit_after);
+      idle(100);
+
+      // Serve the reads of lines 62 and 63 after their BIRsps
+      flit_after = '0;
+      flit_after = put_slot(flit_after, 0, tag_word(KIND_DRS, tag_read_n, 2'd3));
+      flit_after = put_slot(flit_after, 1, tag_word(KIND_DRS, tag_read_p, 2'd3));
+      flit_after = put_line(flit_after, 0, {16{32'h62620000}});
+      flit_after = put_line(flit_after, 1, {16{32'h63630000}});
+      send_copy("DRS of lines 62 and 63", flit_after);
+      idle(100);
+    end
+
+    $display("remaining completions");
+    send_rest();
+    idle(24);
+  endtask
+
+  // Find the cycle of a line's first BISnp commit from a cycle on, or -1
+  function automatic int snoop_cycle(input logic [8:0] line, input int from);
+    for (int r = 0; (r < snoop_log_count) && (r < LOG_DEPTH); r++) begin
+      if ((snoop_log_line[r] == line) && (snoop_log_cycle[r] >= from)) begin
+        return snoop_log_cycle[r];
+      end
+    end
+    return -1;
+  endfunction
+
+  // Find the lane of a tag's retire in a cycle
+  function automatic int retire_lane(input logic [7:0] tag, input int at);
+    for (int r = 0; (r < retire_log_count) && (r < LOG_DEPTH); r++) begin
+      if ((retire_log_tag[r] == tag) && (retire_log_cycle[r] == at)) begin
+        return retire_log_lane[r];
+      end
+    end
+    return -1;
+  endfunction
+
+  // Count the commits of a BISnp's line
+  function automatic int snoop_commits(input logic [8:0] line);
+    int count;
+    count = 0;
+    for (int r = 0; (r < snoop_log_count) && (r < LOG_DEPTH); r++) begin
+      if (snoop_log_line[r] == line) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // Check that a commit follows a verdict, and print it. The checker
+  // registers a verdict before it commits on it, so a commit in the
+  // verdict's own cycle was not waiting for it.
+  task check_after(input string what, input int at, input int from, input string event_name);
+    if (at < 0) begin
+      fail($sformatf("%s never committed", what));
+    end else begin
+      $display("  %s at cycle %0d, %0d after %s (cycle %0d)", what, at, at - from, event_name, from);
+      if (at <= from) begin
+        fail($sformatf("%s at cycle %0d, not after %s at cycle %0d", what, at, event_name, from));
+      end
+    end
+  endtask
+
+  task check_standalone_case();
+    if ((test_case == "half1_failed") || (test_case == "half1_lost")) begin
+      int at;
+      int sent;
+      string cause;
+      string verdict_name;
+
+      // Tags of the writes before may come again, so look from the flit on
+      sent = half_read[failed_copy][0];
+      cause = "half 1 lost";
+      verdict_name = "the verdict of the next half";
+      if (test_case == "half1_failed") begin
+        cause = "half 1 failed its CRC";
+        verdict_name = "the failing verdict of half 1";
+      end
+      $display("replay (%s)", cause);
+      at = retire_cycle(tag_read_a, sent);
+      $display("  DRS of tag %0d (slot 0) retired at cycle %0d, %0d after its half 0's last beat", tag_read_a, at,
+               at - half_read[failed_copy][0]);
+      if ((at < 0) || (at >= fail_verdict)) begin
+        fail($sformatf("DRS of tag %0d retired at cycle %0d, not ahead of the verdict at cycle %0d", tag_read_a, at, fail_verdict));
+      end
+
+      // Expect the items behind the second DRS once half 1 is known to fail
+      check_after($sformatf("Cmp of tag %0d (slot 2)", tag_write_c), retire_cycle(tag_write_c, sent), fail_verdict, verdict_name);
+      check_after($sformatf("BISnp of line %0d (slot 3)", LINE_IDLE), snoop_cycle(LINE_IDLE, sent), fail_verdict, verdict_name);
+      at = -1;
+      for (int m = 0; (m < meta_count) && (m < 16); m++) begin
+        if ((meta_word[m] / 4 == LINE_IDLE) && (meta_cycle[m] > sent) && (at < 0)) begin
+          at = meta_cycle[m] - 1;
+        end
+      end
+      check_after($sformatf("meta update of line %0d", LINE_IDLE), at, fail_verdict, verdict_name);
+
+      // Expect the second DRS and half 1's Cmp from the returned copy only
+      check_after($sformatf("DRS of tag %0d (slot 1)", tag_read_b), retire_cycle(tag_read_b, sent), verdict_cycle[returned_copy][1],
+                  "the returned copy's half 1 verdict");
+      check_after($sformatf("Cmp of tag %0d (slot 4)", tag_write_d), retire_cycle(tag_write_d, sent), verdict_cycle[returned_copy][1],
+                  "the returned copy's half 1 verdict");
+      check_after($sformatf("Cmp of tag %0d (next flit)", tag_write_e), retire_cycle(tag_write_e, sent), verdict_cycle[next_copy[1]][0],
+                  "the verdict of its second copy's half 0");
+      at = retire_cycle(tag_read_b, sent);
+      $display("  DRS of tag %0d: %0d cycles after the returned copy's half 1 last beat", tag_read_b, at - half_read[returned_copy][1]);
+      if (snoop_commits(LINE_IDLE) != 1) begin
+        fail($sformatf("BISnp of line %0d committed %0d times, sent once", LINE_IDLE, snoop_commits(LINE_IDLE)));
+      end
+    end
+
+    if ((test_case == "pair_resolve") || (test_case == "pair_resolve_behind")) begin
+      int at [0:3];
+      string seen;
+      $display("commits of the timed flit");
+      at[0] = retire_cycle(tag_write_w, half_read[worst_copy][0]);
+      at[1] = snoop_cycle(LINE_L, half_read[worst_copy][0]);
+      at[2] = retire_cycle(tag_read_a, half_read[worst_copy][0]);
+      at[3] = retire_cycle(tag_conflict_m, half_read[worst_copy][0]);
+      $display("  slot 0, Cmp of tag %0d (macro %0d): cycle %0d, lane %0d", tag_write_w, tag_write_w[7], at[0],
+               retire_lane(tag_write_w, at[0]));
+      $display("  slot 1, BISnp of line %0d: cycle %0d", LINE_L, at[1]);
+      $display("  slot 2, DRS of tag %0d (macro %0d, line %0d): cycle %0d, lane %0d", tag_read_a, tag_read_a[7], LINE_L, at[2],
+               retire_lane(tag_read_a, at[2]));
+      $display("  slot 3, BIConflictAck of tag %0d (macro %0d, line %0d): cycle %0d, lane %0d", tag_conflict_m, tag_conflict_m[7],
+               LINE_M, at[3], retire_lane(tag_conflict_m, at[3]));
+
+      // Expect link order, with the pairs that the case was built for
+      for (int i = 0; i < 4; i++) begin
+        if (at[i] < 0) begin
+          fail($sformatf("slot %0d of the timed flit never committed", i));
+        end else if ((i > 0) && (at[i] < at[i - 1])) begin
+          fail($sformatf("slot %0d of the timed flit committed at cycle %0d, ahead of slot %0d", i, at[i], i - 1));
+        end
+      end
+      if ((test_case == "pair_resolve") && ((at[0] != at[1]) || (at[2] != at[3]))) begin
+        fail("the timed flit did not commit as the pairs Cmp and BISnp, DRS and BIConflictAck");
+      end
+      if ((test_case == "pair_resolve_behind") && (at[1] != at[2])) begin
+        fail("the BISnp and the DRS of its line did not commit together");
+      end
+
+      // Expect the outcome of committing the messages one after the other
+      for (int r = 0; (r < snoop_log_count) && (r < LOG_DEPTH); r++) begin
+        if ((snoop_log_line[r] == LINE_L) && !snoop_log_conflict[r]) begin
+          fail($sformatf("BISnp of line %0d answered at once, with its read in flight", LINE_L));
+        end
+      end
+      seen = "";
+      for (int r = 0; (r < resolve_count) && (r < 16); r++) begin
+        seen = {seen, $sformatf(" %0d", resolve_log_line[r])};
+      end
+      $display("  resolves of lines%s, at most one in a cycle", seen);
+      if ((resolve_count != 3) || (resolve_log_line[0] != LINE_M) || (resolve_log_line[1] != LINE_N) ||
+          (resolve_log_line[2] != LINE_P)) begin
+        fail($sformatf("%0d resolves (lines%s), expected lines %0d, %0d and %0d", resolve_count, seen, LINE_M, LINE_N, LINE_P));
+      end else if (resolve_log_cycle[0] != at[3]) begin
+        fail($sformatf("resolve of line %0d at cycle %0d, its BIConflictAck at cycle %0d", LINE_M, resolve_log_cycle[0], at[3]));
+      end
+    end
+  endtask
+
+  // Cases behind the flit of eight macro 0 retires
+  task run_worst_case();
     // Issue twelve requests in tracker macro 0. The pick alternates between
     // the macros, so every other request takes a macro 1 tag: the read that
     // will hold a snoop, and writes completed at the end.
@@ -976,6 +1464,90 @@ module hex_receive_latency_tb;
     $display("remaining completions");
     send_rest();
     idle(24);
+  endtask
+
+  initial begin
+    // Take the budget and, for the bad-input run, a tighter one and stamps taken early
+    errors = 0;
+    budget = 8;
+    if ($value$plusargs("budget=%d", budget)) begin
+      $display("budget set to %0d cycles", budget);
+    end
+    stamp_early = 8'd0;
+    if ($value$plusargs("stamp_early=%d", stamp_early)) begin
+      $display("verdict stamps %0d cycles early", stamp_early);
+    end
+    replay_accepted = 1'b0;
+    if ($test$plusargs("replay_accepted")) begin
+      replay_accepted = 1'b1;
+      $display("the returned copy is accepted again, without the consumed flag");
+    end
+    test_case = "half1";
+    if ($value$plusargs("case=%s", test_case)) begin
+      $display("case %s", test_case);
+    end
+    standalone_case = (test_case == "full_drs") || (test_case == "full_drs_after") || (test_case == "half1_failed") ||
+                  (test_case == "half1_lost") || (test_case == "pair_resolve") || (test_case == "pair_resolve_behind");
+    if ((test_case != "half1") && (test_case != "half1_slot6") && (test_case != "half1_same_line") && (test_case != "half0") &&
+        (test_case != "half0_ack") && (test_case != "half0_resolved") && (test_case != "half0_same_line") && !standalone_case) begin
+      $display("ERROR cycle 0: unknown case %s", test_case);
+      $display("0 passed, 1 failed (1 errors)");
+      $finish;
+    end
+    cycle = 0;
+    cycle_count = 32'd0;
+    core_reset = 1'b1;
+    core_ready = 1'b0;
+    fc_valid = 1'b0;
+    fc_data = '0;
+    fc_index = 3'd0;
+    fc_flit_id = 4'd0;
+    fc_drop = 1'b0;
+    fc_consumed = 1'b0;
+    verdict_valid = 1'b0;
+    verdict_half = 1'b0;
+    verdict_flit_id = 4'd0;
+    verdict_accept = 1'b0;
+    verdict_stamp = 8'd0;
+    credit_overflow = 1'b0;
+    query_line = 9'd0;
+    issue_valid = 1'b0;
+    issue_tag = 8'd0;
+    issue_kind = 2'd0;
+    issue_line = 9'd0;
+    issue_meta = 2'd0;
+    issue_valid_bit = 1'b0;
+    issue_write_count = 8'd0;
+    write_valid = 1'b0;
+    write_line = 9'd0;
+    write_data = '0;
+    log_full = 1'b0;
+    copy_id = 4'd0;
+    copies_sent = 0;
+    held_issued = 1'b0;
+    conflict_count = 0;
+    ack_count = 0;
+    snoop_count = 0;
+    record_count = 0;
+    meta_count = 0;
+    resolve_count = 0;
+    for (int v = 0; v < 8; v++) begin
+      verdict_due[v] = -1;
+    end
+    retire_log_count = 0;
+    snoop_log_count = 0;
+
+    repeat (4) @(posedge core_clock);
+    #0.1;
+    core_reset = 1'b0;
+    core_ready = 1'b1;
+    idle(4);
+
+    if (standalone_case) begin
+      run_standalone_case();
+    end else begin
+      run_worst_case();
+    end
 
     // Work out both figures for every half
     $display("figures (last beat read to commit, in core cycles)");
@@ -1025,6 +1597,14 @@ module hex_receive_latency_tb;
       end
     end
 
+    // Expect each BISnp of an accepted half to commit once
+    foreach (snoop_expected[snooped]) begin
+      if (snoop_commits(9'(snooped)) != snoop_expected[snooped]) begin
+        fail($sformatf("BISnp of line %0d committed %0d times, sent %0d times in accepted halves", snooped, snoop_commits(9'(snooped)),
+                       snoop_expected[snooped]));
+      end
+    end
+
     // Check that the case was reached as built
     if ((conflict_count != expect_conflicts) || (ack_count != expect_acks) || (snoop_count != expect_snoops)) begin
       fail($sformatf("%0d BISnps, %0d held and %0d answered by an ack; expected %0d, %0d and %0d", snoop_count, conflict_count,
@@ -1065,6 +1645,10 @@ module hex_receive_latency_tb;
     end
     if (monitor_figure.num() != timed_halves) begin
       fail($sformatf("%0d LATENCY figures, the bench timed %0d halves", monitor_figure.num(), timed_halves));
+    end
+
+    if (standalone_case) begin
+      check_standalone_case();
     end
 
     // Hold both figures to the budget
