@@ -7,7 +7,7 @@ reading of the plan added five cases (R13 to R17). The protocol models and
 the specification work added R18 to R24, and the testbench added R25 and
 R26. Release 2.0 changed the commit queue, and the directed tests, the
 reading of the changed plan by a reviewer who had no part in it, and the
-protocol models added R27 to R32. Each row gives the failing case, its severity, the fix, and the
+protocol models added R27 to R32, and the checker unit bench at 500 seeds added R33. Each row gives the failing case, its severity, the fix, and the
 testbench run (``+test=NAME``), model or flow run that covers it. High means
 that the block could not meet a requirement as planned, medium that it would
 only with luck or rework.
@@ -256,3 +256,16 @@ only with luck or rework.
      - The record follows the issue of its own tag, one between the lookup
        and the tracker entry included.
      - ``make test-record-state-early``
+   * - R33
+     - A read that the device serves before the BIConflictAck for its line
+       is the second DRS of a flit, the Ack stands later in half 0, and
+       half 1 is lost. The Ack commits on half 0's verdict, and the DRS,
+       taken again from the returned copy, commits after it as a resolved
+       read and logs a meta-state error on legal traffic.
+     - medium
+     - None yet. Keeping link order needs the items behind a flit's second
+       DRS to wait for half 1 and to be taken again from the returned copy,
+       which changes the specification's *Flit check* and *Messages and
+       retire* and the testbench's reference model; listed as
+       ``ack_ahead_of_drs``.
+     - ``hex_checker_tb`` at seeds 403 and 420
