@@ -228,6 +228,16 @@ are blank until the stage that measures them has run.
      - 0 (routing and ECO route), drc passes
      - 14,187 (cells)
      - route_14.rst
+   * - place_4
+     - 5ba46bf (see record)
+     - detailed placement, release 2.0's commit queue against route_14
+     - -62.2
+     - -11.3
+     -
+     -
+     -
+     - 25,546 (design)
+     - place_4.rst
 
 The CI sequence (``.ci/run`` on a fresh clone of ``0addf1d`` with an empty
 ``HOME``) passed all five steps in about 14 minutes: function sign-off with
