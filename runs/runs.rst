@@ -238,6 +238,16 @@ are blank until the stage that measures them has run.
      -
      - 25,546 (design)
      - place_4.rst
+   * - route_15
+     - 6caa807
+     - functional repair, release 2.0 candidate; stopped in global route
+     - -104.6
+     - -5.66
+     - +5.0 (FF)
+     -
+     -
+     - 26,799 (design)
+     - route_15.rst
 
 The CI sequence (``.ci/run`` on a fresh clone of ``0addf1d`` with an empty
 ``HOME``) passed all five steps in about 14 minutes: function sign-off with
