@@ -23,3 +23,35 @@ proof-beat-buffer-bad:
 	if ! grep -E "summary: +failed assertion .*beat_buffer_proof.sv:$$line\." $(FORMAL)/beat_buffer_bad.log; then \
 	  tail -n 20 $(FORMAL)/beat_buffer_bad.log; echo "== beat_buffer_bad: failed, but not on the buffer assertion"; exit 1; \
 	fi
+
+.PHONY: proof-receive-latency proof-receive-latency-bad
+
+# The receive latency is at most 8 cycles for flits back to back with every
+# half accepted. The proof is k-induction with its lemmas; bounded runs add the
+# depth reached from reset and, with idle cycles anywhere, a shallower one. The
+# cover reaches a figure of 8. A run still open after an hour fails.
+proof-receive-latency:
+	@mkdir -p $(FORMAL)
+	cd tb/formal && timeout 3600 sby -f -d $(abspath $(FORMAL))/receive_latency receive_latency.sby prove
+	cd tb/formal && timeout 3600 sby -f -d $(abspath $(FORMAL))/receive_latency_bmc receive_latency.sby bmc
+	cd tb/formal && timeout 3600 sby -f -d $(abspath $(FORMAL))/receive_latency_gaps receive_latency.sby gaps
+	cd tb/formal && timeout 3600 sby -f -d $(abspath $(FORMAL))/receive_latency_cover receive_latency.sby cover
+
+# The pair rule from before the second snoop port, under which a BISnp never
+# commits beside another BISnp, a BIConflictAck or a resolved DRS, must give a
+# figure over 8 on the latency assertion itself
+proof-receive-latency-bad:
+	@rm -rf $(FORMAL)/receive_latency_bad_tree
+	@mkdir -p $(FORMAL)/receive_latency_bad_tree/tb
+	@cp -r rtl $(FORMAL)/receive_latency_bad_tree/
+	@cp -r tb/formal $(FORMAL)/receive_latency_bad_tree/tb/
+	patch -s -d $(FORMAL)/receive_latency_bad_tree -p1 < tests/cases/bad_receive_latency.patch
+	@echo "== receive_latency_bad (must fail on the latency assertion)"
+	@if (cd $(FORMAL)/receive_latency_bad_tree/tb/formal && timeout 3600 sby -f -d $(abspath $(FORMAL))/receive_latency_bad receive_latency.sby bad) \
+	    > $(FORMAL)/receive_latency_bad.log 2>&1; then \
+	  echo "== receive_latency_bad: the proof passed the changed RTL"; exit 1; \
+	fi; \
+	line=$$(grep -n "assert (!latency_valid" tb/formal/receive_latency_proof.sv | cut -d: -f1); \
+	if ! grep -E "summary: +failed assertion .*receive_latency_proof.sv:$$line\." $(FORMAL)/receive_latency_bad.log; then \
+	  tail -n 20 $(FORMAL)/receive_latency_bad.log; echo "== receive_latency_bad: failed, but not on the latency assertion"; exit 1; \
+	fi

@@ -15,7 +15,7 @@ module ICGx1_ASAP7_75t_R (
     end
   end
 
-  assign GCLK = CLK && enable_latch;
+  assign GCLK = CLK & enable_latch;
 
 endmodule
 
