@@ -27,15 +27,19 @@ proof-beat-buffer-bad:
 .PHONY: proof-receive-latency proof-receive-latency-bad
 
 # The receive latency is at most 8 cycles for flits back to back with every
-# half accepted. The proof is k-induction with its lemmas; bounded runs add the
-# depth reached from reset and, with idle cycles anywhere, a shallower one. The
-# cover reaches a figure of 8. A run still open after an hour fails.
+# half accepted. The proof is k-induction with its lemmas, and an hour without
+# a result fails as undecided. The bounded runs from reset, one with idle
+# cycles anywhere, and the cover that reaches a figure of 8 run either way.
 proof-receive-latency:
 	@mkdir -p $(FORMAL)
-	cd tb/formal && timeout 3600 sby -f -d $(abspath $(FORMAL))/receive_latency receive_latency.sby prove
-	cd tb/formal && timeout 3600 sby -f -d $(abspath $(FORMAL))/receive_latency_bmc receive_latency.sby bmc
-	cd tb/formal && timeout 3600 sby -f -d $(abspath $(FORMAL))/receive_latency_gaps receive_latency.sby gaps
-	cd tb/formal && timeout 3600 sby -f -d $(abspath $(FORMAL))/receive_latency_cover receive_latency.sby cover
+	@proved=1; \
+	(cd tb/formal && timeout 3600 sby -f -d $(abspath $(FORMAL))/receive_latency receive_latency.sby prove) || proved=0; \
+	(cd tb/formal && timeout 3600 sby -f -d $(abspath $(FORMAL))/receive_latency_bmc receive_latency.sby bmc) || exit 1; \
+	(cd tb/formal && timeout 3600 sby -f -d $(abspath $(FORMAL))/receive_latency_gaps receive_latency.sby gaps) || exit 1; \
+	(cd tb/formal && timeout 3600 sby -f -d $(abspath $(FORMAL))/receive_latency_cover receive_latency.sby cover) || exit 1; \
+	if [ $$proved -eq 0 ]; then \
+	  echo "== receive_latency: undecided, the induction did not close; the bounded runs and the cover passed"; exit 1; \
+	fi
 
 # The pair rule from before the second snoop port, under which a BISnp never
 # commits beside another BISnp, a BIConflictAck or a resolved DRS, must give a
