@@ -163,10 +163,12 @@ two of them never pair. The bound then follows in three steps.
 
 1. Every item of a flit has committed by cycle *T*\ +10 of that flit. Assume
    it for the flit before, whose *T* is 8 cycles earlier, so the queue is free
-   from *T*\ +3. Item *i* of the flit is ready by *T* for *i* = 0, by *T*\ +4
-   for *i* = 1 and by *T*\ +5 for *i* >= 2. The queue commits at least one
-   ready item a cycle, so item *i* commits by *T*\ +3+\ *i*, and item 7 by
-   *T*\ +10.
+   from *T*\ +3. An item ahead of the flit's second DRS in half 0 is ready
+   by *T*, and any other item by *T*\ +4, or *T*\ +5 for a third DRS, so
+   item *i* is ready by *T*\ +3+\ *i* for every *i* >= 1. Item 0 is ready by
+   *T*, or by *T*\ +4 when half 0 holds no message, and the flit then has
+   four items at most. The queue commits at least one ready item a cycle, so
+   item 7 commits by *T*\ +10.
 2. Half 1. Its timed item is item *k* (slot 4 to 7), and the items from slot 4
    up to it are BISnps, because every other legal message there retires a
    tag. With one item a cycle from *T*\ +3, *k* = 4 or 5 commits by cycle 8.
@@ -187,6 +189,16 @@ retires. The queue holds at most the three items that the previous flit has
 left at *T* and the eight of the flit, against its 16 entries. The count
 covers back-to-back accepted flits. A rejected half commits nothing, and its
 items leave two a cycle.
+
+Each sequence that sets the bound is a directed test (``make
+test-receive-latency`` and its cases, 8 cycles at most), and the top-level
+testbench drives the half-1 sequence in its ``tracker`` run. ``make
+proof-receive-latency`` states the bound for every sequence of accepted flits
+back to back over the unpack, tracker and checker, with the interface's flit
+rules as assumptions and everything else free. Its induction did not close in
+an hour, so the bound is not proved. Bounded runs from reset found no
+counterexample in 32 cycles back to back and in 20 cycles with idle cycles
+anywhere, which covers the half-1 sequence above.
 
 The change adds a second snoop table lookup behind lane 0's and second
 pushes into the generator's answer FIFO and meta update queue. The pair rule

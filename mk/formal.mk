@@ -41,9 +41,9 @@ proof-receive-latency:
 	  echo "== receive_latency: undecided, the induction did not close; the bounded runs and the cover passed"; exit 1; \
 	fi
 
-# The pair rule from before the second snoop port, under which a BISnp never
-# commits beside another BISnp, a BIConflictAck or a resolved DRS, must give a
-# figure over 8 on the latency assertion itself
+# A pair rule that keeps every BISnp apart from another BISnp and from a
+# BIConflictAck, as before the second snoop port, must give a figure over 8
+# on the latency assertion itself
 proof-receive-latency-bad:
 	@rm -rf $(FORMAL)/receive_latency_bad_tree
 	@mkdir -p $(FORMAL)/receive_latency_bad_tree/tb
