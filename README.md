@@ -33,6 +33,21 @@ figures. The record is `runs/route_14.rst`.
 The margins are thin: setup +0.5 ps at SS, and the `core_clk` tree 1.6 ps
 under its skew limit and 5.1 ps under its insertion limit at SS.
 
+**Release 2.0, in progress.** Main holds the RTL of release 2.0, which is not
+yet built or signed off. The checker's commit queue lets a BISnp commit
+beside any other item that the pair rule allows, with lane 1 working against
+the snoop table as lane 0 leaves it, so the receive latency is at most 8
+cycles on every legal sequence that the plan's count and the directed tests
+cover (it was 10). A DRS record whose tag was not in flight at its lookup now
+follows a later issue of its tag, and the checker unit bench's device keeps
+the interface's device rules and passes seeds 1 to 40. Run route_15, one
+`make signoff` of the release candidate `6caa807` from an empty build folder,
+was stopped in global route: functional repair left setup -104.6 ps at SS on
+the side table read of the item entering the commit queue into its pair flag
+(`runs/route_15.rst`). The fix on main gives a slot no pair flag in the cycle
+in which it is written (run place_5). Until 2.0 is signed off, the hand-off
+is release 1.1 at tag `v1.1`, and main's physical figures below are route_14's.
+
 **Release.** Release 1.1 is the commit tagged `v1.1`, which adds to
 `bf8f1e2` only the directed checker tests, their rows in
 `signoff/pending`, and the records and documents of route_14. Release 1.0
@@ -40,15 +55,16 @@ under its skew limit and 5.1 ps under its insertion limit at SS.
 missed by 50.6 ps at SS, with hold misses on scan links and scan ports,
 and the `core_clk` tree missed its targets (`runs/route_5.rst`).
 
-Open, each listed in `signoff/pending` with its best figure and cause: the
-ECO route needs the memory of a whole-block route (`eco_stage`); the block
-has 85,222 placed cells against the plan's 50,000 (`planned_cells`);
-three mutants survive the sign-off draw, a proof settles one of them and a
-directed unit test kills another (`mutant_survivors`); a DRS record can
-commit with the line state of its previous line after a device fault
-(`checker_stale_state`); a read that the device serves ahead of a
-BIConflictAck for its line can commit after it and log a meta-state error on legal traffic (`ack_ahead_of_drs`); a legal sequence reaches a receive latency of 10 cycles against 8 in the directed test hex_receive_latency_tb (`receive_latency`), and the same sequence fails the tracker run of the top-level bench, so the mutants check scores no mutant until it passes; the lane unit bench misses 4 of its 22 runs on a check
-that asks more than the lane rules allow (`lane_unit_tests`); two unit
+Open, each listed in `signoff/pending` with its best figure and cause:
+release 2.0's setup at SS (run route_15, above); the ECO route needs the
+memory of a whole-block route (`eco_stage`); the block has 85,222 placed
+cells against the plan's 50,000 (`planned_cells`); three mutants survive the
+draw on main's RTL, and a proof settles one of them (`mutant_survivors`); a
+read that the device serves ahead of a BIConflictAck for its line can commit
+after it when half 1 of its flit is lost, and log a meta-state error on legal
+traffic (`ack_ahead_of_drs`); the receive latency proof is undecided
+(`receive_latency_proof`); the lane unit bench misses 4 of its 22 runs on a
+check that asks more than the lane rules allow (`lane_unit_tests`); two unit
 benches do not build on Icarus 13.0 (`unit_bench_icarus`); no placement
 bound holds the port flops (`port_flops`).
 
@@ -64,7 +80,13 @@ path of run route_2, and `hresp` is a flop of its own; in `b9b345b`, after
 the release, the tracker's pick candidates are held in flops, for the worst
 path of run route_4; in `124c8a0` the checker's pair decision and line state
 are worked out for each case of the issue and the generator's line compare
-is registered, for the worst paths of run route_7.
+is registered, for the worst paths of run route_7. For release 2.0, in
+`397c6b2` to `5ba46bf` the checker's commit queue takes a BISnp beside
+another item and the DRS record follows its tag, for the failing tests
+`make test-receive-latency` (10 cycles against 8) and `make
+test-record-state-early` (a meta update on a line that no snoop asked for),
+and the checker's pair flag then lost its dependence on the late issue and
+its lane-1 snoop lookups were restructured for run place_4.
 
 ## Targets and results
 
@@ -86,11 +108,11 @@ Every figure is from run route_14 (one clean `make signoff` at commit
 | Scan shift through every chain (routed netlist) | passes | 24 of 24 chains | route_14, bf8f1e2 |
 | Four-state reset simulation | no control output unknown after reset | passes on the RTL and on the routed netlist | route_14, bf8f1e2 |
 | Gray pointer buses | every bit within 600 ps, spread under 150 ps, extracted, SS and FF | 10 of 10 at SS and at FF: SS worst 139.3 ps, widest spread 37.7 ps; FF worst 74.6 ps | route_14, bf8f1e2 |
-| Receive latency | at most 8 cycles | 7 cycles in the workload run, and at most 7 in every other run outside the worst-case item; 10 cycles on a legal sequence that the commit queue serializes (7 to the half's first message of any kind), in the unit test and in the tracker run: missed | bench `workload`, route_14 sign-off, bf8f1e2; `make test-receive-latency` (hex_receive_latency_tb), 73aeb7c; bench `tracker`, 66b6f74 |
+| Receive latency | at most 8 cycles, in the workload and over every run | release 1.1: 7 in the workload, but 10 on a legal sequence that the commit queue serializes (missed). Main's RTL: 7 in the workload, 8 at most over every run (`bench_max_rx_latency_cycles`, the tracker run's worst-case item), and 8 at most in the 13 directed cases; proof undecided | route_14 sign-off, bf8f1e2; `make test-receive-latency`, 73aeb7c; main: CI at 2d45048, directed cases at 6caa807 |
 | Throughput at full load | at least 31.5 bytes a cycle | 31.875 | bench `workload`, route_14 sign-off, bf8f1e2 |
-| Testbench with lanes 4 ns apart and 300 ppm | passes | bench 21 of 21 items on the RTL, lanes 4 ns apart at +300 and -300 ppm; gatesim 24 of 24 items. Since the tracker run's worst-case item, 20 of 21 on the RTL: the tracker run fails on receive latency | route_14 sign-off, bf8f1e2; `signoff run --only lock,design,bench,goals`, 66b6f74 |
-| Coverage | 90% of lines and branches | 99.55% of lines, 98.97% of branches | route_14 sign-off, bf8f1e2 |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 in control (survivors 0, 25 and 29; a proof settles 0, a unit test kills 29) | route_14 sign-off, bf8f1e2 |
+| Testbench with lanes 4 ns apart and 300 ppm | passes | bench 21 of 21 items on the RTL, lanes 4 ns apart at +300 and -300 ppm; gatesim 24 of 24 items. Main's RTL: bench 21 of 21, gatesim not run | route_14 sign-off, bf8f1e2; CI at 2d45048 |
+| Coverage | 90% of lines and branches | 99.55% of lines, 98.97% of branches; main's RTL 99.56% and 99.0% | route_14 sign-off, bf8f1e2; CI at 2d45048 |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 in control (survivors 0, 25 and 29; a proof settles 0, a unit test kills 29); main's RTL 27 of 30, 20 of 20 (survivors 0, 24 and 26; a proof settles 0) | route_14 sign-off, bf8f1e2; CI at 2d45048 |
 | Starting utilization | 52% | 54.3% with taps and ties on the fixed core (target 52% +/- 3) | route_14, bf8f1e2 |
 | SLVT share | at most 25% of cells | 16.3% of 85,222 routed cells; 1,982 clock cells, none RVT, SLVT on `core_clk` (1,550) and LVT elsewhere | route_14, bf8f1e2 |
 | Static IR drop | 1.5% per rail for the block | 1.30% VDD (9.08 mV), 1.11% VSS (7.77 mV), at 100.3 mW of workload power (an estimate: the memories have typical views only) | route_14 sign-off, bf8f1e2 |
@@ -127,7 +149,7 @@ The run records are in `runs/`, the runs table is `runs/runs.rst`, and
 
 ## Building and testing
 
-The test command is `.ci/run`, which runs `make ci` (2,049 s on a fresh clone of `3b3c0d9` with an empty `HOME` and `CI_CORES=4`, beside a sign-off run, all 7 steps passed):
+The test command is `.ci/run`, which runs `make ci` (about 2,290 s on a fresh clone of `2d45048` with an empty `HOME` and `CI_CORES=4`, at low priority beside a flow run, all 7 steps passed):
 
 1. `signoff run signoff/sousaphone_hex.toml --only lock,design,bench,mutants,coverage`, then
    `make reset-sim` (the four-state reset simulation in Icarus)
@@ -147,7 +169,14 @@ run and the own reports: `clock-report`, `cell-report`, `gray-report`,
 (shift simulation through every chain), `make bench` (the testbench outside
 sign-off), `make model` (the Murphi models, outside CI; needs the Debian
 package rumur) with its `-bad` target, `make proof-beat-buffer` (a SymbiYosys proof of the checker's
-beat buffer under the flit order, outside CI) with its `-bad` target, `make test-record-state` (a directed checker unit test of record 2's line state, outside CI) with its `-bad` target, `make test-checker-seeds` (the checker unit bench at seeds 1 to 40, outside CI) with its `-bad` target. `scripts/clock_route_probe.sh` is a probe, not a check: it routes the clock nets of a tree-stage database alone and reads the clock report on their extraction (run cts_3).
+beat buffer under the flit order, outside CI) with its `-bad` target,
+`make proof-receive-latency` (the receive latency bound, undecided) with its
+`-bad` target, and these directed checker unit tests outside CI, each with a
+`-bad` target where it names one: `make test-record-state` and `make
+test-record-state-early` (a DRS record's line state after a device fault),
+`make test-receive-latency` and `make test-receive-latency-cases` (every
+sequence that sets the receive latency bound, and the review's cases), and
+`make test-checker-seeds` (the checker unit bench at seeds 1 to 40). `scripts/clock_route_probe.sh` is a probe, not a check: it routes the clock nets of a tree-stage database alone and reads the clock report on their extraction (run cts_3).
 
 The project needs these tools as installed on the machine: `signoff`, the
 project's sign-off command (1.6d); OpenROAD; Yosys with read_slang;
