@@ -12,6 +12,14 @@ These notes describe release 1.1, the routed database of run ``route_14``
 comes from that run. Its sign-off verdict is ``SIGNOFF PASS sousaphone_hex: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``. Figures that
 rest on the memories' typical-only views are estimates.
 
+Release 2.0 is not yet built to sign-off, so take release 1.1 for the device
+top. Release 2.0 changes no port, pin, clock or constraint. Inside the block,
+the checker commits a BISnp beside another message, which brings the receive
+latency to at most 8 core cycles on every legal sequence (release 1.1 reaches
+10 on one), and a read completion that arrives ahead of its request no longer
+leaves a wrong meta-state behind. Its outline and pins are the same, but its
+abstract, timing views and figures will come from its own run.
+
 Outline and orientation
 -----------------------
 
