@@ -232,6 +232,180 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Port registers. Each transmit and AHB output is traced back through
+# buffers and inverters to its register. tx_valid and tx_replay_req leave
+# through a NOR2 with the unit's reset, so at a gate the register fewest
+# cells away is taken; the reset register behind its buffer tree stays with
+# its other loads.
+proc is_register { inst } {
+  return [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]
+}
+
+proc chain_back { net } {
+  set cells {}
+  while { $net ne "NULL" } {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "" || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]] } {
+      return [list $driver $cells]
+    }
+    lappend cells $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return [list "" $cells]
+}
+
+proc port_registers { port_name } {
+  global block
+  lassign [chain_back [[$block findBTerm $port_name] getNet]] source cells
+  if { $source ne "" && [is_register $source] } {
+    return [concat $source $cells]
+  }
+  if { $source eq "" } {
+    error "output $port_name has no driver"
+  }
+  set found {}
+  set fewest 1000
+  foreach iterm [$source getITerms] {
+    if { ![$iterm isInputSignal] || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    lassign [chain_back [$iterm getNet]] register passed
+    if { $register eq "" || ![is_register $register] } {
+      continue
+    }
+    if { [llength $passed] < $fewest } {
+      set found {}
+      set fewest [llength $passed]
+    }
+    if { [llength $passed] == $fewest } {
+      lappend found $register
+    }
+  }
+  if { [llength $found] == 0 } {
+    error "output $port_name has no register within one gate"
+  }
+  return $found
+}
+
+# Cut a span of the north edge at the keep-outs of the macros that reach the
+# core top, and snap each column inwards to the site grid
+proc free_columns { low high } {
+  global block dbu macro_halo core_left core_top site_width
+  set columns [list [list $low $high]]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if { ![[$inst getMaster] isBlock] || [$box yMax] / double($dbu) + $macro_halo < $core_top } {
+      continue
+    }
+    set keep_low [expr { [$box xMin] / double($dbu) - $macro_halo }]
+    set keep_high [expr { [$box xMax] / double($dbu) + $macro_halo }]
+    set cut {}
+    foreach column $columns {
+      lassign $column left right
+      if { $keep_high <= $left || $keep_low >= $right } {
+        lappend cut $column
+        continue
+      }
+      if { $keep_low > $left } {
+        lappend cut [list $left $keep_low]
+      }
+      if { $keep_high < $right } {
+        lappend cut [list $keep_high $right]
+      }
+    }
+    set columns $cut
+  }
+  set snapped {}
+  foreach column [lsort -real -index 0 $columns] {
+    lassign $column left right
+    set left [expr { $core_left + ceil(($left - $core_left) / $site_width - 1e-6) * $site_width }]
+    set right [expr { $core_left + floor(($right - $core_left) / $site_width + 1e-6) * $site_width }]
+    lappend snapped [list $left $right]
+  }
+  return $snapped
+}
+
+# Size a strip from the area of its registers at the strip fill, across the
+# free columns under its output pins, and return its cells and boxes
+proc port_strip { label port_names } {
+  global block dbu row_height core_top port_strip_fill
+  set cells [dict create]
+  set registers 0
+  set low 1e9
+  set high -1e9
+  foreach name $port_names {
+    set bterm [$block findBTerm $name]
+    if { [$bterm getIoType] ne "OUTPUT" } {
+      continue
+    }
+    foreach inst [port_registers $name] {
+      if { ![dict exists $cells $inst] && [is_register $inst] } {
+        incr registers
+      }
+      dict set cells $inst 1
+    }
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set low [expr { min($low, [$pin xMin] / double($dbu)) }]
+    set high [expr { max($high, [$pin xMax] / double($dbu)) }]
+  }
+
+  set area 0.0
+  set widest 0.0
+  foreach inst [dict keys $cells] {
+    set master [$inst getMaster]
+    set area [expr { $area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu) }]
+    set widest [expr { max($widest, [$master getWidth] / double($dbu)) }]
+  }
+  set columns {}
+  set width 0.0
+  foreach column [free_columns $low $high] {
+    lassign $column left right
+    if { $right - $left >= $widest } {
+      lappend columns $column
+      set width [expr { $width + $right - $left }]
+    }
+  }
+  if { $width == 0.0 } {
+    error "no free column under the $label pins"
+  }
+  set rows [expr { int(ceil($area / $port_strip_fill / $width / $row_height)) }]
+  set bottom [expr { $core_top - $rows * $row_height }]
+  set boxes {}
+  foreach column $columns {
+    lappend boxes [list [lindex $column 0] $bottom [lindex $column 1] $core_top]
+  }
+  puts [format "  %-8s %3d registers, %3d cells of %.1f um2, %d columns %.2f um wide from x %.2f to %.2f, %d rows (%.2f um)" \
+    $label $registers [dict size $cells] $area [llength $columns] $width $low $high $rows [expr { $rows * $row_height }]]
+  return [list [dict keys $cells] $boxes]
+}
+
+# Fence the port registers under their pins. Synthesis merges equal
+# transmit registers, so the synthesized netlist gives 202 transmit
+# registers with 200 inverters and 66 buffers on their way out (87.2 um2).
+# At half fill that needs 174 um2, and the four columns that the meta and
+# tracker macros leave under the pins are 31.7 um wide, so the strip is 21
+# rows (5.67 um) deep. The 34 AHB registers and 33 inverters (13.8 um2) take
+# 17 rows under their 6.3 um of pins.
+puts "Fencing the port registers"
+set region [odb::dbRegion_create $block port_flops]
+$region setRegionType EXCLUSIVE
+set group [odb::dbGroup_create $region port_flops]
+foreach label {transmit ahb} port_names [list $transmit $ahb] {
+  lassign [port_strip $label $port_names] cells boxes
+  foreach inst $cells {
+    $group addInst $inst
+  }
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    odb::dbBox_create $region [um $x1] [um $y1] [um $x2] [um $y2]
+  }
+}
+
 # Cut the rows around the macros and put taps at every row end
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo

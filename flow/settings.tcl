@@ -2,7 +2,9 @@
 
 # Design
 set design_name sousaphone_hex
-set thread_count 8
+
+# Threads of each OpenROAD stage, fewer on a shared machine by THREADS
+set thread_count [expr { [info exists ::env(THREADS)] ? $::env(THREADS) : 8 }]
 
 # Kit
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
@@ -97,6 +99,9 @@ set row_height 0.27
 set macro_halo 2.0
 set channel_width 14.0
 set south_strip 14.0
+
+# Port register strips, half full, below the placement density
+set port_strip_fill 0.50
 
 # Regions as fractions of the core width
 set region_bounds {
