@@ -41,11 +41,47 @@ insert_buffer -buffer_cell BUFx4f_ASAP7_75t_$primary_vt -net scan_mode -buffer_n
   -location [list [expr { [$mode_box xMin] / 1000.0 }] [expr { [$mode_box yMin] / 1000.0 - 1.0 }]]
 puts "scan_mode buffers: [expr { $mode_buffers + 1 }]"
 
+# Take the port registers out of their fence for global placement. This
+# OpenROAD counts the fixed cells of the whole core against a region's own
+# area, so a fence as small as port_flops gives a negative free area
+# (GPL-0302) and the placer diverges at its first step (GPL-0304).
+set port_region [$block findRegion port_flops]
+set port_group [$block findGroup port_flops]
+set port_cells [lmap inst [$port_group getInsts] { $inst getName }]
+foreach name $port_cells {
+  $port_group removeInst [$block findInst $name]
+}
+odb::dbGroup_destroy $port_group
+
 # Place timing-driven at the real clock
 global_placement -timing_driven -density $place_density \
   -pad_left $cell_padding -pad_right $cell_padding \
   -timing_driven_net_weight_max $timing_net_weight_max \
   -keep_resize_below_overflow $keep_resize_below_overflow
+
+# Return the port registers to their fence, each moved to the nearest point
+# of its strip; legalization then keeps them in and other cells out
+set port_group [odb::dbGroup_create $port_region port_flops]
+set dbu [$block getDbUnitsPerMicron]
+set port_moved 0.0
+foreach name $port_cells {
+  set inst [$block findInst $name]
+  $port_group addInst $inst
+  set box [$inst getBBox]
+  set best ""
+  foreach boundary [$port_region getBoundaries] {
+    set x [expr { max([$boundary xMin], min([$box xMin], [$boundary xMax] - [$box getDX])) }]
+    set y [expr { max([$boundary yMin], min([$box yMin], [$boundary yMax] - [$box getDY])) }]
+    set distance [expr { abs($x - [$box xMin]) + abs($y - [$box yMin]) }]
+    if { $best eq "" || $distance < [lindex $best 0] } {
+      set best [list $distance $x $y]
+    }
+  }
+  $inst setLocation [lindex $best 1] [lindex $best 2]
+  set port_moved [expr { $port_moved + [lindex $best 0] / double($dbu) }]
+}
+puts [format "Port registers: %d cells moved into port_flops, %.1f um on average" \
+  [llength $port_cells] [expr { $port_moved / [llength $port_cells] }]]
 
 estimate_parasitics -placement
 report_clock_slacks "global placement before repair, SS"
