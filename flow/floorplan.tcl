@@ -233,10 +233,11 @@ foreach bterm [$block getBTerms] {
 }
 
 # Port registers. Each transmit and AHB output is traced back through
-# buffers and inverters to its register. tx_valid and tx_replay_req leave
-# through a NOR2 with the unit's reset, so at a gate the register fewest
-# cells away is taken; the reset register behind its buffer tree stays with
-# its other loads.
+# buffers and inverters to its register, which joins the fence with the
+# inverters on the way. The buffers are left out, because global placement
+# removes them. tx_valid and tx_replay_req leave through a NOR2 with the
+# unit's reset, so at a gate the register fewest cells away is taken, and
+# the reset register behind its buffer tree stays with its other loads.
 proc is_register { inst } {
   return [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]
 }
@@ -263,7 +264,13 @@ proc port_registers { port_name } {
   global block
   lassign [chain_back [[$block findBTerm $port_name] getNet]] source cells
   if { $source ne "" && [is_register $source] } {
-    return [concat $source $cells]
+    set inverters {}
+    foreach cell $cells {
+      if { [string match INV* [[$cell getMaster] getName]] } {
+        lappend inverters $cell
+      }
+    }
+    return [concat $source $inverters]
   }
   if { $source eq "" } {
     error "output $port_name has no driver"
@@ -330,12 +337,14 @@ proc free_columns { low high } {
   return $snapped
 }
 
-# Size a strip from the area of its registers at the strip fill, across the
-# free columns under its output pins, and return its cells and boxes
+# Size a strip from the area of its cells and of the buffer that placement
+# puts on each output, at the strip fill, across the free columns under its
+# output pins, and return its cells and boxes
 proc port_strip { label port_names } {
-  global block dbu row_height core_top port_strip_fill
+  global block db dbu row_height core_top port_strip_fill port_buffer_cell
   set cells [dict create]
   set registers 0
+  set outputs 0
   set low 1e9
   set high -1e9
   foreach name $port_names {
@@ -343,6 +352,7 @@ proc port_strip { label port_names } {
     if { [$bterm getIoType] ne "OUTPUT" } {
       continue
     }
+    incr outputs
     foreach inst [port_registers $name] {
       if { ![dict exists $cells $inst] && [is_register $inst] } {
         incr registers
@@ -361,6 +371,8 @@ proc port_strip { label port_names } {
     set area [expr { $area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu) }]
     set widest [expr { max($widest, [$master getWidth] / double($dbu)) }]
   }
+  set buffer [$db findMaster $port_buffer_cell]
+  set area [expr { $area + $outputs * [$buffer getWidth] * [$buffer getHeight] / double($dbu * $dbu) }]
   set columns {}
   set width 0.0
   foreach column [free_columns $low $high] {
@@ -379,8 +391,8 @@ proc port_strip { label port_names } {
   foreach column $columns {
     lappend boxes [list [lindex $column 0] $bottom [lindex $column 1] $core_top]
   }
-  puts [format "  %-8s %3d registers, %3d cells of %.1f um2, %d columns %.2f um wide from x %.2f to %.2f, %d rows (%.2f um)" \
-    $label $registers [dict size $cells] $area [llength $columns] $width $low $high $rows [expr { $rows * $row_height }]]
+  puts [format "  %-8s %3d registers, %3d cells and %3d port buffers of %.1f um2, %d columns %.2f um wide from x %.2f to %.2f, %d rows (%.2f um)" \
+    $label $registers [dict size $cells] $outputs $area [llength $columns] $width $low $high $rows [expr { $rows * $row_height }]]
   return [list [dict keys $cells] $boxes]
 }
 

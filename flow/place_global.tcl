@@ -14,7 +14,7 @@ set_dont_use $dont_use_cells
 remove_buffers
 
 # Buffer every port
-buffer_ports
+buffer_ports -buffer_cell $port_buffer_cell
 
 # Buffer scan_mode beside each root mux. buffer_ports leaves out an input
 # under case analysis, and one port wire to every mux gave 0.59 ns edges.
@@ -48,10 +48,28 @@ puts "scan_mode buffers: [expr { $mode_buffers + 1 }]"
 set port_region [$block findRegion port_flops]
 set port_group [$block findGroup port_flops]
 set port_cells [lmap inst [$port_group getInsts] { $inst getName }]
+
+# Add the port buffers that they feed, so that no port net leaves the strip
+set port_buffers {}
+foreach inst [$port_group getInsts] {
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      set buffer [$load getInst]
+      if { [$load isInputSignal] && [[$buffer getMaster] getName] eq $port_buffer_cell &&
+           [llength [[[$buffer findITerm Y] getNet] getBTerms]] > 0 } {
+        lappend port_buffers [$buffer getName]
+      }
+    }
+  }
+}
 foreach name $port_cells {
   $port_group removeInst [$block findInst $name]
 }
 odb::dbGroup_destroy $port_group
+set port_cells [concat $port_cells [lsort -unique $port_buffers]]
 
 # Place timing-driven at the real clock
 global_placement -timing_driven -density $place_density \
@@ -59,8 +77,9 @@ global_placement -timing_driven -density $place_density \
   -timing_driven_net_weight_max $timing_net_weight_max \
   -keep_resize_below_overflow $keep_resize_below_overflow
 
-# Return the port registers to their fence, each moved to the nearest point
-# of its strip; legalization then keeps them in and other cells out
+# Return the port registers and their buffers to the fence, each moved to
+# the nearest point of its strip; legalization then keeps them in and other
+# cells out
 set port_group [odb::dbGroup_create $port_region port_flops]
 set dbu [$block getDbUnitsPerMicron]
 set port_moved 0.0
@@ -80,8 +99,8 @@ foreach name $port_cells {
   $inst setLocation [lindex $best 1] [lindex $best 2]
   set port_moved [expr { $port_moved + [lindex $best 0] / double($dbu) }]
 }
-puts [format "Port registers: %d cells moved into port_flops, %.1f um on average" \
-  [llength $port_cells] [expr { $port_moved / [llength $port_cells] }]]
+puts [format "Port fence: %d cells with %d port buffers moved into port_flops, %.1f um on average" \
+  [llength $port_cells] [llength [lsort -unique $port_buffers]] [expr { $port_moved / [llength $port_cells] }]]
 
 estimate_parasitics -placement
 report_clock_slacks "global placement before repair, SS"

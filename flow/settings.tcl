@@ -100,8 +100,10 @@ set macro_halo 2.0
 set channel_width 14.0
 set south_strip 14.0
 
-# Port register strips, half full, below the placement density
+# Port register strips, half full, below the placement density, and the
+# buffer on each output port
 set port_strip_fill 0.50
+set port_buffer_cell BUFx2_ASAP7_75t_$primary_vt
 
 # Regions as fractions of the core width
 set region_bounds {
