@@ -236,9 +236,8 @@ foreach bterm [$block getBTerms] {
 # buffers and inverters to its register, which joins the fence with the
 # inverters on the way. The buffers are left out, because global placement
 # removes them. tx_valid and tx_replay_req leave through a NOR2 with the
-# unit's reset, so at a gate the gate joins with the register fewest cells
-# away, and the reset register behind its buffer tree stays with its other
-# loads.
+# unit's reset, so at a gate the register fewest cells away is taken, and
+# the reset register behind its buffer tree stays with its other loads.
 proc is_register { inst } {
   return [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]
 }
@@ -297,7 +296,7 @@ proc port_registers { port_name } {
   if { [llength $found] == 0 } {
     error "output $port_name has no register within one gate"
   }
-  return [concat $found $source]
+  return $found
 }
 
 # Cut a span of the north edge at the keep-outs of the macros that reach the
