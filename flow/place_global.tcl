@@ -77,27 +77,60 @@ global_placement -timing_driven -density $place_density \
   -timing_driven_net_weight_max $timing_net_weight_max \
   -keep_resize_below_overflow $keep_resize_below_overflow
 
-# Return the port registers and their buffers to the fence, each moved to
-# the nearest point of its strip; legalization then keeps them in and other
-# cells out
+# Find the mean x of the output pins that a fenced cell reaches through
+# fenced cells
+proc port_pin_x { inst depth } {
+  global block port_group
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    foreach bterm [[$iterm getNet] getBTerms] {
+      set box [[lindex [$bterm getBPins] 0] getBBox]
+      lappend pins [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      set cell [$load getInst]
+      if { $depth < 3 && [$load isInputSignal] && [$cell getGroup] eq $port_group } {
+        lappend pins {*}[port_pin_x $cell [expr { $depth + 1 }]]
+      }
+    }
+  }
+  return $pins
+}
+
+# Return the port registers and their buffers to the fence. Each goes to
+# the point of its strip nearest to the mean x of its pins, at the height
+# that global placement gave it, and a register behind a gate to the point
+# nearest to itself. Legalization then spreads them and keeps every other
+# cell out.
 set port_group [odb::dbGroup_create $port_region port_flops]
+foreach name $port_cells {
+  $port_group addInst [$block findInst $name]
+}
 set dbu [$block getDbUnitsPerMicron]
 set port_moved 0.0
 foreach name $port_cells {
   set inst [$block findInst $name]
-  $port_group addInst $inst
   set box [$inst getBBox]
+  set pins [port_pin_x $inst 0]
+  set target_x [$box xMin]
+  if { [llength $pins] > 0 } {
+    set target_x [expr { [tcl::mathop::+ {*}$pins] / double([llength $pins]) - [$box getDX] / 2 }]
+  }
   set best ""
   foreach boundary [$port_region getBoundaries] {
-    set x [expr { max([$boundary xMin], min([$box xMin], [$boundary xMax] - [$box getDX])) }]
+    set x [expr { round(max([$boundary xMin], min($target_x, [$boundary xMax] - [$box getDX]))) }]
     set y [expr { max([$boundary yMin], min([$box yMin], [$boundary yMax] - [$box getDY])) }]
-    set distance [expr { abs($x - [$box xMin]) + abs($y - [$box yMin]) }]
+    set distance [expr { abs($x - $target_x) + abs($y - [$box yMin]) }]
     if { $best eq "" || $distance < [lindex $best 0] } {
       set best [list $distance $x $y]
     }
   }
-  $inst setLocation [lindex $best 1] [lindex $best 2]
-  set port_moved [expr { $port_moved + [lindex $best 0] / double($dbu) }]
+  lassign $best distance x y
+  set port_moved [expr { $port_moved + (abs($x - [$box xMin]) + abs($y - [$box yMin])) / double($dbu) }]
+  $inst setLocation $x $y
 }
 puts [format "Port fence: %d cells with %d port buffers moved into port_flops, %.1f um on average" \
   [llength $port_cells] [llength [lsort -unique $port_buffers]] [expr { $port_moved / [llength $port_cells] }]]
