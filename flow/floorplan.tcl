@@ -397,12 +397,12 @@ proc port_strip { label port_names } {
 }
 
 # Fence the port registers under their pins. Synthesis merges equal
-# transmit registers, so the synthesized netlist gives 202 transmit
-# registers with 200 inverters and 66 buffers on their way out (87.2 um2).
-# At half fill that needs 174 um2, and the four columns that the meta and
-# tracker macros leave under the pins are 31.7 um wide, so the strip is 21
-# rows (5.67 um) deep. The 34 AHB registers and 33 inverters (13.8 um2) take
-# 17 rows under their 6.3 um of pins.
+# transmit registers, so 268 transmit outputs come from 202 registers
+# (73.6 um2), with 200 inverters (8.8 um2) on the way and a port buffer each
+# (19.5 um2). At half fill that needs 204 um2, and the four columns that
+# the meta and tracker macros leave under the pins are 31.7 um wide, so the
+# strip is 24 rows (6.48 um) deep. The 34 AHB registers, 33 inverters and
+# 34 port buffers (16.3 um2) take 20 rows under their 6.3 um of pins.
 puts "Fencing the port registers"
 set region [odb::dbRegion_create $block port_flops]
 $region setRegionType EXCLUSIVE

@@ -228,6 +228,16 @@ are blank until the stage that measures them has run.
      - 0 (routing and ECO route), drc passes
      - 14,187 (cells)
      - route_14.rst
+   * - place_ports
+     - c04b3be
+     - detailed placement, with the port register fence, beside the same commit without it
+     - -30.2
+     - -7.05
+     -
+     -
+     -
+     - 12,730
+     - place_ports.rst
 
 The CI sequence (``.ci/run`` on a fresh clone of ``0addf1d`` with an empty
 ``HOME``) passed all five steps in about 14 minutes: function sign-off with
