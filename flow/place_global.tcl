@@ -14,7 +14,7 @@ set_dont_use $dont_use_cells
 remove_buffers
 
 # Buffer every port
-buffer_ports
+buffer_ports -buffer_cell $port_buffer_cell
 
 # Buffer scan_mode beside each root mux. buffer_ports leaves out an input
 # under case analysis, and one port wire to every mux gave 0.59 ns edges.
@@ -41,11 +41,99 @@ insert_buffer -buffer_cell BUFx4f_ASAP7_75t_$primary_vt -net scan_mode -buffer_n
   -location [list [expr { [$mode_box xMin] / 1000.0 }] [expr { [$mode_box yMin] / 1000.0 - 1.0 }]]
 puts "scan_mode buffers: [expr { $mode_buffers + 1 }]"
 
+# Take the port registers out of their fence for global placement. This
+# OpenROAD counts the fixed cells of the whole core against a region's own
+# area, so a fence as small as port_flops gives a negative free area
+# (GPL-0302) and the placer diverges at its first step (GPL-0304).
+set port_region [$block findRegion port_flops]
+set port_group [$block findGroup port_flops]
+set port_cells [lmap inst [$port_group getInsts] { $inst getName }]
+
+# Add the port buffers that they feed, so that no port net leaves the strip
+set port_buffers {}
+foreach inst [$port_group getInsts] {
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      set buffer [$load getInst]
+      if { [$load isInputSignal] && [[$buffer getMaster] getName] eq $port_buffer_cell &&
+           [llength [[[$buffer findITerm Y] getNet] getBTerms]] > 0 } {
+        lappend port_buffers [$buffer getName]
+      }
+    }
+  }
+}
+foreach name $port_cells {
+  $port_group removeInst [$block findInst $name]
+}
+odb::dbGroup_destroy $port_group
+set port_cells [concat $port_cells [lsort -unique $port_buffers]]
+
 # Place timing-driven at the real clock
 global_placement -timing_driven -density $place_density \
   -pad_left $cell_padding -pad_right $cell_padding \
   -timing_driven_net_weight_max $timing_net_weight_max \
   -keep_resize_below_overflow $keep_resize_below_overflow
+
+# Find the mean x of the output pins that a fenced cell reaches through
+# fenced cells
+proc port_pin_x { inst depth } {
+  global block port_group
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    foreach bterm [[$iterm getNet] getBTerms] {
+      set box [[lindex [$bterm getBPins] 0] getBBox]
+      lappend pins [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      set cell [$load getInst]
+      if { $depth < 3 && [$load isInputSignal] && [$cell getGroup] eq $port_group } {
+        lappend pins {*}[port_pin_x $cell [expr { $depth + 1 }]]
+      }
+    }
+  }
+  return $pins
+}
+
+# Return the port registers and their buffers to the fence. Each goes to
+# the point of its strip nearest to the mean x of its pins, at the height
+# that global placement gave it, and a register behind a gate to the point
+# nearest to itself. Legalization then spreads them and keeps every other
+# cell out.
+set port_group [odb::dbGroup_create $port_region port_flops]
+foreach name $port_cells {
+  $port_group addInst [$block findInst $name]
+}
+set dbu [$block getDbUnitsPerMicron]
+set port_moved 0.0
+foreach name $port_cells {
+  set inst [$block findInst $name]
+  set box [$inst getBBox]
+  set pins [port_pin_x $inst 0]
+  set target_x [$box xMin]
+  if { [llength $pins] > 0 } {
+    set target_x [expr { [tcl::mathop::+ {*}$pins] / double([llength $pins]) - [$box getDX] / 2 }]
+  }
+  set best ""
+  foreach boundary [$port_region getBoundaries] {
+    set x [expr { round(max([$boundary xMin], min($target_x, [$boundary xMax] - [$box getDX]))) }]
+    set y [expr { max([$boundary yMin], min([$box yMin], [$boundary yMax] - [$box getDY])) }]
+    set distance [expr { abs($x - $target_x) + abs($y - [$box yMin]) }]
+    if { $best eq "" || $distance < [lindex $best 0] } {
+      set best [list $distance $x $y]
+    }
+  }
+  lassign $best distance x y
+  set port_moved [expr { $port_moved + (abs($x - [$box xMin]) + abs($y - [$box yMin])) / double($dbu) }]
+  $inst setLocation $x $y
+}
+puts [format "Port fence: %d cells with %d port buffers moved into port_flops, %.1f um on average" \
+  [llength $port_cells] [llength [lsort -unique $port_buffers]] [expr { $port_moved / [llength $port_cells] }]]
 
 estimate_parasitics -placement
 report_clock_slacks "global placement before repair, SS"

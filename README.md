@@ -65,8 +65,9 @@ after it when half 1 of its flit is lost, and log a meta-state error on legal
 traffic (`ack_ahead_of_drs`); the receive latency proof is undecided
 (`receive_latency_proof`); the lane unit bench misses 4 of its 22 runs on a
 check that asks more than the lane rules allow (`lane_unit_tests`); two unit
-benches do not build on Icarus 13.0 (`unit_bench_icarus`); no placement
-bound holds the port flops (`port_flops`).
+benches do not build on Icarus 13.0 (`unit_bench_icarus`); the fence that
+holds the port registers beside their pins is judged at placement only
+(`port_flops`, run place_ports).
 
 **RTL freeze.** The RTL was frozen at commit `3e1e47a`, and the outline with
 it: a core of 434.700 x 108.810 um and a die of 436.860 x 110.970 um
