@@ -843,17 +843,12 @@ module hex_checker (
   logic [QUEUE_DEPTH-1:0]                slot_write;
   logic [QUEUE_DEPTH-1:0][ITEM_BITS-1:0] next_item;
   logic [QUEUE_DEPTH-1:0][8:0]           next_tag_line;
-  logic [QUEUE_DEPTH-1:0][8:0]           next_base_tag_line;
-  logic [QUEUE_DEPTH-1:0]                next_issued;
   logic [QUEUE_DEPTH-1:0]                next_frees;
   logic [QUEUE_DEPTH-1:0][8:0]           next_record_line;
   logic [QUEUE_DEPTH-1:0]                next_effective;
   logic [QUEUE_DEPTH-1:0]                next_retires;
   logic [QUEUE_DEPTH-1:0]                next_timed;
-  logic [QUEUE_DEPTH-1:0]                next_ack;
   logic [QUEUE_DEPTH-1:0]                next_pair;
-  logic [QUEUE_DEPTH-1:0][1:0]           next_retires_if;
-  logic [QUEUE_DEPTH-1:0][1:0]           next_timed_if;
 
   assign slot_write = intake_valid ? tail_slot : '0;
 
@@ -872,59 +867,64 @@ module hex_checker (
   for (genvar k = 0; k < QUEUE_DEPTH; k++) begin : g_next
     assign next_item[k] = slot_write[k] ? intake_item : slot_item[k];
     assign next_tag_line[k] = slot_write[k] ? now_tag_line[QUEUE_DEPTH] : now_tag_line[k];
-    assign next_base_tag_line[k] = slot_write[k] ? base_tag_line[QUEUE_DEPTH] : base_tag_line[k];
-    // The same as the issue flag of the item that the slot takes, compared with
-    // the next item's tag, which is known early
-    assign next_issued[k] = issue_valid && (issue_tag == next_item[k][ITEM_FIELDS +: 8]);
     assign next_frees[k] = slot_write[k] ? now_frees[QUEUE_DEPTH] : (slot_filled[k] && now_frees[k]);
     assign next_record_line[k] = slot_write[k] ? now_record_line[QUEUE_DEPTH] : now_record_line[k];
     assign next_effective[k] = slot_write[k] ? now_effective[QUEUE_DEPTH] : (slot_filled[k] && now_effective[k]);
     assign next_retires[k] = slot_write[k] ? now_retires[QUEUE_DEPTH] : (slot_filled[k] && now_retires[k]);
     assign next_timed[k] = slot_write[k] ? now_timed[QUEUE_DEPTH] : (slot_filled[k] && now_timed[k]);
-    assign next_ack[k] = slot_write[k] ? now_ack[QUEUE_DEPTH] : (slot_filled[k] && now_ack[k]);
-    for (genvar h = 0; h < 2; h++) begin : g_if
-      assign next_retires_if[k][h] = slot_write[k] ? retires_if[QUEUE_DEPTH][h] : (slot_filled[k] && retires_if[k][h]);
-      assign next_timed_if[k][h] = next_retires_if[k][h] && next_item[k][ITEM_FIRST];
-    end
   end
 
   // Lane 1 goes with lane 0 only when the two cannot interact. This is decided a cycle ahead, for
-  // each slot and the slot before it. The decision is worked out for each of the four cases of this
-  // cycle's issue hitting the tag of the slot before and of the slot itself, and the two issue flags
-  // select among them last: the issue arrives late, and run route_7 missed setup at SS on this
-  // decision (u_tracker.g_pick[1].took_other to slot_pair[6], -64.5 ps, 47 endpoints). The selected
-  // case gives the value of the single expression that it replaces.
+  // each slot and the slot before it, from the slots' own state: a slot written in this cycle gets
+  // no pair, and its flag is worked out in the next cycle. The tracker's side table read of the
+  // item being written would otherwise run into the decision, and in run route_15 that path missed
+  // setup at SS by 104.6 ps after repair (u_tracker.side_low[1] to slot_pair[13]). The decision is
+  // worked out for each of the four cases of this cycle's issue hitting the tag of the slot before
+  // and of the slot itself, and the two issue flags select among them last, since the issue
+  // arrives late.
   for (genvar k = 0; k < QUEUE_DEPTH; k++) begin : g_pair
     localparam int P = (k + QUEUE_DEPTH - 1) % QUEUE_DEPTH;
-    logic [2:0] class_before;
-    logic [2:0] class_here;
-    logic [7:0] tag_before;
-    logic [7:0] tag_here;
-    logic       tagged_before;
-    logic       tagged_here;
+    logic [2:0]      class_before;
+    logic [2:0]      class_here;
+    logic [7:0]      tag_before;
+    logic [7:0]      tag_here;
+    logic            tagged_before;
+    logic            tagged_here;
+    logic            effective_before;
+    logic            effective_here;
+    logic [1:0]      retires_before;
+    logic [1:0]      retires_here;
+    logic [1:0]      timed_before;
+    logic [1:0]      timed_here;
+    logic [1:0][1:0] pair_if;
 
-    assign class_before = next_item[P][ITEM_CLASS +: 3];
-    assign class_here = next_item[k][ITEM_CLASS +: 3];
-    assign tag_before = next_item[P][ITEM_FIELDS +: 8];
-    assign tag_here = next_item[k][ITEM_FIELDS +: 8];
+    assign class_before = slot_item[P][ITEM_CLASS +: 3];
+    assign class_here = slot_item[k][ITEM_CLASS +: 3];
+    assign tag_before = slot_item[P][ITEM_FIELDS +: 8];
+    assign tag_here = slot_item[k][ITEM_FIELDS +: 8];
     assign tagged_before = (class_before == CLASS_CMP) || (class_before == CLASS_DRS) || (class_before == CLASS_ACK);
     assign tagged_here = (class_here == CLASS_CMP) || (class_here == CLASS_DRS) || (class_here == CLASS_ACK);
-
-    logic [1:0][1:0] pair_if;
+    assign effective_before = slot_filled[P] && now_effective[P];
+    assign effective_here = slot_filled[k] && now_effective[k];
+    assign retires_before = {2{slot_filled[P]}} & retires_if[P];
+    assign retires_here = {2{slot_filled[k]}} & retires_if[k];
+    assign timed_before = {2{slot_item[P][ITEM_FIRST]}} & retires_before;
+    assign timed_here = {2{slot_item[k][ITEM_FIRST]}} & retires_here;
 
     for (genvar hp = 0; hp < 2; hp++) begin : g_before
       for (genvar hk = 0; hk < 2; hk++) begin : g_here
-        assign pair_if[hp][hk] = !(next_retires_if[P][hp] && next_retires_if[k][hk] && (tag_before[7] == tag_here[7])) &&
-                                 !(next_timed_if[P][hp] && next_timed_if[k][hk]) &&
-                                 !(next_effective[P] && next_effective[k] && tagged_before && tagged_here && (tag_before == tag_here)) &&
-                                 !(next_effective[P] && next_effective[k] && (class_before == CLASS_ACK) && (class_here == CLASS_DRS) &&
-                                   ((hp != 0) ? (issue_line == next_record_line[k]) : (next_base_tag_line[P] == next_record_line[k])));
+        assign pair_if[hp][hk] = !(retires_before[hp] && retires_here[hk] && (tag_before[7] == tag_here[7])) &&
+                                 !(timed_before[hp] && timed_here[hk]) &&
+                                 !(effective_before && effective_here && tagged_before && tagged_here && (tag_before == tag_here)) &&
+                                 !(effective_before && effective_here && (class_before == CLASS_ACK) && (class_here == CLASS_DRS) &&
+                                   ((hp != 0) ? (issue_line == now_record_line[k]) : (base_tag_line[P] == now_record_line[k])));
       end
     end
 
     // Two BIConflictAcks never go together, so that a cycle has at most one resolve and one answer of
     // a held snoop
-    assign next_pair[k] = pair_if[next_issued[P]][next_issued[k]] && !(next_ack[P] && next_ack[k]);
+    assign next_pair[k] = !slot_write[k] && !slot_write[P] && pair_if[now_issued[P]][now_issued[k]] &&
+                          !(slot_filled[P] && now_ack[P] && slot_filled[k] && now_ack[k]);
   end
 
   always_ff @(posedge core_clock) begin
