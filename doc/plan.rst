@@ -206,7 +206,15 @@ pushes into the generator's answer FIFO and meta update queue. The pair rule
 is decided a cycle ahead and registered, on the critical path of route_14
 (``u_tracker.side_low[0]`` to ``u_checker.slot_pair[3]``). Its last term now
 takes only the class and verdict of two BIConflictAcks, where it used to take
-the resolved state of a DRS's record, which depends on the late issue.
+the resolved state of a DRS's record, which depends on the late issue. A slot
+gets no pair flag in the cycle in which it is written, and its flag is worked
+out in the next cycle from the slot's own state, so the tracker's side table
+read of the entering item ends in the slot flags. An item can therefore go as
+lane 1 from the second cycle after it enters the queue. The count is not
+changed by this, because the items that it pairs (items 3 to 7 of half 1 and
+items 0 to 3 of half 0) enter the queue at least two cycles before they
+commit: a half's headers stand in its first beat and enter one a cycle,
+while its items wait for its verdict.
 
 Elastic buffer depth
 ~~~~~~~~~~~~~~~~~~~~

@@ -258,6 +258,16 @@ are blank until the stage that measures them has run.
      -
      - 26,799 (design)
      - route_15.rst
+   * - place_5
+     - 384ea18
+     - functional repair, pair flag off the side table read
+     - -28.1
+     - -0.36
+     - +5.0 (FF)
+     -
+     -
+     - 26,664 (design)
+     - place_5.rst
 
 The CI sequence (``.ci/run`` on a fresh clone of ``0addf1d`` with an empty
 ``HOME``) passed all five steps in about 14 minutes: function sign-off with

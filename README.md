@@ -45,8 +45,10 @@ the interface's device rules and passes seeds 1 to 40. Run route_15, one
 was stopped in global route: functional repair left setup -104.6 ps at SS on
 the side table read of the item entering the commit queue into its pair flag
 (`runs/route_15.rst`). The fix on main gives a slot no pair flag in the cycle
-in which it is written (run place_5). Until 2.0 is signed off, the hand-off
-is release 1.1 at tag `v1.1`, and main's physical figures below are route_14's.
+in which it is written, and its functional repair reaches -28.1 ps (TNS
+-0.36 ns) on a path inside the tracker (run place_5, not yet routed). Until
+2.0 is signed off, the hand-off is release 1.1 at tag `v1.1`, and the
+physical figures below are route_14's.
 
 **Release.** Release 1.1 is the commit tagged `v1.1`, which adds to
 `bf8f1e2` only the directed checker tests, their rows in
