@@ -145,6 +145,7 @@ top needs, with route_14's figures.
 |---|---|---|---|
 | 1.0 | `fb1e827`, `v1.0` | route_5, one clean `make signoff` | not signed off: setup -50.6 ps at SS, hold misses on scan links and scan ports, `core_clk` 98.9 ps and 436.7 ps at SS |
 | 1.1 | tag `v1.1` (`bf8f1e2` with its records) | route_14, one clean `make signoff` at `bf8f1e2` | signed off: `SIGNOFF PASS sousaphone_hex: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` |
+| 2.0 | not tagged; main | route_15, one `make signoff` at `6caa807`, stopped in global route; place_5 at `384ea18` | not built: route_15's functional repair left setup -104.6 ps at SS; with main's fix the repair reaches -28.1 ps (place_5), not yet routed. Receive latency 8 cycles at most on the RTL (was 10), the DRS record fault and the checker unit bench's seeds closed; open as listed above |
 
 The run records are in `runs/`, the runs table is `runs/runs.rst`, and
 `runs/signoff.csv` holds the figures of the recorded sign-off run
