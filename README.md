@@ -111,11 +111,11 @@ Every figure is from run route_14 (one clean `make signoff` at commit
 | Scan shift through every chain (routed netlist) | passes | 24 of 24 chains | route_14, bf8f1e2 |
 | Four-state reset simulation | no control output unknown after reset | passes on the RTL and on the routed netlist | route_14, bf8f1e2 |
 | Gray pointer buses | every bit within 600 ps, spread under 150 ps, extracted, SS and FF | 10 of 10 at SS and at FF: SS worst 139.3 ps, widest spread 37.7 ps; FF worst 74.6 ps | route_14, bf8f1e2 |
-| Receive latency | at most 8 cycles, in the workload and over every run | release 1.1: 7 in the workload, but 10 on a legal sequence that the commit queue serializes (missed). Main's RTL: 7 in the workload, 8 at most over every run (`bench_max_rx_latency_cycles`, the tracker run's worst-case item), and 8 at most in the 13 directed cases; proof undecided | route_14 sign-off, bf8f1e2; `make test-receive-latency`, 73aeb7c; main: CI at 2d45048, directed cases at 6caa807 |
+| Receive latency | at most 8 cycles, in the workload and over every run | release 1.1: 7 in the workload, but 10 on a legal sequence that the commit queue serializes (missed). Main's RTL: 7 in the workload, 8 at most over every run (`bench_max_rx_latency_cycles`, the tracker run's worst-case item), and 8 at most in the 13 directed cases; proof undecided | route_14 sign-off, bf8f1e2; `make test-receive-latency`, 73aeb7c; main: CI at a08a515, directed cases at 384ea18 |
 | Throughput at full load | at least 31.5 bytes a cycle | 31.875 | bench `workload`, route_14 sign-off, bf8f1e2 |
-| Testbench with lanes 4 ns apart and 300 ppm | passes | bench 21 of 21 items on the RTL, lanes 4 ns apart at +300 and -300 ppm; gatesim 24 of 24 items. Main's RTL: bench 21 of 21, gatesim not run | route_14 sign-off, bf8f1e2; CI at 2d45048 |
-| Coverage | 90% of lines and branches | 99.55% of lines, 98.97% of branches; main's RTL 99.56% and 99.0% | route_14 sign-off, bf8f1e2; CI at 2d45048 |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 in control (survivors 0, 25 and 29; a proof settles 0, a unit test kills 29); main's RTL 27 of 30, 20 of 20 (survivors 0, 24 and 26; a proof settles 0) | route_14 sign-off, bf8f1e2; CI at 2d45048 |
+| Testbench with lanes 4 ns apart and 300 ppm | passes | bench 21 of 21 items on the RTL, lanes 4 ns apart at +300 and -300 ppm; gatesim 24 of 24 items. Main's RTL: bench 21 of 21, gatesim not run | route_14 sign-off, bf8f1e2; CI at a08a515 |
+| Coverage | 90% of lines and branches | 99.55% of lines, 98.97% of branches; main's RTL 99.56% and 98.99% | route_14 sign-off, bf8f1e2; CI at a08a515 |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 in control (survivors 0, 25 and 29; a proof settles 0, a unit test kills 29); main's RTL 27 of 30, 20 of 20 (survivors 0, 23 and 29; a proof settles 0) | route_14 sign-off, bf8f1e2; CI at a08a515 |
 | Starting utilization | 52% | 54.3% with taps and ties on the fixed core (target 52% +/- 3) | route_14, bf8f1e2 |
 | SLVT share | at most 25% of cells | 16.3% of 85,222 routed cells; 1,982 clock cells, none RVT, SLVT on `core_clk` (1,550) and LVT elsewhere | route_14, bf8f1e2 |
 | Static IR drop | 1.5% per rail for the block | 1.30% VDD (9.08 mV), 1.11% VSS (7.77 mV), at 100.3 mW of workload power (an estimate: the memories have typical views only) | route_14 sign-off, bf8f1e2 |
