@@ -196,10 +196,11 @@ testbench drives the half-1 sequence in its ``tracker`` run. ``make
 proof-receive-latency`` states the bound for every sequence of accepted flits
 back to back over the unpack, tracker and checker, with the interface's flit
 rules as assumptions and everything else free. Its induction did not close in
-an hour, so the bound is not proved. On the first version of this change
-(``397c6b2``), bounded runs from reset found no counterexample in 32 cycles
-back to back and in 20 cycles with idle cycles anywhere, which covers the
-half-1 sequence above. On the RTL as built the cover reaches a figure of 8.
+an hour, so the bound is not proved. On the RTL as built, a bounded run from
+reset found no counterexample in 32 cycles of flits back to back, which
+covers the half-1 sequence above, and the cover reaches a figure of 8. A
+bounded run with idle cycles anywhere (20 cycles) ran on the first version
+of this change only.
 
 The change adds a second snoop table lookup behind lane 0's and second
 pushes into the generator's answer FIFO and meta update queue. The pair rule

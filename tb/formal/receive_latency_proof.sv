@@ -567,6 +567,13 @@ module receive_latency_proof (
     end
   end
 
+  // Slots written in the last cycle, which have no pair flag yet
+  logic [15:0] written_last;
+
+  always @(posedge core_clock) begin
+    written_last <= u_checker.slot_write;
+  end
+
   // Cycles since T of a slot's flit, plus 6: beat fc_index of copy
   // copy_count is at the flit check, one cycle after its read. The slack is
   // the number of cycles left before the item's deadline.
@@ -642,7 +649,7 @@ module receive_latency_proof (
           assert (u_checker.slot_decided[k] == (slot_flit_age[k] >= (item[25] ? 8'd10 : 8'd6)));
           assert (!u_checker.slot_decided[k] || u_checker.slot_accept[k]);
         end
-        if (snoop_here || snoop_before) begin
+        if ((snoop_here || snoop_before) && !written_last[k] && !written_last[BEFORE]) begin
           assert (u_checker.slot_pair[k]);
         end
       end

@@ -153,7 +153,7 @@ The run records are in `runs/`, the runs table is `runs/runs.rst`, and
 
 ## Building and testing
 
-The test command is `.ci/run`, which runs `make ci` (about 2,290 s on a fresh clone of `2d45048` with an empty `HOME` and `CI_CORES=4`, at low priority beside a flow run, all 7 steps passed):
+The test command is `.ci/run`, which runs `make ci` (1,812 s on a fresh clone of `a08a515` with an empty `HOME` and `CI_CORES=4`, beside a flow run, all 7 steps passed):
 
 1. `signoff run signoff/sousaphone_hex.toml --only lock,design,bench,mutants,coverage`, then
    `make reset-sim` (the four-state reset simulation in Icarus)
