@@ -1,8 +1,9 @@
-Run place_5: the pair flag off the side table read, judged after repair
-========================================================================
+Run place_5: the pair flag off the side table read, judged to global route
+===========================================================================
 
-``make cts`` from synthesis at commit ``384ea18``, 8 threads, with the flow
-of route_14 (no port register fence). The commit follows run ``route_15``,
+``make cts`` from synthesis at commit ``384ea18``, then its global route
+(``8_groute``), 8 threads, with the flow of route_14 (no port register
+fence). The commit follows run ``route_15``,
 whose functional repair ended 104.6 ps short at SS on the tracker's side
 table read of the item entering the commit queue, into its pair flag.
 
@@ -58,5 +59,22 @@ Hold after repair is +5.0 ps at FF. Stage wall times: trees 45 s, shift
 repair 428 s, functional repair 935 s.
 
 The repair no longer ends on the commit queue, but it is 36.7 ps and 0.36 ns
-behind route_14, whose global route and ECO stages then took +8.6 ps to
-+0.5 ps. No release run of this commit has been made yet.
+behind route_14 at this stage.
+
+Global route
+------------
+
+The global route with its repair and incremental route (2,382 s) ends with
+0 overflow and 964,148 um of wire, and with setup met on the global-route
+parasitics::
+
+   Worst setup slack per clock (global route after repair, SS):
+     core_clk        10.7 ps  u_flit_check.cycle_count[4]$_SDFF_PP0_/QN -> u_checker.latency_cycles[4]$_DFF_P_/D
+   Worst hold slack per clock (global route after repair, FF):
+     core_clk         4.8 ps  u_tracker.g_row[219].row_kind[1]$_DFF_P_/QN -> u_tracker.g_row[59].row_line[5]$_DFF_P_/SI
+
+Route_14 had +8.3 ps and +4.5 ps at the same point, with 979,384 um of wire.
+Every ``rx_clkN`` has at least 267.6 ps of setup and 5.0 ps of hold, and
+``hclk`` 621.9 ps and 5.1 ps. Detailed routing was started on this database
+after it. No release run of this commit has been made yet, and the port
+register fence, which main adds to the floorplan, was not in this run.

@@ -260,13 +260,13 @@ are blank until the stage that measures them has run.
      - route_15.rst
    * - place_5
      - 384ea18
-     - functional repair, pair flag off the side table read
-     - -28.1
-     - -0.36
-     - +5.0 (FF)
+     - global route, pair flag off the side table read (functional repair -28.1 ps, TNS -0.36 ns)
+     - +10.7
+     - 0
+     - +4.8 (FF)
+     - 0
      -
-     -
-     - 26,664 (design)
+     - 26,664 (design, after repair)
      - place_5.rst
 
 The CI sequence (``.ci/run`` on a fresh clone of ``0addf1d`` with an empty
