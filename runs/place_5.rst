@@ -75,6 +75,10 @@ parasitics::
 
 Route_14 had +8.3 ps and +4.5 ps at the same point, with 979,384 um of wire.
 Every ``rx_clkN`` has at least 267.6 ps of setup and 5.0 ps of hold, and
-``hclk`` 621.9 ps and 5.1 ps. Detailed routing was started on this database
-after it. No release run of this commit has been made yet, and the port
-register fence, which main adds to the floorplan, was not in this run.
+``hclk`` 621.9 ps and 5.1 ps.
+
+Detailed routing was started on this database at 12 threads and stopped
+unfinished after its first two iterations, which left 30,481 and then 4,655
+violations (route_14: 30,428 and 4,791, then 0 after its ninth). No release
+run of this commit has been made yet, and the port register fence, which
+main adds to the floorplan, was not in this run.
