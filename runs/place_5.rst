@@ -1,9 +1,9 @@
-Run place_5: the pair flag off the side table read, judged to global route
-===========================================================================
+Run place_5: the pair flag off the side table read, judged to detailed route
+=============================================================================
 
-``make cts`` from synthesis at commit ``384ea18``, then its global route
-(``8_groute``), 8 threads, with the flow of route_14 (no port register
-fence). The commit follows run ``route_15``,
+``make cts`` from synthesis at commit ``384ea18``, then its global and
+detailed route (``8_groute``, ``9_droute``), 8 threads and 12 for detailed
+routing, with the flow of route_14 (no port register fence). The commit follows run ``route_15``,
 whose functional repair ended 104.6 ps short at SS on the tracker's side
 table read of the item entering the commit queue, into its pair flag.
 
@@ -77,8 +77,16 @@ Route_14 had +8.3 ps and +4.5 ps at the same point, with 979,384 um of wire.
 Every ``rx_clkN`` has at least 267.6 ps of setup and 5.0 ps of hold, and
 ``hclk`` 621.9 ps and 5.1 ps.
 
-Detailed routing was started on this database at 12 threads and stopped
-unfinished after its first two iterations, which left 30,481 and then 4,655
-violations (route_14: 30,428 and 4,791, then 0 after its ninth). No release
-run of this commit has been made yet, and the port register fence, which
-main adds to the floorplan, was not in this run.
+Detailed routing
+----------------
+
+The detailed route of this database at 12 threads (2,680 s) ended with 0
+violations, 796,309 um of wire and 1,064,777 vias, at a router peak of
+18.6 GB (route_14: 0 violations, 809,179 um, 1,078,920 vias, 18.1 GB)::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 06:55:15, elapsed time = 00:38:29, memory = 15239.54 (MB), peak = 18600.29 (MB)
+
+Its timing on extracted parasitics, the ECO stages, the views and sign-off
+were not run. No release run of this commit has been made yet, and the port
+register fence, which main adds to the floorplan, was not in this run.

@@ -260,12 +260,12 @@ are blank until the stage that measures them has run.
      - route_15.rst
    * - place_5
      - 384ea18
-     - global route, pair flag off the side table read (functional repair -28.1 ps, TNS -0.36 ns)
+     - detailed route, pair flag off the side table read (functional repair -28.1 ps, TNS -0.36 ns; slack from the global route)
      - +10.7
      - 0
      - +4.8 (FF)
      - 0
-     -
+     - 0 (routing)
      - 26,664 (design, after repair)
      - place_5.rst
 

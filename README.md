@@ -47,8 +47,9 @@ the side table read of the item entering the commit queue into its pair flag
 (`runs/route_15.rst`). The fix on main gives a slot no pair flag in the cycle
 in which it is written. Its functional repair reaches -28.1 ps (TNS
 -0.36 ns) on a path inside the tracker, and its global route +10.7 ps of
-setup and +4.8 ps of hold with 0 overflow (run place_5; not yet routed in
-detail or signed off, and without the port register fence). Until
+setup and +4.8 ps of hold with 0 overflow, and its detailed route has 0
+violations (run place_5; extracted timing, ECO and sign-off not yet run, and
+without the port register fence). Until
 2.0 is signed off, the hand-off is release 1.1 at tag `v1.1`, and the
 physical figures below are route_14's.
 
@@ -147,7 +148,7 @@ top needs, with route_14's figures.
 |---|---|---|---|
 | 1.0 | `fb1e827`, `v1.0` | route_5, one clean `make signoff` | not signed off: setup -50.6 ps at SS, hold misses on scan links and scan ports, `core_clk` 98.9 ps and 436.7 ps at SS |
 | 1.1 | tag `v1.1` (`bf8f1e2` with its records) | route_14, one clean `make signoff` at `bf8f1e2` | signed off: `SIGNOFF PASS sousaphone_hex: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` |
-| 2.0 | not tagged; main | route_15, one `make signoff` at `6caa807`, stopped in global route; place_5 at `384ea18` | not built: route_15's functional repair left setup -104.6 ps at SS; with main's fix the repair reaches -28.1 ps and the global route +10.7 ps (place_5), not yet routed in detail. Receive latency 8 cycles at most on the RTL (was 10), the DRS record fault and the checker unit bench's seeds closed; open as listed above |
+| 2.0 | not tagged; main | route_15, one `make signoff` at `6caa807`, stopped in global route; place_5 at `384ea18` | not built: route_15's functional repair left setup -104.6 ps at SS; with main's fix the repair reaches -28.1 ps, the global route +10.7 ps and the detailed route 0 violations (place_5), not yet extracted or signed off. Receive latency 8 cycles at most on the RTL (was 10), the DRS record fault and the checker unit bench's seeds closed; open as listed above |
 
 The run records are in `runs/`, the runs table is `runs/runs.rst`, and
 `runs/signoff.csv` holds the figures of the recorded sign-off run
