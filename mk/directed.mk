@@ -6,7 +6,8 @@ UNIT ?= build/unit
 .PHONY: test-receive-latency test-receive-latency-bad
 
 RECEIVE_LATENCY_CASES := half0 half0-ack half0-resolved half0-same-line half1-slot6 half1-same-line \
-    full-drs full-drs-after half1-failed half1-lost pair-resolve pair-resolve-behind
+    full-drs full-drs-after half1-failed half1-lost pair-resolve pair-resolve-behind \
+    ack-behind-drs-failed ack-behind-drs-lost
 
 .PHONY: $(addprefix test-receive-latency-,$(RECEIVE_LATENCY_CASES)) test-receive-latency-cases test-receive-latency-half0-bad
 .PHONY: test-checker-seeds test-checker-seeds-bad
@@ -80,7 +81,10 @@ test-receive-latency-bad:
 # Then half 1 timed at slot 7 behind three DRS and three BISnps, half 0
 # timed at slot 3 behind three full flits on macro 0, half 1 failing or
 # lost and its flit replayed, and a BISnp, its line's DRS and a resolving
-# BIConflictAck in one half, after an idle flit and behind eight retires
+# BIConflictAck in one half, after an idle flit and behind eight retires.
+# Last, a read served ahead of its line's BIConflictAck as the flit's second
+# DRS, with the Ack in slot 3 and half 1 failing or lost: the read must
+# commit first and be checked against S, with no record
 $(addprefix test-receive-latency-,$(RECEIVE_LATENCY_CASES)): test-receive-latency-%:
 	tb/unit/tracker/run_directed.sh hex_receive_latency_tb $(abspath $(UNIT))/receive_latency_$(subst -,_,$*) $(abspath rtl) \
 	    +case=$(subst -,_,$*)

@@ -289,6 +289,43 @@ module hex_tb;
     $finish;
   endtask
 
+  // Power-up contents of lane 2 that trip both pointer crossing checks on the first edge that samples them, with
+  // each check's flags set and each pointer synchronizer holding another code than the check's copy. Other registers
+  // keep their power-up value 0. Nonblocking writes at time 0 land ahead of the first clock edge, and Verilator
+  // rejects blocking writes to registers that their own processes write with nonblocking ones.
+  task automatic set_lane2_power_up();
+    dut.u_lane2.write_up <= 1'b1;
+    dut.u_lane2.read_check_armed <= 1'b1;
+    dut.u_lane2.read_gray_checked <= 5'b11111;
+    dut.u_lane2.u_read_gray_sync.stage1_reg <= 5'b11111;
+    dut.u_lane2.u_read_gray_sync.stage2_reg <= 5'b01011;
+    dut.u_lane2.read_up <= 1'b1;
+    dut.u_lane2.write_check_armed <= 1'b1;
+    dut.u_lane2.write_gray_checked <= 5'b11111;
+    dut.u_lane2.u_write_gray_sync.stage1_reg <= 5'b11111;
+    dut.u_lane2.u_write_gray_sync.stage2_reg <= 5'b01011;
+    $display("power-up: lane 2 set to the power-up state that trips its pointer crossing checks");
+  endtask
+
+  // Shadow word of a line as its bank's meta macro holds it: meta-state in bits 1:0, valid bit in bit 2
+  function automatic logic [31:0] shadow_meta_word(int line);
+    if (line % 2 == 0) begin
+      return dut.u_bank0.u_meta.u_macro.mem[line / 2];
+    end
+    return dut.u_bank1.u_meta.u_macro.mem[line / 2];
+  endfunction
+
+  // Half 0 of a flit taken by the flit check and held as consumed, its half 1 not yet accepted
+  function automatic bit half0_consumed(int seq);
+    return dut.u_flit_check.half0_consumed && dut.u_flit_check.expected_seq == 10'(seq);
+  endfunction
+
+  // Last beat of half 0 of the expected flit entering the flit check at the next core_clk edge
+  function automatic bit half0_last_beat(int seq);
+    return dut.u_flit_check.take_beat && dut.u_flit_check.beat_index == 3'd3 && dut.u_flit_check.expected_seq == 10'(seq) &&
+           !dut.u_flit_check.replay_pending && !dut.u_flit_check.half0_consumed;
+  endfunction
+
   // Test procedures; a class keeps each one out of line in the build
   class hex_bench_runner;
 
@@ -1039,17 +1076,34 @@ module hex_tb;
       drain_and_audit(20000);
     endtask
 
-    // Power-up with lane 1's clock stopped
+    // Power-up with lane 1's clock stopped, and lane 2's clock started 630 core cycles after the core reset from
+    // a power-up state that its pointer crossing checks must not take for a crossing
     task automatic test_power_up();
       logic [31:0] value;
       realtime restart_offsets[5] = '{0.00005, 0.00025, 0.00045, 0.00065, 0.00085};
+      realtime start;
       watchdog_ns = 40000.0;
       set_lanes(-300, 300, 300, -300, 0.0, 1.5, 2.8, 4.0);
       device.skp_interval = 32;
       device.snoop_per_thousand = 100;
       cfg_response_wait = 64;
-      power_up(4'b1101);
-      wait_cycles(1500);
+      set_lane2_power_up();
+      power_up(4'b1001);
+
+      // Start lane 2's clock, long after its reset was released, and wait for the lane to come up on its own
+      wait_cycles(630);
+      $display("power-up: lane 2 clock starts 630 core cycles (%0.1f ns) after the core reset was released",
+               $realtime - core_release_time);
+      rx_run[2] = 1'b1;
+      start = $realtime;
+      do begin
+        u_ahb.read(REG_STATUS, value);
+      end while (!value[3] && $realtime - start < 1000.0);
+      check(value[3], $sformatf("power-up: lane 2 not up 1000 ns after its clock started (STATUS %h)", value));
+      $display("power-up: lane 2 up within %0.0f ns of its first clock edge, STATUS %h", $realtime - start, value);
+      while ($realtime - core_release_time < 1500.0 * core_period) begin
+        wait_cycles(1);
+      end
       u_ahb.read(REG_ID, value);
       check(value == 32'h48455801, $sformatf("ID %h with a lane clock stopped", value));
       u_ahb.read(REG_STATUS, value);
@@ -2480,7 +2534,197 @@ module hex_tb;
       $display("L2: %0d replay requests in all", device.replay_requests - earlier);
       reference.link_exact = 0;
 
+      // A read served ahead of its line's BIConflictAck, with half 1 failed, then lost
+      ack_behind_drs_case(0);
+      ack_behind_drs_case(1);
+
       drain_and_audit(8000);
+    endtask
+
+    // A read R of line L, valid in S in the shadow and at the device, and a read R0 of another line are in flight.
+    // The device serves both at once and then snoops L with BISnpInv, and the block sends BIConflict C. Flit N
+    // carries DRS R0 in slot 0, DRS R (meta S) in slot 1, which is the flit's second DRS with its data in beats 3
+    // and 5, and the BIConflictAck of C in slot 3. Half 0 passes and half 1 fails its CRC, or is lost in a lane
+    // alignment, and N returns by replay. R stands ahead of the Ack in slot order, so the outcome is "completion,
+    // then Ack": R is checked against S, no record is made, and L ends in I (Sousaphone-HEX interface, sections
+    // Messages and retire, and Snoops).
+    task automatic ack_behind_drs_case(bit lost);
+      string name = lost ? "ack behind DRS, half 1 lost" : "ack behind DRS, half 1 failed";
+      int read_tag = -1;
+      int line = -1;
+      int other_tag = -1;
+      int conflict = -1;
+      int id;
+      int seq = -1;
+      longint entry = -1;
+      longint earlier;
+      logic [31:0] word;
+      logic [31:0] status;
+      planned_flit_t plan;
+      counters_t counters_before;
+      counters_t counters_after;
+      realtime start;
+
+      // Share many lines, so that reads of lines valid in S come soon
+      device.snoop_type_fixed = 1;
+      device.snoop_per_thousand = 1000;
+      wait_cycles(1500);
+      device.snoop_per_thousand = 0;
+      device.snoop_type_fixed = -1;
+      wait_cycles(200);
+
+      // Hold every request at the device until it holds R and R0
+      device.serve_paused = 1;
+      start = $realtime;
+      while ((read_tag < 0 || other_tag < 0) && $realtime - start < 6000.0) begin
+        wait_cycles(1);
+        read_tag = -1;
+        other_tag = -1;
+        foreach (device.input_queue[i]) begin
+          request_t request = device.input_queue[i];
+          if (request.op != OP_MEMRD || request.old || device.line_snoop[request.line] >= 0 ||
+              reference.tag_kind[request.tag] != REQ_MEMRD) begin
+            continue;
+          end
+          if (read_tag < 0 && reference.tag_checked[request.tag] && reference.tag_expected_meta[request.tag] == META_S &&
+              device.memory_meta[request.line] == META_S) begin
+            read_tag = request.tag;
+            line = request.line;
+          end else if (other_tag < 0) begin
+            other_tag = request.tag;
+          end
+        end
+      end
+      if (read_tag < 0 || other_tag < 0) begin
+        fail($sformatf("%s: no held read of a line valid in S (tag %0d) and no other read (tag %0d)", name, read_tag,
+                       other_tag));
+        device.serve_paused = 0;
+        drain(20000);
+        enable_generator();
+        return;
+      end
+      $display("%s: read R tag %0d of line %0d (S in the shadow and at the device), read R0 tag %0d", name, read_tag,
+               line, other_tag);
+
+      // Stop issue, serve R and R0 at once and keep their completions back, serve the rest as usual
+      u_ahb.write(REG_CTRL, 0);
+      device.output_paused = 1;
+      check(device.serve_now(read_tag) && device.serve_now(other_tag), $sformatf("%s: R or R0 not served", name));
+      device.serve_paused = 0;
+
+      // Snoop L, and wait for the BIConflictAck of C to be served behind R's completion
+      order_snoop(line, 0, 0);
+      start = $realtime;
+      while (conflict < 0 && $realtime - start < 4000.0) begin
+        wait_cycles(1);
+        foreach (device.output_queue[i]) begin
+          if (device.output_queue[i].kind == KIND_ACK && device.output_queue[i].line == line && !device.output_queue[i].old) begin
+            conflict = device.output_queue[i].tag;
+          end
+        end
+      end
+      id = device.line_snoop[line];
+      if (conflict < 0) begin
+        fail($sformatf("%s: no BIConflict for line %0d", name, line));
+        device.output_paused = 0;
+        drain(20000);
+        enable_generator();
+        return;
+      end
+
+      // Send flit N once no replay is under way
+      while (device.replaying || device.scheduled_replay_time.size() > 0) begin
+        wait_cycles(1);
+      end
+      for (int s = 0; s < 8; s++) begin
+        plan_slot(plan, s, KIND_EMPTY, 0);
+      end
+      plan_slot(plan, 0, KIND_DRS, other_tag);
+      plan_slot(plan, 1, KIND_DRS, read_tag);
+      plan_slot(plan, 3, KIND_ACK, conflict);
+      snapshot(counters_before);
+      earlier = device.replay_requests;
+      device.planned_starts.delete();
+      if (!lost) begin
+        device.corrupt_next_new = 2;
+      end
+      device.planned_flits.push_back(plan);
+      start = $realtime;
+      while (device.planned_starts.size() == 0 && $realtime - start < 2000.0) begin
+        wait_cycles(1);
+      end
+      for (longint e = device.built_entries - 1; e >= 0 && e >= device.built_entries - 8; e--) begin
+        if (device.planned_starts.size() > 0 && device.ring[e % RING].start == device.planned_starts[0]) begin
+          entry = e;
+          seq = device.ring[e % RING].seq;
+        end
+      end
+      if (entry < 0) begin
+        fail($sformatf("%s: flit N not sent", name));
+        device.output_paused = 0;
+        drain(20000);
+        enable_generator();
+        return;
+      end
+      $display("%s: flit %0d carries DRS R0 tag %0d in slot 0, DRS R tag %0d in slot 1 and the BIConflictAck of tag %0d in slot 3",
+               name, seq, other_tag, read_tag, conflict);
+
+      // Lose half 1 in an alignment: reset lane 2 in the cycle in which the last beat of half 0 of flit N enters the
+      // flit check, so that the core reads no more beats of N. The core's read timing is not seen at the pins, so
+      // the flit check's input times the reset. Then half 0 must be accepted and consumed.
+      if (lost) begin
+        while (!half0_last_beat(seq) && $realtime - start < 2000.0) begin
+          @(negedge core_clk);
+        end
+        check(half0_last_beat(seq), $sformatf("%s: half 0 of flit %0d never reached the flit check", name, seq));
+        set_lane_reset(2, 1'b0);
+        repeat (4) @(negedge core_clk);
+        check(half0_consumed(seq), $sformatf("%s: half 0 of flit %0d not accepted ahead of the lane reset", name, seq));
+        #(16.0 * rx_period[2]);
+        set_lane_reset(2, 1'b1);
+        expected_realigns++;
+      end
+
+      // Wait for the replay, the link and the BIRsp
+      start = $realtime;
+      do begin
+        wait_cycles(20);
+        u_ahb.read(REG_STATUS, status);
+      end while ((!status[0] || status[6] || device.replay_requests == earlier || device.snoops[id].used) &&
+                 $realtime - start < 6000.0);
+      wait_cycles(200);
+      snapshot(counters_after);
+
+      // Expect one replay from N, the three messages committed once, and no record
+      check(device.replay_requests > earlier && device.replay_seqs[earlier] == seq,
+            $sformatf("%s: %0d replay requests, the first from %0d, flit N is %0d", name, device.replay_requests - earlier,
+                      (device.replay_requests > earlier) ? device.replay_seqs[earlier] : -1, seq));
+      check(!device.snoops[id].used, $sformatf("%s: BISnpInv of line %0d not answered", name, line));
+      check(lost || counters_after.halves_bad - counters_before.halves_bad >= 1,
+            $sformatf("%s: no half failed its CRC", name));
+      check(counters_after.drs_count - counters_before.drs_count == 2 && counters_after.ndr_count - counters_before.ndr_count == 1,
+            $sformatf("%s: %0d DRS and %0d NDR committed, 2 and 1 sent", name, counters_after.drs_count - counters_before.drs_count,
+                      counters_after.ndr_count - counters_before.ndr_count));
+      if (counters_after.errors != counters_before.errors) begin
+        fail($sformatf("%s: %0d error records; DRS R tag %0d, served with S, must be checked against S ahead of the BIConflictAck",
+                       name, counters_after.errors - counters_before.errors, read_tag));
+      end
+
+      // Expect the snoop's result I for L in the shadow, the reference and the device
+      word = shadow_meta_word(line);
+      $display("%s: line %0d ends with shadow meta-state %0d (valid %0d), reference %0d, device %0d; %0d replay requests, %0d records",
+               name, line, word[1:0], word[2], reference.shadow_meta[line], device.memory_meta[line],
+               device.replay_requests - earlier, counters_after.errors - counters_before.errors);
+      check(word[1:0] == META_I && word[2] && reference.shadow_meta[line] == META_I && device.memory_meta[line] == META_I,
+            $sformatf("%s: line %0d ends with shadow meta-state %0d (valid %0d), reference %0d, device %0d; I expected",
+                      name, line, word[1:0], word[2], reference.shadow_meta[line], device.memory_meta[line]));
+
+      // Release the other completions, and start traffic again once every credit has come back
+      device.output_paused = 0;
+      drain(20000);
+      wait_cycles(100);
+      enable_generator();
+      wait_cycles(300);
     endtask
 
     // A request after the given time that names a later flit than the first request

@@ -320,6 +320,10 @@ module hex_receive_latency_tb;
   int         budget;
   logic [7:0] stamp_early;
 
+  // Shadow state that a read finds at its issue: meta-state and valid bit
+  logic [1:0] read_meta;
+  logic       read_checked;
+
   // Flit copies sent, with the verdict that each half got
 
   localparam int COPIES = 32;
@@ -424,6 +428,10 @@ module hex_receive_latency_tb;
     issue_line = line;
     issue_meta = (kind == 2'd2) ? 2'd2 : 2'd0;
     issue_valid_bit = (kind == 2'd2);
+    if (kind == 2'd1) begin
+      issue_meta = read_meta;
+      issue_valid_bit = read_checked;
+    end
     if (kind == 2'd2) begin
       write_valid = 1'b1;
       write_line = line;
@@ -578,6 +586,8 @@ module hex_receive_latency_tb;
   int ack_count;
   int snoop_count;
   int record_count;
+  int record_log_code [0:15];
+  int record_log_tag [0:15];
 
   always @(negedge core_clock) begin
     if (!core_reset) begin
@@ -669,6 +679,10 @@ module hex_receive_latency_tb;
         monitor_figure[cycle - 1] = latency_cycles;
       end
       if (log_valid) begin
+        if (record_count < 16) begin
+          record_log_code[record_count] = log_record[3:0];
+          record_log_tag[record_count] = log_record[11:4];
+        end
         record_count++;
         $display("  cycle %0d: error record code %0d tag %0d", cycle, log_record[3:0], log_record[11:4]);
       end
@@ -786,6 +800,7 @@ module hex_receive_latency_tb;
   // retires of the cases below unless they say so
 
   logic       standalone_case;
+  logic       ack_case;
   logic       replay_accepted;
   logic [7:0] case_tag [0:31];
   logic [7:0] filler_tag [0:63];
@@ -800,6 +815,7 @@ module hex_receive_latency_tb;
   localparam logic [8:0] LINE_P = 9'd63;
   localparam logic [8:0] LINE_L = 9'd65;
   localparam logic [8:0] LINE_IDLE = 9'd90;
+  localparam logic [8:0] LINE_SHARED = 9'd81;
 
   logic [7:0] tag_read_m;
   logic [7:0] tag_read_n;
@@ -1002,6 +1018,82 @@ module hex_receive_latency_tb;
       idle(100);
       fail_verdict = (test_case == "half1_failed") ? verdict_cycle[failed_copy][1] : verdict_cycle[next_copy[0]][0];
 
+    end else if (ack_case) begin
+      // Write lines 80 and 81, then share line 81 with a BISnpData that
+      // finds nothing in flight, so the shadow line and the device's line
+      // are both valid in S
+      issue(2'd2, 9'd80, case_tag[0], "write");
+      issue(2'd2, LINE_SHARED, case_tag[1], "write");
+      flit_next = put_slot('0, 0, tag_word(KIND_CMP, case_tag[0], 2'd0));
+      flit_next = put_slot(flit_next, 1, tag_word(KIND_CMP, case_tag[1], 2'd0));
+      send_copy("two Cmp", flit_next);
+      idle(30);
+      send_copy("BISnpData of line 81", put_slot('0, 4, snoop_word(LINE_SHARED, 1'b1, 8'd1)));
+      wait_snoops(1);
+      expect_meta(LINE_SHARED, 2'd3);
+      idle(30);
+
+      // Read both lines, each checked against the state it had at issue
+      read_checked = 1'b1;
+      read_meta = 2'd2;
+      issue(2'd1, 9'd80, tag_read_a, "read R0");
+      read_meta = 2'd3;
+      issue(2'd1, LINE_SHARED, tag_read_b, "read R");
+      read_checked = 1'b0;
+      read_meta = 2'd0;
+      issue(2'd2, 9'd82, tag_write_e, "write");
+      idle(4);
+
+      // Snoop line 81 with BISnpInv while R is in flight, and send the
+      // BIConflict
+      send_copy("BISnpInv of line 81", put_slot('0, 4, snoop_word(LINE_SHARED, 1'b0, 8'd2)));
+      wait_snoops(2);
+      issue(2'd3, LINE_SHARED, tag_conflict_l, "BIConflict C");
+      idle(4);
+
+      // The device served R ahead of the snoop, so the BIConflictAck goes
+      // behind R's completion in the same flit. R is the flit's second DRS,
+      // with its data in beats 3 and 5, and R0 the first.
+      worst_name = "DRS R0, DRS R (meta S) and the BIConflictAck of line 81";
+      case_half = 0;
+      case_slot = 0;
+      flit_worst = '0;
+      flit_worst = put_slot(flit_worst, 0, tag_word(KIND_DRS, tag_read_a, 2'd2));
+      flit_worst = put_slot(flit_worst, 1, tag_word(KIND_DRS, tag_read_b, 2'd3));
+      flit_worst = put_slot(flit_worst, 3, tag_word(KIND_ACK, tag_conflict_l, 2'd0));
+      flit_worst = put_line(flit_worst, 0, {16{32'h5a5a0000 | 32'd80}});
+      flit_worst = put_line(flit_worst, 1, {16{32'h5a5a0000 | 32'(LINE_SHARED)}});
+      flit_next = put_slot('0, 0, tag_word(KIND_CMP, tag_write_e, 2'd0));
+      expect_meta(LINE_SHARED, 2'd0);
+      expect_snoops = 2;
+      expect_conflicts = 1;
+      expect_acks = 1;
+
+      // Send it with half 1 failing its CRC, or lost, and replay it as in
+      // the half 1 cases above
+      $display("worst case");
+      worst_copy = copies_sent;
+      failed_copy = copies_sent;
+      if (test_case == "ack_behind_drs_failed") begin
+        send_flit_copy({worst_name, ", half 1 fails its CRC"}, flit_worst, 2'b01, 1'b1, 1'b0, 1'b0);
+      end else begin
+        send_flit_copy({worst_name, ", half 1 lost"}, flit_worst, 2'b01, 1'b0, 1'b0, 1'b0);
+      end
+      next_copy[0] = copies_sent;
+      send_flit_copy("the next flit, rejected", flit_next, 2'b00, 1'b1, 1'b0, 1'b0);
+      repeat ((test_case == "ack_behind_drs_failed") ? 1 : 2) begin
+        send_flit_copy("idle flit, dropped", '0, 2'b00, 1'b1, 1'b1, 1'b0);
+      end
+      returned_copy = copies_sent;
+      send_flit_copy("returned copy, half 0 consumed", flit_worst, 2'b10, 1'b1, 1'b0, 1'b1);
+      next_copy[1] = copies_sent;
+      send_copy("the next flit again", flit_next);
+      repeat ((test_case == "ack_behind_drs_failed") ? 1 : 2) begin
+        send_copy("idle flit again", '0);
+      end
+      idle(100);
+      fail_verdict = (test_case == "ack_behind_drs_failed") ? verdict_cycle[failed_copy][1] : verdict_cycle[next_copy[0]][0];
+
     end else begin
       // Hold snoops on lines 61, 62 and 63, whose reads the device holds
       // until the BIRsp. Line 65 has a read in flight that the device
@@ -1186,6 +1278,70 @@ module hex_receive_latency_tb;
       $display("  DRS of tag %0d: %0d cycles after the returned copy's half 1 last beat", tag_read_b, at - half_read[returned_copy][1]);
       if (snoop_commits(LINE_IDLE) != 1) begin
         fail($sformatf("BISnp of line %0d committed %0d times, sent once", LINE_IDLE, snoop_commits(LINE_IDLE)));
+      end
+    end
+
+    if (ack_case) begin
+      int sent;
+      int at_first;
+      int at_read;
+      int at_ack;
+      int final_state;
+      string cause;
+      string verdict_name;
+
+      // Look from the flit on, since the writes' tags come again
+      sent = half_read[failed_copy][0];
+      cause = "half 1 lost";
+      verdict_name = "the verdict of the next half";
+      if (test_case == "ack_behind_drs_failed") begin
+        cause = "half 1 failed its CRC";
+        verdict_name = "the failing verdict of half 1";
+      end
+      $display("order of DRS R and the BIConflictAck of line %0d (%s)", LINE_SHARED, cause);
+      at_first = retire_cycle(tag_read_a, sent);
+      at_read = retire_cycle(tag_read_b, sent);
+      at_ack = retire_cycle(tag_conflict_l, sent);
+      $display("  DRS R0 of tag %0d (slot 0) at cycle %0d, DRS R of tag %0d (slot 1) at cycle %0d lane %0d, BIConflictAck C of tag %0d (slot 3) at cycle %0d lane %0d",
+               tag_read_a, at_first, tag_read_b, at_read, retire_lane(tag_read_b, at_read), tag_conflict_l, at_ack,
+               retire_lane(tag_conflict_l, at_ack));
+      if ((at_first < 0) || (at_first >= fail_verdict)) begin
+        fail($sformatf("DRS R0 of tag %0d retired at cycle %0d, not ahead of %s at cycle %0d", tag_read_a, at_first, verdict_name,
+                       fail_verdict));
+      end
+
+      // Expect R from the returned copy, and the Ack behind it in slot order
+      check_after($sformatf("DRS R of tag %0d (slot 1)", tag_read_b), at_read, verdict_cycle[returned_copy][1],
+                  "the returned copy's half 1 verdict");
+      if (at_ack < 0) begin
+        fail($sformatf("BIConflictAck C of tag %0d (slot 3) never committed", tag_conflict_l));
+      end else if ((at_read >= 0) && ((at_ack < at_read) || ((at_ack == at_read) &&
+                   !((retire_lane(tag_read_b, at_read) == 0) && (retire_lane(tag_conflict_l, at_ack) == 1))))) begin
+        fail($sformatf("BIConflictAck C of tag %0d (slot 3) committed at cycle %0d, ahead of DRS R of tag %0d (slot 1) at cycle %0d, after %s at cycle %0d",
+                       tag_conflict_l, at_ack, tag_read_b, at_read, verdict_name, fail_verdict));
+      end
+
+      // Expect the outcome "completion, then Ack": no resolve, R checked
+      // against S, and the snoop's result I left in the shadow line
+      if (resolve_count != 0) begin
+        fail($sformatf("BIConflictAck C resolved line %0d while R was in flight, so R is checked against the snoop's result",
+                       resolve_log_line[0]));
+      end
+      for (int r = 0; (r < record_count) && (r < 16); r++) begin
+        if ((record_log_code[r] == 2) && (record_log_tag[r] == tag_read_b)) begin
+          fail($sformatf("meta mismatch record (code 2) for DRS R of tag %0d, which was served with S as expected at its issue",
+                         tag_read_b));
+        end
+      end
+      final_state = -1;
+      for (int m = 0; (m < meta_count) && (m < 16); m++) begin
+        if (meta_word[m] / 4 == LINE_SHARED) begin
+          final_state = meta_word[m] % 4;
+        end
+      end
+      $display("  final meta-state of line %0d: %0d", LINE_SHARED, final_state);
+      if (final_state != 0) begin
+        fail($sformatf("final meta-state of line %0d is %0d, the snoop's result is I (0)", LINE_SHARED, final_state));
       end
     end
 
@@ -1486,8 +1642,10 @@ module hex_receive_latency_tb;
     if ($value$plusargs("case=%s", test_case)) begin
       $display("case %s", test_case);
     end
+    ack_case = (test_case == "ack_behind_drs_failed") || (test_case == "ack_behind_drs_lost");
     standalone_case = (test_case == "full_drs") || (test_case == "full_drs_after") || (test_case == "half1_failed") ||
-                  (test_case == "half1_lost") || (test_case == "pair_resolve") || (test_case == "pair_resolve_behind");
+                  (test_case == "half1_lost") || (test_case == "pair_resolve") || (test_case == "pair_resolve_behind") ||
+                  ack_case;
     if ((test_case != "half1") && (test_case != "half1_slot6") && (test_case != "half1_same_line") && (test_case != "half0") &&
         (test_case != "half0_ack") && (test_case != "half0_resolved") && (test_case != "half0_same_line") && !standalone_case) begin
       $display("ERROR cycle 0: unknown case %s", test_case);
@@ -1522,6 +1680,8 @@ module hex_receive_latency_tb;
     write_line = 9'd0;
     write_data = '0;
     log_full = 1'b0;
+    read_meta = 2'd0;
+    read_checked = 1'b0;
     copy_id = 4'd0;
     copies_sent = 0;
     held_issued = 1'b0;
