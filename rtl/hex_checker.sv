@@ -1006,6 +1006,7 @@ module hex_checker (
   logic [1:0][8:0] lane_tag_line;
   logic [1:0]      lane_line_busy;
   logic [1:0]      lane_mismatch;
+  logic [1:0]      lane_snoop;
   logic [1:0]      lane_effective;
   logic [1:0]      lane_ready;
   logic [1:0]      lane_retires;
@@ -1047,9 +1048,11 @@ module hex_checker (
     assign lane_checked[e] = record_checked[lane_record[e]];
     assign lane_equal[e] = record_equal[lane_record[e]] && !lane_mismatch[e];
 
-    // Discard at once while the core is not ready
-    assign lane_ready[e] = lane_present[e] && (!core_ready || lane_flags[e][0]);
-    assign lane_effective[e] = lane_present[e] && core_ready && lane_flags[e][1];
+    // Discard responses at once while the core is not ready. A BISnp is no response, so it
+    // takes effect then too, and its answer waits for the credits.
+    assign lane_snoop[e] = (lane_class[e] == CLASS_SNOOP);
+    assign lane_ready[e] = lane_present[e] && ((!core_ready && !lane_snoop[e]) || lane_flags[e][0]);
+    assign lane_effective[e] = lane_present[e] && (core_ready || lane_snoop[e]) && lane_flags[e][1];
     assign lane_retires[e] = lane_present[e] && core_ready && lane_flags[e][2];
     assign lane_timed[e] = lane_present[e] && core_ready && lane_flags[e][3];
   end

@@ -206,7 +206,9 @@ module hex_generator (
   logic [2:0][7:0] credit_returned;
   logic [2:0]      credit_spent;
   logic [2:0]      credit_over;
+  logic [2:0][7:0] credit_next;
   logic [2:0]      credit_ready;
+  logic            read_credit_ready;
   logic            make_birsp;
   logic            make_conflict;
   logic            make_read;
@@ -225,6 +227,7 @@ module hex_generator (
     assign added = start ? 8'd0 : credit_returned[k];
     assign total = {2'd0, base} + {2'd0, added} - {9'd0, credit_spent[k]};
     assign credit_over[k] = total > 10'd255;
+    assign credit_next[k] = total[7:0];
 
     always_ff @(posedge core_clock) begin
       if (core_reset)
@@ -242,6 +245,16 @@ module hex_generator (
       else
         credit_ready[k] <= credit_over[k] || (total[7:0] != 8'd0);
     end
+  end
+
+  // A MemRd never takes the last Req credit. A device may hold reads, and
+  // their credits, until the BIRsp of a snoop on their line, so the credit
+  // left over carries the BIConflict that the snoop needs.
+  always_ff @(posedge core_clock) begin
+    if (core_reset)
+      read_credit_ready <= 1'b0;
+    else
+      read_credit_ready <= credit_over[0] || (credit_next[0][7:1] != 7'd0);
   end
 
   always_ff @(posedge core_clock) begin
@@ -497,7 +510,7 @@ module hex_generator (
 
   assign generating = active && !exhausted && !start;
   assign meta_word = meta_read_data[issue_stage_line[0]];
-  assign class_credit = issue_stage_write ? credit_ready[1] : credit_ready[0];
+  assign class_credit = issue_stage_write ? credit_ready[1] : read_credit_ready;
   // The candidate's own read found no update pending, so the update
   // engine cannot hold its bank's meta port in this cycle
   assign bank_free = !issue_stage_write || write_ready[issue_stage_line[0]];

@@ -422,6 +422,7 @@ module hex_lane_rx #(
   logic [POINTER_BITS-1:0] write_gray_checked;
   logic [POINTER_BITS-1:0] write_gray_change;
   logic                    write_check_armed;
+  logic                    read_up_seen_low = 1'b0;
 
   // Icarus miscounts $countones of an expression, so count a net
   assign write_gray_change = write_gray_synced ^ write_gray_checked;
@@ -432,7 +433,12 @@ module hex_lane_rx #(
     rx_edges_checked <= rx_edges_stage2;
     write_gray_checked <= write_gray_synced;
     write_check_armed <= read_up;
-    if (write_check_armed && read_up) begin
+    if (!read_up)
+      read_up_seen_low <= 1'b1;
+
+    // Arm only once the flag has been low since power-up, since its first
+    // samples compare power-up contents
+    if (write_check_armed && read_up && read_up_seen_low) begin
       assert ($countones(write_gray_change) <= rx_edges_stage2 - rx_edges_checked)
       else $error("write_gray crossed from %b to %b over %0d rx_clk edges", write_gray_checked, write_gray_synced, rx_edges_stage2 - rx_edges_checked);
     end
@@ -444,6 +450,7 @@ module hex_lane_rx #(
   logic [POINTER_BITS-1:0] read_gray_checked;
   logic [POINTER_BITS-1:0] read_gray_change;
   logic                    read_check_armed;
+  logic                    write_up_seen_low = 1'b0;
 
   assign read_gray_change = read_gray_synced ^ read_gray_checked;
 
@@ -453,7 +460,9 @@ module hex_lane_rx #(
     core_edges_checked <= core_edges_stage2;
     read_gray_checked <= read_gray_synced;
     read_check_armed <= write_up;
-    if (read_check_armed && write_up) begin
+    if (!write_up)
+      write_up_seen_low <= 1'b1;
+    if (read_check_armed && write_up && write_up_seen_low) begin
       assert ($countones(read_gray_change) <= core_edges_stage2 - core_edges_checked)
       else $error("read_gray crossed from %b to %b over %0d core_clk edges", read_gray_checked, read_gray_synced, core_edges_stage2 - core_edges_checked);
     end

@@ -81,12 +81,15 @@ module hex_unpack (
     end
   end
 
-  // Mark commit half, skipped slots and the timed slot
+  // Mark commit half, skipped slots and the timed slot. A flit's second DRS ends in half 1, and
+  // the messages behind it commit with half 1 too, so that a lost half 1 takes them all and the
+  // returned copy brings them back in slot order.
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      slot_commit_half[s] = beat_half || ((slot_kind[s] == KIND_DRS) && (drs_before[s] != 2'd0));
+      slot_commit_half[s] = beat_half || (drs_before[s] > 2'd1) || (raw_drs[s] && (drs_before[s] != 2'd0));
       slot_emit[s] = (slot_kind[s] != KIND_EMPTY) && !(fc_consumed && !slot_commit_half[s]);
-      slot_timed[s] = slot_emit[s] && ((slot_kind[s] == KIND_CMP) || (slot_kind[s] == KIND_CONFLICT_ACK) || ((slot_kind[s] == KIND_DRS) && (drs_before[s] == 2'd0)));
+      slot_timed[s] = slot_emit[s] && (beat_half || !slot_commit_half[s]) &&
+                      ((slot_kind[s] == KIND_CMP) || (slot_kind[s] == KIND_CONFLICT_ACK) || ((slot_kind[s] == KIND_DRS) && (drs_before[s] == 2'd0)));
     end
   end
 

@@ -469,9 +469,10 @@ module receive_latency_proof (
     end
   end
 
-  // Slot half of an item: a second or third DRS stands in half 0
+  // Slot half of an item: a second or third DRS, and every message behind
+  // the second DRS, stands in half 0 but commits with half 1
   function automatic logic slot_half(input logic [28:0] item);
-    return item[25] && (item[2:0] != 3'd3);
+    return item[25] && (item[2:0] != 3'd3) && (item[27:26] < 2'd2);
   endfunction
 
   // An item's slot agrees with its kind, and a later item of the same flit
