@@ -270,14 +270,25 @@ Resets
      - Used directly as a synchronous reset, so it must be released on an
        ``hclk`` edge and meet the AHB input budget
 
-You may assert and release each reset alone, at any time and in any order.
-Hold each one for at least 4 cycles of every running clock of the domains
-that it resets and of the far domain of each FIFO that it empties, as the
-interface specification gives under Resets. Both sides of a lane's elastic
-buffer stay in reset while either ``core_rst_n`` or ``rx_rst_nN`` is
-asserted, and a lane whose ``rx_clkN`` starts only after its reset has ended
-still starts in reset and comes up on its own. When ``core_rst_n`` ends, the
-core copies the configuration from the AHB block before it issues anything.
+Reset the link partner (the transmit flit layer and the device) together with
+``core_rst_n``. The block drops lane beats and sends nothing while the core is
+in reset. It never answers a BISnp that the device sent during the reset, and
+a flit layer that keeps running would take the next header beats as the data
+of a MemWr that the reset cut short. The partner's reset must therefore drop any
+message of which the flit layer holds only part, and the device must abandon
+its open BISnps and the credits that it still owes. You may assert and release
+``hresetn`` alone at any time. A lane reset (``rx_rst_nN``) in traffic must
+last at most 1,400 ns, so that the device's retry buffer still holds the flits
+that it cuts off, and the way of a replay request to the device and of a flit
+back to the lane pins must fit in the margin that this leaves
+(Sousaphone-HEX interface, section Device behaviour). Hold each reset for at
+least 4 cycles of every running clock of the domains that it resets and of
+the far domain of each FIFO that it empties (Sousaphone-HEX interface, section
+Resets). Both sides of a lane's elastic buffer stay in reset while either
+``core_rst_n`` or ``rx_rst_nN`` is asserted, and a lane whose ``rx_clkN``
+starts only after its reset has ended still starts in reset and comes up on
+its own. When ``core_rst_n`` ends, the core copies the configuration from the
+AHB block before it issues anything.
 
 Scan
 ----

@@ -128,10 +128,10 @@ The device follows these rules on every lane.
   ``rx_validN`` high, except that a lane may drop ``rx_validN`` for a cycle
   between flits.
 * SKP ordered sets are sent between flits only, at the same flit boundary on
-  all four lanes, at least once every 32 flits. A SKP ordered set is 1 to 4
-  beats with ``rx_skpN`` and ``rx_validN`` high, and its length may differ from
-  lane to lane, because each lane matches its own clock to the common flit
-  stream with it.
+  all four lanes, at least once every 32 flits and at least 4 flits apart. A
+  SKP ordered set is 1 to 4 beats with ``rx_skpN`` and ``rx_validN`` high, and
+  its length may differ from lane to lane, because each lane matches its own
+  clock to the common flit stream with it.
 * The lanes may be up to 4 ns apart (lane-to-lane skew) at the pins. Each
   ``rx_clkN`` may be up to 300 ppm fast or slow against ``core_clk``.
 
@@ -145,8 +145,24 @@ a flit start. So every lane restarts at the same flit. If the four lanes do
 not all show a flit start while a lane's buffer is nearly full, the lanes were
 restarted on different SKP ordered sets and the block flushes again.
 
-Flits lost while the block aligns are requested again through the replay
-(see *Replay*), so an alignment loses no message.
+An alignment takes at most 540 core cycles from its flush to the first beat
+that the core reads. Each lane starts to look for a SKP ordered set 5 cycles
+after the flush and finds one within 264 cycles (32 flits, the set and the
+skew). When the lanes restart on different sets, a lane that restarted fills
+and the block flushes again within 18 cycles of its flit start. That flush
+reaches every lane before the next set, which is at least 4 flits away, so all
+four restart on it. Two such waits, the 5 cycles before the first, and 7
+cycles to write, synchronize and read the first beat give the 540 cycles.
+
+``REALIGNS`` counts every flush except the first after a core reset. A lane
+reset counts one flush, however long it lasts, because the block flushes once
+when every lane is up again, and the other lanes' overflows meanwhile cause no
+flush of their own. A lane that is released while the alignment after a core
+reset still waits for it adds no count.
+
+Flits lost while the block aligns are requested again through the replay (see
+*Flit check*). An alignment loses no message as long as the limits under
+*Device behaviour* are kept.
 
 Flit format
 -----------
@@ -190,11 +206,11 @@ half first, and within a beat from bit 255 down to bit 0. For each bit *d*,
 ``crc = (crc << 1) ^ ((crc[31] ^ d) ? 0x04C11DB7 : 0)``. No final inversion is
 applied. The stored CRC equals the register after the last bit.
 
-**FEC.** The FEC word is the XOR of the 62 other words of the flit that are
-not CRC words (word 6 of half 1 and both words 7 are left out). The block
-computes the syndrome, which is the XOR of those 62 words and the FEC word,
-and counts flits whose syndrome is non-zero in ``FEC_COUNT``. The syndrome is
-counted only; a flit is dropped only for a CRC failure.
+**FEC.** The FEC word is the XOR of the 61 words that are neither CRC words
+nor the FEC word. The block computes the syndrome, which is the XOR of the 62
+words that are not CRC words, and counts flits whose syndrome is non-zero in
+``FEC_COUNT``. The syndrome is counted only, and a flit is dropped only for a
+CRC failure.
 
 **Data beats.** A flit carries up to three read completions with data (DRS).
 The *i*-th DRS header of the flit, counted in slot order, takes data beats
@@ -343,8 +359,25 @@ The device returns responses in any order. It sends a flit in every flit time,
 idle flits when it has nothing else. Sequence numbers, CRC, FEC and credits
 are as above. On ``tx_replay_req`` it sends again every flit from
 ``tx_replay_seq`` on, in order. Its retry buffer keeps at least the last 256
-flits, which covers every flit that a replay request still on its way can
-name, a repeated request included.
+flits, which it sends in no less than 2,048 core cycles. The buffer holds every
+flit that a replay request can name, a repeated request included, under the
+limits below. Longer lane resets, longer alignments and larger values of
+``REPLAY_TIMEOUT`` are not allowed.
+
+* A lane reset in traffic must last at most 1,400 ns, from the first
+  ``rx_rst_nN`` that falls to the last that rises. The first lost flit reaches
+  the pins at most 12 cycles before the reset starts, and the request for it
+  leaves at most 558 cycles after the reset ends (8 cycles to bring the lanes
+  up, 540 for the alignment, and 10 for half 0 and its verdict). That is 1,970
+  cycles in all, which leaves 78 cycles for the request to reach the device
+  and for a flit to come from the device to the pins.
+* An alignment must take at most 540 core cycles, which it does while the
+  device keeps the SKP spacing given under *Lane receive*. The figure for a
+  lane reset counts one such alignment.
+* ``REPLAY_TIMEOUT`` must be at most 2,040. A repeated request names the same
+  flit as the request before it, which the device started to send again when
+  that request arrived, so the repeat must reach the device within 255 flits
+  of it.
 
 Receive path
 ------------
@@ -364,7 +397,9 @@ request. When a half fails its CRC, or a half 0 passes with any other sequence
 number that is not the expected one, the block drops that half and requests a
 replay from the expected number (``tx_replay_req`` for one cycle). It then drops every half
 until the expected flit returns with half 0 good. If it does not return within
-``REPLAY_TIMEOUT`` core cycles of the request, the request is made again.
+``REPLAY_TIMEOUT`` core cycles of the request, the request is made again. A
+repeat waits for the ``REPLAY_TIMEOUT`` that was in force when the request
+before it was made.
 
 Half 0 of the expected flit is *consumed* from its acceptance until half 1 of
 that flit is accepted, whether its half 1 then fails its CRC or is lost in a
@@ -483,14 +518,21 @@ Generator
 ---------
 
 When ``CTRL.ENABLE`` is 1 the generator issues requests until
-``ISSUE_COUNT`` requests have been issued (0 means no limit). Each request is
-a MemWr with probability ``MIX.WRITE_SHARE`` / 256, else a MemRd. Its line is
-drawn from the seeded sequence and redrawn while a request for it is in flight
-or its snoop is held. Its tag is the lowest free tag of the tracker macro
-that is not the one used by the previous request, or of the other macro when
-that one is full. At most ``MAX_OUTSTANDING`` tags are in flight, BIConflict tags included. A tag that
-retires can be picked again from the second cycle after its retire, including
-when two tags retire in one cycle.
+``ISSUE_COUNT`` requests have been issued (0 means no limit). The count is
+taken when ``ENABLE`` rises, and a later write to ``ISSUE_COUNT`` applies from
+the next enable. Each request is a MemWr with probability
+``MIX.WRITE_SHARE`` / 256, else a MemRd. Its line is drawn from the seeded
+sequence and redrawn while a request for it is in flight or its snoop is held.
+
+Tag bit 7 selects the tracker macro, so tags 0 to 127 are in macro 0 and tags
+128 to 255 in macro 1. A request or a BIConflict takes the lowest free tag of
+the macro that the previous tag issued did not use, or of the other macro
+when that one is full. The first request after a core reset takes a tag of
+macro 0. A request issues only while fewer than ``MAX_OUTSTANDING`` tags are
+in flight, BIConflict tags included. A BIConflict is not held back by
+``MAX_OUTSTANDING``, so that a device that holds its reads until the BIRsp
+still gets its answer. A tag that retires can be picked again from the second
+cycle after its retire, including when two tags retire in one cycle.
 
 A request is *issued* in the cycle in which it takes its tag and starts its
 issue-time meta read, and it is in flight from that cycle. For a BISnp and a
@@ -518,10 +560,16 @@ The seeded sequence is a 32-bit Galois LFSR with polynomial
 times for each candidate request, so that no two candidates share bits. The
 testbench need not predict it.
 
-After a core reset the generator clears every shadow valid bit and then issues
-nothing, and the block discards every response, for ``RESPONSE_WAIT`` core
-cycles, so that responses to requests issued before the reset cannot meet new
-tags.
+After a core reset the generator clears every shadow valid bit, takes the
+fresh configuration and waits ``RESPONSE_WAIT`` core cycles before it issues
+anything. Counted in core cycles after ``core_rst_n`` rises, the clear takes
+256 cycles and ends at cycle 259. The wait runs from cycle 260 to cycle
+``RESPONSE_WAIT`` + 261, and with ``ENABLE`` set the first request leaves at
+cycle ``RESPONSE_WAIT`` + 267. While ``hresetn`` is held the wait starts
+only when the configuration arrives. Until the wait ends the block discards
+every response, so that responses already on their way to requests issued
+before the reset cannot meet new tags. ``RESPONSE_WAIT`` must exceed the
+device's longest response time, replays included.
 
 Shadow store
 ~~~~~~~~~~~~
@@ -586,22 +634,26 @@ Writes to read-only registers are ignored. Reserved bits read 0.
      - ``REPLAY_TIMEOUT``
      - RW
      - 512
-     - ``[15:0]`` core cycles before a replay request is repeated
+     - ``[15:0]`` core cycles before a replay request is repeated, at most
+       2,040 (see *Device behaviour*)
    * - 0x01C
      - ``MAX_OUTSTANDING``
      - RW
      - 256
-     - ``[8:0]`` tags in flight at most (0 stops issue)
+     - ``[8:0]`` requests issue only while fewer tags than this are in
+       flight, BIConflict tags included (0 stops issue). A BIConflict is not
+       held back.
    * - 0x020
      - ``ISSUE_COUNT``
      - RW
      - 0
-     - requests to issue, 0 for no limit
+     - requests to issue, 0 for no limit, taken when ``ENABLE`` rises
    * - 0x024
      - ``RESPONSE_WAIT``
      - RW
      - 1024
-     - ``[15:0]`` core cycles after a core reset with no issue
+     - ``[15:0]`` core cycles after the clear that follows a core reset, with
+       no issue and with responses discarded
    * - 0x040
      - ``SNAPSHOT``
      - RW
@@ -676,7 +728,8 @@ Writes to read-only registers are ignored. Reserved bits read 0.
      - ``REALIGNS``
      - RO
      - 0
-     - lane flushes, after the first one that follows a core reset
+     - lane flushes, after the first one that follows a core reset (see
+       *Lane receive*)
    * - 0x07C
      - ``STATUS``
      - RO
@@ -707,7 +760,8 @@ Writes to read-only registers are ignored. Reserved bits read 0.
 Counters are 32 bits and wrap. They count in the core domain, and the values
 read are those of the last snapshot. A counter read while a capture is in
 progress returns 0. A snapshot completes within 16 ``hclk``
-cycles of the write to ``SNAPSHOT`` while the core is out of reset.
+cycles of the write to ``SNAPSHOT`` while ``core_clk`` runs. A snapshot written
+while the core is in reset completes in the same way, with every counter 0.
 
 A write to a configuration register (0x004 to 0x024) takes effect in the core
 domain within 16 ``hclk`` cycles. When the core leaves reset it takes a fresh
@@ -730,11 +784,11 @@ record, logged or lost.
    * - ``[3:0]``
      - Code: 1 data mismatch, 2 meta mismatch, 3 tag not in flight, 4 wrong
        response for the tag, 5 bad header (reserved kind, a DRS in half 1 or a
-       fourth DRS), 6 credit overflow (tag and line 0), 7 snoop overflow
+       fourth DRS), 6 credit overflow, 7 snoop overflow
    * - ``[11:4]``
      - Tag (or BI-ID for code 7)
    * - ``[20:12]``
-     - Line (0 where none applies)
+     - Line
    * - ``[22:21]``
      - Expected meta value
    * - ``[24:23]``
@@ -743,6 +797,44 @@ record, logged or lost.
      - 0
    * - ``[63:32]``
      - Core cycle count when the record was made
+
+Each code fills the fields below. Every other field is 0, and a value
+given for a DRS is 0 in the record of an NDR.
+
+.. list-table:: Fields of each code
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - Code
+     - ``[11:4]``
+     - ``[20:12]``
+     - ``[22:21]``
+     - ``[24:23]``
+   * - 1, 2
+     - tag
+     - the tag's line
+     - expected meta value
+     - received meta value
+   * - 3
+     - tag
+     - 0
+     - 0
+     - the DRS's received meta value
+   * - 4
+     - tag
+     - the tag's line
+     - 0
+     - the DRS's received meta value
+   * - 5, 6
+     - 0
+     - 0
+     - 0
+     - 0
+   * - 7
+     - BI-ID
+     - line
+     - 0
+     - 0
 
 Resets
 ------
@@ -759,17 +851,27 @@ Resets
        replay of the flits that were lost.
    * - ``core_rst_n``
      - Every core unit resets. Every elastic buffer and the error log FIFO are
-       held empty on both sides. Tags, credits, counters and the expected
+       held empty on both sides, and lane beats are dropped. Tags, credits,
+       counters, the snoop table, the BIRsps not yet sent and the expected
        sequence number are cleared. No transmit beat or replay request is sent.
-       When it ends, the core takes a fresh copy of the configuration, clears
-       the shadow valid bits and waits ``RESPONSE_WAIT`` cycles before issue.
+       When it ends, the first good half 0 sets the expected number, so flits
+       sent during the reset are never replayed. The core takes a fresh copy
+       of the configuration, clears the shadow valid bits and waits
+       ``RESPONSE_WAIT`` cycles before issue (see *Generator*). The link
+       partner must be reset with ``core_rst_n``. Its transmit flit layer
+       drops a message of which it holds only part, such as a MemWr header
+       without its data beats, and the device abandons its open BISnps and
+       the credits that it still owes. ``RESPONSE_WAIT`` then covers only the
+       responses already on their way.
    * - ``hresetn``
      - The registers take their reset values, and the log is emptied on both
-       sides. Records made meanwhile are lost, and the lost count in
-       ``LOG_STATUS`` starts again from them. When it ends, the
-       AHB block sends the reset values to the core, so the generator stops. A
-       transfer in the first ``hclk`` cycle after ``hresetn`` rises is
-       accepted.
+       sides. The core's two-entry stage keeps its records, and the records in
+       it and the first that reach it during the reset, two in all, enter the
+       log when ``hresetn`` ends. The rest are lost and counted in
+       ``LOG_STATUS``, whose lost count starts again from 0 at the reset. When
+       it ends, the AHB block sends the reset values to the core, so the
+       generator stops. A transfer in the first ``hclk`` cycle after
+       ``hresetn`` rises is accepted.
 
 Each reset must be held for at least 4 cycles of every running clock of the
 domains that it resets, and of the far domain of each FIFO that it empties.
@@ -809,7 +911,7 @@ Where requests meet
    * - Replay of a flit whose half 0 was consumed
      - The messages wholly in half 0 are skipped; the second and third DRS are
        taken from the returned copy.
-   * - A completion before the core leaves reset or during ``RESPONSE_WAIT``
+   * - A response before the wait after a core reset ends
      - Discarded.
    * - AHB write to a configuration register while the core is in reset
      - Accepted; the core takes it when it leaves reset.
