@@ -272,9 +272,10 @@ Resets
 
 Reset the link partner (the transmit flit layer and the device) together with
 ``core_rst_n``. The block drops lane beats and sends nothing while the core is
-in reset. It never answers a BISnp that the device sent during the reset, and
-a flit layer that keeps running would take the next header beats as the data
-of a MemWr that the reset cut short. The partner's reset must therefore drop any
+in reset. A BISnp that arrives after ``core_rst_n`` is released is answered,
+but one that the device sent during the reset is never received, and a flit
+layer that keeps running would take the next header beats as the data of a
+MemWr that the reset cut short. The partner's reset must therefore drop any
 message of which the flit layer holds only part, and the device must abandon
 its open BISnps and the credits that it still owes. You may assert and release
 ``hresetn`` alone at any time. A lane reset (``rx_rst_nN``) in traffic must

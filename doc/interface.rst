@@ -325,13 +325,18 @@ Message classes and credits
 
 When the generator is enabled, each class's credit count is loaded from
 ``CREDIT_INIT``. Software must enable it again only after every credit that
-it spent has come back, since the reload does not count credits still owed. The generator makes a message only when its class has a
-credit, and spends the credit when it makes the message. A message that has
-been made never waits for a credit, so a BIRsp never waits behind a request
-that lacks credit. Credits come back in the
-credit word of half 1 of every flit that is accepted. A count that would pass
-255 is held at 255 and logs a *credit overflow* error. ``tx_ready`` never
-depends on credits.
+it spent has come back, since the reload does not count credits still owed.
+The generator makes a message only when its class has a credit, and spends
+the credit when it makes the message. A MemWr, a BIRsp and a BIConflict each
+need one credit of their class. A MemRd is made only while it leaves at least
+one Req credit. A BIConflict therefore always finds a Req credit once the
+device has returned the credit of the previous BIConflict, which it does
+because a device never holds a BIConflict. With a Req count of 1 the generator
+makes no MemRd at all, only MemWr and BIConflict. A message that has been
+made never waits for a credit, so a BIRsp never waits behind a request that
+lacks credit. Credits come back in the credit word of half 1 of every flit
+that is accepted. A count that would pass 255 is held at 255 and logs a
+*credit overflow* error. ``tx_ready`` never depends on credits.
 
 Device behaviour
 ----------------
@@ -406,10 +411,9 @@ that flit is accepted, whether its half 1 then fails its CRC or is lost in a
 lane alignment. A half 0 that arrives while half 1 of the previous copy is due
 ends that copy, and its half 1 counts as lost. A half that fails, or is out of
 sequence, while a replay is pending makes no new request; only the timeout
-repeats it. When the consumed flit returns, the messages that lie wholly in half 0
-(NDR and BISnp headers in slots 0 to 3, and the first DRS) are skipped,
-because they have already taken effect. The second and third DRS, whose data
-lies in half 1, are taken from the returned copy.
+repeats it. When the consumed flit returns, the messages of half 0 that commit
+with half 1 are taken from it (see *Messages and retire*). The other messages
+of half 0 have already taken effect and are skipped.
 
 The returned copy of a consumed half 0 ends the replay but is not accepted
 again, and it counts in neither ``HALVES_OK`` nor ``HALVES_BAD``. A
@@ -428,6 +432,13 @@ accepted: a header and its data. Messages are decoded and looked up before
 their halves are accepted, because a lookup changes nothing. Committed
 messages take effect in slot order of the accepted stream, and a DRS takes its
 place in that order at its header.
+
+Every message of half 0 that stands in slot order at or behind the flit's
+second DRS commits with half 1, on half 1's verdict, because the data of that
+DRS crosses into half 1. When half 1 fails its CRC or is lost, those messages
+are dropped with it and are taken, in slot order, from the returned copy of
+the flit, whose half 0 is otherwise not taken again. Committed messages
+therefore keep slot order across a lost half 1.
 
 .. list-table:: Checks on commit
    :header-rows: 1
@@ -462,8 +473,9 @@ never waits for a lookup.
 
 **Receive latency.** From the elastic-buffer read of a half's last beat to the
 retire of the first message that lies wholly in that half, and that retires a
-tag, the block takes at most 8 core cycles. ``LATENCY`` reports the largest
-and the last such figure.
+tag, the block takes at most 8 core cycles. A message of half 0 that commits
+with half 1 is not the one timed for half 0, since the first DRS stands ahead
+of it. ``LATENCY`` reports the largest and the last such figure.
 
 Snoops
 ~~~~~~
@@ -513,6 +525,13 @@ The generator issues nothing for a line while a request for it is in flight
 or its snoop is held. A BISnp for a line whose snoop is already held, or a
 BISnp when the snoop table is full, logs a *snoop overflow* error and is not
 answered.
+
+A BISnp committed after a core reset, during the clear or during
+``RESPONSE_WAIT``, takes effect as it would later. The shadow line takes the
+snoop's state, or the snoop is logged as a snoop overflow, and it counts in
+``SNOOPS``. Its BIRsp leaves once ``ENABLE`` has loaded the credits. A BISnp
+that the device sent while the block was in reset is never received, which is
+why the link partner must be reset with ``core_rst_n`` (see *Resets*).
 
 Generator
 ---------
@@ -567,9 +586,10 @@ anything. Counted in core cycles after ``core_rst_n`` rises, the clear takes
 ``RESPONSE_WAIT`` + 261, and with ``ENABLE`` set the first request leaves at
 cycle ``RESPONSE_WAIT`` + 267. While ``hresetn`` is held the wait starts
 only when the configuration arrives. Until the wait ends the block discards
-every response, so that responses already on their way to requests issued
-before the reset cannot meet new tags. ``RESPONSE_WAIT`` must exceed the
-device's longest response time, replays included.
+every completion, BIConflictAck and credit return, so that responses already
+on their way to requests issued before the reset cannot meet new tags.
+``RESPONSE_WAIT`` must exceed the device's longest response time, replays
+included. A BISnp is not discarded (see *Snoops*).
 
 Shadow store
 ~~~~~~~~~~~~
@@ -629,7 +649,8 @@ Writes to read-only registers are ignored. Reserved bits read 0.
      - ``CREDIT_INIT``
      - RW
      - 0x204040
-     - ``[7:0]`` Req, ``[15:8]`` RwD, ``[23:16]`` BIRsp
+     - ``[7:0]`` Req, ``[15:8]`` RwD, ``[23:16]`` BIRsp. Reads need a Req
+       count of at least 2.
    * - 0x018
      - ``REPLAY_TIMEOUT``
      - RW
@@ -909,9 +930,14 @@ Where requests meet
      - Both enter the two-entry stage; the older goes first. A record that
        finds the stage full is lost and counted.
    * - Replay of a flit whose half 0 was consumed
-     - The messages wholly in half 0 are skipped; the second and third DRS are
-       taken from the returned copy.
-   * - A response before the wait after a core reset ends
+     - The messages of half 0 ahead of the second DRS are skipped. The second
+       DRS and every message of half 0 behind it are taken, in slot order,
+       from the returned copy.
+   * - A completion, BIConflictAck or credit return before the wait after a
+       core reset ends
      - Discarded.
+   * - A BISnp committed during the clear or the wait after a core reset
+     - Takes effect as it would later. Its BIRsp leaves once ``ENABLE`` has
+       loaded the credits.
    * - AHB write to a configuration register while the core is in reset
      - Accepted; the core takes it when it leaves reset.
