@@ -331,8 +331,10 @@ the credit when it makes the message. A MemWr, a BIRsp and a BIConflict each
 need one credit of their class. A MemRd is made only while it leaves at least
 one Req credit. A BIConflict therefore always finds a Req credit once the
 device has returned the credit of the previous BIConflict, which it does
-because a device never holds a BIConflict. With a Req count of 1 the generator
-makes no MemRd at all, only MemWr and BIConflict. A message that has been
+because a device never holds a BIConflict. A MemRd that lacks its credits
+waits at the issue stage, and no request passes it, so with a Req count of 1
+the generator stops at its first MemRd and makes no further request. BIRsps
+and BIConflicts still leave then. A message that has been
 made never waits for a credit, so a BIRsp never waits behind a request that
 lacks credit. Credits come back in the credit word of half 1 of every flit
 that is accepted. A count that would pass 255 is held at 255 and logs a
@@ -649,8 +651,8 @@ Writes to read-only registers are ignored. Reserved bits read 0.
      - ``CREDIT_INIT``
      - RW
      - 0x204040
-     - ``[7:0]`` Req, ``[15:8]`` RwD, ``[23:16]`` BIRsp. Reads need a Req
-       count of at least 2.
+     - ``[7:0]`` Req, ``[15:8]`` RwD, ``[23:16]`` BIRsp. Traffic with reads
+       needs a Req count of at least 2.
    * - 0x018
      - ``REPLAY_TIMEOUT``
      - RW

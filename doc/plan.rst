@@ -130,14 +130,14 @@ half that is timed, and *T* as that read for half 1 of a flit.
 
 An item is ready once its half has its verdict, which is cycle 4 after that
 half's last beat. The second DRS of a flit waits for half 1, because its data
-ends there, and the items behind it in slot order wait for it. A third DRS
-also waits for its compare and is ready at cycle 5. These are the times of
+ends there, and the items behind it in slot order commit with half 1 too. A
+third DRS also waits for its compare and is ready at cycle 5. These are the times of
 the RTL, which make test-receive-latency shows: the three DRS at the head of
 its first full flit commit at cycles 0, 4 and 5 after that flit's last beat.
 They are earlier than the last rows of the table above, which give one
 message's stage budget with a cycle of margin. When half 1 fails or is lost
-(a verdict comes for a later half), the second and third DRS are dropped and
-the half-0 items behind them commit at once.
+(a verdict comes for a later half), the second DRS and every item behind it
+are dropped, and the returned copy brings them back in slot order.
 
 Lane 1 commits beside lane 0 unless the pair rule refuses it. The rule
 refuses two retires on one tracker macro, which the requirements fix, two
