@@ -418,7 +418,9 @@ package hex_reference;
         commit_key_floor = item.key;
       end
       process_tx_before(commit_key_floor);
-      if (discard_before_issue && (first_issue_after_reset < 0.0 || item.key < first_issue_after_reset)) begin
+      // A BISnp is no response, so it takes effect during RESPONSE_WAIT as well
+      if (discard_before_issue && item.kind != KIND_BISNP &&
+          (first_issue_after_reset < 0.0 || item.key < first_issue_after_reset)) begin
         discarded++;
         return 1;
       end

@@ -125,6 +125,8 @@ package hex_device_pkg;
     bit mark_found = 0;
     longint marked_entry = -1;
     int drs_first_slot = 0;
+    bit snoop_reads = 0;
+    int snoop_write_per_thousand = 0;
 
     // Requests in arrival order
     realtime request_times[$];
@@ -222,6 +224,7 @@ package hex_device_pkg;
     longint stat_conflict_behind_request = 0;
     longint conflicts_on_line[512];
     longint birsp_on_line[512];
+    longint stat_conflict_answers = 0;
 
     function new(int seed, hex_reference_model reference_model);
       random = new(seed);
@@ -372,6 +375,12 @@ package hex_device_pkg;
       case (message.op)
         OP_MEMRD, OP_MEMWR, OP_BICONFLICT: begin
           spend((message.op == OP_MEMWR) ? CLASS_RWD : CLASS_REQ);
+
+          // Keep a Req credit for a BIConflict. The count here is the most the block can hold, so a miss is certain.
+          if (message.op == OP_MEMRD && granted[CLASS_REQ] - consumed[CLASS_REQ] < 1) begin
+            fail($sformatf("MemRd tag %0d line %0d spent the last Req credit (%0d granted, %0d spent), none is left for a BIConflict",
+                           tag, line, granted[CLASS_REQ], consumed[CLASS_REQ]));
+          end
           if (tag_busy[tag] && !(tag_release[tag] > 0.0 && now > tag_release[tag])) begin
             fail($sformatf("tag %0d reused while in flight (opcode %0d)", tag, message.op));
           end
@@ -439,6 +448,17 @@ package hex_device_pkg;
             pending_return[(message.op == OP_MEMWR) ? CLASS_RWD : CLASS_REQ]++;
           end
           input_queue.push_back(request);
+
+          // Snoop the line just taken, so that the request waits here for the BIRsp
+          if (message.op == OP_MEMRD && snoop_reads ||
+              message.op == OP_MEMWR && snoop_write_per_thousand > 0 && snoop_orders.size() < 2 &&
+              random.chance(snoop_write_per_thousand)) begin
+            snoop_order_t order;
+            order.line = line;
+            order.snoop_type = 0;
+            order.force_rules = 0;
+            snoop_orders.push_back(order);
+          end
         end
         OP_BICONFLICT: begin
           received_conflicts++;
@@ -534,6 +554,9 @@ package hex_device_pkg;
       end
       if (now - snoops[id].key > birsp_delay_max) begin
         birsp_delay_max = now - snoops[id].key;
+      end
+      if (snoops[id].conflict) begin
+        stat_conflict_answers++;
       end
       memory_meta[line] = snoops[id].snoop_type ? META_S : META_I;
       last_birsp_time[line] = now;

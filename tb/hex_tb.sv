@@ -1152,7 +1152,156 @@ module hex_tb;
       core_reset_case(1);
       wait_cycles(1500);
       core_and_ahb_reset_case();
+      snoop_after_reset_case();
       drain_and_audit(20000);
+    endtask
+
+    // Order a BISnp for the first flit whose half 1 reaches the block at the given core cycle after the release
+    task automatic snoop_at_cycle(int line, int snoop_type, int cycle, output int id, output realtime key);
+      realtime due = core_release_time + cycle * core_period;
+      realtime start;
+      while (device.half_key(device.next_start_of_build(), 1) < due) begin
+        wait_cycles(1);
+      end
+      order_snoop(line, snoop_type, 0);
+      start = $realtime;
+      while (device.line_snoop[line] < 0 && $realtime - start < 200.0) begin
+        wait_cycles(1);
+      end
+      id = device.line_snoop[line];
+      key = (id >= 0) ? device.snoops[id].key : 0.0;
+    endtask
+
+    // Core reset in traffic with RESPONSE_WAIT 100, then a BISnp on an idle line at cycle 66 after the release,
+    // one later in the shadow clear and one late in the wait. The device forgets its snoops at the reset, so
+    // these are its first. Each must get its BIRsp once the credits are loaded, count in SNOOPS, make no
+    // record and leave its line in the snoop's state. MAX_OUTSTANDING is 0 from the reset until that has been
+    // checked, so that no request takes the lines first.
+    task automatic snoop_after_reset_case();
+      int targets[3];
+      int types[3] = '{0, 1, 0};
+      string names[3] = '{"first, in the clear", "later in the clear", "late in RESPONSE_WAIT"};
+      string kinds[2] = '{"BISnpInv", "BISnpData"};
+      int lines[$];
+      int ids[3];
+      realtime keys[3];
+      longint answered[3];
+      realtime fall;
+      realtime limit;
+      logic [31:0] status;
+      counters_t after;
+      bit missed = 0;
+      int saved_rate = device.snoop_per_thousand;
+      int saved_outstanding = cfg_max_outstanding;
+
+      cfg_response_wait = 100;
+      targets = '{66, 170, 256 + cfg_response_wait - 20};
+      u_ahb.write(REG_RESPONSE_WAIT, cfg_response_wait);
+      wait_cycles(600);
+      check(device.output_queue.size() + device.input_queue.size() > 0, "BISnp after a core reset: no traffic at the reset");
+      read_latency("before the core reset");
+
+      // Core reset in traffic, held for more than 4 cycles of every clock
+      #0.37;
+      fall = $realtime;
+      core_rst_n = 1'b0;
+      device.core_reset();
+      reference.core_reset();
+      log_read_index = 0;
+      device.snoop_per_thousand = 0;
+      cfg_max_outstanding = 0;
+      u_ahb.write(REG_MAX_OUTSTANDING, cfg_max_outstanding);
+      #(fall + 30.0 - $realtime);
+      core_rst_n = 1'b1;
+      core_release_time = $realtime;
+      device.enable(cfg_credit, cfg_max_outstanding);
+      expected_realigns = 0;
+      $display("BISnp after a core reset: reset held %0.1f ns, RESPONSE_WAIT %0d, %0d old answers at the device",
+               core_release_time - fall, cfg_response_wait, device.old_responses());
+
+      // Send a SKP ordered set at once, so that the lanes align well ahead of cycle 66
+      wait_cycles(8);
+      device.entries_since_skp = device.skp_interval;
+      do begin
+        u_ahb.read(REG_STATUS, status);
+      end while (!status[0] && $realtime < core_release_time + 56.0 * core_period);
+      check(status[0], $sformatf("BISnp after a core reset: lanes not aligned %0.0f cycles after the release",
+                                 ($realtime - core_release_time) / core_period));
+      $display("BISnp after a core reset: lanes aligned by cycle %0.0f", ($realtime - core_release_time) / core_period);
+
+      // Three BISnps on idle lines, the old answers sent after the first
+      for (int k = 0; k < 3; k++) begin
+        int line = idle_line(lines);
+        lines.push_back(line);
+        answered[k] = device.birsp_on_line[line];
+        snoop_at_cycle(line, types[k], targets[k], ids[k], keys[k]);
+        if (ids[k] < 0) begin
+          fail($sformatf("BISnp after a core reset: BISnp %s on line %0d never sent", names[k], line));
+          missed = 1;
+          continue;
+        end
+        $display("BISnp after a core reset: %s %s on line %0d BI-ID %0d, at the block at cycle %0.1f", kinds[types[k]],
+                 names[k], line, ids[k], (keys[k] - core_release_time) / core_period);
+        if (k == 0) begin
+          device.output_paused = 0;
+        end
+      end
+
+      // Check that the last one reached the block inside the wait
+      while ($realtime < keys[2] + 8.0 * core_period) begin
+        wait_cycles(1);
+      end
+      u_ahb.read(REG_STATUS, status);
+      $display("BISnp after a core reset: STATUS core ready %0d at cycle %0.0f", status[5],
+               ($realtime - core_release_time) / core_period);
+      check(status[5] == 0, $sformatf("BISnp after a core reset: core ready at cycle %0.0f, the last BISnp came after the wait",
+                                      ($realtime - core_release_time) / core_period));
+      check(device.old_responses() == 0, $sformatf("BISnp after a core reset: %0d old answers not sent before the wait ends",
+                                                   device.old_responses()));
+
+      // Wait for the three BIRsps
+      limit = core_release_time + (256 + cfg_response_wait + 200) * core_period;
+      while ((ids[0] >= 0 && device.snoops[ids[0]].used || ids[1] >= 0 && device.snoops[ids[1]].used ||
+              ids[2] >= 0 && device.snoops[ids[2]].used) && $realtime < limit) begin
+        wait_cycles(1);
+      end
+      for (int k = 0; k < 3; k++) begin
+        if (ids[k] >= 0 && (device.snoops[ids[k]].used || device.birsp_on_line[lines[k]] != answered[k] + 1)) begin
+          fail($sformatf("BISnp after a core reset: %s on line %0d BI-ID %0d got no BIRsp by cycle %0d",
+                         names[k], lines[k], ids[k], 256 + cfg_response_wait + 200));
+          missed = 1;
+        end
+      end
+      wait_cycles(20);
+      snapshot(after);
+      $display("BISnp after a core reset: SNOOPS %0d, ERRORS %0d, %0d records, core ready %0d at cycle %0d",
+               after.snoops, after.errors, after.log_status[4:0], after.status[5], after.cycles);
+      check(after.snoops == 3, $sformatf("BISnp after a core reset: SNOOPS %0d, 3 expected", after.snoops));
+      check(after.errors == 0 && after.log_status == 0, $sformatf(
+            "BISnp after a core reset: ERRORS %0d and LOG_STATUS %h, no record expected", after.errors, after.log_status));
+
+      // The device's line and the shadow both in the snoop's state
+      check(reference.snoops == 3, $sformatf("BISnp after a core reset: the reference committed %0d BISnps, 3 expected",
+                                             reference.snoops));
+      for (int k = 0; k < 3; k++) begin
+        int expected = types[k] ? META_S : META_I;
+        check(device.memory_meta[lines[k]] == expected && reference.shadow_meta[lines[k]] == expected &&
+              !reference.shadow_valid[lines[k]],
+              $sformatf("BISnp after a core reset: line %0d meta-state %0d at the device, %0d in the shadow (valid %0d), %0d expected",
+                        lines[k], device.memory_meta[lines[k]], reference.shadow_meta[lines[k]],
+                        reference.shadow_valid[lines[k]], expected));
+      end
+
+      // Traffic again, after a fresh reset if a BISnp was lost
+      cfg_max_outstanding = saved_outstanding;
+      device.snoop_per_thousand = saved_rate;
+      if (missed) begin
+        $display("BISnp after a core reset: a core reset to clear the lost BISnps");
+        quiet_core_reset();
+      end
+      u_ahb.write(REG_MAX_OUTSTANDING, cfg_max_outstanding);
+      device.max_outstanding = cfg_max_outstanding;
+      wait_cycles(1500);
     endtask
 
     // Core and AHB reset together, the core released first. The configuration that the AHB block held
@@ -2240,8 +2389,146 @@ module hex_tb;
       // tx_ready low for a long run
       u_sink.low_cycles = 300;
       wait_cycles(800);
+      u_sink.ready_per_thousand = 800;
+      drain(20000);
+
+      // Reads held behind BISnps, with one to four Req credits
+      for (int credits = 1; credits <= 4; credits++) begin
+        held_read_snoop_case(credits);
+      end
+      cfg_credit = 32'h020204;
+      u_ahb.write(REG_CREDIT_INIT, cfg_credit);
       u_sink.ready_per_thousand = 1000;
+      enable_generator();
+      wait_cycles(300);
       drain_and_audit(20000);
+    endtask
+
+    function automatic longint requests_received();
+      return device.received_reads + device.received_writes + device.received_conflicts;
+    endfunction
+
+    // The device snoops the line of every MemRd that it takes and holds the read, and its Req credit, until the
+    // BIRsp. A MemRd must leave one Req credit for the BIConflict, so with one credit no MemRd is made, and with
+    // two to four at most one fewer reads are held. Every BISnp must get its BIRsp, after the BIConflictAck where
+    // a request is in flight, within budget cycles of reaching the block, and requests must never stop for
+    // longer than that.
+    task automatic held_read_snoop_case(int credits);
+      int budget = 1000;
+      int window = 1500;
+      longint reads = device.received_reads;
+      longint writes = device.received_writes;
+      longint conflicts = device.received_conflicts;
+      longint answers = device.received_birsp;
+      longint conflict_answers = device.stat_conflict_answers;
+      longint requests;
+      realtime start;
+      realtime last_request;
+      realtime longest_gap = 0.0;
+      realtime longest_open = 0.0;
+      int held;
+      int most_held = 0;
+      bit stalled = 0;
+      bit late[256];
+      int saved_latency_min = device.latency_min;
+      int saved_latency_max = device.latency_max;
+      int saved_conflict_latency = device.conflict_latency;
+
+      // Start from every credit returned, with the count under test
+      while (device.pending_return[CLASS_REQ] + device.pending_return[CLASS_RWD] + device.pending_return[CLASS_BIRSP] > 0) begin
+        wait_cycles(1);
+      end
+      cfg_credit = 32'h204000 | credits;
+      cfg_mix = 32'h40;
+      u_ahb.write(REG_CREDIT_INIT, cfg_credit);
+      u_ahb.write(REG_MIX, cfg_mix);
+      device.latency_min = 40;
+      device.latency_max = 80;
+      device.conflict_latency = 10;
+      device.snoop_reads = 1;
+      device.snoop_write_per_thousand = 300;
+      foreach (late[id]) begin
+        late[id] = 0;
+      end
+      $display("held reads, Req %0d: CREDIT_INIT %h, a BISnp on every MemRd taken", credits, cfg_credit);
+      enable_generator();
+
+      // Watch the requests, the held reads and the open BISnps
+      start = $realtime;
+      last_request = start;
+      requests = requests_received();
+      while ($realtime - start < window * core_period) begin
+        wait_cycles(1);
+        if (requests_received() != requests) begin
+          requests = requests_received();
+          last_request = $realtime;
+        end
+        if ($realtime - last_request > longest_gap) begin
+          longest_gap = $realtime - last_request;
+        end
+        held = 0;
+        foreach (device.input_queue[i]) begin
+          if (device.input_queue[i].op == OP_MEMRD && !device.input_queue[i].old) begin
+            held++;
+          end
+        end
+        if (held > most_held) begin
+          most_held = held;
+        end
+        for (int id = 0; id < 256; id++) begin
+          if (device.snoops[id].used && device.snoops[id].placed && !device.snoops[id].overflow) begin
+            realtime age = $realtime - device.snoops[id].key;
+            if (age > longest_open) begin
+              longest_open = age;
+            end
+            if (age > budget * core_period && !late[id]) begin
+              late[id] = 1;
+              stalled = 1;
+              fail($sformatf("held reads, Req %0d: BISnp BI-ID %0d line %0d has no BIRsp %0d cycles after it reached the block (%0d BIConflicts, %0d reads held)",
+                             credits, id, device.snoops[id].line, budget, device.received_conflicts - conflicts, held));
+            end
+          end
+        end
+      end
+      reads = device.received_reads - reads;
+      writes = device.received_writes - writes;
+      conflicts = device.received_conflicts - conflicts;
+      answers = device.received_birsp - answers;
+      conflict_answers = device.stat_conflict_answers - conflict_answers;
+      $display("held reads, Req %0d: %0d MemRd, %0d MemWr, %0d BIConflict, %0d BIRsp (%0d after a BIConflictAck) in %0d cycles",
+               credits, reads, writes, conflicts, answers, conflict_answers, window);
+      $display("held reads, Req %0d: largest count of reads held %0d, longest BISnp open %0.0f cycles, longest request gap %0.0f cycles",
+               credits, most_held, longest_open / core_period, longest_gap / core_period);
+
+      // The interface's promises and the credit rule
+      if (longest_gap > budget * core_period) begin
+        stalled = 1;
+        fail($sformatf("held reads, Req %0d: no request for %0.0f cycles, %0d BISnps open", credits,
+                       longest_gap / core_period, device.outstanding_snoops));
+      end
+      if (credits == 1) begin
+        check(reads == 0, $sformatf("held reads, Req 1: %0d MemRd made, each takes the one Req credit that a BIConflict needs",
+                                    reads));
+      end else begin
+        check(most_held <= credits - 1, $sformatf("held reads, Req %0d: %0d reads held at once, the limit is %0d",
+                                                  credits, most_held, credits - 1));
+        check(reads > 0, $sformatf("held reads, Req %0d: no MemRd made", credits));
+      end
+      check(conflict_answers > 0, $sformatf("held reads, Req %0d: no BISnp answered after a BIConflictAck", credits));
+      check(writes > 0, $sformatf("held reads, Req %0d: no MemWr made", credits));
+
+      // Stop, and free a stalled block by serving the held reads
+      device.snoop_reads = 0;
+      device.snoop_write_per_thousand = 0;
+      if (stalled) begin
+        $display("held reads, Req %0d: serving the held requests to end the stall", credits);
+        device.hold_on_snoop = 0;
+      end
+      drain(20000);
+      device.hold_on_snoop = 1;
+      device.latency_min = saved_latency_min;
+      device.latency_max = saved_latency_max;
+      device.conflict_latency = saved_conflict_latency;
     endtask
 
     // Scenarios from the protocol models
