@@ -418,7 +418,7 @@ package hex_reference;
         commit_key_floor = item.key;
       end
       process_tx_before(commit_key_floor);
-      // A BISnp is no response, so it takes effect during RESPONSE_WAIT as well
+      // A BISnp is no response, so it takes effect during the clear and RESPONSE_WAIT as well
       if (discard_before_issue && item.kind != KIND_BISNP &&
           (first_issue_after_reset < 0.0 || item.key < first_issue_after_reset)) begin
         discarded++;
@@ -476,8 +476,10 @@ package hex_reference;
       int index = -1;
       int result;
       answer_t answer;
+      // Take the oldest entry. A snoop committed here after this Ack's key may already hold the tag again,
+      // since the block reuses a BIConflict tag once its Ack has retired it.
       for (int i = 0; i < held.size(); i++) begin
-        if (held[i].conflict_tag == tag) begin
+        if (held[i].conflict_tag == tag && index < 0) begin
           index = i;
         end
       end

@@ -1209,6 +1209,11 @@ module hex_tb;
       reference.core_reset();
       log_read_index = 0;
       device.snoop_per_thousand = 0;
+
+      // Send a SKP ordered set during the reset, so that the next may follow 4 flits later
+      if (device.entries_since_skp >= 3) begin
+        device.entries_since_skp = device.skp_interval;
+      end
       cfg_max_outstanding = 0;
       u_ahb.write(REG_MAX_OUTSTANDING, cfg_max_outstanding);
       #(fall + 30.0 - $realtime);
@@ -1219,8 +1224,11 @@ module hex_tb;
       $display("BISnp after a core reset: reset held %0.1f ns, RESPONSE_WAIT %0d, %0d old answers at the device",
                core_release_time - fall, cfg_response_wait, device.old_responses());
 
-      // Send a SKP ordered set at once, so that the lanes align well ahead of cycle 66
+      // Send a SKP ordered set soon, at least 4 flits after the last, so that the lanes align well ahead of cycle 66
       wait_cycles(8);
+      while (device.entries_since_skp < 3) begin
+        wait_cycles(1);
+      end
       device.entries_since_skp = device.skp_interval;
       do begin
         u_ahb.read(REG_STATUS, status);
@@ -1270,6 +1278,9 @@ module hex_tb;
           fail($sformatf("BISnp after a core reset: %s on line %0d BI-ID %0d got no BIRsp by cycle %0d",
                          names[k], lines[k], ids[k], 256 + cfg_response_wait + 200));
           missed = 1;
+        end else if (ids[k] >= 0) begin
+          $display("BISnp after a core reset: BIRsp BI-ID %0d at the device at cycle %0.1f", ids[k],
+                   (device.last_birsp_time[lines[k]] - core_release_time) / core_period);
         end
       end
       wait_cycles(20);
@@ -2409,10 +2420,11 @@ module hex_tb;
     endfunction
 
     // The device snoops the line of every MemRd that it takes and holds the read, and its Req credit, until the
-    // BIRsp. A MemRd must leave one Req credit for the BIConflict, so with one credit no MemRd is made, and with
-    // two to four at most one fewer reads are held. Every BISnp must get its BIRsp, after the BIConflictAck where
-    // a request is in flight, within budget cycles of reaching the block, and requests must never stop for
-    // longer than that.
+    // BIRsp. It also snoops some MemWr lines and random lines. A MemRd must leave one Req credit for the
+    // BIConflict, so with two to four credits at most one fewer reads are held, and requests must never stop
+    // for longer than the budget. With one credit no MemRd is made, and the generator stops at its first
+    // MemRd, so writes with a WRITE_SHARE of 255 carry that case until then. Every BISnp must get its BIRsp,
+    // after the BIConflictAck where a request is in flight, within budget cycles of reaching the block.
     task automatic held_read_snoop_case(int credits);
       int budget = 1000;
       int window = 1500;
@@ -2426,6 +2438,8 @@ module hex_tb;
       realtime last_request;
       realtime longest_gap = 0.0;
       realtime longest_open = 0.0;
+      realtime window_end = 0.0;
+      int young;
       int held;
       int most_held = 0;
       bit stalled = 0;
@@ -2433,13 +2447,14 @@ module hex_tb;
       int saved_latency_min = device.latency_min;
       int saved_latency_max = device.latency_max;
       int saved_conflict_latency = device.conflict_latency;
+      int saved_snoop_rate = device.snoop_per_thousand;
 
       // Start from every credit returned, with the count under test
       while (device.pending_return[CLASS_REQ] + device.pending_return[CLASS_RWD] + device.pending_return[CLASS_BIRSP] > 0) begin
         wait_cycles(1);
       end
       cfg_credit = 32'h204000 | credits;
-      cfg_mix = 32'h40;
+      cfg_mix = (credits == 1) ? 32'hFF : 32'h40;
       u_ahb.write(REG_CREDIT_INIT, cfg_credit);
       u_ahb.write(REG_MIX, cfg_mix);
       device.latency_min = 40;
@@ -2447,24 +2462,35 @@ module hex_tb;
       device.conflict_latency = 10;
       device.snoop_reads = 1;
       device.snoop_write_per_thousand = 300;
+      device.snoop_per_thousand = 50;
       foreach (late[id]) begin
         late[id] = 0;
       end
-      $display("held reads, Req %0d: CREDIT_INIT %h, a BISnp on every MemRd taken", credits, cfg_credit);
+      $display("held reads, Req %0d: CREDIT_INIT %h, WRITE_SHARE %0d, a BISnp on every MemRd taken", credits, cfg_credit,
+               cfg_mix);
       enable_generator();
 
-      // Watch the requests, the held reads and the open BISnps
+      // Watch the requests, the held reads and the open BISnps. After the window no BISnp is ordered, and the
+      // watch goes on until every open one is answered or past the budget.
       start = $realtime;
       last_request = start;
       requests = requests_received();
-      while ($realtime - start < window * core_period) begin
+      do begin
         wait_cycles(1);
-        if (requests_received() != requests) begin
-          requests = requests_received();
-          last_request = $realtime;
-        end
-        if ($realtime - last_request > longest_gap) begin
-          longest_gap = $realtime - last_request;
+        young = 0;
+        if ($realtime - start < window * core_period) begin
+          if (requests_received() != requests) begin
+            requests = requests_received();
+            last_request = $realtime;
+          end
+          if ($realtime - last_request > longest_gap) begin
+            longest_gap = $realtime - last_request;
+          end
+        end else if (window_end == 0.0) begin
+          window_end = $realtime;
+          device.snoop_reads = 0;
+          device.snoop_write_per_thousand = 0;
+          device.snoop_per_thousand = 0;
         end
         held = 0;
         foreach (device.input_queue[i]) begin
@@ -2481,7 +2507,9 @@ module hex_tb;
             if (age > longest_open) begin
               longest_open = age;
             end
-            if (age > budget * core_period && !late[id]) begin
+            if (age <= budget * core_period) begin
+              young++;
+            end else if (!late[id]) begin
               late[id] = 1;
               stalled = 1;
               fail($sformatf("held reads, Req %0d: BISnp BI-ID %0d line %0d has no BIRsp %0d cycles after it reached the block (%0d BIConflicts, %0d reads held)",
@@ -2489,37 +2517,38 @@ module hex_tb;
             end
           end
         end
-      end
+      end while (window_end == 0.0 || young > 0 ||
+                 device.snoop_orders.size() > 0 && $realtime - window_end < budget * core_period);
       reads = device.received_reads - reads;
       writes = device.received_writes - writes;
       conflicts = device.received_conflicts - conflicts;
       answers = device.received_birsp - answers;
       conflict_answers = device.stat_conflict_answers - conflict_answers;
-      $display("held reads, Req %0d: %0d MemRd, %0d MemWr, %0d BIConflict, %0d BIRsp (%0d after a BIConflictAck) in %0d cycles",
-               credits, reads, writes, conflicts, answers, conflict_answers, window);
+      $display("held reads, Req %0d: %0d MemRd, %0d MemWr, %0d BIConflict, %0d BIRsp (%0d after a BIConflictAck) in %0.0f cycles",
+               credits, reads, writes, conflicts, answers, conflict_answers, ($realtime - start) / core_period);
       $display("held reads, Req %0d: largest count of reads held %0d, longest BISnp open %0.0f cycles, longest request gap %0.0f cycles",
                credits, most_held, longest_open / core_period, longest_gap / core_period);
 
       // The interface's promises and the credit rule
-      if (longest_gap > budget * core_period) begin
-        stalled = 1;
-        fail($sformatf("held reads, Req %0d: no request for %0.0f cycles, %0d BISnps open", credits,
-                       longest_gap / core_period, device.outstanding_snoops));
-      end
       if (credits == 1) begin
         check(reads == 0, $sformatf("held reads, Req 1: %0d MemRd made, each takes the one Req credit that a BIConflict needs",
                                     reads));
+        $display("held reads, Req 1: no request in the last %0.0f cycles of the window", (window_end - last_request) / core_period);
       end else begin
+        if (longest_gap > budget * core_period) begin
+          stalled = 1;
+          fail($sformatf("held reads, Req %0d: no request for %0.0f cycles, %0d BISnps open", credits,
+                         longest_gap / core_period, device.outstanding_snoops));
+        end
         check(most_held <= credits - 1, $sformatf("held reads, Req %0d: %0d reads held at once, the limit is %0d",
                                                   credits, most_held, credits - 1));
         check(reads > 0, $sformatf("held reads, Req %0d: no MemRd made", credits));
       end
       check(conflict_answers > 0, $sformatf("held reads, Req %0d: no BISnp answered after a BIConflictAck", credits));
-      check(writes > 0, $sformatf("held reads, Req %0d: no MemWr made", credits));
+      check(writes > 0, $sformatf("held reads, Req %0d: no MemWr made, so no write line was snooped", credits));
 
       // Stop, and free a stalled block by serving the held reads
-      device.snoop_reads = 0;
-      device.snoop_write_per_thousand = 0;
+      device.snoop_per_thousand = saved_snoop_rate;
       if (stalled) begin
         $display("held reads, Req %0d: serving the held requests to end the stall", credits);
         device.hold_on_snoop = 0;

@@ -1,0 +1,41 @@
+# Top-level testbench on bad RTL
+
+BENCH_BAD := build/bench_bad
+
+.PHONY: bench-held-reads-bad bench-snoop-after-reset-bad
+
+# A MemRd that may take the last Req credit must stall the held-read item of
+# the credits run with its BISnps unanswered
+bench-held-reads-bad:
+	@rm -rf $(BENCH_BAD)/held_reads
+	@mkdir -p $(BENCH_BAD)/held_reads
+	@cp -r rtl model tb scripts tests design.json $(BENCH_BAD)/held_reads/
+	patch -s -d $(BENCH_BAD)/held_reads -p1 < tests/cases/bad_read_credit.patch
+	@echo "== bench_held_reads_bad (must fail on the held-read item of the credits run)"
+	@if $(BENCH_BAD)/held_reads/scripts/run_bench.sh credits > $(BENCH_BAD)/held_reads.log 2>&1; then \
+	  echo "== bench_held_reads_bad: the bench passed the changed RTL"; exit 1; \
+	fi; \
+	log=$(BENCH_BAD)/held_reads/build/bench/test_credits.log; \
+	if ! grep -E "held reads, Req 1: BISnp BI-ID [0-9]+ line [0-9]+ has no BIRsp" $$log || \
+	   ! grep -E "held reads, Req 4: BISnp BI-ID [0-9]+ line [0-9]+ has no BIRsp" $$log || \
+	   ! grep -m 1 -E "MemRd tag [0-9]+ line [0-9]+ spent the last Req credit" $$log; then \
+	  tail -n 20 $(BENCH_BAD)/held_reads.log; echo "== bench_held_reads_bad: failed, but not on the held-read checks"; exit 1; \
+	fi
+
+# A BISnp dropped while the core is not ready must fail the core_reset run's
+# item on BISnps after a core reset
+bench-snoop-after-reset-bad:
+	@rm -rf $(BENCH_BAD)/snoop_after_reset
+	@mkdir -p $(BENCH_BAD)/snoop_after_reset
+	@cp -r rtl model tb scripts tests design.json $(BENCH_BAD)/snoop_after_reset/
+	patch -s -d $(BENCH_BAD)/snoop_after_reset -p1 < tests/cases/bad_snoop_in_wait.patch
+	@echo "== bench_snoop_after_reset_bad (must fail on the BISnps after a core reset)"
+	@if $(BENCH_BAD)/snoop_after_reset/scripts/run_bench.sh core_reset > $(BENCH_BAD)/snoop_after_reset.log 2>&1; then \
+	  echo "== bench_snoop_after_reset_bad: the bench passed the changed RTL"; exit 1; \
+	fi; \
+	log=$(BENCH_BAD)/snoop_after_reset/build/bench/test_core_reset.log; \
+	if ! grep -E "BISnp after a core reset: first, in the clear on line [0-9]+ BI-ID [0-9]+ got no BIRsp" $$log || \
+	   ! grep -E "BISnp after a core reset: late in RESPONSE_WAIT on line [0-9]+ BI-ID [0-9]+ got no BIRsp" $$log || \
+	   ! grep -E "BISnp after a core reset: SNOOPS 0, 3 expected" $$log; then \
+	  tail -n 20 $(BENCH_BAD)/snoop_after_reset.log; echo "== bench_snoop_after_reset_bad: failed, but not on the BISnp checks"; exit 1; \
+	fi

@@ -174,7 +174,9 @@ later stages), `make signoff` (every stage to GDS, then the whole sign-off
 run and the own reports: `clock-report`, `cell-report`, `gray-report`,
 `scan-shift` and `reset-sim`; hours), each own report's `-bad` target, `make scan-shift`
 (shift simulation through every chain), `make bench` (the testbench outside
-sign-off), `make model` (the Murphi models, outside CI; needs the Debian
+sign-off) with `make bench-held-reads-bad` and `make bench-snoop-after-reset-bad`
+(its credits and core_reset runs on RTL that lacks the Req credit for a
+BIConflict or drops a BISnp before the core is ready), `make model` (the Murphi models, outside CI; needs the Debian
 package rumur) with its `-bad` target, `make proof-beat-buffer` (a SymbiYosys proof of the checker's
 beat buffer under the flit order, outside CI) with its `-bad` target,
 `make proof-receive-latency` (the receive latency bound, undecided) with its
