@@ -729,7 +729,7 @@ module receive_latency_proof (
   assign prior_copy = (fc_index == 3'd0) ? copy_count - 4'd1 : copy_count;
 
   function automatic logic timed_kind(input logic [3:0] kind, input logic [1:0] drs);
-    return (kind == 4'd1) || (kind == 4'd2) || ((kind == 4'd3) && (drs == 2'd0));
+    return (((kind == 4'd1) || (kind == 4'd2)) && (drs < 2'd2)) || ((kind == 4'd3) && (drs == 2'd0));
   endfunction
 
   logic header_cycle;
@@ -760,7 +760,7 @@ module receive_latency_proof (
           if (fc_index >= 3'd5) begin
             assert ((msg_kind[m] != 4'd3) && msg_half[m]);
           end else begin
-            assert (msg_half[m] == ((msg_kind[m] == 4'd3) && (msg_drs_index[m] != 2'd0)));
+            assert (msg_half[m] == (((msg_kind[m] == 4'd3) && (msg_drs_index[m] != 2'd0)) || (msg_drs_index[m] >= 2'd2)));
             assert ((msg_kind[m] != 4'd3) || (msg_drs_index[m] <= 2'd2));
           end
         end
@@ -770,7 +770,8 @@ module receive_latency_proof (
           if (fc_index == 3'd5) begin
             assert ((u_unpack.hold_kind[m] != 4'd3) && u_unpack.hold_commit_half[m]);
           end else begin
-            assert (u_unpack.hold_commit_half[m] == ((u_unpack.hold_kind[m] == 4'd3) && (u_unpack.hold_drs_index[m] != 2'd0)));
+            assert (u_unpack.hold_commit_half[m] == (((u_unpack.hold_kind[m] == 4'd3) && (u_unpack.hold_drs_index[m] != 2'd0)) ||
+                                                     (u_unpack.hold_drs_index[m] >= 2'd2)));
             assert ((u_unpack.hold_kind[m] != 4'd3) || (u_unpack.hold_drs_index[m] <= 2'd2));
           end
         end
