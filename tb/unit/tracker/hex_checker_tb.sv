@@ -381,15 +381,15 @@ module hex_checker_tb;
   int           completion_flit [0:511];
   int           completion_slot [0:511];
   int           snoops_sent;
-  int           snoops_discarded;
+  int           snoops_waiting;
   int           snoops_refused;
   int           largest_snoops_open;
   int           requests_held;
   int           acks_deferred;
 
   // Completions sent ahead of the BIConflictAck that resolves their line but
-  // committed after it, as a second or third DRS is when its half 1 is lost.
-  // Acks are numbered per line in the order that the device sends them.
+  // committed after it, which slot order keeps from happening. Acks are
+  // numbered per line in the order that the device sends them.
   int           acks_on_line [0:511];
   int           ack_number [0:255];
   int           acks_before [0:255];
@@ -438,6 +438,14 @@ module hex_checker_tb;
   int            logged_before_reset;
   int            records_before_reset;
   int            credits_after_reset;
+
+  // Copies as sent, to place each message in its slot
+  logic [2047:0] sent_content [0:15];
+  logic          sent_consumed [0:15];
+  int            capture_slot [0:15];
+  int            behind_second_drs;
+  int            behind_second_drs_returned;
+  int            acks_behind_read;
 
   // Reference of the checker, fed by the unpack outputs and the verdicts
 
@@ -698,7 +706,10 @@ module hex_checker_tb;
     int status;
     while (ref_head != ref_tail) begin
       status = half_status(ref_copy[ref_head % REFERENCE_SLOTS], ref_half[ref_head % REFERENCE_SLOTS]);
-      if (!core_ready) begin
+
+      // Discard responses at once while the core is not ready. A BISnp is
+      // no response, so it waits for its verdict and takes effect.
+      if (!core_ready && (ref_class[ref_head % REFERENCE_SLOTS] != CLASS_SNOOP)) begin
         status = 2;
       end
       if (status == 0) begin
@@ -833,7 +844,7 @@ module hex_checker_tb;
         line = owed_line[tag];
       end
     end
-    if (core_ready && ((snoops_open >= SNOOP_LIMIT) || snoop_open[line])) begin
+    if ((snoops_open >= SNOOP_LIMIT) || snoop_open[line]) begin
       snoops_refused++;
       return;
     end
@@ -843,16 +854,14 @@ module hex_checker_tb;
     share = $urandom;
     word = {4'd4, 10'd0, 8'($urandom), share, line[8:0]};
 
-    // Count only what a block that is ready can answer
-    if (core_ready) begin
-      snoop_open[line] = 1'b1;
-      snoops_open++;
-      snoops_sent++;
-      if (snoops_open > largest_snoops_open) begin
-        largest_snoops_open = snoops_open;
-      end
-    end else begin
-      snoops_discarded++;
+    snoop_open[line] = 1'b1;
+    snoops_open++;
+    snoops_sent++;
+    if (snoops_open > largest_snoops_open) begin
+      largest_snoops_open = snoops_open;
+    end
+    if (!core_ready) begin
+      snoops_waiting++;
     end
   endtask
 
@@ -889,14 +898,19 @@ module hex_checker_tb;
   endtask
 
   // The BIRsp of a snoop answer reaches the device 4 to 15 cycles after the
-  // block makes it, ahead of any request that the block issues after it
+  // block makes it, ahead of any request that the block issues after it. An
+  // answer made while the core is not ready waits for the credits, which
+  // are loaded as the core becomes ready (marked -2 until then).
   task note_answer(input int line, input logic share);
-    answer_due[line] = cycle + 4 + ($urandom % 12);
+    answer_due[line] = core_ready ? cycle + 4 + ($urandom % 12) : -2;
     answer_share[line] = share;
   endtask
 
   task take_answers();
     for (int l = 0; l < 512; l++) begin
+      if (core_ready && (answer_due[l] == -2)) begin
+        answer_due[l] = cycle + 4 + ($urandom % 12);
+      end
       if (answer_due[l] == cycle) begin
         answer_due[l] = -1;
         device_meta[l] = answer_share[l] ? 2'd3 : 2'd0;
@@ -1147,6 +1161,9 @@ module hex_checker_tb;
       // A new copy forgets the verdicts of the copy sixteen before it
       verdict_known[ref_index(copy_id, 0)] = 0;
       verdict_known[ref_index(copy_id, 1)] = 0;
+      sent_content[copy_id] = copy_content;
+      sent_consumed[copy_id] = copy_consumed;
+      capture_slot[copy_id] = 0;
     end
     fc_valid = 1'b1;
     fc_data = copy_content[256 * copy_beat +: 256];
@@ -1269,16 +1286,116 @@ module hex_checker_tb;
     end
   endtask
 
-  // Take the unpack outputs into the reference
+  // Slots of a copy as the interface reads them
+
+  function automatic logic [31:0] slot_word(input logic [2047:0] flit, input int slot);
+    return flit[256 * ((slot < 4) ? 0 : 4) + 32 * (1 + slot % 4) +: 32];
+  endfunction
+
+  function automatic int drs_ahead(input logic [2047:0] flit, input int slot);
+    int count;
+    count = 0;
+    for (int s = 0; s < slot; s++) begin
+      if (slot_word(flit, s)[31:28] == 4'd3) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // Kind 0 is an empty slot. A DRS in half 1 or behind three others is bad.
+  function automatic int slot_class(input logic [2047:0] flit, input int slot);
+    int kind;
+    kind = slot_word(flit, slot)[31:28];
+    case (kind)
+      0, CLASS_CMP, CLASS_ACK, CLASS_SNOOP: return kind;
+      CLASS_DRS: return ((slot >= 4) || (drs_ahead(flit, slot) >= 3)) ? CLASS_BAD : CLASS_DRS;
+      default: return CLASS_BAD;
+    endcase
+  endfunction
+
+  // A message of half 0 at or behind the flit's second DRS commits with half 1
+  function automatic int commit_half(input logic [2047:0] flit, input int slot);
+    if (slot >= 4) begin
+      return 1;
+    end
+    return ((drs_ahead(flit, slot) + ((slot_word(flit, slot)[31:28] == 4'd3) ? 1 : 0)) >= 2) ? 1 : 0;
+  endfunction
+
+  // A returned copy whose half 0 was taken brings only what commits with half 1
+  function automatic logic slot_emitted(input logic [2047:0] flit, input logic consumed, input int slot);
+    return (slot_class(flit, slot) != 0) && !(consumed && (commit_half(flit, slot) == 0));
+  endfunction
+
+  // The timed message of a half is its first response that commits with it
+  function automatic logic slot_timed(input logic [2047:0] flit, input logic consumed, input int slot);
+    int class_here;
+    class_here = slot_class(flit, slot);
+    return slot_emitted(flit, consumed, slot) && (commit_half(flit, slot) == slot / 4) &&
+           ((class_here == CLASS_CMP) || (class_here == CLASS_ACK) || ((class_here == CLASS_DRS) && (drs_ahead(flit, slot) == 0)));
+  endfunction
+
+  function automatic logic slot_first(input logic [2047:0] flit, input logic consumed, input int slot);
+    for (int s = (slot / 4) * 4; s < slot; s++) begin
+      if (slot_timed(flit, consumed, s)) begin
+        return 1'b0;
+      end
+    end
+    return slot_timed(flit, consumed, slot);
+  endfunction
+
+  // Take the unpack outputs into the reference. Each message is matched to
+  // the next slot of its copy that the interface emits, and its commit half
+  // and timed flag come from that slot.
   task capture_unpack();
+    int copy;
+    int slot;
+    logic [2047:0] flit;
     for (int k = 0; k < 2; k++) begin
       if (msg_valid[k]) begin
+        copy = msg_flit_id[k];
+        flit = sent_content[copy];
+        slot = capture_slot[copy];
+        while ((slot < 8) && !slot_emitted(flit, sent_consumed[copy], slot)) begin
+          slot++;
+        end
+        capture_slot[copy] = slot + 1;
         ref_class[ref_tail % REFERENCE_SLOTS] = msg_kind[k];
         ref_fields[ref_tail % REFERENCE_SLOTS] = {msg_bi_id[k], msg_snoop_type[k], msg_line[k]};
-        ref_copy[ref_tail % REFERENCE_SLOTS] = msg_flit_id[k];
-        ref_half[ref_tail % REFERENCE_SLOTS] = msg_half[k];
+        ref_copy[ref_tail % REFERENCE_SLOTS] = copy;
         ref_drs[ref_tail % REFERENCE_SLOTS] = msg_drs_index[k];
-        ref_first[ref_tail % REFERENCE_SLOTS] = msg_first[k];
+        if (slot >= 8) begin
+          fail($sformatf("message of class %0d from copy %0d, which has no slot left for it", msg_kind[k], copy));
+          ref_half[ref_tail % REFERENCE_SLOTS] = msg_half[k];
+          ref_first[ref_tail % REFERENCE_SLOTS] = msg_first[k];
+        end else begin
+          if ((msg_kind[k] != slot_class(flit, slot)) || ({msg_bi_id[k], msg_snoop_type[k], msg_line[k]} != slot_word(flit, slot)[17:0])) begin
+            fail($sformatf("message of class %0d fields %h from copy %0d, expected class %0d fields %h of slot %0d", msg_kind[k],
+                           {msg_bi_id[k], msg_snoop_type[k], msg_line[k]}, copy, slot_class(flit, slot), slot_word(flit, slot)[17:0], slot));
+          end
+          ref_half[ref_tail % REFERENCE_SLOTS] = commit_half(flit, slot);
+          if ((slot < 4) && (commit_half(flit, slot) == 1) && (slot_class(flit, slot) != CLASS_DRS)) begin
+            behind_second_drs++;
+            if (sent_consumed[copy]) begin
+              behind_second_drs_returned++;
+            end
+
+            // Count acks taken again behind a read of their own line
+            if (sent_consumed[copy] && (slot_class(flit, slot) == CLASS_ACK)) begin
+              for (int s = 0; s < slot; s++) begin
+                if ((slot_class(flit, s) == CLASS_DRS) && (tag_kind[slot_word(flit, s)[7:0]] == 1) &&
+                    (tag_line[slot_word(flit, s)[7:0]] == tag_line[slot_word(flit, slot)[7:0]])) begin
+                  acks_behind_read++;
+                end
+              end
+            end
+          end
+          ref_first[ref_tail % REFERENCE_SLOTS] = slot_first(flit, sent_consumed[copy], slot);
+          if ((msg_half[k] != commit_half(flit, slot)) || (msg_first[k] != slot_first(flit, sent_consumed[copy], slot))) begin
+            fail($sformatf("message of copy %0d slot %0d commits with half %0d timed %b, expected half %0d timed %b", copy, slot,
+                           msg_half[k], msg_first[k], commit_half(flit, slot), slot_first(flit, sent_consumed[copy], slot)));
+          end
+        end
         ref_tail++;
       end
     end
@@ -1568,7 +1685,10 @@ module hex_checker_tb;
       line_reserved_until[l] = -1;
     end
     snoops_sent = 0;
-    snoops_discarded = 0;
+    snoops_waiting = 0;
+    behind_second_drs = 0;
+    behind_second_drs_returned = 0;
+    acks_behind_read = 0;
     snoops_refused = 0;
     largest_snoops_open = 0;
     requests_held = 0;
@@ -1741,7 +1861,9 @@ module hex_checker_tb;
              seen_errors, logged, seen_lost, seen_latency, largest_latency);
     $display("hex_checker_tb: %0d BISnp commits found in the commit lanes of the cycle before", near_checks);
     $display("hex_checker_tb: device sent %0d BISnps (largest %0d unanswered, %0d refused at the limits, %0d to a block not ready), held %0d requests, deferred %0d BIConflictAcks",
-             snoops_sent, largest_snoops_open, snoops_refused, snoops_discarded, requests_held, acks_deferred);
+             snoops_sent, largest_snoops_open, snoops_refused, snoops_waiting, requests_held, acks_deferred);
+    $display("hex_checker_tb: %0d messages of half 0 behind a second DRS taken, %0d of them from a returned copy, %0d BIConflictAcks among those behind a read of their line",
+             behind_second_drs, behind_second_drs_returned, acks_behind_read);
     $display("hex_checker_tb: %0d completions sent ahead of their line's BIConflictAck committed after it", acks_overtaking);
     $display("hex_checker_tb: device faults: %0d data, %0d meta, %0d tag not in flight, %0d wrong kind, %0d reserved, %0d BISnp on a held line, %0d BISnp on a full table",
              fault_data, fault_meta, fault_no_tag, fault_wrong_kind, fault_reserved, fault_snoop_line, fault_snoop_full);
