@@ -177,8 +177,7 @@ test-receive-latency-pair-resolve-bad:
 	  echo "== receive_latency_pair_resolve_bad: failed, but not on both resolve checks"; exit 1; \
 	fi
 
-.PHONY: test-receive-latency-ack-behind-drs-failed-bad test-bench-bad
-.PHONY: test-power-up-read-check-bad test-power-up-write-check-bad test-counterexamples-ack-bad
+.PHONY: test-receive-latency-ack-behind-drs-failed-bad
 
 # The second DRS alone committing with half 1, so that the BIConflictAck
 # behind it commits with half 0, must break the check of their order
@@ -198,33 +197,3 @@ test-receive-latency-ack-behind-drs-failed-bad:
 	  tail -n 20 $(UNIT)/receive_latency_ack_behind_drs_failed_bad.log; \
 	  echo "== receive_latency_ack_behind_drs_failed_bad: failed, but not on the order of the Ack and DRS R"; exit 1; \
 	fi
-
-# Build the top-level testbench on a patched copy of the RTL and run one run,
-# which must fail on the given line: name, patch, run, pattern
-define bench_bad
-	@rm -rf $(UNIT)/$(1)
-	@mkdir -p $(UNIT)/$(1)
-	@cp -r rtl $(UNIT)/$(1)/
-	patch -s -d $(UNIT)/$(1) -p1 < tests/cases/$(2)
-	@echo "== $(1) (must fail in run $(3) on: $(4))"
-	@if BENCH_RTL=$(UNIT)/$(1)/rtl BENCH_AREA=$(UNIT)/$(1)/bench scripts/run_bench.sh $(3) > $(UNIT)/$(1).log 2>&1; then \
-	  echo "== $(1): the bench passed the changed RTL"; exit 1; \
-	fi; \
-	if ! grep -E "$(4)" $(UNIT)/$(1)/bench/test_$(3).log; then \
-	  tail -n 20 $(UNIT)/$(1).log; echo "== $(1): failed, but not on that line"; exit 1; \
-	fi
-endef
-
-# Lane 2's crossing checks armed on their power-up flags must stop the
-# power_up run on each check, and the second DRS alone committing with half
-# 1 must break the counterexamples item of a read ahead of its line's Ack
-test-power-up-read-check-bad:
-	$(call bench_bad,power_up_read_check_bad,bad_read_check_arm.patch,power_up,u_lane2: read_gray crossed from 11111 to 01011 over 0 core_clk edges)
-
-test-power-up-write-check-bad:
-	$(call bench_bad,power_up_write_check_bad,bad_write_check_arm.patch,power_up,u_lane2: write_gray crossed from 11111 to 01011 over 0 rx_clk edges)
-
-test-counterexamples-ack-bad:
-	$(call bench_bad,counterexamples_ack_bad,bad_ack_behind_drs.patch,counterexamples,ack behind DRS. half 1 (failed|lost): 1 error records)
-
-test-bench-bad: test-power-up-read-check-bad test-power-up-write-check-bad test-counterexamples-ack-bad

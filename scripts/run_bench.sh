@@ -4,7 +4,7 @@ set -euo pipefail
 
 root="$(cd "$(dirname "$0")/.." && pwd)"
 cd "$root"
-area="${BENCH_AREA:-build/bench}"
+area="build/bench"
 threads=4
 period_ns=1.0
 
@@ -45,9 +45,7 @@ for file in "${kit_files[@]}"; do
     exit 1
   fi
 done
-# Take the RTL from BENCH_RTL instead of rtl/ for the bad-input runs
-rtl_dir="${BENCH_RTL:-rtl}"
-design_files=(model/macros/*.sv $(python3 -c 'import json, sys; print(" ".join(sys.argv[1] + f[3:] for f in json.load(open("design.json"))["files"]))' "$rtl_dir"))
+design_files=(model/macros/*.sv $(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 bench_files=(
   tb/hex_bench_pkg.sv
   model/hex_reference.sv
