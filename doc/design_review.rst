@@ -7,7 +7,7 @@ reading of the plan added five cases (R13 to R17). The protocol models and
 the specification work added R18 to R24, and the testbench added R25 and
 R26. Release 2.0 changed the commit queue, and the directed tests, the
 reading of the changed plan by a reviewer who had no part in it, and the
-protocol models added R27 to R32, and the checker unit bench at 500 seeds added R33. Each row gives the failing case, its severity, the fix, and the
+protocol models added R27 to R32, and the checker unit bench at 500 seeds added R33. Tests on legal device behaviour and power-up added R34 to R36. Each row gives the failing case, its severity, the fix, and the
 testbench run (``+test=NAME``), model or flow run that covers it. High means
 that the block could not meet a requirement as planned, medium that it would
 only with luck or rework.
@@ -263,9 +263,37 @@ only with luck or rework.
        taken again from the returned copy, commits after it as a resolved
        read and logs a meta-state error on legal traffic.
      - medium
-     - None yet. Keeping link order needs the items behind a flit's second
-       DRS to wait for half 1 and to be taken again from the returned copy,
-       which changes the specification's *Flit check* and *Messages and
-       retire* and the testbench's reference model; listed as
-       ``ack_ahead_of_drs``.
-     - ``hex_checker_tb`` at seeds 403 and 420
+     - Every message at or behind a flit's second DRS commits with half 1,
+       so a lost half 1 drops them all and the returned copy brings them
+       back in slot order.
+     - ``counterexamples`` (ack behind DRS), ``make
+       test-receive-latency-ack-behind-drs-failed`` and ``-lost``,
+       ``hex_checker_tb`` at seeds 1 to 200
+   * - R34
+     - The device takes a MemRd with the block's only Req credit, sends a
+       BISnp for its line and holds the read and its credit until the
+       BIRsp. The block needs a BIConflict, which needs a Req credit, and
+       both sides wait for ever. Req counts of 2 to 4 do the same once held
+       reads hold every credit.
+     - high
+     - A MemRd is made only while it leaves a Req credit, which the
+       BIConflict then finds.
+     - ``credits`` (held reads, Req 1 to 4), and the device's check that
+       no MemRd spends the last Req credit in every run
+   * - R35
+     - A BISnp arrives after a core reset, during the clear or
+       ``RESPONSE_WAIT``. The checker treats it as a response and discards
+       it, so it is never answered and the device can never snoop the line
+       again.
+     - high
+     - A BISnp takes effect while the core is not ready, and its BIRsp
+       leaves once ``ENABLE`` has loaded the credits.
+     - ``core_reset`` (BISnp after a core reset), ``hex_checker_tb``
+   * - R36
+     - A lane clock starts only after its reset was released. The first
+       edge of the lane's pointer crossing checks compares power-up
+       contents and stops the simulation, although the lane comes up.
+     - low
+     - Each crossing check arms only once its flag has been low since
+       power-up. The checks are simulation code, so the netlist is unchanged.
+     - ``power_up`` (lane 2 from a failing power-up state)
