@@ -14,11 +14,13 @@ module hex_lane_single_tb #(
   logic rx_clk = 1'b0;
   logic core_rst_n = 1'b0;
   logic rx_rst_n = 1'b0;
+  logic rx_clock_on = 1'b1;
 
   always #0.5 core_clk = !core_clk;
 
   initial begin
     #0.23;
+    wait (rx_clock_on);
     forever #(rx_period_ns / 2.0) rx_clk = !rx_clk;
   end
 
@@ -191,10 +193,68 @@ module hex_lane_single_tb #(
     $display("  %0t ns: %s %b after %0d cycles", $time, name, level, cycles);
   endtask
 
-  initial begin
-    $timeformat(-9, 1, "", 0);
-    if ($value$plusargs("rx_period_ps=%f", rx_period_ns))
-      rx_period_ns = rx_period_ns / 1000.0;
+  // Report and stop
+  task automatic finish_test();
+    wait_cycles(4);
+    if (errors == 0)
+      $display("PASS");
+    else
+      $display("FAIL: %0d errors", errors);
+    $finish;
+  endtask
+
+  // Power-up contents that both pointer crossing checks would take for a
+  // crossing: flags set, and each synchronizer holding 01011 against the
+  // check's copy 11111. Nonblocking writes at time 0 land ahead of the first
+  // clock edge, and Verilator rejects blocking writes to registers that their
+  // own processes write with nonblocking ones.
+  task automatic set_failing_power_up();
+    u_lane.write_up <= 1'b1;
+    u_lane.read_check_armed <= 1'b1;
+    u_lane.read_gray_checked <= 5'b11111;
+    u_lane.u_read_gray_sync.stage1_reg <= 5'b11111;
+    u_lane.u_read_gray_sync.stage2_reg <= 5'b01011;
+    u_lane.read_up <= 1'b1;
+    u_lane.write_check_armed <= 1'b1;
+    u_lane.write_gray_checked <= 5'b11111;
+    u_lane.u_write_gray_sync.stage1_reg <= 5'b11111;
+    u_lane.u_write_gray_sync.stage2_reg <= 5'b01011;
+  endtask
+
+  // Lane clock that first starts 630 core cycles after every reset was
+  // released, from the failing power-up state. The lane must come up on its
+  // own with no assertion and deliver a flit.
+  task automatic late_clock_case();
+    $display("late lane clock: EB_DEPTH %0d, rx_clk period %0.1f ps, failing power-up state", EB_DEPTH, rx_period_ns * 1000.0);
+
+    // Pulse the lane reset with no rx_clk edge, then release the core
+    #5 rx_rst_n = 1'b0;
+    #5 rx_rst_n = 1'b1;
+    #10 core_rst_n = 1'b1;
+    $display("  %0t ns: lane reset pulsed and core reset released, rx_clk still stopped", $time);
+
+    // Start the lane clock 630 core cycles later
+    wait_cycles(630);
+    $display("  %0t ns: rx_clk starts 630 core cycles after the core reset, lane_up %b", $time, lane_up);
+    rx_clock_on = 1'b1;
+    wait_for(LANE_UP, 1'b1, 40);
+    check(head_valid === 1'b0 && occupancy == '0 && overflow === 1'b0, "lane not empty after it came up");
+
+    // Deliver a flit after a SKP
+    $display("  %0t ns: SKP and two flits", $time);
+    send(1'b1, 1'b0, 64'h5C);
+    send_flit_beats(100, 16);
+    wait_for(HEAD_VALID, 1'b1, 12);
+    for (int i = 0; i < 16; i++)
+      pop_one(100 + i, i % 8 == 0);
+    next_cycle();
+    check(read_valid === 1'b0 && occupancy == '0 && overflow === 1'b0, "lane not empty after the flits");
+    check(lane_up === 1'b1, "lane went down while delivering");
+    $display("  %0t ns: 16 beats delivered in order", $time);
+  endtask
+
+  // Reset, hunt, fill, drain, flush and resets in mid-traffic
+  task automatic lane_case();
     $display("single lane test: EB_DEPTH %0d, rx_clk period %0.1f ps", EB_DEPTH, rx_period_ns * 1000.0);
 
     // Leave reset
@@ -308,13 +368,24 @@ module hex_lane_single_tb #(
     wait_for(HEAD_VALID, 1'b1, 12);
     pop_one(1000, 1'b1);
     pop_one(1001, 1'b0);
+  endtask
 
-    wait_cycles(4);
-    if (errors == 0)
-      $display("PASS");
-    else
-      $display("FAIL: %0d errors", errors);
-    $finish;
+  initial begin
+    $timeformat(-9, 1, "", 0);
+    if ($value$plusargs("rx_period_ps=%f", rx_period_ns))
+      rx_period_ns = rx_period_ns / 1000.0;
+
+    // Late lane clock case alone, from its power-up state
+    if ($test$plusargs("late_clock")) begin
+      rx_clock_on = 1'b0;
+      rx_rst_n = 1'b1;
+      set_failing_power_up();
+      late_clock_case();
+    end
+    else begin
+      lane_case();
+    end
+    finish_test();
   end
 
   // Watchdog

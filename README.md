@@ -184,8 +184,11 @@ beat buffer under the flit order, outside CI) with its `-bad` target,
 `-bad` target where it names one: `make test-record-state` and `make
 test-record-state-early` (a DRS record's line state after a device fault),
 `make test-receive-latency` and `make test-receive-latency-cases` (every
-sequence that sets the receive latency bound, and the review's cases), and
-`make test-checker-seeds` (the checker unit bench at seeds 1 to 40). `scripts/clock_route_probe.sh` is a probe, not a check: it routes the clock nets of a tree-stage database alone and reads the clock report on their extraction (run cts_3).
+sequence that sets the receive latency bound, and the review's cases),
+`make test-checker-seeds` (the checker unit bench at seeds 1 to 40), and
+`make test-lane-late-clock` (a lane clock that first starts after the lane's
+reset, from a power-up state that the crossing checks could take for a
+crossing). `scripts/clock_route_probe.sh` is a probe, not a check: it routes the clock nets of a tree-stage database alone and reads the clock report on their extraction (run cts_3).
 
 The project needs these tools as installed on the machine: `signoff`, the
 project's sign-off command (1.6d); OpenROAD; Yosys with read_slang;
