@@ -296,4 +296,5 @@ only with luck or rework.
      - low
      - Each crossing check arms only once its flag has been low since
        power-up. The checks are simulation code, so the netlist is unchanged.
-     - ``power_up`` (lane 2 from a failing power-up state)
+     - ``make test-lane-late-clock`` (lane unit bench, from a failing
+       power-up state), ``power_up`` (lane 2's clock late)

@@ -3,7 +3,7 @@
 BENCH_BAD := build/bench_bad
 
 .PHONY: bench-held-reads-bad bench-snoop-after-reset-bad
-.PHONY: bench-power-up-read-check-bad bench-power-up-write-check-bad bench-counterexamples-ack-bad
+.PHONY: bench-counterexamples-ack-bad
 
 # A MemRd that may take the last Req credit must stall the held-read item of
 # the credits run with its BISnps unanswered
@@ -39,37 +39,6 @@ bench-snoop-after-reset-bad:
 	   ! grep -E "BISnp after a core reset: late in RESPONSE_WAIT on line [0-9]+ BI-ID [0-9]+ got no BIRsp" $$log || \
 	   ! grep -E "BISnp after a core reset: SNOOPS 0, 3 expected" $$log; then \
 	  tail -n 20 $(BENCH_BAD)/snoop_after_reset.log; echo "== bench_snoop_after_reset_bad: failed, but not on the BISnp checks"; exit 1; \
-	fi
-
-# Lane 2's crossing checks armed on their flags alone must stop the power_up
-# run, which starts lane 2's clock after its reset from a power-up state that
-# the checks would take for a crossing
-bench-power-up-read-check-bad:
-	@rm -rf $(BENCH_BAD)/read_check
-	@mkdir -p $(BENCH_BAD)/read_check
-	@cp -r rtl model tb scripts tests design.json $(BENCH_BAD)/read_check/
-	patch -s -d $(BENCH_BAD)/read_check -p1 < tests/cases/bad_read_check_arm.patch
-	@echo "== bench_power_up_read_check_bad (must stop on lane 2's read pointer check)"
-	@if $(BENCH_BAD)/read_check/scripts/run_bench.sh power_up > $(BENCH_BAD)/read_check.log 2>&1; then \
-	  echo "== bench_power_up_read_check_bad: the bench passed the changed RTL"; exit 1; \
-	fi; \
-	if ! grep -E "u_lane2: read_gray crossed from 11111 to 01011 over 0 core_clk edges" \
-	    $(BENCH_BAD)/read_check/build/bench/test_power_up.log; then \
-	  tail -n 20 $(BENCH_BAD)/read_check.log; echo "== bench_power_up_read_check_bad: failed, but not on the read pointer check"; exit 1; \
-	fi
-
-bench-power-up-write-check-bad:
-	@rm -rf $(BENCH_BAD)/write_check
-	@mkdir -p $(BENCH_BAD)/write_check
-	@cp -r rtl model tb scripts tests design.json $(BENCH_BAD)/write_check/
-	patch -s -d $(BENCH_BAD)/write_check -p1 < tests/cases/bad_write_check_arm.patch
-	@echo "== bench_power_up_write_check_bad (must stop on lane 2's write pointer check)"
-	@if $(BENCH_BAD)/write_check/scripts/run_bench.sh power_up > $(BENCH_BAD)/write_check.log 2>&1; then \
-	  echo "== bench_power_up_write_check_bad: the bench passed the changed RTL"; exit 1; \
-	fi; \
-	if ! grep -E "u_lane2: write_gray crossed from 11111 to 01011 over 0 rx_clk edges" \
-	    $(BENCH_BAD)/write_check/build/bench/test_power_up.log; then \
-	  tail -n 20 $(BENCH_BAD)/write_check.log; echo "== bench_power_up_write_check_bad: failed, but not on the write pointer check"; exit 1; \
 	fi
 
 # The second DRS alone committing with half 1, so that a BIConflictAck behind

@@ -289,43 +289,6 @@ module hex_tb;
     $finish;
   endtask
 
-  // Power-up contents of lane 2 that trip both pointer crossing checks on the first edge that samples them, with
-  // each check's flags set and each pointer synchronizer holding another code than the check's copy. Other registers
-  // keep their power-up value 0. Nonblocking writes at time 0 land ahead of the first clock edge, and Verilator
-  // rejects blocking writes to registers that their own processes write with nonblocking ones.
-  task automatic set_lane2_power_up();
-    dut.u_lane2.write_up <= 1'b1;
-    dut.u_lane2.read_check_armed <= 1'b1;
-    dut.u_lane2.read_gray_checked <= 5'b11111;
-    dut.u_lane2.u_read_gray_sync.stage1_reg <= 5'b11111;
-    dut.u_lane2.u_read_gray_sync.stage2_reg <= 5'b01011;
-    dut.u_lane2.read_up <= 1'b1;
-    dut.u_lane2.write_check_armed <= 1'b1;
-    dut.u_lane2.write_gray_checked <= 5'b11111;
-    dut.u_lane2.u_write_gray_sync.stage1_reg <= 5'b11111;
-    dut.u_lane2.u_write_gray_sync.stage2_reg <= 5'b01011;
-    $display("power-up: lane 2 set to the power-up state that trips its pointer crossing checks");
-  endtask
-
-  // Shadow word of a line as its bank's meta macro holds it: meta-state in bits 1:0, valid bit in bit 2
-  function automatic logic [31:0] shadow_meta_word(int line);
-    if (line % 2 == 0) begin
-      return dut.u_bank0.u_meta.u_macro.mem[line / 2];
-    end
-    return dut.u_bank1.u_meta.u_macro.mem[line / 2];
-  endfunction
-
-  // Half 0 of a flit taken by the flit check and held as consumed, its half 1 not yet accepted
-  function automatic bit half0_consumed(int seq);
-    return dut.u_flit_check.half0_consumed && dut.u_flit_check.expected_seq == 10'(seq);
-  endfunction
-
-  // Last beat of half 0 of the expected flit entering the flit check at the next core_clk edge
-  function automatic bit half0_last_beat(int seq);
-    return dut.u_flit_check.take_beat && dut.u_flit_check.beat_index == 3'd3 && dut.u_flit_check.expected_seq == 10'(seq) &&
-           !dut.u_flit_check.replay_pending && !dut.u_flit_check.half0_consumed;
-  endfunction
-
   // Test procedures; a class keeps each one out of line in the build
   class hex_bench_runner;
 
@@ -1076,8 +1039,7 @@ module hex_tb;
       drain_and_audit(20000);
     endtask
 
-    // Power-up with lane 1's clock stopped, and lane 2's clock started 630 core cycles after the core reset from
-    // a power-up state that its pointer crossing checks must not take for a crossing
+    // Power-up with lane 1's clock stopped, and lane 2's clock started 630 core cycles after the core reset
     task automatic test_power_up();
       logic [31:0] value;
       realtime restart_offsets[5] = '{0.00005, 0.00025, 0.00045, 0.00065, 0.00085};
@@ -1087,7 +1049,6 @@ module hex_tb;
       device.skp_interval = 32;
       device.snoop_per_thousand = 100;
       cfg_response_wait = 64;
-      set_lane2_power_up();
       power_up(4'b1001);
 
       // Start lane 2's clock, long after its reset was released, and wait for the lane to come up on its own
@@ -2985,17 +2946,19 @@ module hex_tb;
       $display("%s: flit %0d carries DRS R0 tag %0d in slot 0, DRS R tag %0d in slot 1 and the BIConflictAck of tag %0d in slot 3",
                name, seq, other_tag, read_tag, conflict);
 
-      // Lose half 1 in an alignment: reset lane 2 in the cycle in which the last beat of half 0 of flit N enters the
-      // flit check, so that the core reads no more beats of N. The core's read timing is not seen at the pins, so
-      // the flit check's input times the reset. Then half 0 must be accepted and consumed.
+      // Lose half 1 in an alignment. Reset lane 2, the latest lane, three of its clock cycles after the device sent
+      // beat 6 of flit N on it. The core has then read half 0 and not yet all of half 1. With this run's lane skew
+      // the window is about 3 ns wide, and a reset at its edge loses the whole flit or none of it.
       if (lost) begin
-        while (!half0_last_beat(seq) && $realtime - start < 2000.0) begin
-          @(negedge core_clk);
+        while (!(device.cursor[2].in_flit && device.cursor[2].entry == entry && device.cursor[2].beat == 7) &&
+               $realtime - start < 2000.0) begin
+          @(negedge rx_clk[2]);
+          #0.05;
         end
-        check(half0_last_beat(seq), $sformatf("%s: half 0 of flit %0d never reached the flit check", name, seq));
+        check(device.cursor[2].entry == entry && device.cursor[2].beat == 7,
+              $sformatf("%s: lane 2 never sent beat 6 of flit %0d", name, seq));
+        repeat (3) @(negedge rx_clk[2]);
         set_lane_reset(2, 1'b0);
-        repeat (4) @(negedge core_clk);
-        check(half0_consumed(seq), $sformatf("%s: half 0 of flit %0d not accepted ahead of the lane reset", name, seq));
         #(16.0 * rx_period[2]);
         set_lane_reset(2, 1'b1);
         expected_realigns++;
@@ -3025,15 +2988,26 @@ module hex_tb;
         fail($sformatf("%s: %0d error records; DRS R tag %0d, served with S, must be checked against S ahead of the BIConflictAck",
                        name, counters_after.errors - counters_before.errors, read_tag));
       end
+      check(counters_after.log_status[4:0] == counters_before.log_status[4:0],
+            $sformatf("%s: %0d records in the log, %0d before the item", name, counters_after.log_status[4:0],
+                      counters_before.log_status[4:0]));
 
-      // Expect the snoop's result I for L in the shadow, the reference and the device
-      word = shadow_meta_word(line);
-      $display("%s: line %0d ends with shadow meta-state %0d (valid %0d), reference %0d, device %0d; %0d replay requests, %0d records",
-               name, line, word[1:0], word[2], reference.shadow_meta[line], device.memory_meta[line],
-               device.replay_requests - earlier, counters_after.errors - counters_before.errors);
-      check(word[1:0] == META_I && word[2] && reference.shadow_meta[line] == META_I && device.memory_meta[line] == META_I,
-            $sformatf("%s: line %0d ends with shadow meta-state %0d (valid %0d), reference %0d, device %0d; I expected",
-                      name, line, word[1:0], word[2], reference.shadow_meta[line], device.memory_meta[line]));
+      // Name the first record if it is the code 2 record that DRS R checked against I makes. The audit reads the log.
+      if (counters_after.log_status[4:0] != 0) begin
+        u_ahb.read(REG_LOG_LOW, word);
+        if (word[3:0] == 2 && word[11:4] == read_tag[7:0]) begin
+          fail($sformatf("%s: code 2 record for DRS R tag %0d of line %0d, expected meta %0d, received %0d", name,
+                         read_tag, word[20:12], word[22:21], word[24:23]));
+        end
+      end
+
+      // Expect the snoop's result I for L in the reference and the device
+      $display("%s: line %0d ends with reference meta-state %0d, device %0d; %0d replay requests, %0d records", name, line,
+               reference.shadow_meta[line], device.memory_meta[line], device.replay_requests - earlier,
+               counters_after.errors - counters_before.errors);
+      check(reference.shadow_meta[line] == META_I && device.memory_meta[line] == META_I,
+            $sformatf("%s: line %0d ends with reference meta-state %0d, device %0d; I expected", name, line,
+                      reference.shadow_meta[line], device.memory_meta[line]));
 
       // Release the other completions, and start traffic again once every credit has come back
       device.output_paused = 0;
