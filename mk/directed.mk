@@ -146,17 +146,18 @@ test-receive-latency-half1-failed-bad:
 	fi
 
 # A returned copy accepted again, without the consumed flag, must break the
-# check that its BISnp commits once
+# check that the DRS ahead of its second DRS commits once. The BISnp behind
+# the second DRS commits with half 1 and is rightly taken from that copy.
 test-receive-latency-half1-lost-bad:
 	@mkdir -p $(UNIT)
-	@echo "== receive_latency_half1_lost_bad (must fail on the BISnp committed twice)"
+	@echo "== receive_latency_half1_lost_bad (must fail on the slot 0 DRS committed twice)"
 	@if tb/unit/tracker/run_directed.sh hex_receive_latency_tb $(abspath $(UNIT))/receive_latency_half1_lost_bad $(abspath rtl) \
 	    +case=half1_lost +replay_accepted > $(UNIT)/receive_latency_half1_lost_bad.log 2>&1; then \
 	  echo "== receive_latency_half1_lost_bad: the bench passed"; exit 1; \
 	fi; \
-	if ! grep -E "^ERROR cycle [0-9]+: BISnp of line 90 committed 2 times" $(UNIT)/receive_latency_half1_lost_bad.log; then \
+	if ! grep -E "^ERROR cycle [0-9]+: DRS of tag [0-9]+ \(slot 0\) committed 2 times" $(UNIT)/receive_latency_half1_lost_bad.log; then \
 	  tail -n 20 $(UNIT)/receive_latency_half1_lost_bad.log; \
-	  echo "== receive_latency_half1_lost_bad: failed, but not on the BISnp committed twice"; exit 1; \
+	  echo "== receive_latency_half1_lost_bad: failed, but not on the slot 0 DRS committed twice"; exit 1; \
 	fi
 
 # Two BIConflictAcks allowed to commit together, and a resolve for every
@@ -196,4 +197,25 @@ test-receive-latency-ack-behind-drs-failed-bad:
 	    $(UNIT)/receive_latency_ack_behind_drs_failed_bad.log; then \
 	  tail -n 20 $(UNIT)/receive_latency_ack_behind_drs_failed_bad.log; \
 	  echo "== receive_latency_ack_behind_drs_failed_bad: failed, but not on the order of the Ack and DRS R"; exit 1; \
+	fi
+
+.PHONY: test-receive-latency-half1-order-bad
+
+# The messages behind the second DRS committing with half 0, as the second
+# DRS alone waits for half 1, must break the check that the returned copy
+# brings them back behind that DRS
+test-receive-latency-half1-order-bad:
+	@rm -rf $(UNIT)/receive_latency_half1_order_bad
+	@mkdir -p $(UNIT)/receive_latency_half1_order_bad
+	@cp -r rtl $(UNIT)/receive_latency_half1_order_bad/
+	patch -s -d $(UNIT)/receive_latency_half1_order_bad -p1 < tests/cases/bad_ack_behind_drs.patch
+	@echo "== receive_latency_half1_order_bad (must fail on the Cmp ahead of the second DRS)"
+	@if tb/unit/tracker/run_directed.sh hex_receive_latency_tb $(abspath $(UNIT))/receive_latency_half1_order_bad \
+	    $(abspath $(UNIT))/receive_latency_half1_order_bad/rtl +case=half1_lost > $(UNIT)/receive_latency_half1_order_bad.log 2>&1; then \
+	  echo "== receive_latency_half1_order_bad: the bench passed the changed RTL"; exit 1; \
+	fi; \
+	if ! grep -E "^ERROR cycle [0-9]+: Cmp of tag [0-9]+ \(slot 2\) committed at cycle [0-9]+ lane [01], not behind DRS of tag [0-9]+ \(slot 1\)" \
+	    $(UNIT)/receive_latency_half1_order_bad.log; then \
+	  tail -n 20 $(UNIT)/receive_latency_half1_order_bad.log; \
+	  echo "== receive_latency_half1_order_bad: failed, but not on the Cmp ahead of the second DRS"; exit 1; \
 	fi

@@ -490,40 +490,55 @@ module hex_receive_latency_tb;
   logic [31:0] first_word [0:COPIES-1][0:1];
 
   // A half that is rejected, or never arrives, commits nothing and is not
-  // timed. The BISnps of accepted halves are counted, each to commit once.
+  // timed. A message of half 0 at or behind the flit's second DRS commits
+  // with half 1, on its verdict, and is neither timed nor first in half 0.
+  // Each BISnp counts with the half that commits it, to commit once.
   int snoop_expected [int];
 
   task note_halves(input logic [2047:0] flit, input logic [1:0] accept);
     int drs_seen;
+    int h;
+    int commit_half;
     logic [31:0] word;
     drs_seen = 0;
-    for (int h = 0; h < 2; h++) begin
-      timed_slot[copies_sent][h] = -1;
-      first_slot[copies_sent][h] = -1;
-      verdict_cycle[copies_sent][h] = -1;
-      for (int s = 4 * h; s < 4 * h + 4; s++) begin
-        word = get_slot(flit, s);
-        if ((word[31:28] == 4'd0) || !accept[h]) begin
-          continue;
+    for (int c = 0; c < 2; c++) begin
+      timed_slot[copies_sent][c] = -1;
+      first_slot[copies_sent][c] = -1;
+      verdict_cycle[copies_sent][c] = -1;
+    end
+    for (int s = 0; s < 8; s++) begin
+      word = get_slot(flit, s);
+      h = s / 4;
+
+      // Find the half whose verdict commits the slot
+      commit_half = h;
+      if ((drs_seen > 1) || ((word[31:28] == KIND_DRS) && (drs_seen == 1))) begin
+        commit_half = 1;
+      end
+      if (word[31:28] == KIND_DRS) begin
+        drs_seen++;
+      end
+      if ((word[31:28] == 4'd0) || !accept[commit_half]) begin
+        continue;
+      end
+
+      if (word[31:28] == KIND_SNOOP) begin
+        if (!snoop_expected.exists(int'(word[8:0]))) begin
+          snoop_expected[int'(word[8:0])] = 0;
         end
-        if (word[31:28] == KIND_SNOOP) begin
-          if (!snoop_expected.exists(int'(word[8:0]))) begin
-            snoop_expected[int'(word[8:0])] = 0;
-          end
-          snoop_expected[int'(word[8:0])]++;
-        end
-        if (first_slot[copies_sent][h] < 0) begin
-          first_slot[copies_sent][h] = s;
-          first_word[copies_sent][h] = word;
-        end
-        if ((timed_slot[copies_sent][h] < 0) &&
-            ((word[31:28] == KIND_CMP) || (word[31:28] == KIND_ACK) || ((word[31:28] == KIND_DRS) && (drs_seen == 0)))) begin
-          timed_slot[copies_sent][h] = s;
-          timed_tag[copies_sent][h] = word[7:0];
-        end
-        if (word[31:28] == KIND_DRS) begin
-          drs_seen++;
-        end
+        snoop_expected[int'(word[8:0])]++;
+      end
+      if (commit_half != h) begin
+        continue;
+      end
+      if (first_slot[copies_sent][h] < 0) begin
+        first_slot[copies_sent][h] = s;
+        first_word[copies_sent][h] = word;
+      end
+      if ((timed_slot[copies_sent][h] < 0) &&
+          ((word[31:28] == KIND_CMP) || (word[31:28] == KIND_ACK) || ((word[31:28] == KIND_DRS) && (drs_seen == 1)))) begin
+        timed_slot[copies_sent][h] = s;
+        timed_tag[copies_sent][h] = word[7:0];
       end
     end
   endtask
@@ -574,6 +589,7 @@ module hex_receive_latency_tb;
   logic [8:0] snoop_log_line [0:LOG_DEPTH-1];
   int         snoop_log_cycle [0:LOG_DEPTH-1];
   logic       snoop_log_conflict [0:LOG_DEPTH-1];
+  int         snoop_log_lane [0:LOG_DEPTH-1];
   int         snoop_log_count;
   int monitor_figure [int];
   int meta_count;
@@ -588,6 +604,7 @@ module hex_receive_latency_tb;
   int record_count;
   int record_log_code [0:15];
   int record_log_tag [0:15];
+  int record_log_cycle [0:15];
 
   always @(negedge core_clock) begin
     if (!core_reset) begin
@@ -651,6 +668,7 @@ module hex_receive_latency_tb;
           snoop_log_line[snoop_log_count] = snoop_line[e];
           snoop_log_cycle[snoop_log_count] = cycle - 1;
           snoop_log_conflict[snoop_log_count] = snoop_conflict[e];
+          snoop_log_lane[snoop_log_count] = e;
         end
         snoop_log_count++;
         snoop_count++;
@@ -682,6 +700,7 @@ module hex_receive_latency_tb;
         if (record_count < 16) begin
           record_log_code[record_count] = log_record[3:0];
           record_log_tag[record_count] = log_record[11:4];
+          record_log_cycle[record_count] = cycle;
         end
         record_count++;
         $display("  cycle %0d: error record code %0d tag %0d", cycle, log_record[3:0], log_record[11:4]);
@@ -963,7 +982,8 @@ module hex_receive_latency_tb;
       idle(4);
 
       // Build the flit, whose second DRS has its data in beats 3 and 5, and
-      // the flit after it. Both reads find lines written with meta value 2,
+      // the flit after it. The second DRS and the Cmp and BISnp behind it
+      // commit with half 1. Both reads find lines written with meta value 2,
       // so their data and meta are checked. The BISnp is for an idle line
       // with no other BISnp unanswered.
       worst_name = "two DRS, a Cmp and a BISnp, then a Cmp";
@@ -1207,6 +1227,35 @@ module hex_receive_latency_tb;
     return -1;
   endfunction
 
+  // Find the lane of a line's BISnp commit in a cycle
+  function automatic int snoop_lane(input logic [8:0] line, input int at);
+    for (int r = 0; (r < snoop_log_count) && (r < LOG_DEPTH); r++) begin
+      if ((snoop_log_line[r] == line) && (snoop_log_cycle[r] == at)) begin
+        return snoop_log_lane[r];
+      end
+    end
+    return -1;
+  endfunction
+
+  // Count the commits of a tag's message from a cycle on. One for a tag
+  // that is not in flight, or of the wrong kind, retires nothing and shows
+  // only as its error record.
+  function automatic int tag_commits(input logic [7:0] tag, input int from);
+    int count;
+    count = 0;
+    for (int r = 0; (r < retire_log_count) && (r < LOG_DEPTH); r++) begin
+      if ((retire_log_tag[r] == tag) && (retire_log_cycle[r] >= from)) begin
+        count++;
+      end
+    end
+    for (int r = 0; (r < record_count) && (r < 16); r++) begin
+      if ((record_log_tag[r] == tag) && (record_log_cycle[r] >= from) && ((record_log_code[r] == 3) || (record_log_code[r] == 4))) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
   // Count the commits of a BISnp's line
   function automatic int snoop_commits(input logic [8:0] line);
     int count;
@@ -1233,9 +1282,27 @@ module hex_receive_latency_tb;
     end
   endtask
 
+  // Check that a commit follows another in slot order. Lane 0 of a cycle
+  // commits ahead of lane 1.
+  task check_behind(input string what, input int at, input int lane, input string ahead, input int ahead_at, input int ahead_lane);
+    if ((at < 0) || (ahead_at < 0)) begin
+      return;
+    end
+    $display("  %s at cycle %0d lane %0d, %s at cycle %0d lane %0d", what, at, lane, ahead, ahead_at, ahead_lane);
+    if ((at < ahead_at) || ((at == ahead_at) && !((ahead_lane == 0) && (lane == 1)))) begin
+      fail($sformatf("%s committed at cycle %0d lane %0d, not behind %s at cycle %0d lane %0d", what, at, lane, ahead, ahead_at,
+                     ahead_lane));
+    end
+  endtask
+
   task check_standalone_case();
     if ((test_case == "half1_failed") || (test_case == "half1_lost")) begin
       int at;
+      int at_read;
+      int at_cmp;
+      int at_snoop;
+      int at_last;
+      int meta_at;
       int sent;
       string cause;
       string verdict_name;
@@ -1259,25 +1326,56 @@ module hex_receive_latency_tb;
       // Expect the items behind the second DRS once half 1 is known to fail
       check_after($sformatf("Cmp of tag %0d (slot 2)", tag_write_c), retire_cycle(tag_write_c, sent), fail_verdict, verdict_name);
       check_after($sformatf("BISnp of line %0d (slot 3)", LINE_IDLE), snoop_cycle(LINE_IDLE, sent), fail_verdict, verdict_name);
-      at = -1;
+      meta_at = -1;
       for (int m = 0; (m < meta_count) && (m < 16); m++) begin
-        if ((meta_word[m] / 4 == LINE_IDLE) && (meta_cycle[m] > sent) && (at < 0)) begin
-          at = meta_cycle[m] - 1;
+        if ((meta_word[m] / 4 == LINE_IDLE) && (meta_cycle[m] > sent) && (meta_at < 0)) begin
+          meta_at = meta_cycle[m] - 1;
         end
       end
-      check_after($sformatf("meta update of line %0d", LINE_IDLE), at, fail_verdict, verdict_name);
+      check_after($sformatf("meta update of line %0d", LINE_IDLE), meta_at, fail_verdict, verdict_name);
 
-      // Expect the second DRS and half 1's Cmp from the returned copy only
-      check_after($sformatf("DRS of tag %0d (slot 1)", tag_read_b), retire_cycle(tag_read_b, sent), verdict_cycle[returned_copy][1],
+      // Expect the second DRS and every item behind it from the returned copy only
+      at_read = retire_cycle(tag_read_b, sent);
+      at_cmp = retire_cycle(tag_write_c, sent);
+      at_snoop = snoop_cycle(LINE_IDLE, sent);
+      at_last = retire_cycle(tag_write_d, sent);
+      check_after($sformatf("DRS of tag %0d (slot 1)", tag_read_b), at_read, verdict_cycle[returned_copy][1],
                   "the returned copy's half 1 verdict");
-      check_after($sformatf("Cmp of tag %0d (slot 4)", tag_write_d), retire_cycle(tag_write_d, sent), verdict_cycle[returned_copy][1],
+      check_after($sformatf("Cmp of tag %0d (slot 2)", tag_write_c), at_cmp, verdict_cycle[returned_copy][1],
+                  "the returned copy's half 1 verdict");
+      check_after($sformatf("BISnp of line %0d (slot 3)", LINE_IDLE), at_snoop, verdict_cycle[returned_copy][1],
+                  "the returned copy's half 1 verdict");
+      check_after($sformatf("meta update of line %0d", LINE_IDLE), meta_at, verdict_cycle[returned_copy][1],
+                  "the returned copy's half 1 verdict");
+      check_after($sformatf("Cmp of tag %0d (slot 4)", tag_write_d), at_last, verdict_cycle[returned_copy][1],
                   "the returned copy's half 1 verdict");
       check_after($sformatf("Cmp of tag %0d (next flit)", tag_write_e), retire_cycle(tag_write_e, sent), verdict_cycle[next_copy[1]][0],
                   "the verdict of its second copy's half 0");
-      at = retire_cycle(tag_read_b, sent);
-      $display("  DRS of tag %0d: %0d cycles after the returned copy's half 1 last beat", tag_read_b, at - half_read[returned_copy][1]);
+      $display("  DRS of tag %0d: %0d cycles after the returned copy's half 1 last beat", tag_read_b, at_read - half_read[returned_copy][1]);
+
+      // Expect them in slot order, behind the second DRS
+      check_behind($sformatf("Cmp of tag %0d (slot 2)", tag_write_c), at_cmp, retire_lane(tag_write_c, at_cmp),
+                   $sformatf("DRS of tag %0d (slot 1)", tag_read_b), at_read, retire_lane(tag_read_b, at_read));
+      check_behind($sformatf("BISnp of line %0d (slot 3)", LINE_IDLE), at_snoop, snoop_lane(LINE_IDLE, at_snoop),
+                   $sformatf("Cmp of tag %0d (slot 2)", tag_write_c), at_cmp, retire_lane(tag_write_c, at_cmp));
+      check_behind($sformatf("Cmp of tag %0d (slot 4)", tag_write_d), at_last, retire_lane(tag_write_d, at_last),
+                   $sformatf("BISnp of line %0d (slot 3)", LINE_IDLE), at_snoop, snoop_lane(LINE_IDLE, at_snoop));
+
+      // Expect every message of the flit to commit once over its copies
+      if (tag_commits(tag_read_a, sent) != 1) begin
+        fail($sformatf("DRS of tag %0d (slot 0) committed %0d times, sent once", tag_read_a, tag_commits(tag_read_a, sent)));
+      end
+      if (tag_commits(tag_read_b, sent) != 1) begin
+        fail($sformatf("DRS of tag %0d (slot 1) committed %0d times, sent once", tag_read_b, tag_commits(tag_read_b, sent)));
+      end
+      if (tag_commits(tag_write_c, sent) != 1) begin
+        fail($sformatf("Cmp of tag %0d (slot 2) committed %0d times, sent once", tag_write_c, tag_commits(tag_write_c, sent)));
+      end
       if (snoop_commits(LINE_IDLE) != 1) begin
         fail($sformatf("BISnp of line %0d committed %0d times, sent once", LINE_IDLE, snoop_commits(LINE_IDLE)));
+      end
+      if (tag_commits(tag_write_d, sent) != 1) begin
+        fail($sformatf("Cmp of tag %0d (slot 4) committed %0d times, sent once", tag_write_d, tag_commits(tag_write_d, sent)));
       end
     end
 
