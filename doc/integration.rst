@@ -7,18 +7,26 @@ quad to the south and the fabric and transmit flit layer to the north. These
 notes give what you need to place, power, clock and time a copy in the device
 top.
 
-These notes describe release 1.1, the routed database of run ``route_14``
-(one clean ``make signoff`` at commit ``bf8f1e2``), and every figure below
-comes from that run. Its sign-off verdict is ``SIGNOFF PASS sousaphone_hex: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``. Figures that
+These notes describe release 2.0, the routed database of run ``route_16``
+(one clean ``make signoff`` at commit ``8757bc5``), and every figure below
+comes from that run. Its sign-off verdict is ``SIGNOFF PASS sousaphone_hex: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record``. Figures that
 rest on the memories' typical-only views are estimates.
 
-Release 2.0 is not yet built to sign-off, so take release 1.1 for the device
-top. Release 2.0 changes no port, pin, clock or constraint. Inside the block,
-the checker commits a BISnp beside another message, which brings the receive
-latency to at most 8 core cycles on every legal sequence (release 1.1 reaches
-10 on one), and a read completion that arrives ahead of its request no longer
-leaves a wrong meta-state behind. Its outline and pins are the same, but its
-abstract, timing views and figures will come from its own run.
+Release 2.0 changes no port, pin, outline, clock or constraint from release
+1.1, so a device top built for 1.1 takes it as it is, with its new abstract,
+timing views and figures. Inside the block, the receive latency is at most 8
+core cycles on every legal sequence (1.1 reaches 10 on one). Four rules of
+the interface changed, and the device top and its software must allow for
+them:
+
+- A MemRd is made only while it leaves a Req credit, so traffic with reads
+  needs a ``CREDIT_INIT`` Req count of at least 2. With 1, the generator
+  stops at its first MemRd.
+- A BISnp that arrives after ``core_rst_n`` is released, during the clear
+  or ``RESPONSE_WAIT``, is answered once ``ENABLE`` has loaded the credits.
+- The messages behind a flit's second DRS commit with half 1, and a lost
+  half 1 brings them back from the returned copy.
+- The link partner must be reset with ``core_rst_n`` (see *Resets*).
 
 Outline and orientation
 -----------------------
@@ -102,7 +110,7 @@ Views
 ``make views`` writes the hand-off views from the final database into
 ``build/flow/views/``. ``make signoff`` runs it too. The target fails when a
 view is missing or empty, when an abstract pin is off the edge, and when a
-supply is not a pin on the M9 straps. Run ``route_14`` wrote all eleven views
+supply is not a pin on the M9 straps. Run ``route_16`` wrote all eleven views
 from its routed database, with the Liberty views at SS, TT and FF each in a
 session of its own.
 
@@ -171,18 +179,18 @@ straps.
    :widths: 50 50
 
    * - Figure, at the workload
-     - Run ``route_14`` (release 1.1)
+     - Run ``route_16`` (release 2.0)
    * - Power of one copy
      - 100.3 mW (estimate, the memories draw 63.4 mW of it)
    * - Current on each of ``VDD`` and ``VSS``
      - about 143 mA (estimate, 100.3 mW at 0.7 V)
    * - Static drop inside the block, ``VDD``
-     - 1.30% (9.08 mV)
+     - 1.32% (9.25 mV)
    * - Static drop inside the block, ``VSS``
-     - 1.11% (7.77 mV)
+     - 1.19% (8.31 mV)
 
 The four copies together draw about 573 mA on each rail (estimate,
-run ``route_14``).
+run ``route_16``).
 
 Clocks
 ------
@@ -197,32 +205,32 @@ own tree, which starts at that clock's scan mux.
    * - Clock
      - Pin
      - Period
-     - Insertion at SS, run ``route_14``
-     - Insertion at FF, run ``route_14``
+     - Insertion at SS, run ``route_16``
+     - Insertion at FF, run ``route_16``
    * - ``core_clk``
      - south, middle
      - 1.0 ns
-     - 266.5 to 344.9 ps at the registers, mean 302.1 ps over every sink (78.4 ps of skew); memory clock pins 298.1 to 318.9 ps
-     - 187.6 to 250.0 ps at the registers, mean 212.7 ps over every sink (62.4 ps of skew); memory clock pins 210.1 to 227.7 ps
+     - 276.7 to 344.2 ps at the registers, mean 304.8 ps over every sink (67.5 ps of skew); memory clock pins 303.4 to 328.5 ps
+     - 192.6 to 243.2 ps at the registers, mean 214.4 ps over every sink (50.6 ps of skew); memory clock pins 213.4 to 231.2 ps
    * - ``rx_clk0`` to ``rx_clk3``
      - south, in each lane's pins
      - 0.9997 ns
-     - at most 246.2 ps (skew at most 19.4 ps)
-     - at most 147.0 ps (skew at most 10.7 ps)
+     - at most 237.4 ps (skew at most 26.4 ps)
+     - at most 143.3 ps (skew at most 13.0 ps)
    * - ``hclk``
      - north, west end
      - 4.0 ns
-     - 190.1 to 283.9 ps, mean 263.8 ps (51.9 ps of skew)
-     - 113.6 to 167.0 ps, mean 156.0 ps (28.7 ps of skew)
+     - 184.4 to 289.3 ps, mean 273.8 ps (58.3 ps of skew)
+     - 115.3 to 173.4 ps, mean 165.8 ps (30.6 ps of skew)
    * - ``scan_clk`` (shift mode)
      - south, middle
      - 10 ns
-     - 210.7 to 416.3 ps, mean 341.8 ps
-     - 124.2 to 273.0 ps, mean 221.5 ps
+     - 181.1 to 446.6 ps, mean 337.0 ps
+     - 106.2 to 286.1 ps, mean 223.1 ps
 
 The targets are 80 ps of skew and 350 ps of insertion for ``core_clk`` and
-each ``rx_clkN``. Every clock meets both targets at SS and FF in run ``route_14``. The timing views of this build
-carry the insertion of run ``route_14``. ``hclk`` and ``scan_clk`` have no
+each ``rx_clkN``. Every clock meets both targets at SS and FF in run ``route_16``. The timing views of this build
+carry the insertion of run ``route_16``. ``hclk`` and ``scan_clk`` have no
 target of their own. The clock report gives their insertion so that you can
 balance against it, ``scan_clk`` in shift mode, where it drives every
 register of the block through the root muxes.
@@ -300,7 +308,7 @@ Scan
 
    * - Chains
      - Clock domain
-     - Flops, run ``route_14``
+     - Flops, run ``route_16``
    * - 0 to 3
      - ``rx_clk0`` to ``rx_clk3``, one chain a lane
      - 878 each
@@ -327,7 +335,7 @@ The block was closed against these budgets. Every input is driven by a
 inputs, a delay counts from the mean arrival of its clock at the block's
 registers.
 
-In run ``route_14`` every budget is met in both modes at SS, TT and FF, with extracted parasitics and 5% OCV. The worst setup slack is 0.5 ps (functional mode, SS), and the worst hold slack 3.0 ps in the functional mode and 3.0 ps in shift mode (FF).
+In run ``route_16`` every budget is met in both modes at SS, TT and FF, with extracted parasitics and 5% OCV. The worst setup slack is 3.2 ps (functional mode, SS), and the worst hold slack 2.9 ps in the functional mode and 2.9 ps in shift mode (FF).
 
 .. list-table::
    :header-rows: 1
@@ -533,7 +541,7 @@ lies inside one clock, and the last column names what shows it safe there.
 The floorplan check (``make check-floorplan``) runs ``chain_synchronizers``
 and ``chain_ends`` on every placed database, and ``make check-floorplan-bad``
 plants such chains and expects both to fail. In run
-``route_14`` the scan-shift simulation passed 24 of 24 chains on the routed
+``route_16`` the scan-shift simulation passed 24 of 24 chains on the routed
 netlist (1,006 shift cycles), and the sign-off crossings check passed 15 of
 15 items.
 
@@ -550,20 +558,20 @@ gray-report`` measures the ten buses and writes their table to
    :widths: 50 50
 
    * - Figure
-     - Run ``route_14`` (release 1.1)
+     - Run ``route_16`` (release 2.0)
    * - Buses measured and passing
      - 10 of 10
    * - Worst bit at SS
-     - 139.3 ps (``log_read_gray``)
+     - 170.2 ps (``log_read_gray``)
    * - Widest spread at SS
-     - 37.7 ps
+     - 27.6 ps
    * - Worst bit at FF
-     - 74.6 ps
+     - 90.9 ps
 
-The table below is ``gray_table.rst`` of run ``route_14``, as ``make
+The table below is ``gray_table.rst`` of run ``route_16``, as ``make
 gray-report`` wrote it.
 
-.. list-table:: Gray pointer buses, run ``route_14``, extracted, each bit within 600 ps and under 150 ps of spread
+.. list-table:: Gray pointer buses, run ``route_16``, extracted, each bit within 600 ps and under 150 ps of spread
    :header-rows: 1
 
    * - Bus
@@ -577,82 +585,82 @@ gray-report`` wrote it.
    * - ``lane0_write_gray``
      - rx_clk0 to core_clk
      - 5
-     - 104.2
-     - 16.3
-     - 52.7
-     - 7.9
+     - 102.6
+     - 15.7
+     - 52.0
+     - 7.5
      - PASS
    * - ``lane0_read_gray``
      - core_clk to rx_clk0
      - 5
-     - 107.2
-     - 10.6
-     - 54.7
-     - 4.9
+     - 106.1
+     - 6.0
+     - 54.2
+     - 2.8
      - PASS
    * - ``lane1_write_gray``
      - rx_clk1 to core_clk
      - 5
-     - 99.9
-     - 13.3
-     - 50.9
-     - 6.6
+     - 101.3
+     - 15.2
+     - 51.5
+     - 7.4
      - PASS
    * - ``lane1_read_gray``
      - core_clk to rx_clk1
      - 5
-     - 105.4
-     - 6.3
-     - 53.9
-     - 3.0
+     - 106.1
+     - 5.8
+     - 54.1
+     - 2.9
      - PASS
    * - ``lane2_write_gray``
      - rx_clk2 to core_clk
      - 5
-     - 104.3
-     - 17.4
-     - 52.6
-     - 8.1
+     - 112.5
+     - 23.3
+     - 55.6
+     - 10.2
      - PASS
    * - ``lane2_read_gray``
      - core_clk to rx_clk2
      - 5
-     - 109.1
-     - 12.1
-     - 55.3
-     - 5.4
+     - 108.4
+     - 9.6
+     - 54.9
+     - 4.3
      - PASS
    * - ``lane3_write_gray``
      - rx_clk3 to core_clk
      - 5
-     - 103.6
-     - 15.8
-     - 52.4
-     - 7.7
+     - 100.5
+     - 12.7
+     - 51.2
+     - 6.2
      - PASS
    * - ``lane3_read_gray``
      - core_clk to rx_clk3
      - 5
-     - 104.6
-     - 5.6
-     - 53.8
-     - 2.9
+     - 106.8
+     - 9.4
+     - 54.2
+     - 3.9
      - PASS
    * - ``log_write_gray``
      - core_clk to hclk
      - 5
-     - 95.2
-     - 9.7
-     - 48.3
-     - 4.4
+     - 88.8
+     - 3.0
+     - 45.7
+     - 1.7
      - PASS
    * - ``log_read_gray``
      - hclk to core_clk
      - 5
-     - 139.3
-     - 37.7
-     - 74.6
-     - 22.7
+     - 170.2
+     - 27.6
+     - 90.9
+     - 19.8
      - PASS
 
 SS from build/flow/final.odb, parasitics from build/flow/final.spef.

@@ -268,6 +268,16 @@ are blank until the stage that measures them has run.
      - 0 (routing)
      - 26,664 (design, after repair)
      - place_5.rst
+   * - route_16
+     - 8757bc5
+     - one clean ``make signoff``, release 2.0 with the interface mends and the port register fence: SIGNOFF PASS
+     - +3.2
+     - 0
+     - +2.9 (FF, both modes)
+     - 0
+     - 0 (routing and ECO route), drc passes
+     - 14,215 (cells)
+     - route_16.rst
 
 The CI sequence (``.ci/run`` on a fresh clone of ``0addf1d`` with an empty
 ``HOME``) passed all five steps in about 14 minutes: function sign-off with
