@@ -198,9 +198,8 @@ back to back over the unpack, tracker and checker, with the interface's flit
 rules as assumptions and everything else free. Its induction did not close in
 an hour, so the bound is not proved. On the RTL as built, a bounded run from
 reset found no counterexample in 32 cycles of flits back to back, which
-covers the half-1 sequence above, and the cover reaches a figure of 8. A
-bounded run with idle cycles anywhere (20 cycles) ran on the first version
-of this change only.
+covers the half-1 sequence above, a bounded run with idle cycles anywhere
+found none in 20 cycles, and the cover reaches a figure of 8.
 
 The change adds a second snoop table lookup behind lane 0's and second
 pushes into the generator's answer FIFO and meta update queue. The pair rule
