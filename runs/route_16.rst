@@ -154,11 +154,35 @@ Own reports
 - Scan shift PASS through 24 of 24 chains (1,006 cycles); four-state reset
   PASS on the RTL and on the routed netlist.
 
+At the release commit
+---------------------
+
+``make signoff`` ran again on this build at ``fbc68fb``, which adds to
+``8757bc5`` the testbench items and unit cases of the four mends, the
+refreshed unit benches and the documents, in a checkout with the locked
+limits beside it. Make found every stage to GDS up to date, since their
+inputs had not changed, and redid the views, sign-off and the own reports::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  bench        21 of 21 items passed, 267 s
+   PASS  gatesim      24 of 24 items passed, 878 s
+   PASS  mutants      2 of 2 items passed, 1125 s
+   === signoff passed in 1172 s
+   release checks: failed: none
+   7 passed, 0 failed
+   SIGNOFF PASS sousaphone_hex: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every timing, clock, power and size figure came out as above, and
+``runs/signoff.csv`` did not change. The bench's new items raise coverage
+to 99.69% of lines and 99.14% of branches; mutants stay 27 of 30 with the
+same survivors. The commit tagged ``v2.0`` differs from ``fbc68fb`` only in
+this record, the runs table, the README, the integration notes, the plan,
+``signoff/pending`` and ``runs/signoff.csv``.
+
 What was not run
 ----------------
 
-The tests that came after ``8757bc5`` (the testbench items and unit cases
-of the four mends, the refreshed unit benches and the documents) are
-judged in the sign-off at the release commit below and by CI. ``make
-proof-receive-latency``'s induction was not run again (``signoff/pending``,
-``receive_latency_proof``).
+``make proof-receive-latency``'s induction was not run again on this RTL,
+only its bounded runs, cover and bad input (``signoff/pending``,
+``receive_latency_proof``). The CI sequence ran on ``fbc68fb`` (``.ci/run``
+on a fresh clone with an empty ``HOME``, 7 of 7 steps in 1,226 s).
