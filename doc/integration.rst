@@ -22,11 +22,12 @@ them:
 - A MemRd is made only while it leaves a Req credit, so traffic with reads
   needs a ``CREDIT_INIT`` Req count of at least 2. With 1, the generator
   stops at its first MemRd.
-- A BISnp that arrives after ``core_rst_n`` is released, during the clear
-  or ``RESPONSE_WAIT``, is answered once ``ENABLE`` has loaded the credits.
+- A BISnp committed after ``core_rst_n`` is released, during the clear or
+  ``RESPONSE_WAIT``, is answered once ``ENABLE`` has loaded the credits.
 - The messages behind a flit's second DRS commit with half 1, and a lost
   half 1 brings them back from the returned copy.
-- The link partner must be reset with ``core_rst_n`` (see *Resets*).
+- The link partner must be reset with ``core_rst_n``, and it sends only idle
+  flits until the block has aligned its lanes (see *Resets*).
 
 Outline and orientation
 -----------------------
@@ -280,24 +281,28 @@ Resets
 
 Reset the link partner (the transmit flit layer and the device) together with
 ``core_rst_n``. The block drops lane beats and sends nothing while the core is
-in reset. A BISnp that arrives after ``core_rst_n`` is released is answered,
-but one that the device sent during the reset is never received, and a flit
-layer that keeps running would take the next header beats as the data of a
-MemWr that the reset cut short. The partner's reset must therefore drop any
-message of which the flit layer holds only part, and the device must abandon
-its open BISnps and the credits that it still owes. You may assert and release
-``hresetn`` alone at any time. A lane reset (``rx_rst_nN``) in traffic must
-last at most 1,400 ns, so that the device's retry buffer still holds the flits
-that it cuts off, and the way of a replay request to the device and of a flit
-back to the lane pins must fit in the margin that this leaves
-(Sousaphone-HEX interface, section Device behaviour). Hold each reset for at
-least 4 cycles of every running clock of the domains that it resets and of
-the far domain of each FIFO that it empties (Sousaphone-HEX interface, section
-Resets). Both sides of a lane's elastic buffer stay in reset while either
-``core_rst_n`` or ``rx_rst_nN`` is asserted, and a lane whose ``rx_clkN``
-starts only after its reset has ended still starts in reset and comes up on
-its own. When ``core_rst_n`` ends, the core copies the configuration from the
-AHB block before it issues anything.
+in reset. After ``core_rst_n`` is released, the partner sends only idle flits
+until the block has aligned its lanes, which takes at most 548 core cycles
+from the release (Sousaphone-HEX interface, section Resets). Until that
+alignment the block has no expected sequence number, so a flit that it misses
+is never replayed. A BISnp that arrives after the alignment is answered, but
+one that the device sent during the reset or before the alignment may never be
+received. A flit layer that keeps running would take the next header beats as
+the data of a MemWr that the reset cut short. The partner's reset must
+therefore drop any message of which the flit layer holds only part, and the
+device must abandon its open BISnps and the credits that it still owes. You
+may assert and release ``hresetn`` alone at any time. A lane reset
+(``rx_rst_nN``) in traffic must last at most 1,400 ns, so that the device's
+retry buffer still holds the flits that it cuts off, and the way of a replay
+request to the device and of a flit back to the lane pins must fit in the
+margin that this leaves (Sousaphone-HEX interface, section Device behaviour).
+Hold each reset for at least 4 cycles of every running clock of the domains
+that it resets and of the far domain of each FIFO that it empties
+(Sousaphone-HEX interface, section Resets). Both sides of a lane's elastic
+buffer stay in reset while either ``core_rst_n`` or ``rx_rst_nN`` is asserted,
+and a lane whose ``rx_clkN`` starts only after its reset has ended still
+starts in reset and comes up on its own. When ``core_rst_n`` ends, the core
+copies the configuration from the AHB block before it issues anything.
 
 Scan
 ----

@@ -162,7 +162,10 @@ reset still waits for it adds no count.
 
 Flits lost while the block aligns are requested again through the replay (see
 *Flit check*). An alignment loses no message as long as the limits under
-*Device behaviour* are kept.
+*Device behaviour* are kept, except the first alignment after a core reset.
+Until that alignment the block has no expected sequence number, so it cannot
+ask for the flits that it misses, and the link partner sends only idle flits
+until then (see *Resets*).
 
 Flit format
 -----------
@@ -532,8 +535,11 @@ A BISnp committed after a core reset, during the clear or during
 ``RESPONSE_WAIT``, takes effect as it would later. The shadow line takes the
 snoop's state, or the snoop is logged as a snoop overflow, and it counts in
 ``SNOOPS``. Its BIRsp leaves once ``ENABLE`` has loaded the credits. A BISnp
-that the device sent while the block was in reset is never received, which is
-why the link partner must be reset with ``core_rst_n`` (see *Resets*).
+that the device sent while the block was in reset is never received, and one
+sent after the reset but before the block has aligned its lanes may never be
+received either. This is why the link partner must be reset with
+``core_rst_n`` and then send only idle flits until that alignment (see
+*Resets*).
 
 Generator
 ---------
@@ -585,11 +591,13 @@ After a core reset the generator clears every shadow valid bit, takes the
 fresh configuration and waits ``RESPONSE_WAIT`` core cycles before it issues
 anything. Counted in core cycles after ``core_rst_n`` rises, the clear takes
 256 cycles and ends at cycle 259. The wait runs from cycle 260 to cycle
-``RESPONSE_WAIT`` + 261, and with ``ENABLE`` set the first request leaves at
-cycle ``RESPONSE_WAIT`` + 267. While ``hresetn`` is held the wait starts
-only when the configuration arrives. Until the wait ends the block discards
-every completion, BIConflictAck and credit return, so that responses already
-on their way to requests issued before the reset cannot meet new tags.
+``RESPONSE_WAIT`` + 261. With ``ENABLE`` set and no BIRsp waiting, the first
+request leaves at cycle ``RESPONSE_WAIT`` + 267. BIRsps waiting when the wait
+ends leave first, and the first request follows them. While ``hresetn`` is
+held the wait starts only when the configuration arrives. Until the wait
+ends the block discards every completion, BIConflictAck and credit return, so
+that responses already on their way to requests issued before the reset
+cannot meet new tags.
 ``RESPONSE_WAIT`` must exceed the device's longest response time, replays
 included. A BISnp is not discarded (see *Snoops*).
 
@@ -877,9 +885,14 @@ Resets
        held empty on both sides, and lane beats are dropped. Tags, credits,
        counters, the snoop table, the BIRsps not yet sent and the expected
        sequence number are cleared. No transmit beat or replay request is sent.
-       When it ends, the first good half 0 sets the expected number, so flits
-       sent during the reset are never replayed. The core takes a fresh copy
-       of the configuration, clears the shadow valid bits and waits
+       When it ends, the block aligns its lanes, at most 548 core cycles after
+       ``core_rst_n`` rises (8 to bring the lanes up and 540 for the
+       alignment, see *Lane receive*), and the first good half 0 after that
+       sets the expected number. A flit that reaches the pins during the reset
+       or before that alignment may never be read, and it is never replayed,
+       so the link partner sends only idle flits in the first 548 core cycles
+       after ``core_rst_n`` rises. The core takes a fresh copy of the
+       configuration, clears the shadow valid bits and waits
        ``RESPONSE_WAIT`` cycles before issue (see *Generator*). The link
        partner must be reset with ``core_rst_n``. Its transmit flit layer
        drops a message of which it holds only part, such as a MemWr header

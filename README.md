@@ -42,7 +42,7 @@ receive latency to at most 8 cycles on every legal sequence (release 1.1
 reaches 10 on one), the DRS record that follows its tag, and four mends of
 the interface's rules, each with a failing test behind it. A MemRd now
 always leaves a Req credit for the BIConflict of a snoop on a read that the
-device holds. A BISnp that arrives after a core reset and before
+device holds. A BISnp committed after a core reset and before
 `RESPONSE_WAIT` has ended is answered. The messages behind a flit's second
 DRS commit with half 1, so a lost half 1 no longer lets a BIConflictAck
 overtake a read served ahead of it. The lane slice's crossing checks no
