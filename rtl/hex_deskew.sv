@@ -25,18 +25,30 @@ module hex_deskew #(
 
   localparam int OCCUPANCY_BITS = $clog2(EB_DEPTH + 1);
 
-  // Hold after a flush, in which no error is judged and no flush or
-  // alignment starts. The lanes start discarding one cycle after the flush,
-  // one entry a cycle. Until the new epoch reaches the write side (the
-  // lane's epoch register and up to three rx_clk cycles) beats are still
-  // written under the old one, so at most EB_DEPTH + 4 entries are
-  // discarded, the last one EB_DEPTH + 5 cycles after the flush. The
-  // overflow flags clear within nine cycles. One cycle of margin is added.
+  // Hold after a flush, in which no error is judged and no flush starts.
+  // The lanes start discarding one cycle after the flush, one entry a
+  // cycle. Until the new epoch reaches the write side (the lane's epoch
+  // register and up to three rx_clk cycles) beats are still written under
+  // the old one, so at most EB_DEPTH + 4 entries are discarded, the last
+  // one EB_DEPTH + 5 cycles after the flush. The overflow flags clear
+  // within nine cycles. One cycle of margin is added.
+  //
+  // The alignment does not wait for the hold. A lane that restarted early
+  // in it would otherwise fill while the core waits, and the write side,
+  // which sees the reads three cycles late, would take it as full once the
+  // reads begin. Only the cycle right after the flush is barred, in which
+  // the lanes' copy of the epoch is still the old one and a stale entry
+  // would pass as fresh. From the next cycle a fresh head is an entry
+  // written under the new epoch, after its lane's SKP ordered set and flit
+  // start, and the stale entries ahead of it have been discarded. Flushes
+  // still wait for the hold, so no entry of the epoch before the old one,
+  // which carries the same epoch bit, is left to pass as fresh.
   localparam int HOLD_CYCLES = EB_DEPTH + 6;
   localparam int HOLD_BITS = $clog2(HOLD_CYCLES + 1);
 
   logic [HOLD_BITS-1:0] hold_count;
   logic                 flush_request;
+  logic                 flushed_last;
 
   // Lane conditions
   logic [3:0] lane_at_start;
@@ -84,7 +96,7 @@ module hex_deskew #(
   logic go;
 
   assign flush_now = !aligned && flush_request && all_up && hold_done;
-  assign go = !aligned && !flush_request && all_up && hold_done && all_at_start && !lane_overflow;
+  assign go = !aligned && !flush_request && all_up && !flushed_last && all_at_start && !lane_overflow;
 
   // Flush request, held while any lane is down
   always_ff @(posedge core_clk) begin
@@ -96,7 +108,14 @@ module hex_deskew #(
       flush_request <= 1'b0;
   end
 
-  // Epoch and hold counter
+  // Epoch and hold counter, and the cycle right after a flush
+  always_ff @(posedge core_clk) begin
+    if (core_reset)
+      flushed_last <= 1'b0;
+    else
+      flushed_last <= flush_now;
+  end
+
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       flush_epoch <= 1'b0;
