@@ -43,6 +43,7 @@ module hex_tb;
   logic rx_valid[4];
   logic rx_start[4];
   logic rx_skp[4];
+  realtime skp_pin_time[4] = '{0.0, 0.0, 0.0, 0.0};
 
   // Transmit
   logic [255:0] tx_data;
@@ -142,6 +143,11 @@ module hex_tb;
       .rx_start (rx_start[n]),
       .rx_skp   (rx_skp[n])
     );
+
+    // Note the first beat of each SKP ordered set at the pins
+    always @(posedge rx_skp[n]) begin
+      skp_pin_time[n] = $realtime;
+    end
   end
 
   // Copy the lane resets to the pins. A write from the test class alone does not wake the block's asynchronous
@@ -1036,7 +1042,100 @@ module hex_tb;
       deskew_case(-2.0);
       deskew_case(2.0);
       deskew_case(6.0);
+
+      // Lane resets that restart every lane on one SKP ordered set soon after the release
+      lane_reset_skp_item();
       drain_and_audit(20000);
+    endtask
+
+    // REALIGNS, REPLAYS and SNOOPS from a fresh snapshot
+    task automatic read_link_counters(output longint realigns, output longint replays, output longint snoops);
+      logic [31:0] value;
+      realtime written;
+      u_ahb.write(REG_SNAPSHOT, 1);
+      written = $realtime;
+      do begin
+        u_ahb.read(REG_SNAPSHOT, value);
+      end while (value[0] && $realtime - written < 20.0 * hclk_period);
+      check(value[0] == 0, "snapshot still in progress 16 hclk cycles after the write");
+      u_ahb.read(REG_REALIGNS, value);
+      realigns = value;
+      u_ahb.read(REG_REPLAYS, value);
+      replays = value;
+      u_ahb.read(REG_SNOOPS, value);
+      snoops = value;
+    endtask
+
+    // Lane reset in traffic, released delay cycles before the next SKP ordered set reaches the first lane's pins.
+    // Every lane restarts on one set, so REALIGNS rises by exactly 1 and one replay request brings back the lost flits.
+    task automatic lane_reset_skp_case(int number, int lane, realtime width, int spacing, realtime delay,
+                                       inout longint realigns_before);
+      string name = $sformatf("alignment after a lane reset: release %0d", number);
+      realtime due;
+      realtime fall;
+      realtime rise;
+      realtime first;
+      realtime last;
+      longint requests;
+      longint realigns_after;
+      longint replays_after;
+      longint snoops_after;
+      logic [31:0] status;
+
+      device.skp_interval = spacing;
+
+      // Reset the lane and release it ahead of the set
+      due = skp_due($realtime + (width + delay + 4.0) * core_period);
+      rise = due - delay * core_period;
+      fall = rise - width;
+      #(fall - $realtime);
+      requests = device.replay_requests;
+      set_lane_reset(lane, 1'b0);
+      #(rise - $realtime);
+      set_lane_reset(lane, 1'b1);
+      expected_realigns++;
+      wait_skp_at_pins(rise, 60, first, last);
+      check(first >= rise + (delay - 0.1) * core_period && first <= rise + (delay + 1.1) * core_period, $sformatf(
+            "%s: SKP ordered set at the first lane's pins %0.1f cycles after the release, %0.1f planned", name,
+            (first - rise) / core_period, delay));
+
+      // Wait for the replay and the link
+      do begin
+        wait_cycles(10);
+        u_ahb.read(REG_STATUS, status);
+      end while ((device.replay_requests == requests || !status[0] || status[6]) &&
+                 $realtime < rise + 1500.0 * core_period);
+      check(status[0] && !status[6], $sformatf("%s: link not back (STATUS %h)", name, status));
+      wait_cycles(20);
+      read_link_counters(realigns_after, replays_after, snoops_after);
+      check(realigns_after - realigns_before == 1, $sformatf("%s: REALIGNS rose by %0d, 1 expected", name,
+                                                             realigns_after - realigns_before));
+      check(device.replay_requests - requests == 1, $sformatf("%s: %0d replay requests, 1 expected", name,
+                                                               device.replay_requests - requests));
+      $display("%s: lane %0d reset for %0.1f ns, SKP ordered sets %0d flits apart, at the pins %0.1f to %0.1f cycles after the release: REALIGNS +%0d, %0d replay requests",
+               name, lane, width, spacing, (first - rise) / core_period, (last - rise) / core_period,
+               realigns_after - realigns_before, device.replay_requests - requests);
+      realigns_before = realigns_after;
+    endtask
+
+    // Lane resets against SKP ordered sets 4 to 6 flits apart, three of each spacing 9.6 to 12.6 cycles ahead of the
+    // set at the first lane. Points 4.5 to 9 cycles ahead are left out, because such a set can reach some lanes before
+    // the flush and others after it, and lanes that restart on different sets are flushed again.
+    task automatic lane_reset_skp_item();
+      realtime delays[5] = '{0.5, 9.6, 10.6, 11.6, 0.0};
+      longint realigns;
+      longint replays;
+      longint snoops;
+      int number = 0;
+      read_link_counters(realigns, replays, snoops);
+      for (int spacing = 4; spacing <= 6; spacing++) begin
+        delays[4] = 4.0 * spacing + 10.0;
+        foreach (delays[k]) begin
+          number++;
+          lane_reset_skp_case(number, number % 4, 6.0 + number % 7, spacing, delays[k], realigns);
+        end
+      end
+      device.skp_interval = 32;
     endtask
 
     // Power-up with lane 1's clock stopped, and lane 2's clock started 630 core cycles after the core reset
@@ -1169,6 +1268,9 @@ module hex_tb;
       core_and_ahb_reset_case();
       snoop_after_reset_case();
       drain_and_audit(20000);
+
+      // Lanes that restart on one SKP ordered set right after the release
+      core_reset_skp_item();
     endtask
 
     // Order a BISnp for the first flit whose half 1 reaches the block at the given core cycle after the release
@@ -1328,6 +1430,148 @@ module hex_tb;
       u_ahb.write(REG_MAX_OUTSTANDING, cfg_max_outstanding);
       device.max_outstanding = cfg_max_outstanding;
       wait_cycles(1500);
+    endtask
+
+    // First lane's next SKP ordered set after a given time, from the device's stream plan
+    function automatic realtime skp_due(realtime after);
+      realtime earliest = device.skew[0];
+      realtime spacing = (8.0 * device.skp_interval + 1.0) * device.stream_period;
+      int flits = device.skp_interval - 1 - device.entries_since_skp;
+      realtime due;
+      for (int n = 1; n < 4; n++) begin
+        if (device.skew[n] < earliest) begin
+          earliest = device.skew[n];
+        end
+      end
+      if (flits < 0) begin
+        flits = 0;
+      end
+      due = device.next_start + 8.0 * flits * device.stream_period + earliest;
+      while (due <= after) begin
+        due += spacing;
+      end
+      return due;
+    endfunction
+
+    // Wait for a SKP ordered set at every lane's pins, and give the first and last arrival
+    task automatic wait_skp_at_pins(realtime after, int limit_cycles, output realtime first, output realtime last);
+      bit seen = 0;
+      while (!seen && $realtime < after + limit_cycles * core_period) begin
+        wait_cycles(1);
+        seen = skp_pin_time[0] > after && skp_pin_time[1] > after && skp_pin_time[2] > after && skp_pin_time[3] > after;
+      end
+      first = skp_pin_time[0];
+      last = skp_pin_time[0];
+      for (int n = 1; n < 4; n++) begin
+        if (skp_pin_time[n] < first) begin
+          first = skp_pin_time[n];
+        end
+        if (skp_pin_time[n] > last) begin
+          last = skp_pin_time[n];
+        end
+      end
+      if (!seen) begin
+        first = -1.0;
+        last = -1.0;
+      end
+    endtask
+
+    // Core reset with traffic stopped, released delay cycles before the next SKP ordered set reaches the first lane's
+    // pins. The flush has reached every lane by then, so all four restart on that set at one flit. REALIGNS must
+    // stay 0 and no replay may be requested. The device sends idle flits until cycle 548, then a BISnp that must be
+    // answered.
+    task automatic core_reset_skp_case(int number, int hold, realtime delay, int response_wait);
+      string name = $sformatf("alignment after a core reset: release %0d", number);
+      realtime due;
+      realtime fall;
+      realtime rise;
+      realtime first;
+      realtime last;
+      realtime limit;
+      longint requests;
+      longint answered;
+      int line;
+      int id;
+      int done_cycle;
+      longint realigns;
+      longint replays;
+      longint snoops;
+
+      cfg_response_wait = response_wait;
+      u_ahb.write(REG_RESPONSE_WAIT, cfg_response_wait);
+      check(device.idle() && device.tags_in_flight == 0 && device.old_responses() == 0,
+            $sformatf("%s: the device is not at rest", name));
+
+      // Reset the core and the link partner, and release it ahead of the set
+      due = skp_due($realtime + (hold + delay + 4.0) * core_period);
+      rise = due - delay * core_period;
+      fall = rise - hold * core_period;
+      #(fall - $realtime);
+      core_rst_n = 1'b0;
+      device.core_reset();
+      reference.core_reset();
+      log_read_index = 0;
+      requests = device.replay_requests;
+      #(rise - $realtime);
+      core_rst_n = 1'b1;
+      core_release_time = $realtime;
+      device.enable(cfg_credit, cfg_max_outstanding);
+      expected_realigns = 0;
+
+      // Check where the set reached the pins
+      wait_skp_at_pins(rise, 40, first, last);
+      check(first >= rise + 10.0 * core_period && first <= rise + 12.0 * core_period, $sformatf(
+            "%s: SKP ordered set at the first lane's pins %0.1f cycles after the release, 10 to 12 planned", name,
+            (first - rise) / core_period));
+
+      // Idle flits until cycle 548, then a flit with a BISnp
+      line = free_line();
+      answered = device.birsp_on_line[line];
+      while (device.next_start_of_build() < rise + 548.0 * core_period) begin
+        wait_cycles(1);
+      end
+      order_snoop(line, number % 2, 0);
+      while (device.line_snoop[line] < 0 && device.birsp_on_line[line] == answered &&
+             $realtime < rise + 600.0 * core_period) begin
+        wait_cycles(1);
+      end
+      id = device.line_snoop[line];
+      done_cycle = ((response_wait + 261 > 548) ? response_wait + 261 : 548) + 200;
+      limit = rise + done_cycle * core_period;
+      while (device.birsp_on_line[line] == answered && $realtime < limit) begin
+        wait_cycles(1);
+      end
+      check(device.birsp_on_line[line] == answered + 1, $sformatf(
+            "%s: BISnp on line %0d BI-ID %0d got no BIRsp by cycle %0d", name, line, id, done_cycle));
+
+      // Check one flush and no replay
+      read_link_counters(realigns, replays, snoops);
+      check(realigns == 0, $sformatf("%s: REALIGNS %0d, 0 expected", name, realigns));
+      check(device.replay_requests == requests && replays == 0, $sformatf(
+            "%s: %0d replay requests at the device and REPLAYS %0d, none expected", name,
+            device.replay_requests - requests, replays));
+      check(snoops == 1, $sformatf("%s: SNOOPS %0d, 1 expected", name, snoops));
+      $display("%s: held %0d cycles, SKP at the pins %0.1f to %0.1f cycles after it, RESPONSE_WAIT %0d, BIRsp at cycle %0.0f, REALIGNS %0d, %0d replay requests",
+               name, hold, (first - rise) / core_period, (last - rise) / core_period, response_wait,
+               (device.last_birsp_time[line] - rise) / core_period, realigns, device.replay_requests - requests);
+    endtask
+
+    // Core resets with CTRL.ENABLE 1 and MAX_OUTSTANDING 0, released 10 to 12 cycles ahead of a set at the first lane.
+    // An earlier set can reach some lanes before the flush and others after it, and lanes that restart on different
+    // sets are flushed again.
+    task automatic core_reset_skp_item();
+      int holds[4] = '{8, 60, 27, 44};
+      realtime delays[4] = '{10.0, 10.3, 10.6, 11.0};
+      int waits[4] = '{0, 700, 120, 280};
+      cfg_max_outstanding = 0;
+      u_ahb.write(REG_MAX_OUTSTANDING, cfg_max_outstanding);
+      u_ahb.write(REG_CTRL, 1);
+      device.snoop_per_thousand = 0;
+      device.output_paused = 1;
+      foreach (holds[i]) begin
+        core_reset_skp_case(i + 1, holds[i], delays[i], waits[i]);
+      end
+      device.output_paused = 0;
     endtask
 
     // Core and AHB reset together, the core released first. The configuration that the AHB block held
