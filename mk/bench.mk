@@ -3,7 +3,7 @@
 BENCH_BAD := build/bench_bad
 
 .PHONY: bench-held-reads-bad bench-snoop-after-reset-bad
-.PHONY: bench-counterexamples-ack-bad
+.PHONY: bench-counterexamples-ack-bad bench-align-hold-bad
 
 # A MemRd that may take the last Req credit must stall the held-read item of
 # the credits run with its BISnps unanswered
@@ -57,4 +57,23 @@ bench-counterexamples-ack-bad:
 	if ! grep -E "ack behind DRS, half 1 failed: 1 error records" $$log || \
 	   ! grep -E "ack behind DRS, half 1 lost: 1 error records" $$log; then \
 	  tail -n 20 $(BENCH_BAD)/ack_behind_drs.log; echo "== bench_counterexamples_ack_bad: failed, but not on both items"; exit 1; \
+	fi
+
+# An alignment that waits for the hold after a flush must fail the core_reset
+# and lane_reset runs' items on lanes that restart on one SKP ordered set soon
+# after the release
+bench-align-hold-bad:
+	@rm -rf $(BENCH_BAD)/align_hold
+	@mkdir -p $(BENCH_BAD)/align_hold
+	@cp -r rtl model tb scripts tests design.json $(BENCH_BAD)/align_hold/
+	patch -s -d $(BENCH_BAD)/align_hold -p1 < tests/cases/bad_align_hold.patch
+	@echo "== bench_align_hold_bad (must fail on the alignments after a core reset and a lane reset)"
+	@if $(BENCH_BAD)/align_hold/scripts/run_bench.sh core_reset lane_reset > $(BENCH_BAD)/align_hold.log 2>&1; then \
+	  echo "== bench_align_hold_bad: the bench passed the changed RTL"; exit 1; \
+	fi; \
+	core=$(BENCH_BAD)/align_hold/build/bench/test_core_reset.log; \
+	lane=$(BENCH_BAD)/align_hold/build/bench/test_lane_reset.log; \
+	if ! grep -E "alignment after a core reset: release [0-9]+: REALIGNS [1-9][0-9]*, 0 expected" $$core || \
+	   ! grep -E "alignment after a lane reset: release [0-9]+: REALIGNS rose by [2-9][0-9]*, 1 expected" $$lane; then \
+	  tail -n 20 $(BENCH_BAD)/align_hold.log; echo "== bench_align_hold_bad: failed, but not on the alignment checks"; exit 1; \
 	fi
