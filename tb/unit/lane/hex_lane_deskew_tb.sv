@@ -20,6 +20,8 @@ module hex_lane_deskew_tb #(
   localparam real CORE_RESET_NS = 8000.0;
   localparam real END_NS = 11000.0;
   localparam real SKEW_LIMIT_END_NS = 4000.0;
+  localparam int RESTART_RELEASES = 26;
+  localparam real RESTART_SETTLE_NS = 700.0;
   localparam int RELOCK_LIMIT = SKP_INTERVAL_FLITS * FLIT_BEATS + SKP_MAX_BEATS + 100;
 
   real   rx_period_ns = 0.9997;
@@ -29,6 +31,7 @@ module hex_lane_deskew_tb #(
   int    lane_ppm[4];
   bit    mixed_ppm = 1'b0;
   real   late_lane_ns = 4.0;
+  real   skew_scale = 1.0;
   string test_name = "events";
   int    skp_longest = SKP_MAX_BEATS;
   logic  settings_ready = 1'b0;
@@ -39,8 +42,8 @@ module hex_lane_deskew_tb #(
     case (lane)
       0: return 0.0;
       1: return late_lane_ns;
-      2: return 1.3;
-      default: return 2.7;
+      2: return 1.3 * skew_scale;
+      default: return 2.7 * skew_scale;
     endcase
   endfunction
 
@@ -95,6 +98,9 @@ module hex_lane_deskew_tb #(
   logic [3:0]                     read_valid;
   logic [3:0]                     overflow;
   logic                           inject_mismatch = 1'b0;
+  bit                             watch_flush = 1'b0;
+  real                            watched_flush_ns = -1.0;
+  real                            skp_after_flush_ns[4] = '{-1.0, -1.0, -1.0, -1.0};
 
   for (genvar k = 0; k < 4; k++) begin : g_lane
     logic        rx_clk = 1'b0;
@@ -169,6 +175,11 @@ module hex_lane_deskew_tb #(
         inject_mismatch <= 1'b0;
       end
     end
+
+    // Note the first SKP ordered set at the pins after a watched flush
+    always @(posedge rx_skp)
+      if (watched_flush_ns >= 0.0 && skp_after_flush_ns[k] < 0.0)
+        skp_after_flush_ns[k] = $realtime;
 
     hex_lane_rx #(
       .EB_DEPTH (EB_DEPTH)
@@ -360,6 +371,104 @@ module hex_lane_deskew_tb #(
                      aligned_cycles, delivery_bound));
   endtask
 
+  // Note the first flush once watched, and not the epoch's return to 0 in a
+  // core reset
+  always @(flush_epoch)
+    if (watch_flush && !core_reset) begin
+      watched_flush_ns = $realtime;
+      watch_flush = 1'b0;
+    end
+
+  // Lane resets and core resets in turn, each released offset ns before a
+  // flit behind a SKP ordered set of one reserved beat, over a sweep of
+  // offsets. Where the set reaches every lane at least 5 cycles after the
+  // flush, when each lane looks for one, all four restart on it, and the block
+  // must align without another flush: one realign event for a lane reset,
+  // none for a core reset.
+  task automatic run_restart();
+    int unsigned flit;
+    int unsigned judged = 0;
+    int unsigned events_before;
+    int unsigned events;
+    real offset;
+    real release_ns;
+    real flush_ns;
+    real first;
+    real last;
+    real arrival;
+    int lane;
+    bit core;
+    string what;
+    string note;
+
+    // Wait for the first alignment
+    wait (aligned);
+    for (int i = 0; i < RESTART_RELEASES; i++) begin
+      core = i % 2;
+      lane = (i / 2) % 4;
+      offset = 10.0 + 0.25 * i;
+
+      // Pick the next flit far enough ahead behind a set of one reserved beat
+      flit = (int'(($realtime - STREAM_START_NS) / (FLIT_BEATS * stream_period_ns)) / SKP_INTERVAL_FLITS + 1) *
+             SKP_INTERVAL_FLITS;
+      while (flit_start_ns(flit) - offset - 20.0 < $realtime || (flit / SKP_INTERVAL_FLITS) % skp_longest != 0)
+        flit += SKP_INTERVAL_FLITS;
+      release_ns = flit_start_ns(flit) + lane_delay_ns(0) - offset;
+
+      // Reset for 8 ns up to the release
+      #(release_ns - 8.0 - $realtime);
+      events_before = realign_count;
+      watched_flush_ns = -1.0;
+      skp_after_flush_ns = '{-1.0, -1.0, -1.0, -1.0};
+      if (core)
+        core_rst_n = 1'b0;
+      else
+        rx_rst_n[lane] = 1'b0;
+      #8.0;
+      core_rst_n = 1'b1;
+      rx_rst_n = 4'b1111;
+      watch_flush = 1'b1;
+      #(RESTART_SETTLE_NS);
+      events = realign_count - events_before;
+
+      // Judge only when every lane met the set after it looked for one
+      flush_ns = watched_flush_ns;
+      first = 1.0e9;
+      last = -1.0e9;
+      for (int k = 0; k < 4; k++) begin
+        arrival = skp_after_flush_ns[k];
+        if (arrival < first)
+          first = arrival;
+        if (arrival > last)
+          last = arrival;
+      end
+      if (core)
+        what = "core reset";
+      else
+        what = $sformatf("lane %0d reset", lane);
+      note = "";
+      if (flush_ns < 0.0) begin
+        fail($sformatf("restart %0d: no flush after the release", i));
+      end
+      else if (first >= flush_ns + 5.0) begin
+        judged++;
+        if (events != (core ? 0 : 1))
+          fail($sformatf("restart %0d: %s, SKP at the lanes %0.1f to %0.1f cycles after the flush: %0d realign events, %0d expected",
+                         i, what, first - flush_ns, last - flush_ns, events, core ? 0 : 1));
+      end
+      else begin
+        note = ", not judged";
+      end
+      $display("  %0t ns: restart %0d, %s released %0.1f ns before flit %0d, flush %0.1f ns later, SKP at the lanes %0.1f to %0.1f cycles after it, %0d realign events%s",
+               $time, i, what, offset, flit, flush_ns - release_ns, first - flush_ns, last - flush_ns, events, note);
+    end
+    if (!aligned)
+      fail("not aligned at the end");
+    if (judged < 4)
+      fail($sformatf("only %0d restarts met the set after the flush, 4 or more needed", judged));
+    $display("  %0d of %0d restarts judged", judged, RESTART_RELEASES);
+  endtask
+
   // Lane 1 past the skew limit: the deskew must give up on each attempt
   // before any lane overflows, and deliver nothing
   task automatic run_skew_limit();
@@ -393,16 +502,25 @@ module hex_lane_deskew_tb #(
     void'($value$plusargs("skp_longest=%d", skp_longest));
     if ($value$plusargs("test=%s", test_name) && test_name == "skew_limit")
       late_lane_ns = 12.0;
+
+    // Restarts with the lanes as far apart as the depth takes, up to 4 ns
+    if (test_name == "restart") begin
+      late_lane_ns = (EB_DEPTH >= 12) ? 4.0 : (EB_DEPTH > 8) ? EB_DEPTH - 8.0 : 0.0;
+      void'($value$plusargs("skew_ns=%f", late_lane_ns));
+      skew_scale = late_lane_ns / 4.0;
+    end
     settings_ready = 1'b1;
-    $display("lane and deskew test %s: EB_DEPTH %0d, rx_clk periods %0.1f %0.1f %0.1f %0.1f ps, core_clk 1000.0 ps, lanes 0 to 3 delayed 0.0, %0.1f, 1.3, 2.7 ns, SKP every %0d flits",
+    $display("lane and deskew test %s: EB_DEPTH %0d, rx_clk periods %0.1f %0.1f %0.1f %0.1f ps, core_clk 1000.0 ps, lanes 0 to 3 delayed 0.0, %0.1f, %0.1f, %0.1f ns, SKP every %0d flits",
              test_name, EB_DEPTH, lane_period_ns[0] * 1000.0, lane_period_ns[1] * 1000.0, lane_period_ns[2] * 1000.0,
-             lane_period_ns[3] * 1000.0, late_lane_ns, SKP_INTERVAL_FLITS);
+             lane_period_ns[3] * 1000.0, late_lane_ns, lane_delay_ns(2), lane_delay_ns(3), SKP_INTERVAL_FLITS);
 
     #20 rx_rst_n = 4'b1111;
     #5 core_rst_n = 1'b1;
 
     if (test_name == "skew_limit")
       run_skew_limit();
+    else if (test_name == "restart")
+      run_restart();
     else
       run_events();
 
