@@ -61,7 +61,8 @@ bench-counterexamples-ack-bad:
 
 # An alignment that waits for the hold after a flush must fail the core_reset
 # and lane_reset runs' items on lanes that restart on one SKP ordered set soon
-# after the release
+# after the release. Extra replay requests are shown where they come, since
+# they follow only the latest placements.
 bench-align-hold-bad:
 	@rm -rf $(BENCH_BAD)/align_hold
 	@mkdir -p $(BENCH_BAD)/align_hold
@@ -76,4 +77,5 @@ bench-align-hold-bad:
 	if ! grep -E "alignment after a core reset: release [0-9]+: REALIGNS [1-9][0-9]*, 0 expected" $$core || \
 	   ! grep -E "alignment after a lane reset: release [0-9]+: REALIGNS rose by [2-9][0-9]*, 1 expected" $$lane; then \
 	  tail -n 20 $(BENCH_BAD)/align_hold.log; echo "== bench_align_hold_bad: failed, but not on the alignment checks"; exit 1; \
-	fi
+	fi; \
+	grep -h -E "alignment after a (core|lane) reset: release [0-9]+: [0-9]+ replay requests" $$core $$lane || true

@@ -1118,18 +1118,17 @@ module hex_tb;
       realigns_before = realigns_after;
     endtask
 
-    // Lane resets against SKP ordered sets 4 to 6 flits apart, three of each spacing 9.6 to 12.6 cycles ahead of the
-    // set at the first lane. Points 4.5 to 9 cycles ahead are left out, because such a set can reach some lanes before
-    // the flush and others after it, and lanes that restart on different sets are flushed again.
+    // Lane resets against SKP ordered sets 4 to 6 flits apart, released just after the set at the first lane and 9.6
+    // to 13.4 cycles ahead of it. Points 4.5 to 9 cycles ahead are left out, because such a set can reach some lanes
+    // before the flush and others after it, and lanes that restart on different sets are flushed again.
     task automatic lane_reset_skp_item();
-      realtime delays[5] = '{0.5, 9.6, 10.6, 11.6, 0.0};
+      realtime delays[5] = '{0.5, 9.6, 10.6, 11.6, 12.4};
       longint realigns;
       longint replays;
       longint snoops;
       int number = 0;
       read_link_counters(realigns, replays, snoops);
       for (int spacing = 4; spacing <= 6; spacing++) begin
-        delays[4] = 4.0 * spacing + 10.0;
         foreach (delays[k]) begin
           number++;
           lane_reset_skp_case(number, number % 4, 6.0 + number % 7, spacing, delays[k], realigns);
@@ -1520,9 +1519,9 @@ module hex_tb;
 
       // Check where the set reached the pins
       wait_skp_at_pins(rise, 40, first, last);
-      check(first >= rise + 10.0 * core_period && first <= rise + 12.0 * core_period, $sformatf(
-            "%s: SKP ordered set at the first lane's pins %0.1f cycles after the release, 10 to 12 planned", name,
-            (first - rise) / core_period));
+      check(first >= rise + (delay - 0.1) * core_period && first <= rise + (delay + 1.1) * core_period, $sformatf(
+            "%s: SKP ordered set at the first lane's pins %0.1f cycles after the release, %0.1f planned", name,
+            (first - rise) / core_period, delay));
 
       // Idle flits until cycle 548, then a flit with a BISnp
       line = free_line();
@@ -1556,12 +1555,13 @@ module hex_tb;
                (device.last_birsp_time[line] - rise) / core_period, realigns, device.replay_requests - requests);
     endtask
 
-    // Core resets with CTRL.ENABLE 1 and MAX_OUTSTANDING 0, released 10 to 12 cycles ahead of a set at the first lane.
-    // An earlier set can reach some lanes before the flush and others after it, and lanes that restart on different
-    // sets are flushed again.
+    // Core resets with CTRL.ENABLE 1 and MAX_OUTSTANDING 0, released 10 to 14 cycles ahead of a set at the first lane.
+    // The last release leaves at least 13 cycles, by which every lane looks for a set by the interface's figures (8
+    // cycles to the flush, then 5). An earlier set can reach some lanes before the flush and others after it, and
+    // lanes that restart on different sets are flushed again.
     task automatic core_reset_skp_item();
       int holds[4] = '{8, 60, 27, 44};
-      realtime delays[4] = '{10.0, 10.3, 10.6, 11.0};
+      realtime delays[4] = '{10.0, 10.3, 10.6, 13.0};
       int waits[4] = '{0, 700, 120, 280};
       cfg_max_outstanding = 0;
       u_ahb.write(REG_MAX_OUTSTANDING, cfg_max_outstanding);
