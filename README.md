@@ -91,7 +91,12 @@ BIConflict, a BISnp takes effect while the core is not ready, the messages
 behind a flit's second DRS commit with half 1, and the lane crossing checks
 arm after their flag was low, for the failing `credits` and `core_reset`
 items, `make test-receive-latency-ack-behind-drs-failed` and `make
-test-lane-late-clock`.
+test-lane-late-clock`. In `bbbfc91`, after release 2.0, the alignment
+starts as soon as every lane shows a flit start, from the second cycle
+after a flush, instead of waiting for the hold after the flush, for the
+alignment items of the `core_reset` and `lane_reset` runs and `make
+test-lane-restart` (an elastic buffer overflowed right after an alignment
+in which every lane had restarted at the same flit).
 
 ## Targets and results
 
@@ -173,11 +178,12 @@ later stages), `make signoff` (every stage to GDS, then the whole sign-off
 run and the own reports: `clock-report`, `cell-report`, `gray-report`,
 `scan-shift` and `reset-sim`; hours), each own report's `-bad` target, `make scan-shift`
 (shift simulation through every chain), `make bench` (the testbench outside
-sign-off) with `make bench-held-reads-bad`, `make bench-snoop-after-reset-bad`
-and `make bench-counterexamples-ack-bad` (its credits, core_reset and
-counterexamples runs on RTL that lacks the Req credit for a BIConflict,
-drops a BISnp before the core is ready, or commits the messages behind a
-flit's second DRS with half 0), `make model` (the Murphi models, outside CI; needs the Debian
+sign-off) with `make bench-held-reads-bad`, `make bench-snoop-after-reset-bad`,
+`make bench-counterexamples-ack-bad` and `make bench-align-hold-bad` (its
+credits, core_reset, counterexamples, and core_reset and lane_reset runs on
+RTL that lacks the Req credit for a BIConflict, drops a BISnp before the
+core is ready, commits the messages behind a flit's second DRS with half 0,
+or waits for the hold after a flush to align), `make model` (the Murphi models, outside CI; needs the Debian
 package rumur) with its `-bad` target, `make proof-beat-buffer` (a SymbiYosys proof of the checker's
 beat buffer under the flit order, outside CI) with its `-bad` target,
 `make proof-receive-latency` (the receive latency bound, undecided) with its
@@ -190,7 +196,8 @@ read served ahead of its line's BIConflictAck with half 1 failed or lost),
 `make test-checker-seeds` (the checker unit bench at seeds 1 to 40), and
 `make test-lane-late-clock` (a lane clock that first starts after the lane's
 reset, from a power-up state that the crossing checks could take for a
-crossing). `scripts/port_fence_report.tcl` reports where the port
+crossing) and `make test-lane-restart` (lanes that restart on one SKP
+ordered set soon after a flush, at `EB_DEPTH` 7 to 12). `scripts/port_fence_report.tcl` reports where the port
 register fence holds its cells (run route_16) and
 `scripts/clock_route_probe.sh` is a probe, not a check: it routes the clock nets of a tree-stage database alone and reads the clock report on their extraction (run cts_3).
 
