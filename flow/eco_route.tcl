@@ -1,6 +1,8 @@
-# Hold ECO with new cells on the routed database: a delay buffer ahead of
-# each endpoint that still misses hold at FF, then an incremental global
-# route and a detailed route of the touched nets.
+# ECO with new cells and wires on the routed database: launch registers of
+# the remaining setup misses moved to an earlier leaf, a delay cell ahead of
+# each endpoint that still misses hold at FF, a buffer beside the driver of
+# each net with a slow edge, then an incremental global route and a detailed
+# route of the touched nets.
 #
 # The flavour ECO before this stage (flow/eco.tcl) cannot mend a hold miss
 # on a scan link, where a flop's output drives the next flop's scan input
@@ -10,7 +12,8 @@
 # - the endpoints come from the extraction of the routed wires, at FF for
 #   hold and at SS for setup, in the mode of SDC_FILE, and from the list
 #   that the same search wrote in the shift mode (ECO_SHIFT_PINS);
-# - an endpoint gets a buffer only with setup slack to give at SS;
+# - an endpoint gets the smallest delay cell that covers its miss and for
+#   which setup at SS has room;
 # - every cell that was there is held in place while the new buffers are
 #   legalized, so that only new cells move;
 # - the touched nets lose their wires and are routed again inside an
@@ -20,15 +23,15 @@
 # again with that pin's net in ECO_EXTRA_PINS, whose wire is destroyed and
 # routed too.
 #
-# ECO_FIND_ONLY=FILE: only search for the endpoints and write them to FILE.
+# ECO_FIND_ONLY=FILE: only search for the endpoints and write them, with
+# their slack, to FILE. ECO_SKEW_FIND=FILE: only decide the launch register
+# moves and write them to FILE. ECO_SKEW_MOVES=FILE: apply those moves first.
 
 source flow/settings_route.tcl
 source flow/load_kit.tcl
 
-# Endpoints under this hold slack at FF get a buffer
+# Endpoints under this hold slack at FF get a delay cell
 set eco_hold_target_ps 3.0
-# ... when their setup slack at SS is at least this
-set eco_setup_guard_ps 60.0
 set eco_hold_cell HB1xp67_ASAP7_75t_R
 
 set build_dir $::env(BUILD_DIR)
@@ -47,42 +50,283 @@ foreach corner $repair_corners {
 }
 
 # Endpoint pins with hold slack under the target at FF (the kit's times are in ps)
+# Endpoint pins with hold slack under the target at FF, each with its slack
 proc hold_endpoints { target_ps } {
-  set pins {}
+  set pins [dict create]
   foreach path [find_timing_paths -path_delay min -corner FF -slack_max $target_ps \
                   -group_path_count 100000 -endpoint_path_count 1] {
-    lappend pins [get_full_name [get_property $path endpoint]]
+    set name [get_full_name [get_property $path endpoint]]
+    set slack [get_property $path slack]
+    if { ![dict exists $pins $name] || $slack < [dict get $pins $name] } {
+      dict set pins $name $slack
+    }
   }
-  return [lsort -unique $pins]
+  return $pins
+}
+
+# Launch clock ECO. A register that launches a failing setup path at SS,
+# after the flavour ECO, moves to the ungated leaf of its own tree near it
+# whose clock arrives earliest, as far as the setup slack at its own inputs
+# allows, and a scan flop goes one flavour faster. The tree keeps its
+# levels, since the register hangs on a leaf buffer as before. In run
+# route_17 every setup miss left by the flavour ECO (23 endpoints, -36.2 ps)
+# was launched by one register whose leaf had the latest clock of its
+# neighbourhood (351 ps against 316 to 322 ps for the leaves within 20 um),
+# while its own inputs had 275 ps of setup to spare. The moves are decided
+# once in the functional mode (ECO_SKEW_FIND=FILE) and applied from that
+# file (ECO_SKEW_MOVES) in every later session, the shift-mode search too,
+# so that the hold search sees the clocks as they will be.
+set eco_skew_radius_um 30.0
+set eco_skew_keep_ps 30.0
+set eco_skew_margin_ps 10.0
+set eco_skew_gain_min_ps 5.0
+set eco_skew_rounds 3
+set flavour_order {R L SL}
+
+proc db_inst_of { cell } {
+  return [sta::sta_to_db_inst $cell]
+}
+proc inst_centre_um { inst } {
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]]
+}
+proc net_driver_inst { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+# Worst setup slack at SS over a register's data and scan inputs
+proc input_setup_slack { cell } {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if { [get_property $pin lib_pin_name] eq "CLK" } {
+      continue
+    }
+    set path [find_timing_paths -to $pin -path_delay max -corner SS -group_path_count 1]
+    if { $path ne "" && [get_property $path slack] < $worst } {
+      set worst [get_property $path slack]
+    }
+  }
+  return $worst
+}
+# Clock arrival at a leaf buffer's output, SS, rising edge
+proc leaf_arrival { driver } {
+  return [get_property [get_pins "[$driver getName]/Y"] arrival_max_rise]
+}
+proc decide_skew_moves { } {
+  global eco_skew_radius_um eco_skew_keep_ps eco_skew_margin_ps eco_skew_gain_min_ps eco_skew_rounds flavour_order
+  set block [ord::get_db_block]
+  set moves {}
+  set done [dict create]
+  for { set round 1 } { $round <= $eco_skew_rounds } { incr round } {
+    # Worst failing slack of each launching register, read before any edit
+    set worst [dict create]
+    foreach path [find_timing_paths -path_delay max -corner SS -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+      set start [get_property $path startpoint]
+      set cell [get_cells -quiet -of_objects $start]
+      if { $cell eq "" || ![regexp {^(SDF|DFF)} [get_property $cell ref_name]] } {
+        continue
+      }
+      set name [get_full_name $cell]
+      set slack [get_property $path slack]
+      if { ![dict exists $worst $name] || $slack < [dict get $worst $name] } {
+        dict set worst $name $slack
+      }
+    }
+    set changed 0
+    dict for {name slack} $worst {
+      if { [dict exists $done $name] } {
+        continue
+      }
+      dict set done $name 1
+      set inst [db_inst_of [get_cells $name]]
+      set need [expr { -$slack + $eco_skew_margin_ps }]
+      set room [expr { [input_setup_slack [get_cells $name]] - $eco_skew_keep_ps }]
+      set master_name [[$inst getMaster] getName]
+      set new_master $master_name
+      # One flavour faster
+      if { [regexp {_ASAP7_75t_(R|L|SL)$} $master_name -> flavour] } {
+        set index [expr { [lsearch $flavour_order $flavour] + 1 }]
+        if { $index < [llength $flavour_order] } {
+          regsub {_ASAP7_75t_(R|L|SL)$} $master_name "_ASAP7_75t_[lindex $flavour_order $index]" faster
+          if { [[ord::get_db] findMaster $faster] ne "NULL" } {
+            set new_master $faster
+          }
+        }
+      }
+      # The earliest leaf of the same tree within reach that the inputs allow
+      set clock_iterm [$inst findITerm CLK]
+      set old_net [$clock_iterm getNet]
+      set old_driver [net_driver_inst $old_net]
+      set new_net $old_net
+      set gain 0.0
+      if { $old_driver ne "NULL" && [regexp {^(.*)_leaf_[0-9]+$} [$old_driver getName] -> prefix] } {
+        set old_arrival [leaf_arrival $old_driver]
+        lassign [inst_centre_um $inst] x y
+        set best ""
+        set best_gain 0.0
+        foreach driver [$block getInsts] {
+          set driver_name [$driver getName]
+          if { [string first "${prefix}_leaf_" $driver_name] != 0 ||
+               ![string is digit -strict [string range $driver_name [string length "${prefix}_leaf_"] end]] } {
+            continue
+          }
+          lassign [inst_centre_um $driver] dx dy
+          if { abs($dx - $x) + abs($dy - $y) > $eco_skew_radius_um } {
+            continue
+          }
+          set candidate_gain [expr { $old_arrival - [leaf_arrival $driver] }]
+          if { $candidate_gain < $eco_skew_gain_min_ps || $candidate_gain > $room } {
+            continue
+          }
+          # The smallest gain that covers the need, else the largest
+          if { $best eq "" || ($best_gain < $need && $candidate_gain > $best_gain) ||
+               ($candidate_gain >= $need && $candidate_gain < $best_gain) } {
+            set best $driver
+            set best_gain $candidate_gain
+          }
+        }
+        if { $best ne "" } {
+          set new_net [[$best findITerm Y] getNet]
+          set gain $best_gain
+        }
+      }
+      if { $new_master eq $master_name && $new_net eq $old_net } {
+        puts [format "ECO route: launch %s at %.1f ps, nothing to move (room %.1f ps)" $name $slack $room]
+        continue
+      }
+      lappend moves [list $name [$new_net getName] $new_master]
+      puts [format "ECO route: launch %s at %.1f ps: %s to %s (%.1f ps earlier, room %.1f ps), %s to %s" \
+        $name $slack [$old_net getName] [$new_net getName] $gain $room $master_name $new_master]
+      apply_skew_move $name [$new_net getName] $new_master
+      incr changed
+    }
+    if { $changed == 0 } {
+      break
+    }
+  }
+  return $moves
+}
+proc apply_skew_move { name net_name master_name } {
+  global touched_clock_nets
+  set block [ord::get_db_block]
+  set inst [db_inst_of [get_cells $name]]
+  if { [[$inst getMaster] getName] ne $master_name } {
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$master_name] 0]
+  }
+  set iterm [$inst findITerm CLK]
+  set old_net [$iterm getNet]
+  set new_net [$block findNet $net_name]
+  if { $new_net eq "NULL" } {
+    error "ECO route: no net $net_name for $name"
+  }
+  if { [$old_net getName] ne $net_name } {
+    $iterm disconnect
+    $iterm connect $new_net
+    lappend touched_clock_nets [$old_net getName] $net_name
+  }
+}
+
+set touched_clock_nets {}
+if { [info exists ::env(ECO_SKEW_FIND)] } {
+  set moves [decide_skew_moves]
+  set handle [open $::env(ECO_SKEW_FIND) w]
+  foreach move $moves {
+    puts $handle $move
+  }
+  close $handle
+  puts "ECO route: [llength $moves] launch registers moved"
+  foreach { delay corner } { max SS min FF } {
+    set paths [find_timing_paths -path_delay $delay -corner $corner -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]
+    set worst 0.0
+    foreach path $paths {
+      set worst [expr { min($worst, [get_property $path slack]) }]
+    }
+    puts [format "ECO route: after the moves, %s at %s: %d endpoints fail, worst %.1f ps (the moved clock nets on estimates)" \
+      [expr { $delay eq "max" ? "setup" : "hold" }] $corner [llength $paths] $worst]
+    foreach path [lrange $paths 0 19] {
+      puts [format "ECO route:   %.1f ps %s -> %s" [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+  }
+  exit
+}
+if { [info exists ::env(ECO_SKEW_MOVES)] && [file exists $::env(ECO_SKEW_MOVES)] } {
+  set handle [open $::env(ECO_SKEW_MOVES)]
+  set count 0
+  foreach line [split [string trim [read $handle]] "\n"] {
+    if { $line ne "" } {
+      apply_skew_move {*}$line
+      incr count
+    }
+  }
+  close $handle
+  puts "ECO route: $count launch register moves applied"
 }
 
 set found [hold_endpoints $eco_hold_target_ps]
-puts "ECO route: [llength $found] endpoints under $eco_hold_target_ps ps of hold at FF in [file tail $::env(SDC_FILE)]"
+puts "ECO route: [dict size $found] endpoints under $eco_hold_target_ps ps of hold at FF in [file tail $::env(SDC_FILE)]"
 if { [info exists ::env(ECO_FIND_ONLY)] } {
   set handle [open $::env(ECO_FIND_ONLY) w]
-  foreach pin $found {
-    puts $handle $pin
+  dict for {pin slack} $found {
+    puts $handle [list $pin $slack]
   }
   close $handle
   exit
 }
 
+# Each candidate with its worst hold slack over both modes
 set candidates $found
 if { [info exists ::env(ECO_SHIFT_PINS)] && [file exists $::env(ECO_SHIFT_PINS)] } {
   set handle [open $::env(ECO_SHIFT_PINS)]
-  foreach pin [split [string trim [read $handle]] "\n"] {
-    if { $pin ne "" } {
-      lappend candidates $pin
+  foreach line [split [string trim [read $handle]] "\n"] {
+    if { $line eq "" } {
+      continue
+    }
+    lassign $line pin slack
+    if { ![dict exists $candidates $pin] || $slack < [dict get $candidates $pin] } {
+      dict set candidates $pin $slack
     }
   }
   close $handle
 }
-set candidates [lsort -unique $candidates]
+
+# The delay cell for each miss: the smallest whose delay at FF (its least,
+# from the kit's FF tables: 11.6, 18.2, 25.6 and 33.8 ps) covers the miss
+# and the target, where setup at SS has room for it (about 2.5 times the FF
+# delay, and the guard)
+set hold_cell_steps {
+  {HB1xp67_ASAP7_75t_R 11.6 60.0}
+  {HB2xp67_ASAP7_75t_R 18.2 90.0}
+  {HB3xp67_ASAP7_75t_R 25.6 120.0}
+  {HB4xp67_ASAP7_75t_R 33.8 150.0}
+}
+proc hold_cell_for { slack setup_slack } {
+  global hold_cell_steps eco_hold_target_ps
+  set need [expr { $eco_hold_target_ps - $slack }]
+  set choice ""
+  foreach step $hold_cell_steps {
+    lassign $step cell delay guard
+    if { $setup_slack < $guard } {
+      break
+    }
+    set choice $cell
+    if { $delay >= $need } {
+      break
+    }
+  }
+  return $choice
+}
 
 # A buffer goes only where setup at SS has room for it, and only on a
 # register or memory input (never a port, a clock gate's enable or a clock)
 set chosen {}
-foreach pin_name $candidates {
+set chosen_cells [dict create]
+dict for {pin_name hold_slack} $candidates {
   set pin [get_pins -quiet $pin_name]
   if { $pin eq "" } {
     puts "ECO route: $pin_name is not a cell pin, left out"
@@ -96,13 +340,18 @@ foreach pin_name $candidates {
     puts "ECO route: $pin_name on $master_name is not a register input, left out"
     continue
   }
-  if { $setup_slack < $eco_setup_guard_ps } {
+  set cell [hold_cell_for $hold_slack $setup_slack]
+  if { $cell eq "" } {
     puts [format "ECO route: %s has %.1f ps of setup at SS, left out" $pin_name $setup_slack]
     continue
   }
   lappend chosen $pin_name
+  dict set chosen_cells $pin_name $cell
+  if { $cell ne $eco_hold_cell } {
+    puts [format "ECO route: %s at %.1f ps of hold gets a %s" $pin_name $hold_slack $cell]
+  }
 }
-puts "ECO route: [llength $chosen] endpoints get a $eco_hold_cell"
+puts "ECO route: [llength $chosen] endpoints get a delay cell"
 
 # Nets whose wire their driver cannot carry get a buffer beside the driver:
 # each net with a pin over its slew limit, and each net on a failing setup
@@ -155,7 +404,7 @@ dict for {net_name reason} $drive_nets {
     puts "ECO route: $net_name has no cell driver, left out"
     continue
   }
-  set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
   lassign [$inst getLocation] x y
   set dbu [$block getDbUnitsPerMicron]
   puts "ECO route: $net_name gets a $eco_drive_cell beside [get_full_name $driver] ($reason)"
@@ -163,7 +412,7 @@ dict for {net_name reason} $drive_nets {
 }
 puts "ECO route: [llength $drive_sites] nets get a $eco_drive_cell beside their driver"
 
-if { [llength $chosen] == 0 && [llength $drive_sites] == 0 } {
+if { [llength $chosen] == 0 && [llength $drive_sites] == 0 && [llength $touched_clock_nets] == 0 } {
   puts "ECO route: nothing to insert, 10_eco.odb goes on unchanged"
   file copy -force $build_dir/10_eco.odb $build_dir/10_eco_route.odb
   exit
@@ -173,7 +422,7 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_thread_count $droute_thread_count
 global_route -start_incremental -allow_congestion
 
-set touched {}
+set touched $touched_clock_nets
 set drive_index 0
 foreach site $drive_sites {
   lassign $site net_name x y
@@ -187,7 +436,7 @@ foreach pin_name $chosen {
   set pin [get_pins $pin_name]
   set net [get_nets -of_objects $pin]
   lappend touched [get_full_name $net]
-  insert_buffer -buffer_cell $eco_hold_cell -load_pins $pin \
+  insert_buffer -buffer_cell [dict get $chosen_cells $pin_name] -load_pins $pin \
     -buffer_name eco_hold_$index -net_name eco_hold_net_$index
   lappend touched eco_hold_net_$index
   incr index

@@ -1,17 +1,27 @@
 #!/usr/bin/env bash
-# Hold ECO with new cells on the routed database (flow/eco_route.tcl): the
-# shift-mode search, then the insertion and route, run again with the net of
-# each pin that the detailed router finds without an access point (DRT-1231)
+# ECO with new cells on the routed database (flow/eco_route.tcl): the launch
+# register search, the shift-mode search, then the moves, insertion and
+# route, run again with the net of each pin that the detailed router finds
+# without an access point (DRT-1231)
 set -u -o pipefail
 build=${BUILD_DIR:?}
 logs=$build/logs
 openroad=${OPENROAD:-openroad -no_init -exit}
 attempts=4
 mkdir -p "$logs"
-rm -f "$build/eco_route_shift.pins" "$build/eco_route_extra.pins" "$build/10_eco_route.odb"
+rm -f "$build/eco_route_shift.pins" "$build/eco_route_extra.pins" "$build/eco_route_skew.moves" "$build/10_eco_route.odb"
 touch "$build/eco_route_extra.pins"
 
-if ! SDC_FILE=constraints/shift.sdc ECO_FIND_ONLY="$build/eco_route_shift.pins" \
+# Launch registers of the remaining setup misses, decided in the functional mode
+if ! ECO_SKEW_FIND="$build/eco_route_skew.moves" \
+    $openroad flow/eco_route.tcl > "$logs/10_eco_route_skew.log" 2>&1; then
+    tail -n 20 "$logs/10_eco_route_skew.log"
+    echo "eco_route: the launch register search failed"
+    exit 1
+fi
+grep "^ECO route" "$logs/10_eco_route_skew.log"
+
+if ! SDC_FILE=constraints/shift.sdc ECO_FIND_ONLY="$build/eco_route_shift.pins" ECO_SKEW_MOVES="$build/eco_route_skew.moves" \
     $openroad flow/eco_route.tcl > "$logs/10_eco_route_shift.log" 2>&1; then
     tail -n 20 "$logs/10_eco_route_shift.log"
     echo "eco_route: the shift-mode search failed"
@@ -22,6 +32,7 @@ grep "^ECO route" "$logs/10_eco_route_shift.log"
 for attempt in $(seq 1 $attempts); do
     log="$logs/10_eco_route_$attempt.log"
     ECO_SHIFT_PINS="$build/eco_route_shift.pins" ECO_EXTRA_PINS="$build/eco_route_extra.pins" \
+        ECO_SKEW_MOVES="$build/eco_route_skew.moves" \
         $openroad flow/eco_route.tcl > "$log" 2>&1
     status=$?
     grep "^ECO route" "$log"
