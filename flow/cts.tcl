@@ -63,9 +63,14 @@ puts "Clock cells swapped to their tree's flavour and size: $swapped"
 set dbu [$block getDbUnitsPerMicron]
 
 # Tree shape: sinks per leaf, children per buffer above it, and the cells
-# of each level, from the leaves up
+# of each level, from the leaves up. The fourth level takes up to 9, so
+# that up to 72 third-level buffers still make 8 groups and three levels
+# of 2 reach the root. With 8, run route_17's 66 third-level buffers (40 in
+# route_16, where more groups of 12 fitted the 80 um span) made 10 groups,
+# a fourth level of 2 followed, and the extra buffer put core_clk's
+# insertion at 364.7 ps at SS, over its 350 ps.
 set leaf_sinks 24
-set level_fanout {16 12 8 2 2 2 2}
+set level_fanout {16 12 9 2 2 2 2}
 set level_span {40.0 80.0 1e9 1e9 1e9 1e9 1e9}
 set level_sizes {BUFx12 BUFx16f BUFx24 BUFx24 BUFx24 BUFx24 BUFx24}
 set small_gate_span 25.0
