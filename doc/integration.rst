@@ -7,10 +7,21 @@ quad to the south and the fabric and transmit flit layer to the north. These
 notes give what you need to place, power, clock and time a copy in the device
 top.
 
-These notes describe release 2.0, the routed database of run ``route_16``
-(one clean ``make signoff`` at commit ``8757bc5``), and every figure below
-comes from that run. Its sign-off verdict is ``SIGNOFF PASS sousaphone_hex: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record``. Figures that
+These notes describe the routed database of run ``route_18``: release
+2.0's design with the alignment mend of commit ``bbbfc91``, built with the
+flow of commit ``67b7e4e``. Every figure below comes from that run. Its
+sign-off verdict is ``SIGNOFF PASS sousaphone_hex: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record``. Figures that
 rest on the memories' typical-only views are estimates.
+
+The build of run ``route_18`` adds to release 2.0 one mend of the RTL and
+changes no port, pin, outline, clock, constraint or rule of the interface.
+After a flush the block now starts to read its lanes as soon as every lane
+shows a flit start, where it used to wait for the hold after the flush. So
+lanes that restart on one SKP ordered set early in that hold no longer
+overflow an elastic buffer, and the block no longer flushes again, counts
+``REALIGNS`` and asks for a replay after such an alignment (Sousaphone-HEX
+interface, section Lane receive). A device top built for release 2.0 takes
+this build as it is, with its new abstract, timing views and figures.
 
 Release 2.0 changes no port, pin, outline, clock or constraint from release
 1.1, so a device top built for 1.1 takes it as it is, with its new abstract,
@@ -111,7 +122,7 @@ Views
 ``make views`` writes the hand-off views from the final database into
 ``build/flow/views/``. ``make signoff`` runs it too. The target fails when a
 view is missing or empty, when an abstract pin is off the edge, and when a
-supply is not a pin on the M9 straps. Run ``route_16`` wrote all eleven views
+supply is not a pin on the M9 straps. Run ``route_18`` wrote all eleven views
 from its routed database, with the Liberty views at SS, TT and FF each in a
 session of its own.
 
@@ -180,18 +191,18 @@ straps.
    :widths: 50 50
 
    * - Figure, at the workload
-     - Run ``route_16`` (release 2.0)
+     - Run ``route_18``
    * - Power of one copy
-     - 100.3 mW (estimate, the memories draw 63.4 mW of it)
+     - 101.1 mW (estimate, the memories draw 63.4 mW of it)
    * - Current on each of ``VDD`` and ``VSS``
-     - about 143 mA (estimate, 100.3 mW at 0.7 V)
+     - about 144 mA (estimate, 101.1 mW at 0.7 V)
    * - Static drop inside the block, ``VDD``
-     - 1.32% (9.25 mV)
+     - 1.17% (8.16 mV)
    * - Static drop inside the block, ``VSS``
-     - 1.19% (8.31 mV)
+     - 1.27% (8.88 mV)
 
-The four copies together draw about 573 mA on each rail (estimate,
-run ``route_16``).
+The four copies together draw about 578 mA on each rail (estimate,
+run ``route_18``).
 
 Clocks
 ------
@@ -206,32 +217,32 @@ own tree, which starts at that clock's scan mux.
    * - Clock
      - Pin
      - Period
-     - Insertion at SS, run ``route_16``
-     - Insertion at FF, run ``route_16``
+     - Insertion at SS, run ``route_18``
+     - Insertion at FF, run ``route_18``
    * - ``core_clk``
      - south, middle
      - 1.0 ns
-     - 276.7 to 344.2 ps at the registers, mean 304.8 ps over every sink (67.5 ps of skew); memory clock pins 303.4 to 328.5 ps
-     - 192.6 to 243.2 ps at the registers, mean 214.4 ps over every sink (50.6 ps of skew); memory clock pins 213.4 to 231.2 ps
+     - 277.4 to 349.3 ps over every sink, mean 313.1 ps (71.8 ps of skew); memory clock pins 292.7 to 349.3 ps
+     - 193.0 to 249.6 ps over every sink, mean 221.9 ps (56.6 ps of skew); memory clock pins 205.9 to 249.6 ps
    * - ``rx_clk0`` to ``rx_clk3``
      - south, in each lane's pins
      - 0.9997 ns
-     - at most 237.4 ps (skew at most 26.4 ps)
-     - at most 143.3 ps (skew at most 13.0 ps)
+     - at most 216.3 ps (skew at most 23.6 ps)
+     - at most 130.3 ps (skew at most 13.2 ps)
    * - ``hclk``
      - north, west end
      - 4.0 ns
-     - 184.4 to 289.3 ps, mean 273.8 ps (58.3 ps of skew)
-     - 115.3 to 173.4 ps, mean 165.8 ps (30.6 ps of skew)
+     - 177.9 to 280.0 ps, mean 265.4 ps
+     - 109.5 to 167.0 ps, mean 159.3 ps
    * - ``scan_clk`` (shift mode)
      - south, middle
      - 10 ns
-     - 181.1 to 446.6 ps, mean 337.0 ps
-     - 106.2 to 286.1 ps, mean 223.1 ps
+     - 194.5 to 443.9 ps, mean 350.2 ps
+     - 116.0 to 282.4 ps, mean 232.3 ps
 
 The targets are 80 ps of skew and 350 ps of insertion for ``core_clk`` and
-each ``rx_clkN``. Every clock meets both targets at SS and FF in run ``route_16``. The timing views of this build
-carry the insertion of run ``route_16``. ``hclk`` and ``scan_clk`` have no
+each ``rx_clkN``. Every clock meets both targets at SS and FF in run ``route_18``, ``core_clk``'s insertion by 0.7 ps at SS. The timing views of this build
+carry the insertion of run ``route_18``. ``hclk`` and ``scan_clk`` have no
 target of their own. The clock report gives their insertion so that you can
 balance against it, ``scan_clk`` in shift mode, where it drives every
 register of the block through the root muxes.
@@ -313,7 +324,7 @@ Scan
 
    * - Chains
      - Clock domain
-     - Flops, run ``route_16``
+     - Flops, run ``route_18``
    * - 0 to 3
      - ``rx_clk0`` to ``rx_clk3``, one chain a lane
      - 878 each
@@ -322,7 +333,7 @@ Scan
      - 416
    * - 5 to 23
      - ``core_clk``
-     - 666 or 667 each
+     - 671 or 672 each
 
 Hold ``scan_mode`` at 1 for the whole of a test, so that every domain root in
 the block runs from ``scan_clk`` at up to 100 MHz. ``scan_en`` at 1 shifts,
@@ -340,7 +351,7 @@ The block was closed against these budgets. Every input is driven by a
 inputs, a delay counts from the mean arrival of its clock at the block's
 registers.
 
-In run ``route_16`` every budget is met in both modes at SS, TT and FF, with extracted parasitics and 5% OCV. The worst setup slack is 3.2 ps (functional mode, SS), and the worst hold slack 2.9 ps in the functional mode and 2.9 ps in shift mode (FF).
+In run ``route_18`` every budget is met in both modes at SS, TT and FF, with extracted parasitics and 5% OCV. The worst setup slack is 0.05 ps (functional mode, SS), and the worst hold slack 3.0 ps in the functional mode and 3.0 ps in shift mode (FF). The worst output is ``tx_valid``, with 17.3 ps of setup at SS, and the worst output hold 36.5 ps at FF (``hreadyout``).
 
 .. list-table::
    :header-rows: 1
@@ -546,7 +557,7 @@ lies inside one clock, and the last column names what shows it safe there.
 The floorplan check (``make check-floorplan``) runs ``chain_synchronizers``
 and ``chain_ends`` on every placed database, and ``make check-floorplan-bad``
 plants such chains and expects both to fail. In run
-``route_16`` the scan-shift simulation passed 24 of 24 chains on the routed
+``route_18`` the scan-shift simulation passed 24 of 24 chains on the routed
 netlist (1,006 shift cycles), and the sign-off crossings check passed 15 of
 15 items.
 
@@ -563,20 +574,20 @@ gray-report`` measures the ten buses and writes their table to
    :widths: 50 50
 
    * - Figure
-     - Run ``route_16`` (release 2.0)
+     - Run ``route_18``
    * - Buses measured and passing
      - 10 of 10
    * - Worst bit at SS
-     - 170.2 ps (``log_read_gray``)
+     - 134.6 ps (``log_read_gray``)
    * - Widest spread at SS
-     - 27.6 ps
+     - 34.5 ps
    * - Worst bit at FF
-     - 90.9 ps
+     - 71.8 ps
 
-The table below is ``gray_table.rst`` of run ``route_16``, as ``make
+The table below is ``gray_table.rst`` of run ``route_18``, as ``make
 gray-report`` wrote it.
 
-.. list-table:: Gray pointer buses, run ``route_16``, extracted, each bit within 600 ps and under 150 ps of spread
+.. list-table:: Gray pointer buses, run ``route_18``, extracted, each bit within 600 ps and under 150 ps of spread
    :header-rows: 1
 
    * - Bus
@@ -590,82 +601,82 @@ gray-report`` wrote it.
    * - ``lane0_write_gray``
      - rx_clk0 to core_clk
      - 5
-     - 102.6
-     - 15.7
-     - 52.0
-     - 7.5
+     - 101.6
+     - 14.2
+     - 51.6
+     - 7.2
      - PASS
    * - ``lane0_read_gray``
      - core_clk to rx_clk0
      - 5
-     - 106.1
-     - 6.0
-     - 54.2
-     - 2.8
+     - 103.6
+     - 6.1
+     - 53.3
+     - 3.2
      - PASS
    * - ``lane1_write_gray``
      - rx_clk1 to core_clk
      - 5
-     - 101.3
-     - 15.2
-     - 51.5
-     - 7.4
+     - 100.5
+     - 14.3
+     - 51.1
+     - 6.9
      - PASS
    * - ``lane1_read_gray``
      - core_clk to rx_clk1
      - 5
-     - 106.1
-     - 5.8
-     - 54.1
-     - 2.9
+     - 104.0
+     - 5.9
+     - 53.2
+     - 2.7
      - PASS
    * - ``lane2_write_gray``
      - rx_clk2 to core_clk
      - 5
-     - 112.5
-     - 23.3
-     - 55.6
-     - 10.2
+     - 103.6
+     - 15.2
+     - 52.4
+     - 7.3
      - PASS
    * - ``lane2_read_gray``
      - core_clk to rx_clk2
      - 5
-     - 108.4
-     - 9.6
-     - 54.9
-     - 4.3
+     - 105.7
+     - 4.7
+     - 54.1
+     - 2.5
      - PASS
    * - ``lane3_write_gray``
      - rx_clk3 to core_clk
      - 5
-     - 100.5
-     - 12.7
-     - 51.2
-     - 6.2
+     - 100.7
+     - 14.8
+     - 51.3
+     - 7.2
      - PASS
    * - ``lane3_read_gray``
      - core_clk to rx_clk3
      - 5
-     - 106.8
-     - 9.4
-     - 54.2
-     - 3.9
+     - 108.7
+     - 8.7
+     - 55.5
+     - 4.4
      - PASS
    * - ``log_write_gray``
      - core_clk to hclk
      - 5
-     - 88.8
-     - 3.0
-     - 45.7
-     - 1.7
+     - 93.3
+     - 3.7
+     - 47.6
+     - 2.0
      - PASS
    * - ``log_read_gray``
      - hclk to core_clk
      - 5
-     - 170.2
-     - 27.6
-     - 90.9
-     - 19.8
+     - 134.6
+     - 34.5
+     - 71.8
+     - 20.7
      - PASS
 
 SS from build/flow/final.odb, parasitics from build/flow/final.spef.

@@ -278,6 +278,26 @@ are blank until the stage that measures them has run.
      - 0 (routing and ECO route), drc passes
      - 14,215 (cells)
      - route_16.rst
+   * - route_17
+     - bbbfc91, then 6b07f57 from the ECO route
+     - ``make signoff`` from an empty build, the alignment mend; the first ECO route stopped (routed -36.2 ps after the flavour ECO), the launch clock ECO then met timing: SIGNOFF PASS, but ``core_clk`` insertion 364.7 ps at SS with an eighth tree level
+     - +0.2
+     - 0
+     - +3.0 (FF, both modes)
+     - 0
+     - 0 (routing and ECO route), drc passes
+     - 14,350 (cells)
+     - route_17.rst
+   * - route_18
+     - 67b7e4e, from route_17's detailed placement
+     - the alignment mend with ``core_clk``'s tree at seven levels and the launch clock ECO: SIGNOFF PASS, own reports 7 of 7, insertion 349.3 ps at SS
+     - +0.05
+     - 0
+     - +3.0 (FF, both modes)
+     - 0
+     - 0 (routing and ECO route), drc passes
+     - 14,359 (cells)
+     - route_18.rst
 
 The CI sequence (``.ci/run`` on a fresh clone of ``0addf1d`` with an empty
 ``HOME``) passed all five steps in about 14 minutes: function sign-off with
