@@ -30,6 +30,7 @@ every chain (24 of 24) and the four-state reset simulation on the RTL and on
 the routed netlist. `signoff run --only lock` at the commit that records
 the run, where the locked limits are beside the checkout, passed its 2
 items.
+
 The record is `runs/route_18.rst`, and `runs/route_17.rst` gives the run
 before it, which signed off with the same RTL but put `core_clk`'s
 insertion at 364.7 ps at SS.
